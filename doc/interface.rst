@@ -82,7 +82,7 @@ Let R be the edge that samples ``trig_bx_reset`` at 1 after it was 0 at the edge
 The hits sampled at edges R+3, R+4 and R+5 arrive in BX 0, those at R+6 to R+8 in BX 1, and so on, modulo 1024.
 The BX in which a hit is sampled is its arrival BX.
 A pulse longer than one cycle acts only on its first cycle.
-The BX that was running at R ends early, so a BX never holds more than three core cycles.
+Hits sampled before R+3 keep the old numbering, and the old BX that is running at R+3 ends there, early, so a BX never holds more than three core cycles.
 
 After a core reset the count runs from an unknown phase and is flagged as unsynchronized (``STATUS.bx_unsync``) until the next ``trig_bx_reset``.
 Events of triggers sampled while the count is unsynchronized carry the ``unsync`` flag and are counted in ``UNSYNCED``.
@@ -123,7 +123,7 @@ A hit that arrives more than D BX after its timestamp is never selected.
 The trigger queue holds 16 triggers that have not yet been dispatched to the slices.
 A trigger that arrives while the queue is full is dropped and counted in ``DROPPED``.
 The header of the next event whose trigger is accepted has the ``dropped`` flag set.
-A trigger is expired when it reaches the head of the queue and its age, the current BX count less ``trig_bx``, is more than ``EXPIRY_AGE``.
+A trigger is expired while it is at the head of the queue and its age, the current BX count less ``trig_bx``, is more than ``EXPIRY_AGE``.
 The age is tracked so that it never wraps: an entry that has waited 512 BX or more is always expired.
 An expired trigger gives an event with the ``expired`` flag and no cluster word, and is counted in ``EXPIRED``.
 A dispatched trigger is never expired.
@@ -250,7 +250,8 @@ Event order and latency
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Events leave in trigger order, expired ones included.
-The first cluster word of an event is written into the event buffer within 64 core cycles of the edge that samples its trigger, when the block has no other trigger in progress and the link is not stalled.
+The first cluster word of an event is written into the event buffer within 64 core cycles of the edge that samples its trigger, when the block has no other trigger in progress, the link is not stalled, and the trigger's range has ended when it is sampled.
+A trigger whose range has not ended waits for its index words, because the index word of a BX is written only after that BX ends.
 This first-word latency is measured for every event that has a cluster word, and the largest value since the last clear is kept in ``LATENCY_MAX``.
 
 The event buffer holds 1024 words.
