@@ -33,6 +33,9 @@ Clocks and resets
      - in
      - Link reset, active low. Asserted asynchronously, released through a two-stage synchronizer on ``link_clk``.
 
+At power-on, hold all three resets low together for at least 4 cycles of each clock.
+Some state that two domains share, the AXI clock divider and the link crossing's pointers, is cleared only then.
+
 The AXI clock runs whenever ``core_clk`` runs, also during a core reset or an AXI reset alone.
 Its divider is cleared only while ``core_rst_n`` and ``axi_rst_n`` are both low (power-on).
 Each pulse of ``axi_clk_out`` is one full high phase of ``core_clk``.
@@ -289,7 +292,7 @@ The register file is an AXI4-Lite slave with 8-bit addresses and 32-bit data on 
 A write is taken when both its address and its data have arrived, and the response follows in the next cycle or later.
 One write and one read can be in progress at the same time.
 All ready and valid outputs are 0 while the AXI domain is in reset.
-An address outside the map reads 0, and a write to it is ignored.
+An address outside the map, or one that is not a multiple of 4, reads 0, and a write to it is ignored.
 ``s_axi_wstrb`` enables each byte.
 
 A read and a write of the same register whose address handshakes fall in the same AXI cycle return the value from before the write.
@@ -429,7 +432,7 @@ Slice ports
      - BX count and phase (0 to 2), one cycle early so that the slice's registered copy is the arrival BX of the hits sampled at the same edge; ``bx_reset`` is 1 for one cycle with the first count of the new numbering
    * - ``dsp_valid``, ``dsp_id[7:0]``, ``dsp_bx[9:0]``, ``dsp_window[2:0]``, ``dsp_delay[2:0]``
      - in
-     - Trigger dispatch, the same cycle to all four slices
+     - Trigger dispatch, the same cycle to all four slices; ``dsp_window`` is the window length less 1 and ``dsp_delay`` the hit delay in BX
    * - ``dsp_credit``
      - out
      - One pulse for each context freed, and ``CONTEXTS`` pulses, one a cycle, after the reset

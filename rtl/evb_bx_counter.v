@@ -1,0 +1,74 @@
+// BX counter
+
+module evb_bx_counter #(
+  parameter SLICES = 4
+) (
+  input  wire                 clk,
+  input  wire                 rst_n,
+  input  wire                 trig_bx_reset,
+  output reg  [9:0]           bx_count,
+  output reg                  bx_tick,
+  output wire                 bx_restart,
+  output reg                  bx_unsync,
+  output reg  [SLICES*10-1:0] slice_bx_count,
+  output reg  [SLICES*2-1:0]  slice_bx_phase,
+  output reg  [SLICES-1:0]    slice_bx_reset
+);
+
+  reg [1:0] bx_phase;
+  reg       reset_port;
+  reg       reset_previous;
+  reg       restarted;
+
+  // Sample the BX reset with the trigger port
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_port     <= 1'b0;
+      reset_previous <= 1'b0;
+    end else begin
+      reset_port     <= trig_bx_reset;
+      reset_previous <= reset_port;
+    end
+  end
+
+  assign bx_restart = reset_port & ~reset_previous;
+
+  // Count core cycles in threes
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bx_count  <= 10'd0;
+      bx_phase  <= 2'd0;
+      bx_tick   <= 1'b0;
+      restarted <= 1'b0;
+      bx_unsync <= 1'b1;
+    end else begin
+      restarted <= bx_restart;
+      bx_tick   <= ~bx_restart & (bx_phase == 2'd2);
+      if (bx_restart) begin
+        bx_count  <= 10'd0;
+        bx_phase  <= 2'd0;
+        bx_unsync <= 1'b0;
+      end else if (bx_phase == 2'd2) begin
+        bx_count <= bx_count + 10'd1;
+        bx_phase <= 2'd0;
+      end else begin
+        bx_phase <= bx_phase + 2'd1;
+      end
+    end
+  end
+
+  // Broadcast register, one copy per slice. It runs one cycle ahead of the
+  // slice input register, which then holds the arrival BX of its hits.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_bx_count <= {SLICES*10{1'b0}};
+      slice_bx_phase <= {SLICES*2{1'b0}};
+      slice_bx_reset <= {SLICES{1'b0}};
+    end else begin
+      slice_bx_count <= {SLICES{bx_count}};
+      slice_bx_phase <= {SLICES{bx_phase}};
+      slice_bx_reset <= {SLICES{restarted}};
+    end
+  end
+
+endmodule

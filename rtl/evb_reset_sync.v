@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module evb_reset_sync (
+  input  wire clk,
+  input  wire rst_in_n,
+  input  wire test_mode,
+  output wire rst_out_n
+);
+
+  reg stage1;
+  reg stage2;
+
+  // Assert at once, release on the second edge
+  always @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Hold the reset inactive in scan shift
+  assign rst_out_n = stage2 | test_mode;
+
+endmodule

@@ -1,0 +1,16 @@
+rtl/imola_evb.v
+rtl/evb_clock_reset.v
+rtl/evb_clock_gate.v
+rtl/evb_sync.v
+rtl/evb_reset_sync.v
+rtl/evb_bx_counter.v
+rtl/evb_trigger_queue.v
+rtl/evb_word_fifo.v
+rtl/evb_frag_merge.v
+rtl/evb_framer.v
+rtl/evb_crc16.v
+rtl/evb_event_buffer.v
+rtl/evb_sram_512x64.v
+rtl/evb_link_crossing.v
+rtl/evb_counters.v
+rtl/evb_axi_regs.v
