@@ -1,0 +1,87 @@
+# Top, scan shift
+
+# Core clock at the shift rate
+create_clock -name core_clk -period 40.000 [get_ports core_clk]
+
+# AXI clock
+# Test mode holds the clock gate open in shift, so the AXI clock follows every core pulse.
+set axi_gate_out [get_pins *u_axi_clock_gate*/GCLK]
+create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 1 $axi_gate_out
+
+# Forwarded AXI clock, which the AXI master runs on, so the AXI port delays count from this port
+create_generated_clock -name axi_clk_out -source $axi_gate_out -master_clock axi_clk -divide_by 1 \
+    [get_ports axi_clk_out]
+
+# Link clock at the shift rate
+create_clock -name link_clk -period 40.000 [get_ports link_clk]
+
+# Uncertainty
+set_clock_uncertainty -setup 0.250 [all_clocks]
+set_clock_uncertainty -hold 0.050 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Scan enable and test mode are held at 1 for the whole of shift, as the specification states for scan shift.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets of the tester, counted from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set link [at_mean_arrival link_clk]
+set budget_max 12.000
+set budget_min 0.000
+
+# Scan chains, chain 11 on the link clock
+set core_scan_in [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+    scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_input_delay {*}$core -max $budget_max $core_scan_in
+set_input_delay {*}$core -min $budget_min $core_scan_in
+set_output_delay {*}$core -max $budget_max $core_scan_out
+set_output_delay {*}$core -min $budget_min $core_scan_out
+set_input_delay {*}$link -max $budget_max [get_ports {scan_in[11]}]
+set_input_delay {*}$link -min $budget_min [get_ports {scan_in[11]}]
+set_output_delay {*}$link -max $budget_max [get_ports {scan_out[11]}]
+set_output_delay {*}$link -min $budget_min [get_ports {scan_out[11]}]
+
+# Functional ports, quiet in shift but timed alike
+set core_inputs [get_ports {hit*_data* hit*_valid trig_* core_rst_n axi_rst_n}]
+set_input_delay {*}$core -max $budget_max $core_inputs
+set_input_delay {*}$core -min $budget_min $core_inputs
+set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready
+    s_axi_araddr* s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata*
+    s_axi_rresp* s_axi_rvalid}]
+set_input_delay -clock axi_clk_out -max $budget_max $axi_inputs
+set_input_delay -clock axi_clk_out -min $budget_min $axi_inputs
+set_output_delay -clock axi_clk_out -max $budget_max $axi_outputs
+set_output_delay -clock axi_clk_out -min $budget_min $axi_outputs
+set_input_delay {*}$link -max $budget_max [get_ports {link_ready link_rst_n}]
+set_input_delay {*}$link -min $budget_min [get_ports {link_ready link_rst_n}]
+set_output_delay {*}$link -max $budget_max [get_ports {link_data* link_valid link_last}]
+set_output_delay {*}$link -min $budget_min [get_ports {link_data* link_valid link_last}]
+
+# Resets are asserted asynchronously and released through two-flop synchronizers, so their inputs get a
+# bound of one functional core period in place of a clocked check, and no hold check.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n link_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n axi_rst_n link_rst_n}]
+
+# Core and link clocks
+# Every path between them goes through the link crossing, whose Gray pointers and flags enter two-flop
+# synchronizers and whose storage is read only after the pointer has crossed. A bound of one core
+# period keeps the pointer bits within one cycle of each other, and the synchronizers take the place
+# of the hold check.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]

@@ -1,0 +1,69 @@
+# Slice settings
+
+# Design
+set design evb_slice
+set netlist build/evb_slice/synth/synth.v
+set sdc_file constraints/evb_slice.func.sdc
+set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist}
+set block_views {}
+set dont_use_file build/cells/dont_use.txt
+set clock_cells_file build/cells/clock_cells.txt
+set flow_free_ports {scan_en}
+
+# Scan chains, by clock domain
+set scan_domains {core_clk core}
+set scan_gate_domains {}
+set scan_chains {core {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}}
+set scan_sync_first *stage1*
+
+# Outline
+# Synthesis gives 358,000 to 378,000 um2 of cells, scan flops add about 70,000 um2 and placement
+# repair about 5%, which is 468,000 um2 placed. The core of 2146 sites by 291 rows (1030.08 x
+# 1099.98 um) less the three SRAMs (239,160 um2) leaves 893,900 um2, so the placed cells fill 52% of
+# it and the tree and hold buffers bring the routed slice to about 56%. The width keeps the block
+# about 3:1 with four slices in a row.
+set site_width 0.48
+set row_height 3.78
+set core_sites 2146
+set core_rows 291
+set core_margin_x 4.80
+set core_margin_y 3.78
+set core_area [list $core_margin_x $core_margin_y \
+    [expr {$core_margin_x + $core_sites * $site_width}] \
+    [expr {$core_margin_y + $core_rows * $row_height}]]
+set die_area [list 0 0 \
+    [expr {[lindex $core_area 2] + $core_margin_x}] \
+    [expr {[lindex $core_area 3] + $core_margin_y}]]
+
+# Keep-outs
+set macro_halo_x 2.88
+set macro_halo_y 3.78
+set pin_band_depth 15.12
+set pin_band_density 50
+
+# Pins
+set pin_layers {Metal2 Metal4}
+set pin_size {0.26 1.00}
+set hit_pin_pitch 1.92
+set edge_pin_pitch 2.88
+
+# Grid
+# The strap pitch divides the slice's period at the top, so that the top's straps meet these pins.
+set rail_width 0.44
+set strap_width 2.20
+set strap_pitch 75.36
+set strap_offset 18.84
+set channel_straps {}
+set sram_stripe_width 2.00
+set sram_stripe_pitch 40.00
+set sram_stripe_offset 10.00
+set supply_pin_layers {TopMetal1}
+
+# Placement
+set place_density 0.60
+set anchored_cells {}
+
+# Routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}

@@ -1,0 +1,130 @@
+# Layout flow through placement
+
+PNR ?= openroad
+OPENROAD ?= openroad
+PYTHON ?= python3
+FLOW_THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+FLOW_CELLS := build/cells/dont_use.txt
+FLOW_COMMON := flow/lib/open.tcl $(FLOW_CELLS)
+SLICE_VIEWS := build/evb_slice/views/evb_slice.lef \
+    $(foreach corner,slow typ fast,build/evb_slice/views/evb_slice_$(corner).lib)
+
+.PHONY: floorplan-slice global-slice place-slice views-slice check-floorplan-slice check-floorplan-refusal \
+    floorplan-top global-top place-top check-floorplan-top flow-force
+
+flow-force:
+
+# Keep a stamp of what a stage reads, renewed only when that content changes
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ $(PNR) -version 2>&1 | head -1; echo threads=$(FLOW_THREADS); sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: inputs of $@ changed"; fi
+endef
+
+# Run one stage script of one block in the router: block, script, log, environment
+define flow_run
+	@mkdir -p build/$(1)/logs
+	@echo "flow: $(1) $(3)"
+	@BLOCK=$(1) $(4) $(PNR) -threads $(FLOW_THREADS) -no_init -exit flow/lib/$(2).tcl \
+	    > build/$(1)/logs/$(3).log 2>&1 || { tail -30 build/$(1)/logs/$(3).log; exit 1; }
+	@grep -E '^flow:|^scan swap:|^Design area' build/$(1)/logs/$(3).log || true
+endef
+
+# Stages of one block: name, netlist, constraints, views of its blocks
+define flow_block
+build/$(1)/stamps/floorplan.sha: flow-force $(2) $(3) $(4) $(FLOW_CELLS)
+	$$(call flow_stamp,$(2) $(3) $(4) $(FLOW_COMMON) flow/lib/procs.tcl flow/lib/floorplan.tcl \
+	    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl)
+
+build/$(1)/floorplan.odb: build/$(1)/stamps/floorplan.sha
+	$$(call flow_run,$(1),floorplan,floorplan)
+
+build/$(1)/stamps/scan.sha: flow-force build/$(1)/floorplan.odb
+	$$(call flow_stamp,build/$(1)/floorplan.odb scripts/scan_swap.tcl flow/lib/scan.tcl $(3) $(4) $(FLOW_COMMON) \
+	    flow/$(1)/setup.tcl)
+
+build/$(1)/scan.odb: build/$(1)/stamps/scan.sha
+	$$(call flow_run,$(1),scan,scan)
+
+build/$(1)/stamps/grid.sha: flow-force build/$(1)/scan.odb
+	$$(call flow_stamp,build/$(1)/scan.odb flow/lib/grid.tcl $(3) $(4) $(FLOW_COMMON) flow/$(1)/setup.tcl)
+
+build/$(1)/grid.odb: build/$(1)/stamps/grid.sha
+	$$(call flow_run,$(1),grid,grid)
+
+build/$(1)/stamps/global.sha: flow-force build/$(1)/grid.odb
+	$$(call flow_stamp,build/$(1)/grid.odb flow/lib/global.tcl flow/lib/scan_stitch.tcl $(3) $(4) $(FLOW_COMMON) \
+	    flow/$(1)/setup.tcl)
+
+build/$(1)/global.odb: build/$(1)/stamps/global.sha
+	$$(call flow_run,$(1),global,global)
+
+build/$(1)/stamps/repair.sha: flow-force build/$(1)/global.odb
+	$$(call flow_stamp,build/$(1)/global.odb flow/lib/repair.tcl $(3) $(4) $(FLOW_COMMON) flow/$(1)/setup.tcl)
+
+build/$(1)/repair.odb: build/$(1)/stamps/repair.sha
+	$$(call flow_run,$(1),repair,repair)
+
+build/$(1)/stamps/placed.sha: flow-force build/$(1)/repair.odb
+	$$(call flow_stamp,build/$(1)/repair.odb flow/lib/detail.tcl $(3) $(4) $(FLOW_COMMON) flow/$(1)/setup.tcl)
+
+build/$(1)/placed.odb: build/$(1)/stamps/placed.sha
+	$$(call flow_run,$(1),detail,placed)
+
+build/$(1)/reports/placed.rpt: build/$(1)/placed.odb flow/lib/report.tcl
+	$$(call flow_run,$(1),report,report)
+
+build/$(1)/placed.png: build/$(1)/placed.odb flow/lib/picture.tcl
+	@echo "flow: picture of $(1)"
+	@BLOCK=$(1) STAGE=placed QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/lib/picture.tcl \
+	    > build/$(1)/logs/picture.log 2>&1 || { tail -20 build/$(1)/logs/picture.log; exit 1; }
+
+build/$(1)/reports/check_floorplan.txt: build/$(1)/placed.odb scripts/check_floorplan.py flow/$(1)/setup.tcl
+	@echo "flow: floorplan check of $(1)"
+	@$(PYTHON) scripts/check_floorplan.py --block $(1) --def build/$(1)/placed.def > $$@.new \
+	    || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@tail -1 $$@
+endef
+
+$(eval $(call flow_block,evb_slice,build/evb_slice/synth/synth.v,constraints/evb_slice.func.sdc,))
+$(eval $(call flow_block,imola_evb,build/imola_evb/synth/synth.v,constraints/imola_evb.func.sdc,$(SLICE_VIEWS)))
+
+# Slice views for the top, one corner a session
+build/evb_slice/stamps/views_%.sha: flow-force build/evb_slice/placed.odb
+	$(call flow_stamp,build/evb_slice/placed.odb flow/lib/views.tcl constraints/evb_slice.func.sdc \
+	    $(FLOW_COMMON) flow/evb_slice/setup.tcl)
+
+build/evb_slice/views/evb_slice_%.lib: build/evb_slice/stamps/views_%.sha
+	$(call flow_run,evb_slice,views,views_$*,CORNER=$*)
+
+.PRECIOUS: build/evb_slice/stamps/views_%.sha
+
+build/evb_slice/views/evb_slice.lef: build/evb_slice/views/evb_slice_slow.lib
+
+# The floorplan check must refuse a slice with its index SRAM turned and a flop without scan
+build/evb_slice/reports/check_floorplan_refusal.txt: build/evb_slice/placed.odb scripts/check_floorplan.py
+	@sed -E -e '/index_ram.* RM_IHPSG13_1P_512x32_c2_bm_bist/ s/\) F?[NS] ;/) W ;/' \
+	    -e '0,/ sg13g2_sdfrbpq_1 / s/ sg13g2_sdfrbpq_1 / sg13g2_dfrbpq_1 /' \
+	    build/evb_slice/placed.def > build/evb_slice/reports/refused.def
+	@$(PYTHON) scripts/check_floorplan.py --block evb_slice --def build/evb_slice/reports/refused.def > $@.new; \
+	    status=$$?; grep -E '^FAIL|^check_floorplan' $@.new; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL orientation .*index_ram' $@.new && grep -q '^FAIL scan flops' $@.new; \
+	    then mv $@.new $@; echo "check_floorplan: the turned SRAM and the plain flop were refused as expected"; \
+	    else echo "check_floorplan: exit $$status, expected 1 with both faults named"; exit 1; fi
+
+# Targets
+floorplan-slice: build/evb_slice/floorplan.odb
+global-slice: build/evb_slice/global.odb
+place-slice: build/evb_slice/placed.odb build/evb_slice/reports/placed.rpt build/evb_slice/placed.png
+views-slice: $(SLICE_VIEWS)
+check-floorplan-slice: build/evb_slice/reports/check_floorplan.txt
+check-floorplan-refusal: build/evb_slice/reports/check_floorplan_refusal.txt
+floorplan-top: build/imola_evb/floorplan.odb
+global-top: build/imola_evb/global.odb
+place-top: build/imola_evb/placed.odb build/imola_evb/reports/placed.rpt build/imola_evb/placed.png
+check-floorplan-top: build/imola_evb/reports/check_floorplan.txt
