@@ -1,0 +1,69 @@
+Runs
+====
+
+One row for each run that reached a stage, newest last.
+WNS, TNS and hold are in ns at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps setup uncertainty; hold is at the slow corner unless a fast figure is given.
+At placement the clocks are ideal and the parasitics are estimated from placement.
+Overflow is the global router's count of tracks over capacity, from the placement report's trial route.
+Area is the standard-cell area in um2, macros excluded.
+The records beside this table give the cause and the fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - slice
+     - ba37125
+     - synthesis
+     - 0.27 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 378,000
+   * - r01
+     - top
+     - ba37125
+     - synthesis
+     - 0.06 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 373,000
+   * - r03
+     - slice
+     - 8337e0d
+     - placement
+     - 1.01
+     - 0.00
+     - not timed
+     - 7
+     - not run
+     - 468,540
+   * - r03
+     - top
+     - 8337e0d
+     - placement
+     - 0.14
+     - 0.00
+     - not timed
+     - 74
+     - not run
+     - 377,000
+
+Records:
+
+* ``r01-first-synthesis.rst``: the first cell counts of both levels.
+* ``r02-contexts.rst``: the choice of ``CONTEXTS``.
+* ``r03-placement.rst``: both levels placed on the designed floorplan.
