@@ -30,6 +30,8 @@ module evb_counters #(
   reg [2*SLICES-1:0] hit_pulse;
   reg [3:0]          hit_sum;
   reg [3:0]          hit_total;
+  wire [16:0]        hits_low_sum;
+  wire [15:0]        hits_high_next;
   integer            index;
 
   // Add up the hits of one cycle
@@ -49,6 +51,12 @@ module evb_counters #(
       hit_sum   <= hit_total;
     end
   end
+
+  // Split the hit count into two halves
+  // Both halves are computed side by side and the low carry only selects
+  // the high half, which keeps the 32-bit add inside one core cycle.
+  assign hits_low_sum   = {1'b0, hits[15:0]} + {13'd0, hit_sum};
+  assign hits_high_next = hits_low_sum[16] ? hits[31:16] + 16'd1 : hits[31:16];
 
   // Counters. A clear wins over an increment in the same cycle.
   always @(posedge clk or negedge rst_n) begin
@@ -77,7 +85,7 @@ module evb_counters #(
       expired     <= expired + {31'd0, count_expired};
       dropped     <= dropped + {31'd0, count_dropped};
       truncated   <= truncated + {31'd0, count_truncated};
-      hits        <= hits + {28'd0, hit_sum};
+      hits        <= {hits_high_next, hits_low_sum[15:0]};
       overwritten <= overwritten + {31'd0, count_overwritten};
       events      <= events + {31'd0, count_event};
       unsynced    <= unsynced + {31'd0, count_unsynced};
