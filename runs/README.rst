@@ -43,7 +43,7 @@ The records beside this table give the cause and the fix of each run that decide
      - 373,000
    * - r03
      - slice
-     - 8337e0d
+     - 6e0efd7
      - placement
      - 1.01
      - 0.00
@@ -53,7 +53,7 @@ The records beside this table give the cause and the fix of each run that decide
      - 468,540
    * - r03
      - top
-     - 8337e0d
+     - 6e0efd7
      - placement
      - 0.14
      - 0.00

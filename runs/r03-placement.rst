@@ -1,7 +1,7 @@
 r03: both levels placed on the designed floorplan
 =================================================
 
-The slice and then the top, with the slice as a placed block, were taken through floorplan, scan swap, power grid, global placement with chain stitching, repair and detailed placement (``make all`` at commit 8337e0d, 4 threads).
+The slice and then the top, with the slice as a placed block, were taken through floorplan, scan swap, power grid, global placement with chain stitching, repair and detailed placement (``make all`` on the sources of commit 6e0efd7, 4 threads).
 
 Outline
 -------
