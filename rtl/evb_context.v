@@ -17,16 +17,15 @@ module evb_context (
   output wire [9:0]  age_low,
   output wire        index_eligible,
   output wire        take,
+  input  wire        index_busy,
   input  wire        index_return,
   input  wire [31:0] index_word,
   input  wire [1:0]  hit_read,
   input  wire        hit_busy,
   output wire [1:0]  hit_work,
   output wire [1:0]  hit_room,
-  output wire [13:0] head_base0,
-  output wire [1:0]  head_offset0,
-  output wire [13:0] head_base1,
-  output wire [1:0]  head_offset1,
+  output reg  [13:0] next_address0,
+  output reg  [13:0] next_address1,
   output reg  [9:0]  trigger_bx,
   output reg  [2:0]  window,
   output wire        hit_stale,
@@ -53,16 +52,12 @@ module evb_context (
   output reg         overwritten
 );
 
-  localparam RANGE_DEPTH   = 4;
   localparam CLUSTER_DEPTH = 3;
 
   reg [3:0]                  words_left;
   reg [11:0]                 age;
-  reg [RANGE_DEPTH*32-1:0]   range_entry;
-  reg [2:0]                  range_count;
-  reg [2:0]                  range_claim;
-  reg [1:0]                  remaining0;
-  reg [1:0]                  remaining1;
+  reg [5:0]                  remaining0;
+  reg [5:0]                  remaining1;
   reg [38:0]                 open0;
   reg [38:0]                 open1;
   reg [CLUSTER_DEPTH*39-1:0] queue0;
@@ -72,7 +67,6 @@ module evb_context (
   reg [1:0]                  claim0;
   reg [1:0]                  claim1;
 
-  integer entry;
   integer slot;
 
   // Decode the age of the next index word. At age 0 the word is not
@@ -80,8 +74,7 @@ module evb_context (
   wire age_written  = age != 12'd0;
   wire age_in_index = (age[11:10] == 2'b00) & (~age[9] | (age[8:0] == 9'd0));
   wire needs_words  = busy & (words_left != 4'd0);
-  wire range_room   = range_claim != RANGE_DEPTH;
-  wire can_take     = needs_words & range_room & age_written & age_in_index;
+  wire can_take     = needs_words & age_written & age_in_index;
   wire truncate_now = needs_words & (bx_reset | ~age_in_index);
 
   assign age_low   = age[9:0];
@@ -129,47 +122,53 @@ module evb_context (
     end
   end
 
-  // Keep the range queue. Only index words with hits are queued, and the
-  // head counts the hits still to read in each channel.
-  wire [1:0]  head_count0   = range_entry[1:0];
-  wire [1:0]  head_count1   = range_entry[17:16];
-  wire        word_has_hits = (index_word[1:0] != 2'd0) | (index_word[17:16] != 2'd0);
-  wire        range_push    = index_return & word_has_hits;
-  wire        range_drop    = index_return & ~word_has_hits;
-  wire        range_pop     = (hit_read != 2'b00)
-                            & (remaining0 == {1'b0, hit_read[0]})
-                            & (remaining1 == {1'b0, hit_read[1]});
-  wire [2:0]  range_slot    = range_count - {2'b0, range_pop};
-  wire [2:0]  range_next    = range_count + {2'b0, range_push} - {2'b0, range_pop};
-  wire        push_to_empty = range_push & (range_count == 3'd0);
-  wire [1:0]  follow_count0 = (range_count == 3'd1) ? (index_word[1:0] & {2{range_push}}) : range_entry[33:32];
-  wire [1:0]  follow_count1 = (range_count == 3'd1) ? (index_word[17:16] & {2{range_push}}) : range_entry[49:48];
-  wire [1:0]  remaining0_next = range_pop ? follow_count0
-                              : push_to_empty ? index_word[1:0]
-                              : remaining0 - {1'b0, hit_read[0]};
-  wire [1:0]  remaining1_next = range_pop ? follow_count1
-                              : push_to_empty ? index_word[17:16]
-                              : remaining1 - {1'b0, hit_read[1]};
-
   // Offer the context for the next index read as it will stand after
   // this cycle, because the select is registered
-  wire [2:0] range_claim_next = range_claim + {2'b0, take} - {2'b0, range_drop} - {2'b0, range_pop};
-
   assign index_eligible = needs_words
                         & ~truncate_now
                         & ~(take & (words_left == 4'd1))
-                        & (range_claim_next != RANGE_DEPTH)
                         & age_written
                         & age_in_index;
 
-  assign head_base0   = range_entry[15:2];
-  assign head_offset0 = head_count0 - remaining0;
-  assign head_base1   = range_entry[31:18];
-  assign head_offset1 = head_count1 - remaining1;
+  // Keep the pending hits of each channel as one span of the hit SRAM.
+  // Consecutive BXs write their hits one after another, so an index word
+  // only adds its count, and its start address is needed only while the
+  // span is empty. A context therefore never refuses an index word.
+  wire [5:0] added0          = {4'd0, index_word[1:0] & {2{index_return}}};
+  wire [5:0] added1          = {4'd0, index_word[17:16] & {2{index_return}}};
+  wire       span_empty0     = remaining0 == {5'd0, hit_read[0]};
+  wire       span_empty1     = remaining1 == {5'd0, hit_read[1]};
+  wire [5:0] remaining0_next = remaining0 - {5'd0, hit_read[0]} + added0;
+  wire [5:0] remaining1_next = remaining1 - {5'd0, hit_read[1]} + added1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_address0 <= 14'd0;
+      next_address1 <= 14'd0;
+      remaining0    <= 6'd0;
+      remaining1    <= 6'd0;
+    end else if (alloc) begin
+      remaining0 <= 6'd0;
+      remaining1 <= 6'd0;
+    end else begin
+      remaining0 <= remaining0_next;
+      remaining1 <= remaining1_next;
+      if (index_return & span_empty0) begin
+        next_address0 <= index_word[15:2];
+      end else if (hit_read[0]) begin
+        next_address0 <= next_address0 + 14'd1;
+      end
+      if (index_return & span_empty1) begin
+        next_address1 <= index_word[31:18];
+      end else if (hit_read[1]) begin
+        next_address1 <= next_address1 + 14'd1;
+      end
+    end
+  end
 
   // Look one cycle ahead, because the select is registered
-  assign hit_work[0] = remaining0_next != 2'd0;
-  assign hit_work[1] = remaining1_next != 2'd0;
+  assign hit_work[0] = remaining0_next != 6'd0;
+  assign hit_work[1] = remaining1_next != 6'd0;
 
   // A read whose hit lies outside the window frees its claim a cycle
   // before the merge result is known
@@ -178,38 +177,13 @@ module evb_context (
   assign hit_room[0] = ({1'b0, claim0} + {2'd0, hit_read[0]} - {2'd0, early_release[0]}) < CLUSTER_DEPTH;
   assign hit_room[1] = ({1'b0, claim1} + {2'd0, hit_read[1]} - {2'd0, early_release[1]}) < CLUSTER_DEPTH;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      range_entry <= {RANGE_DEPTH*32{1'b0}};
-      range_count <= 3'd0;
-      range_claim <= 3'd0;
-      remaining0  <= 2'd0;
-      remaining1  <= 2'd0;
-    end else if (alloc) begin
-      range_count <= 3'd0;
-      range_claim <= 3'd0;
-      remaining0  <= 2'd0;
-      remaining1  <= 2'd0;
-    end else begin
-      range_count <= range_next;
-      range_claim <= range_claim_next;
-      remaining0  <= remaining0_next;
-      remaining1  <= remaining1_next;
-      for (entry = 0; entry < RANGE_DEPTH - 1; entry = entry + 1) begin
-        if (range_pop) begin
-          range_entry[entry*32 +: 32] <= range_entry[(entry+1)*32 +: 32];
-        end
-      end
-      for (entry = 0; entry < RANGE_DEPTH; entry = entry + 1) begin
-        if (range_push & (range_slot == entry[2:0])) begin
-          range_entry[entry*32 +: 32] <= index_word;
-        end
-      end
-    end
-  end
-
   // Close the range once every index word and hit read is done
-  wire range_done = busy & (words_left == 4'd0) & (range_claim == 3'd0) & ~hit_busy;
+  wire range_done = busy
+                  & (words_left == 4'd0)
+                  & ~index_busy
+                  & (remaining0 == 6'd0)
+                  & (remaining1 == 6'd0)
+                  & ~hit_busy;
   wire [1:0] flush;
 
   assign flush[0] = range_done & open_valid[0] & (claim0 != CLUSTER_DEPTH);

@@ -21,6 +21,7 @@ module evb_context_table #(
   output wire [CONTEXTS*10-1:0] context_age,
   output wire [CONTEXTS-1:0]    index_eligible,
   output wire [CONTEXTS-1:0]    take,
+  input  wire [CONTEXTS-1:0]    index_busy,
   input  wire [CONTEXTS-1:0]    index_return,
   input  wire [31:0]            index_word,
   input  wire [CONTEXTS-1:0]    hit_select,
@@ -31,10 +32,8 @@ module evb_context_table #(
   output wire [CONTEXTS-1:0]    hit_work1,
   output wire [CONTEXTS-1:0]    hit_room0,
   output wire [CONTEXTS-1:0]    hit_room1,
-  output reg  [13:0]            head_base0,
-  output reg  [1:0]             head_offset0,
-  output reg  [13:0]            head_base1,
-  output reg  [1:0]             head_offset1,
+  output reg  [13:0]            hit_address0,
+  output reg  [13:0]            hit_address1,
   output reg  [9:0]             selected_bx,
   output reg  [2:0]             selected_window,
   output reg                    selected_stale,
@@ -63,10 +62,8 @@ module evb_context_table #(
 );
 
   reg  [9:0]             index_age;
-  wire [CONTEXTS*14-1:0] context_base0;
-  wire [CONTEXTS*2-1:0]  context_offset0;
-  wire [CONTEXTS*14-1:0] context_base1;
-  wire [CONTEXTS*2-1:0]  context_offset1;
+  wire [CONTEXTS*14-1:0] context_address0;
+  wire [CONTEXTS*14-1:0] context_address1;
   wire [CONTEXTS*10-1:0] context_bx;
   wire [CONTEXTS*3-1:0]  context_window;
   wire [CONTEXTS-1:0]    context_stale;
@@ -111,16 +108,15 @@ module evb_context_table #(
         .age_low           (context_age[n*10 +: 10]),
         .index_eligible    (index_eligible[n]),
         .take              (take[n]),
+        .index_busy        (index_busy[n]),
         .index_return      (index_return[n]),
         .index_word        (index_word),
         .hit_read          ({hit_select1[n], hit_select0[n]}),
         .hit_busy          (hit_busy[n]),
         .hit_work          ({hit_work1[n], hit_work0[n]}),
         .hit_room          ({hit_room1[n], hit_room0[n]}),
-        .head_base0        (context_base0[n*14 +: 14]),
-        .head_offset0      (context_offset0[n*2 +: 2]),
-        .head_base1        (context_base1[n*14 +: 14]),
-        .head_offset1      (context_offset1[n*2 +: 2]),
+        .next_address0     (context_address0[n*14 +: 14]),
+        .next_address1     (context_address1[n*14 +: 14]),
         .trigger_bx        (context_bx[n*10 +: 10]),
         .window            (context_window[n*3 +: 3]),
         .hit_stale         (context_stale[n]),
@@ -162,18 +158,14 @@ module evb_context_table #(
   assign selected_age = index_age[8:0];
 
   always @* begin
-    head_base0      = 14'd0;
-    head_offset0    = 2'd0;
-    head_base1      = 14'd0;
-    head_offset1    = 2'd0;
+    hit_address0    = 14'd0;
+    hit_address1    = 14'd0;
     selected_bx     = 10'd0;
     selected_window = 3'd0;
     selected_stale  = 1'b0;
     for (i = 0; i < CONTEXTS; i = i + 1) begin
-      head_base0      = head_base0 | (context_base0[i*14 +: 14] & {14{hit_select[i]}});
-      head_offset0    = head_offset0 | (context_offset0[i*2 +: 2] & {2{hit_select[i]}});
-      head_base1      = head_base1 | (context_base1[i*14 +: 14] & {14{hit_select[i]}});
-      head_offset1    = head_offset1 | (context_offset1[i*2 +: 2] & {2{hit_select[i]}});
+      hit_address0    = hit_address0 | (context_address0[i*14 +: 14] & {14{hit_select[i]}});
+      hit_address1    = hit_address1 | (context_address1[i*14 +: 14] & {14{hit_select[i]}});
       selected_bx     = selected_bx | (context_bx[i*10 +: 10] & {10{hit_select[i]}});
       selected_window = selected_window | (context_window[i*3 +: 3] & {3{hit_select[i]}});
       selected_stale  = selected_stale | (context_stale[i] & hit_select[i]);

@@ -19,16 +19,10 @@ module evb_issue #(
   input  wire [CONTEXTS-1:0]    hit_room0,
   input  wire [CONTEXTS-1:0]    hit_room1,
   input  wire [1:0]             hit_block,
-  input  wire [13:0]            head_base0,
-  input  wire [1:0]             head_offset0,
-  input  wire [13:0]            head_base1,
-  input  wire [1:0]             head_offset1,
   output reg  [CONTEXTS-1:0]    hit_select0,
   output reg  [CONTEXTS-1:0]    hit_select1,
   output wire [CONTEXTS-1:0]    hit_select,
-  output wire [1:0]             hit_read,
-  output wire [13:0]            hit_address0,
-  output wire [13:0]            hit_address1
+  output wire [1:0]             hit_read
 );
 
   reg                         index_valid;
@@ -134,9 +128,5 @@ module evb_issue #(
 
   assign hit_select = hit_select0 | hit_select1;
   assign hit_read   = {|hit_select1, |hit_select0};
-
-  // Form the hit addresses
-  assign hit_address0 = head_base0 + {12'd0, head_offset0};
-  assign hit_address1 = head_base1 + {12'd0, head_offset1};
 
 endmodule

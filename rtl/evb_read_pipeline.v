@@ -7,6 +7,7 @@ module evb_read_pipeline #(
   input  wire                rst_n,
   input  wire [CONTEXTS-1:0] take,
   input  wire [31:0]         index_read_data,
+  output wire [CONTEXTS-1:0] index_busy,
   output reg  [CONTEXTS-1:0] index_return,
   output reg  [31:0]         index_word,
   input  wire [CONTEXTS-1:0] hit_select,
@@ -47,6 +48,10 @@ module evb_read_pipeline #(
       end
     end
   end
+
+  // A context waits for its index reads in flight before it closes its
+  // range
+  assign index_busy = take_command | take_access | index_return;
 
   reg [CONTEXTS-1:0] command_select;
   reg [1:0]          command_read;
@@ -167,8 +172,8 @@ module evb_read_pipeline #(
     end
   end
 
-  // A context in the issue stage still holds the entry it reads, so the
-  // issue stage needs no term here
+  // A context in the issue stage still counts the hit it reads as pending,
+  // so the issue stage needs no term here
   assign hit_busy = command_select | access_select | data_select | merge_select;
 
 endmodule

@@ -1,7 +1,7 @@
 // Event builder slice
 
 module evb_slice #(
-  parameter CONTEXTS = 8
+  parameter CONTEXTS = 9
 ) (
   input  wire        core_clk,
   input  wire        core_rst_n,
@@ -81,10 +81,6 @@ module evb_slice #(
   wire [CONTEXTS-1:0]    hit_work1;
   wire [CONTEXTS-1:0]    hit_room0;
   wire [CONTEXTS-1:0]    hit_room1;
-  wire [13:0]            head_base0;
-  wire [1:0]             head_offset0;
-  wire [13:0]            head_base1;
-  wire [1:0]             head_offset1;
   wire [CONTEXTS-1:0]    hit_select0;
   wire [CONTEXTS-1:0]    hit_select1;
   wire [CONTEXTS-1:0]    hit_select;
@@ -96,6 +92,7 @@ module evb_slice #(
   wire                   selected_stale;
 
   // Read pipeline and merge
+  wire [CONTEXTS-1:0]    index_busy;
   wire [CONTEXTS-1:0]    index_return;
   wire [31:0]            index_word;
   wire [CONTEXTS-1:0]    hit_busy;
@@ -262,16 +259,10 @@ module evb_slice #(
     .hit_room0      (hit_room0),
     .hit_room1      (hit_room1),
     .hit_block      (hit_block),
-    .head_base0     (head_base0),
-    .head_offset0   (head_offset0),
-    .head_base1     (head_base1),
-    .head_offset1   (head_offset1),
     .hit_select0    (hit_select0),
     .hit_select1    (hit_select1),
     .hit_select     (hit_select),
-    .hit_read       (hit_read),
-    .hit_address0   (hit_address0),
-    .hit_address1   (hit_address1)
+    .hit_read       (hit_read)
   );
 
   evb_context_table #(
@@ -295,6 +286,7 @@ module evb_slice #(
     .context_age        (context_age),
     .index_eligible     (index_eligible),
     .take               (take),
+    .index_busy         (index_busy),
     .index_return       (index_return),
     .index_word         (index_word),
     .hit_select         (hit_select),
@@ -305,10 +297,8 @@ module evb_slice #(
     .hit_work1          (hit_work1),
     .hit_room0          (hit_room0),
     .hit_room1          (hit_room1),
-    .head_base0         (head_base0),
-    .head_offset0       (head_offset0),
-    .head_base1         (head_base1),
-    .head_offset1       (head_offset1),
+    .hit_address0       (hit_address0),
+    .hit_address1       (hit_address1),
     .selected_bx        (selected_bx),
     .selected_window    (selected_window),
     .selected_stale     (selected_stale),
@@ -343,6 +333,7 @@ module evb_slice #(
     .rst_n             (core_rst_n),
     .take              (take),
     .index_read_data   (index_ram_read_data),
+    .index_busy        (index_busy),
     .index_return      (index_return),
     .index_word        (index_word),
     .hit_select        (hit_select),
