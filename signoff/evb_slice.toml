@@ -10,6 +10,10 @@ gds = "build/evb_slice/final/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The top's event SRAMs, in the testbench that tests the slice where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/evb_slice.func.sdc"]
