@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by reading and arithmetic only, and then fixed.
 Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run or flow step that covers it.
-Rows R11, L16 and L17 were found later, by working the same kinds of case through the specification while it was written.
-Nothing in the last column exists yet, so every cell there is planned.
+Rows R11, L16 and L17 were found later, by working the same kinds of case through the specification while it was written, and row R12 by the testbench's close run on the first RTL.
+A run named in the last column exists and passes with seed 1, and a run record (r01 to r03) is named by its number.
+Where a check covers only part of a row, or has not run yet, the cell says so and marks the rest as planned.
 
 .. list-table::
    :header-rows: 1
@@ -19,62 +20,67 @@ Nothing in the last column exists yet, so every cell there is planned.
      - Triggers for BX T, T+1 and T+2 arrive 3 cycles apart with 8-BX windows and a hit delay of 7. Read oldest first, each takes 15 index reads (22 cycles). The third starts near cycle 52, after its first word was rewritten near cycle 45, and loses 5 of its 8 window BXs.
      - serious
      - Index reads go in BX order, and one read serves every context whose range holds that BX (17 reads instead of 45).
-     - ``close`` run, complete events. ``random`` run, no truncated event. Planned.
+     - ``close`` run, 36 groups of three triggers one BX apart, all complete. ``random`` run, no truncated event. Issue-pipeline model (fault ``scan-room``).
    * - R2
      - With the latency at 500 BX, a 1-BX trigger for BX T arrives in phase 1 of BX T+500, is checked in BX T+501 against a latency that every trigger has, and expires while its index word is valid for 12 more BX.
      - serious
      - A trigger expires when its own BX is older than the expiry age (509 BX at most), whatever its window. The merge never expires a dispatched trigger.
-     - ``expiry`` run, 1-BX and 8-BX triggers at the expiry age in each BX phase. Planned.
+     - ``close`` run, 1-BX and 8-BX triggers aged 507 BX in each BX phase complete, and isolated triggers aged 0 to 1,000 BX pass up to 507 and expire from 510. ``expiry`` run.
    * - R3
      - An SRAM turned by 90 degrees has horizontal Metal4 supply bars, parallel to the horizontal Metal5 stripes, so no stripe crosses them.
      - serious
      - Every SRAM stays unturned. The slice was redrawn with the hit SRAMs on the north edge and the index SRAM on the south edge.
-     - Floorplan check script (SRAM orientation), sign-off grid and macros checks of the first routed slice. Planned.
+     - Floorplan check script (SRAM orientation) on both placed levels (r03). Sign-off grid and macros checks of the first routed slice pass. Those of the routed top are planned.
    * - R4
      - Counters on the 60 MHz clock miss hits in core cycles 1, 3 and 5, so a hit counter reads 0, and eight channels can give eight hits in one core cycle.
      - serious
      - Counters and ``LATENCY_MAX`` stay on ``core_clk``, and the AXI read samples them over the synchronous path.
-     - ``burst`` run, counters after hits on all eight channels in the same and in alternate cycles. Planned.
+     - ``burst`` and ``config`` runs, counters after hits on all eight channels in the same and in alternate cycles.
    * - R5
      - A core reset alone arrives while event E (30 words) is on the link with word 12 accepted. ``link_valid`` drops without ``link_last`` and the next word is the header of F, so the encoder sees one frame with a bad CRC and loses F too.
      - serious
      - After a core reset the link side ends an open event with a cut trailer and ``link_last``. An event is sent again from its header only after a link reset. Clears that cross a domain are applied synchronously in the receiving domain.
-     - ``core_reset`` and ``link_reset`` runs, each in mid-event, with an access in the first cycle after the reset. Planned.
+     - ``core_reset`` run (cut trailer) and ``link_reset`` run (event sent again), each in mid-event, with an access in the first cycle after the reset.
    * - R6
      - A trigger for BX b is dispatched at b+502 and the link stalls until b+1100. Word b+4 shows an age of (1100 - 4) mod 1024 = 72 and looks valid, so hits from 1,024 BX later pass the window and lap checks. The queue head has the same fault.
      - serious
      - Each context and each queue entry counts its age on the BX tick and saturates (sticky stale bit). A context closes its fragment as truncated once its next word is older than 511 BX, and the queue expires a stale entry.
-     - ``stall`` run, stalls of 600 BX and 2,400 BX with triggers in flight and queued. Planned.
+     - ``stall`` run, stalls of 600 BX and 2,400 BX with triggers in flight and queued, which expire from the queue. No run truncates a context at the index age limit, because with spans a waiting context takes its words at once (a mutant of that limit survives), so a test of it is planned.
    * - R7
      - A core reset alone at chip BX 700 restarts the count at 0 while hits and triggers keep the chip's numbering, so every event is empty and unflagged until the next ``trig_bx_reset``.
      - serious
      - After a core reset the count is unsynchronized until ``trig_bx_reset``. Events of triggers taken meanwhile carry the ``unsync`` flag and are counted in ``UNSYNCED``.
-     - ``core_reset`` run, triggers before and after ``trig_bx_reset``. The other runs send ``trig_bx_reset`` after every core reset. Planned.
+     - ``core_reset`` run, triggers before and after ``trig_bx_reset``. The other runs send ``trig_bx_reset`` after every core reset.
    * - R8
      - The AXI ports were timed from the mean arrival of ``axi_clk`` at the registers. With 0.5 ns in the register branch and 0.2 ns in the forwarding branch, an input with a 0.0 ns minimum delay arrives 0.3 ns earlier than timing assumes, so hold is optimistic.
      - serious
      - Port delays are given against a generated clock on ``axi_clk_out``, and the two branches are balanced.
-     - Sign-off timing in the functional mode at the fast corner. Planned.
+     - Sign-off timing of the routed top in the functional mode at the fast corner. Planned.
    * - R9
      - With the cell limit at 34,000, the size check passes a slice netlist of up to 51,000 cells, which the planned outline cannot hold.
      - not adopted
      - Synthesis settings alone move the count by half, so the limit stays at twice the estimate. The fit is held by the outline, which becomes a locked die-area goal at RTL freeze, and by the utilization measurement.
-     - First synthesis count, recorded in runs/, which sets ``CONTEXTS``. Planned.
+     - r01 (first synthesis) and r02, which set ``CONTEXTS`` = 9 at 16,934 cells after the spans of R12. The outline is fixed at RTL freeze.
    * - R10
      - The 56% utilization is not a locked limit. The sign-off figure counts the SRAMs with the cells (67% on this outline).
      - not adopted
      - The specification's definition (cells over the core less the SRAMs) is measured in CI, and the outline is fixed from it at RTL freeze.
-     - Floorplan check script. Planned.
+     - Floorplan check script, which measures 56.4% on the first routed slice (RTL of r01).
    * - R11
      - A trigger for BX c - 2 arrives in BX c with an 8-BX window and a hit delay of 7, so its range ends at BX c + 12. Index reads run at two per BX and reach BX c after two reads, before its word is written. The address still holds the word of BX c - 512, whose hits carry other timestamps, so the hits of BX c to c + 12 are missed without a flag.
      - serious
      - The issue stage reads no index word of a BX that has not ended, and the context waits. The 64-cycle first-word bound applies to triggers whose range has ended when they arrive.
-     - ``close`` run, triggers whose range ends after they arrive. Planned.
+     - ``close`` run, isolated triggers from 0 BX old, whose range ends after they arrive. ``random`` run, with a few triggers for future BXs.
+   * - R12
+     - Three triggers one BX apart arrive about 500 BX after their BX, with 8-BX windows and a hit delay of 7. Each context kept its index words in a range queue of four entries. While the oldest context took the hit reads, the queues of the younger ones were full, so they missed the shared index reads, read their words again later and were truncated near the age limit (close run on the first RTL, trigger IDs 0x47 and 0x4a).
+     - serious
+     - The hits of consecutive BXs lie one after another in the hit SRAM, so each context keeps a span per channel, the next hit address and the count of hits still to read. An index word adds its count to the span, so a context never refuses one, and each read serves every context at that BX.
+     - ``close`` run, 36 groups of three triggers one BX apart, all complete.
    * - L1
      - SRAM address and data hold is 0.85 to 0.91 ns at the slow corner (slack -0.55 ns from a flop at the pin), and delay cells are off the list.
      - lesser
      - SRAM clock pins about 0.6 ns early, unused bit masks tied high, remaining hold buffers counted in the size.
-     - Sign-off timing at the slow and fast corners. Planned.
+     - Sign-off timing of the first routed slice at the slow and fast corners, hold +0.08 ns at the fast corner. The routed top is planned.
    * - L2
      - The slice's clock latency puts its registers far from the top's mean.
      - lesser
@@ -84,74 +90,74 @@ Nothing in the last column exists yet, so every cell there is planned.
      - The slice's copy of the BX count lags the top's count.
      - lesser
      - The count is sent early by the depth of the broadcast pipeline.
-     - ``bx_reset`` run, hits in the first cycle of their BX. Planned.
+     - Every run with hit traffic, word by word, with hits in all three cycles of a BX. ``bx_reset`` run.
    * - L4
      - A periodic ``trig_bx_reset`` rewrites index words before their triggers arrive.
      - lesser
      - ``trig_bx_reset`` is expected once per run, and triggers for BXs before it expire.
-     - ``bx_reset`` run, reset in mid-traffic. Planned.
+     - ``bx_reset`` run, reset in mid-traffic with a trigger in the same cycle.
    * - L5
      - A ``trig_bx_reset`` held for several cycles stretches a BX and overflows the 2-bit hit count.
      - lesser
      - It acts on its first cycle only, at a BX boundary.
-     - ``bx_reset`` run, long pulse. Planned.
+     - ``bx_reset`` run, a pulse of 12 cycles.
    * - L6
      - Hit reads are issued without room in the cluster queue, and the registered select can run past the end of a range.
      - lesser
-     - The issue condition needs room for two words, and no read is issued past a range end.
-     - Protocol models (``make model``). ``stall`` run with full cluster queues. Planned.
+     - Each channel's cluster queue counts a claim for every read and flush in flight, and a read is issued only while a claim is free. The select looks at each span as it will stand after the cycle, so no read is issued past its end.
+     - Issue-pipeline model (fault ``cluster-room``), on the plan's range queues. ``stall`` run, contexts held behind fragments of 90 cluster words.
    * - L7
      - The latency run is not the worst case unless the matching hits are in slice 3.
      - lesser
      - Matching hits only in slice 3, in the last window BX, with a hit delay of 7.
-     - ``latency`` run. Planned.
+     - ``latency`` run, 44 cycles.
    * - L8
      - The AXI clock could stop, or run at 120 MHz, during a core reset.
      - lesser
      - The divider enable is released synchronously and is not held by the core reset.
-     - ``core_reset`` run, AXI access during the core reset. Planned.
+     - ``core_reset`` run, AXI reads during the core reset, and the testbench's check of ``axi_clk_out`` in every run.
    * - L9
      - A south strip of 0.22 mm leaves the event SRAMs' pin side 29 µm deep.
      - lesser
-     - The strip is 73 rows (0.276 mm), with a logic band of 16 rows (60.48 µm) at the pins.
-     - Floorplan check script and the first top placement. Planned.
+     - The strip is 88 rows (332.64 µm), which leaves 141.30 µm between the event SRAMs' pins and the slices.
+     - Floorplan check script (at least 60 µm) on the top placed in r03.
    * - L10
      - An index SRAM placed beside a hit SRAM faces its pins.
      - lesser
      - The index SRAM is on the slice's south edge.
-     - Floorplan check script. Planned.
+     - Floorplan check script on the slice placed in r03.
    * - L11
      - Cell area before tree and repair understates the placed slice.
      - lesser
      - Utilization is measured on the routed design.
-     - Floorplan check script. Planned.
+     - Floorplan check script, 56.4% on the first routed slice (RTL of r01).
    * - L12
      - At one hit per cycle a channel's SRAM has no idle cycle, so its reads wait for the whole burst and the in-order merge stalls behind it.
      - lesser, not adopted
      - The dual-port 512x32 SRAM has 1.9 times the area of the single-port one, and the slice sets die cost. Reads wait, no hit is lost, and the 64-cycle bound is stated for traffic without contention.
-     - ``burst`` run, no hit lost and events complete after the burst. Planned.
+     - ``burst`` run, no hit lost and events complete after the burst.
    * - L13
      - Expiry judged both in the queue and in the merge against a moving count can disagree.
      - lesser
      - Expiry is decided once, in the queue, and passed on as a flag.
-     - ``expiry`` run. Planned.
+     - ``expiry`` run, expired triggers between dispatched ones.
    * - L14
      - An asynchronous AXI reset changes configuration that the core samples in every cycle.
      - lesser
      - The AXI reset is asserted and released synchronously.
-     - ``axi_reset`` run, reset in mid-traffic. Planned.
+     - ``axi_reset`` run, reset in mid-traffic.
    * - L15
      - A trigger that arrives while the core reset is released is neither counted nor flagged.
      - lesser
      - The interface chapter states that triggers are ignored while the core is in reset, and which cycle is the first accepted.
-     - ``core_reset`` run, trigger in the first cycle after the reset. Planned.
+     - ``core_reset`` run, a trigger in the last cycle of the reset and one in the first accepted cycle.
    * - L16
      - In the 2,400-BX stall a trigger reaches the queue head at age 300 BX and waits for a context until age 1,100 BX. Checked only on reaching the head, it is dispatched, the slice computes its age modulo 1024 as 76, and hits from 1,024 BX later pass the checks.
      - lesser
      - The head is checked again in the cycle it is dispatched, so its stale bit always expires it. The interface chapter already requires this for an entry that has waited 512 BX or more.
-     - ``stall`` run, queued triggers through the 2,400-BX stall. Planned.
+     - ``stall`` run, 7 triggers held in the queue through the 2,400-BX stall.
    * - L17
      - The SRAM VDD! bars cover only the 38.8 µm next to the pin edge, and VDDARRAY! the span from 45.5 µm. Metal5 stripe pairs at a 50 µm pitch starting 25 µm from the far edge put VDD at 166 µm and 66 µm and VSS at 116 µm and 16 µm from the pin edge, so no VDD stripe crosses VDD! and that pin is left unconnected.
      - lesser
      - The grid places a VDD and a VSS stripe within each of the two spans of every SRAM.
-     - Sign-off grid and macros checks of the first routed slice and top. Planned.
+     - Sign-off grid and macros checks of the first routed slice pass. Those of the routed top are planned.

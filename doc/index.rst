@@ -8,5 +8,6 @@ imola-evb is the triggered event builder of a hybrid pixel readout chip, built o
 
    spec
    interface
+   models
    design_review
    integration

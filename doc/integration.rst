@@ -1,19 +1,22 @@
 Integration notes
 =================
 
-imola-evb is handed to chip integration as one hard block, ``imola_evb``, of 3,742.08 µm by 1,323.00 µm.
-Inside it the hardened slice ``evb_slice`` is placed four times in a row under the north edge, and the top's logic and the two event SRAMs fill a 276 µm strip along the south edge.
+imola-evb is handed to chip integration as one hard block, ``imola_evb``, of 4,214.40 µm by 1,462.86 µm (2.88 to 1).
+Inside it the hardened slice ``evb_slice`` (1,039.68 µm by 1,107.54 µm) is placed four times in a row under the north edge, 1,055.04 µm apart, and the top's logic and the two event SRAMs fill a 333 µm strip along the south edge.
 The block routes signals and its grid up to TopMetal1, and its supply pins are TopMetal1 straps.
 TopMetal2 over the block belongs to the chip's grid.
 
-None of the views below has been built yet.
-Each figure marked "to be measured" will come from the first complete build, and the run that made it will be named in runs/.
+This outline is the one placed in r03.
+It is fixed at RTL freeze from the routed utilization of the frozen slice, and the estimate in the specification, section Floorplan, gives a slice of 285 rows instead of 291, which would make the block 22.68 µm lower.
+Plan for that change until the freeze.
 
 Hand-off views
 --------------
 
 The Makefile is to build every view from a clean checkout, at both levels.
 The set follows the views that a flat chip-level analysis reads (Digital on Top methodology for MAPS, sections How to handle timing in large chips? and Full flat timing verification): a netlist, one SPEF per corner and one SDC per analysis view.
+So far the Makefile builds both levels through placement and the slice's abstract and timing views, which the top's floorplan reads.
+A first routed slice exists on an older RTL (see the specification, section Verification), and no view of the block has been built.
 
 .. list-table::
    :header-rows: 1
@@ -25,17 +28,17 @@ The set follows the views that a flat chip-level analysis reads (Digital on Top 
      - the top's layout merged with the slice's layout and the kit's SRAM layouts, pins on their drawing and pin layers
      - planned
    * - LEF abstract
-     - outline 3,742.08 µm x 1,323.00 µm, signal pins on the edges, VDD and VSS pins on TopMetal1, obstructions on Metal1 to TopMetal1
-     - planned
+     - outline 4,214.40 µm x 1,462.86 µm, signal pins on the edges, VDD and VSS pins on TopMetal1, obstructions on Metal1 to TopMetal1
+     - planned for the block; the slice's abstract is built from its placed design
    * - SDC, ``func``
      - ``core_clk`` 8.333 ns, ``axi_clk`` generated on the AXI clock gate (edges 1, 2 and 5 of ``core_clk``), a generated clock on ``axi_clk_out``, ``link_clk`` 12.5 ns asynchronous, the port budgets of the specification, the bounded link crossing
-     - planned
+     - written (the constraints of the flow)
    * - SDC, ``shift``
      - both clock ports at 40 ns, ``scan_en`` and ``test_mode`` held at 1, scan ports at 12 ns
-     - planned
+     - written (the constraints of the flow)
    * - Liberty timing model
      - one file per corner, each written with only that corner loaded: slow (1.08 V, 125 °C), typical (1.20 V, 25 °C), fast (1.32 V, -40 °C for cells, -55 °C for SRAMs)
-     - planned
+     - planned for the block; the slice's three are built from its placed design
    * - netlist
      - gate-level Verilog of the top, with ``u_slice0`` to ``u_slice3`` as instances of the slice's netlist, scan chains stitched
      - planned
@@ -43,18 +46,18 @@ The set follows the views that a flat chip-level analysis reads (Digital on Top 
      - one per corner (slow with maximum RC, fast with minimum RC, typical) for the top and for the slice
      - planned
    * - pin order
-     - the table below, as written by the floorplan script
-     - planned
+     - the table below, as the floorplan scripts place the pins
+     - placed by the floorplan scripts, not yet written out as a file
 
 The LEF abstract carries no antenna areas.
-Each input of the block gets an antenna diode beside its port buffer (planned), and you still check antennas on the merged GDS.
+Each input of the block is to get an antenna diode beside its port buffer, and you still check antennas on the merged GDS.
 
 Pin order
 ---------
 
-Pins are placed by edge in the order below, which the floorplan script writes (planned).
+Pins are placed by edge in the order below.
 Within a bus the bits go from bit 0 upward, and layers alternate between the two listed.
-Each hit pin stands directly above the slice pin that it feeds, so the top's routes into the slices do not cross.
+Each hit pin stands straight above the slice pin that it feeds, so the top's routes into the slices do not cross.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +67,7 @@ Each hit pin stands directly above the slice pin that it feeds, so the top's rou
      - Pitch and layers
    * - north, west to east
      - for each slice k, ``hit(2k)_data``, ``hit(2k)_valid``, ``hit(2k+1)_data``, ``hit(2k+1)_valid`` above the gap between its hit SRAMs (channel N carries matrix columns 64N to 64N+63)
-     - 0.96 µm, Metal2 and Metal4
+     - 1.92 µm within a slice, Metal2 and Metal4
    * - west, south to north, centred on the strip
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``core_rst_n``, ``axi_rst_n``, ``core_clk``, ``axi_clk_out``, ``s_axi_*`` in name order, ``trig_valid``, ``trig_id``, ``trig_bx``, ``trig_bx_reset``
      - 1.68 µm, Metal3 and Metal5
@@ -73,6 +76,7 @@ Each hit pin stands directly above the slice pin that it feeds, so the top's rou
      - 1.92 µm, Metal2 and Metal4
 
 The east edge has no pins.
+The west column runs from about 46 µm to 294 µm above the block's lower edge, and the link pins start at 3,940.32 µm from its west edge.
 
 Clocks
 ------
@@ -82,7 +86,7 @@ The block's insertion delay from that pin to its registers is to be measured at 
 
 Each slice has its own clock tree.
 Its insertion delay (to be measured at each corner) is read from the slice's timing views, and the top's tree reaches each slice's clock pin earlier than the top's own registers by that delay.
-The slices' registers are then clocked together with the top's registers, which flat timing confirms.
+The slices' registers are then clocked together with the top's registers, which flat timing is to confirm.
 Inside each level the SRAM clock pins are clocked about 0.6 ns (slow corner) ahead of the flops, for SRAM hold.
 You see none of this at the block's pins, but a flat analysis must keep the propagated clocks of both levels.
 
@@ -93,10 +97,10 @@ Clock the AXI master from it, and time the ``s_axi_*`` ports against it (7.5 ns 
 Power
 -----
 
-The block's VDD and VSS pins are vertical TopMetal1 straps over the whole block, including the slices' own straps.
+The block's VDD and VSS pins are vertical TopMetal1 straps over the whole block, 2.2 µm wide at a pitch of 75.36 µm with VDD and VSS half a pitch apart, including the slices' own straps.
 Connect them with horizontal TopMetal2 stripes of the chip's grid.
-The block's IR-drop analysis feeds the top from the crossings of TopMetal2 with these straps, at the stripe pitch given with the hand-off (to be fixed with the grid script).
-Within the block the static drop is budgeted at 2.0% in a slice and 1.0% in the top, 3% per rail together, counted from those crossings.
+The block's IR-drop analysis feeds the top from the crossings of TopMetal2 with these straps, at the stripe pitch of the chip's grid, which is to be agreed with the hand-off.
+Within the block the static drop is budgeted at 2.0% in a slice and 1.0% in the top, 3% per rail together, counted from those crossings, and neither has been measured yet.
 Any drop in the chip's grid above the crossings comes on top of that.
 
 What you must check flat

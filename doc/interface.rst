@@ -260,7 +260,7 @@ This first-word latency is measured for every event that has a cluster word, and
 The event buffer holds 1024 words.
 An event is kept in it until its trailer has been transferred on the link.
 When the buffer is full, the slices wait, their contexts stay busy, and new triggers fill the trigger queue and are then dropped.
-A context whose index words are overwritten while it waits closes its fragment as truncated, so a stall of any length leaves the block consistent.
+A context that waits loses the hits that are overwritten meanwhile, and its event has the ``overwritten`` flag; an index word that is overwritten before the context has read it gives the ``truncated`` flag. A stall of any length therefore leaves the block consistent.
 
 AXI4-Lite port
 --------------

@@ -19,11 +19,12 @@ Data flow
 
 Each hit channel writes its hits in arrival order into its own 512x32 SRAM.
 Once per BX the slice writes one word of its index SRAM for the BX that has just ended.
-The word holds, for each channel, the pointer of the first hit of that BX, the number of hits (0 to 3) and a lap tag.
+The word holds, for each channel, the pointer of the first hit of that BX with its lap count, and the number of hits (0 to 3).
 
 A trigger enters the trigger queue at the top.
 When each slice has a free thread context, the trigger at the head is dispatched to all four slices in the same cycle.
 In each slice it takes a context, which reads the index words of the trigger's BX range and then the hits that they point to.
+The hits of consecutive BXs lie one after another in a channel's SRAM, so the context keeps them as one span per channel, which is the address of its next hit and the number of hits still to read.
 Hits whose timestamp lies in the window are merged into 64-bit cluster words.
 Each slice returns one fragment per trigger, in trigger order, over a credit link.
 
@@ -99,59 +100,153 @@ Synthesis infers clock gates (sg13g2_slgcp_1) whose test enable is ``scan_en``.
 Slice
 -----
 
+The slice is built with ``CONTEXTS`` = 9 (r02).
+Its units are listed below in the order of the data flow.
+
 .. list-table:: Slice units
    :header-rows: 1
 
    * - Unit
      - Content
    * - hit write (two)
-     - port register, write queue, write pointer with a lap count, hit count of the current BX
+     - port register, write queue of one entry, 14-bit write pointer (9-bit address and 5-bit lap count), start pointer and hit count of the running BX, SRAM command registers
    * - index write
-     - one index word per BX with, for each channel, a 9-bit start pointer, a 2-bit count (0 to 3) and a 5-bit lap tag
+     - one index word per BX, written in the BX start cycle, with the 14-bit start pointer and the 2-bit hit count (0 to 3) of each channel, SRAM command registers, and a count of the words written since the last core reset or BX reset (at most 512)
    * - trigger receive
-     - dispatch port, context allocation and credits, local copy of the BX count
+     - port registers of the dispatch and the BX count, context allocation in dispatch order, the trigger's age, context credits (``CONTEXTS`` after a reset, then one for each freed context)
    * - context table
-     - ``CONTEXTS`` entries (planned 8, 6 to 12 accepted): trigger ID and BX, window length, hit delay, BX cursor, age countdown, pending hit ranges, flags
+     - ``CONTEXTS`` contexts, each with the trigger ID and BX, the window length, the index words still to take (W + D), a 12-bit age of the next index word, a span (14-bit next hit address and 6-bit count) per channel, an open cluster and a queue of 3 cluster words per channel, and the truncated and overwritten flags
    * - issue
-     - one index read per issue slot for the lowest BX that any context still needs, and hit reads for the oldest context that has ranges and room in its cluster queue
+     - registered index select and registered hit select, built from one-hot AND-OR trees
    * - read pipeline
-     - index and hit SRAM reads, overwrite check against the lap tag, timestamp match
+     - index and hit SRAM reads, read data registered at the SRAM pins, overwrite check against the channel's write pointer, timestamp match against the window
    * - cluster merge
-     - joins the hits of one column, BX and aligned four-row group into a cluster word with a 4-bit hit map
+     - compares the hit with the open cluster of every context, so that no multiplexer stands before the compare, and joins the hits of one column, BX and aligned four-row group into a cluster word with a 4-bit hit map
    * - fragment out
-     - per-context cluster queues, fragment end word, credit link to the top
+     - credit count and credit port register, drain of the oldest context, fragment end word, context free
 
-The index is written once per BX in a fixed phase of its three core cycles, and index reads are issued only in the other two phases.
-An index word is overwritten 512 BX after it was written.
+Index and spans
+~~~~~~~~~~~~~~~
 
-With W the window length and D the hit delay, a trigger's BX range is the arrival BXs from its BX to its BX plus W - 1 + D.
+The index is written once per BX, in the first cycle of the BX (the BX start cycle), with the word of the BX that has just ended.
+Index reads use the other two cycles.
+An index word can be read from the BX after its own until it is overwritten 512 BX later.
+
+With W the window length and D the hit delay, a trigger's BX range is the arrival BXs from its BX to its BX plus W - 1 + D, so a context takes W + D index words, 15 at most.
 D is the longest time that a hit can take from its BX to the slice.
 A hit is kept only when its own timestamp lies in the window.
 
 Index reads are issued in BX order.
-Each read fetches the lowest BX that any context still needs, and the word is written into the range queue of every context whose range holds that BX.
+Each read fetches the lowest BX that any context still needs, and every context whose next word is that BX takes the word from the same read.
 Three triggers one BX apart with W = 8 and D = 7 then need 17 index reads instead of 45.
 The issue stage reads no index word of a BX that has not ended yet, and a context whose range reaches past the current BX waits for its words.
 Without this rule the read address would hold the word written 512 BX earlier, and the hits of the trigger would be lost without a flag.
 
-A hit read reads one hit of each channel in the same cycle, since each channel has its own SRAM.
-A context is given a hit read only while its cluster queue has room for the two words that such a read can make.
-The select is registered one cycle ahead and never issues past the end of a range.
-The SRAM read data are registered at the SRAM pins before any logic.
+A context keeps no list of index words.
+The hits of consecutive BXs lie one after another in a channel's SRAM, so for each channel the context keeps a span, which is the address of its next hit and the number of hits still to read.
+An index word adds its count to the span, and its start pointer is used only while the span is empty.
+A context therefore never refuses an index word, and one read serves every context that needs that BX.
+A context starts its hit reads as soon as one of its spans holds a hit, while its later index words are still being read.
+The span count has 6 bits, for up to 45 hits (15 BX of 3 hits).
 
-The hit SRAMs and the index SRAM are single-port.
-Hits have no backpressure, so each hit write queue is deep enough that the issue stage can stop the hit reads of a channel while its queue drains.
-No hit is lost at one hit per cycle.
-At one hit per cycle a channel's SRAM has no idle cycle, so hit reads wait until the burst ends.
+Read pipelines
+~~~~~~~~~~~~~~
+
+Both selects are registered a cycle ahead, so each judges the cycle in which its read is issued.
+Each SRAM's command (enables, address and write data) comes from registers next to its pins, and its read data are registered at its pins before any logic, because the SRAM's clock-to-output is 6.45 ns at the slow corner.
+The table counts the register stages of each read from its select.
+
+.. list-table:: Read pipelines
+   :header-rows: 1
+
+   * - Stage
+     - Index read
+     - Hit read
+   * - 1
+     - select register: the lowest BX among the contexts whose next word is written and still in the index
+     - select register: the oldest context with a pending hit on a free channel and room in that channel's cluster queue, one vector per channel
+   * - 2
+     - SRAM command register, at the previous BX less the selected age; every context of that age takes the word
+     - SRAM command register at the context's next hit address, with the channel's write pointer registered beside it; the span steps
+   * - 3
+     - SRAM read
+     - SRAM read; overwrite check registered
+   * - 4
+     - read data registered at the SRAM pins
+     - read data registered at the SRAM pins
+   * - 5
+     - spans of the taking contexts updated
+     - timestamp match, merge register
+   * - 6
+     -
+     - the hit joins or opens the context's open cluster, and a closed cluster enters the cluster queue
+
+A hit read reads one hit of each channel in the same cycle when the selected context has pending hits on both, since each channel has its own SRAM.
+The hit select goes to the oldest context, in dispatch order, that can take a read, so a context that waits for a busy channel or for room does not hold up a younger one.
+The select looks at each span as it will stand after the current cycle, so it never issues a read past the end of a span.
+
+Each channel's cluster queue holds 3 words.
+Every hit read in flight and every flush of an open cluster holds a claim on an entry, and a read whose hit lies outside the window gives its claim back a cycle early.
+A read of a channel is issued only while the claims, with the read itself, stay below 3, so a closed cluster always finds a free entry.
+
+A context closes its range once it has taken its W + D index words, no index read for it is in flight, both spans are empty and no hit read for it is in flight.
+Each open cluster then enters its queue, and the fragment output sends the end word once both queues are empty.
+
+.. list-table:: Requests that meet in the slice
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - hit SRAM of a channel
+     - hit write and hit read
+     - The read issued by the issue stage takes the port, and a hit that reaches the write stage in the same cycle waits one cycle in the write queue. The issue stage issues no read of a channel while its port register or write queue holds a hit, so the queue never needs a second entry and no hit is lost. At one hit per cycle the reads of that channel wait until the burst ends.
+   * - index SRAM
+     - index write and index read
+     - No read is issued in the BX start cycle, so the write always finds the port free.
+   * - index read
+     - two or more contexts that need the same BX
+     - One read serves all of them.
+   * - index read
+     - contexts that need different BXs
+     - The lowest BX goes first. A tie goes to the lower context number, and the other contexts of that age take the same word.
+   * - hit read
+     - several contexts with pending hits
+     - The oldest context that can take the read, as above.
+   * - span of a context
+     - index word and hit read in the same cycle
+     - The count becomes the old count less the read plus the word's count. The next address steps past the read, or is loaded from the word if the span is empty after the read.
+   * - cluster queue
+     - push and pop in the same cycle
+     - Both take effect.
+   * - context
+     - allocation and free
+     - A context is allocated only after its credit has returned to the top and been spent again, so the two never meet.
+   * - fragment output
+     - cluster words of both channels and the end word
+     - Channel 0 goes first in each cycle, then channel 1, so the words of the two channels interleave as they come. The end word follows once the range is closed and both queues are empty.
+
+Ages and overwrites
+~~~~~~~~~~~~~~~~~~~
 
 The slice's copy of the BX count is sent from the top one cycle early, so that it equals the arrival BX of the hits sampled at the same edge.
-Each context keeps the age of its trigger in a countdown that is stepped by a one-bit BX tick and saturates, so the age does not wrap with the 10-bit count.
-A context whose next index word is older than 511 BX stops reading and closes its fragment as truncated.
-A hit whose SRAM entry has been overwritten since its index word was written is dropped and its fragment is flagged as overwritten.
+The trigger's age is computed once, at allocation, as the slice's BX count less the trigger BX, and this is the only compare with the full count.
+From then on each context keeps the age of its next index word in a 12-bit count, which steps up at each BX start, down at each word taken, and saturates at 4,095, so it never wraps with the 10-bit BX count.
+
+A context stops reading and closes its fragment as truncated when its next index word has been overwritten, when a BX reset arrives while it still needs words, or at allocation when the trigger is older than the index written since the last core reset or BX reset.
+Each hit read carries its 14-bit hit pointer, and the channel's 14-bit write pointer is registered beside it.
+A hit whose pointer lies more than 512 writes behind the write pointer, or a whole lap of 16,384 writes behind it, has been overwritten, so it is dropped and its fragment is flagged as overwritten.
+A context whose age has saturated treats all its hits as overwritten, because the lap count cannot have wrapped unseen in 4,095 BX (at most 12,285 hits).
 The lap tag follows the tagged circular buffer of Design and simulation of a 65 nm Macro-Pixel Readout ASIC (MPA) for the Pixel-Strip (PS) Module of the CMS Outer Tracker Detector at the HL-LHC, section Memory Gating.
 
+Fragments
+~~~~~~~~~
+
 Fragments leave in trigger order.
-Each context merges its own hits and holds its finished clusters in a small queue, and the fragment output drains the oldest context only.
+Contexts are allocated in dispatch order, and the fragment output drains them in the same order, the oldest only, one word per cycle while it holds a credit.
+It streams the cluster words as they enter the queues and never waits for the fragment to end, and the end word carries the count.
+A cluster queue keeps each cluster's BX as a 3-bit offset from the trigger BX, and the fragment output restores it.
+Sending the end word frees the context, and the slice returns a context credit to the top.
 A dispatched trigger gives one fragment from each slice, ended by a word that carries the trigger ID, the cluster count and the flags, also when no hit matched.
 
 Top
@@ -163,35 +258,78 @@ Top
    * - Unit
      - Content
    * - clock and reset
-     - AXI clock gate and forwarded clock, reset synchronizers, test-mode overrides
+     - AXI clock gate with its divider flop and the forwarded clock, reset synchronizers (the AXI one on the AXI clock), power-on synchronizers for the state that two domains share, test-mode overrides
    * - BX counter
-     - counts core cycles in threes, restarted by ``trig_bx_reset``, sent to the slices one cycle early
+     - samples ``trig_bx_reset`` with the trigger port and restarts on its first cycle, counts core cycles in threes, one broadcast register per slice
    * - trigger queue
-     - 16 triggers in arrival order, each with a sticky stale bit set on the BX tick, expiry check at the head, dispatch to all four slices
+     - port register, 16 entries with a sticky stale bit each, a head register with the expiry check on the way into it, a context credit count per slice, one dispatch register per slice
    * - fragment merge
-     - one ingress FIFO of 8 words per slice with credit return, choice of the next slice head in trigger order in one cycle
+     - per slice a link register and an ingress FIFO of 8 words of 65 bits with credit return, an order queue of 8 triggers, the walk through the slices in trigger order, an output register
    * - framer
-     - header word, cluster words of slices 0 to 3, trailer with word count, flags and CRC-16
+     - CRC-16 over the header and cluster words, word count, trailer, write register, counter events and the first-word latency
    * - event buffer
-     - two 512x64 single-port SRAMs on ``core_clk``, interleaved by word, so that a write and a read on different banks share a cycle
+     - two 512x64 single-port SRAMs on ``core_clk``, interleaved by word, reserve, write, publish, read and commit pointers, read data registered at the SRAM pins, a queue of the ends of up to 8 events in flight on the link side
    * - link crossing
-     - Gray-pointer FIFO of flops into ``link_clk``, link port
+     - FIFO of 8 words of 65 bits in flops with 4-bit Gray pointers and two-flop synchronizers, flush handshake after a reset, trailer count back to the core side, cut trailer, link port register
    * - AXI4-Lite registers
-     - configuration on ``axi_clk``, counters and the largest first-word latency on ``core_clk``
+     - configuration on ``axi_clk``, the counters and ``LATENCY_MAX`` on ``core_clk``
 
-A trigger is dispatched when all four slices hold a dispatch credit.
-The head of the queue is checked for expiry in every cycle that it waits at the head, so a head that waits for a context can still expire.
-It expires when its own BX is older than the expiry age, whatever its window (509 BX at most and by default, the index depth less the time from the check to the first index read), or when its stale bit is set.
+A trigger is written into the queue in the cycle after its port register, with the configuration in force and the state of the BX count.
+The head register is loaded in every cycle from the oldest entry and is checked for expiry on the way in, so a head that waits for a context can still expire.
+It expires when its stale bit is set, when the BX count restarts, or when its age is more than the expiry age (509 BX at most and by default, the index depth less the time from the check to the first index read).
+An entry's stale bit is set when it is written with an age of 512 BX or more, when the count restarts, and at the BX tick at which its age reaches 512, so its age never wraps with the 10-bit count.
+A live head is dispatched when every slice holds a context credit and the merge's order queue has room, and an expired head needs only the room.
+Either way the trigger is written into the order queue with its expired flag.
+The head register is idle for one cycle after each pop.
 An expired trigger gives an empty event with the expired flag and takes no context.
-Checking the waiting head matters after a long link stall, because a slice computes the age of a dispatched trigger modulo 1024.
-Expiry is decided once, in the queue, and the merge only places the empty events of expired triggers.
-The merge never expires a dispatched trigger.
+Expiry is decided once, in the queue, and the merge never expires a dispatched trigger.
 
-The credit round trip of a fragment link is seven cycles (slice output register, top input register, FIFO write, FIFO read, credit register, slice input register, credit count).
-Each ingress FIFO therefore holds 8 words, so one slice can send at full rate while the merge reads it.
+The order queue holds 8 triggers, one fewer than ``CONTEXTS``.
+With every context busy and the merge held up, dispatch can therefore wait for the order queue as well as for the credits, which costs throughput only.
 
-The counters sit on ``core_clk`` because eight channels can give eight hits in one core cycle and a 60 MHz counter would miss hits between its edges.
-The AXI read samples them over the synchronous core-to-AXI path.
+The merge takes the trigger at the head of the order queue.
+It writes the header, then the cluster words of slices 0, 1, 2 and 3, one word a cycle from the ingress FIFO of the slice in turn.
+A slice's end word is not forwarded but moves the merge to the next slice, and the end word of slice 3 gives the trailer in the same cycle.
+An expired head gives the header and then the trailer.
+The merge's output register is loaded in every cycle with a select that depends on the merge state alone, so the choice of the next word is one step from register to register.
+
+The top returns a fragment credit when the merge takes a word from the ingress FIFO.
+The credit round trip is seven cycles (credit count, credit register, slice credit register, slice credit count, fragment output register, top link register, FIFO write), so a FIFO of 8 words lets one slice send at full rate while the merge reads it.
+
+Only complete events are read from the event buffer, since the publish pointer passes an event when its trailer is written.
+The merge stops once more than 1,021 words are reserved and not yet freed, which leaves room for the words that it sends before it sees the stop.
+An event is freed when the link side reports that its trailer has been taken, so after a link reset alone the read pointer goes back to the first word not freed and the event that was cut short is sent again from its header.
+Reads wait while the link crossing has no room or while 8 events are in flight on the link side.
+
+The counters sit on ``core_clk`` because eight channels can give eight hits in one core cycle, and a 60 MHz counter would miss hits between its edges.
+The hit pulses of the eight channels are added in a register stage before the counter.
+The 32-bit hit counter adds into its low half, and the carry of the low half only selects a precomputed high half, so that the add fits in one core cycle.
+The AXI read samples the counters over the synchronous core-to-AXI path.
+
+.. list-table:: Requests that meet at the top
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - trigger queue
+     - a trigger at a full queue, and a pop in the same cycle
+     - The trigger is dropped, because the queue is judged full from its registered fill.
+   * - context credit count of a slice
+     - a returned credit and a dispatch in the same cycle
+     - The count is unchanged.
+   * - order queue
+     - a head leaving the trigger queue while the entry of the previous one is still on its way
+     - The room that the head needs counts the entry on its way.
+   * - ingress FIFO
+     - a word from the link and a pop by the merge in the same cycle
+     - Both take effect, and the credit follows the pop.
+   * - event SRAM bank
+     - write and read
+     - Words alternate between the banks. A write always takes its bank and a read of that bank waits a cycle, so a write and a read on different banks share a cycle.
+   * - counters
+     - clear and increment in the same cycle
+     - The clear wins.
 
 Latency and throughput
 ----------------------
@@ -233,41 +371,55 @@ Latency and throughput
 Hits survive their trigger while a channel averages less than about 1.02 hits per BX over the latency (512 hits in 502 BX), which is three times the average rate.
 Beyond that the lap tag flags the lost hits.
 
-The first-word latency is planned as follows for the worst case of the latency run, in which the only matching hits are in slice 3 in the last BX of an 8-BX window with D = 7.
-The figure is to be measured by that run.
+The first-word latency of the worst case of the latency run, in which the only matching hits are in slice 3 in the last BX of an 8-BX window with D = 7, follows from the register stages below.
+It counts from the edge that samples the trigger to the edge that writes the first cluster word into the event buffer.
 
-.. list-table:: First-word latency budget (planned)
+.. list-table:: First-word latency, as built
    :header-rows: 1
 
    * - Step
      - Core cycles
-   * - trigger port register, queue write and head check
-     - 2
-   * - dispatch register and slice port register
-     - 2
-   * - context allocation and first issue select
-     - 2
+   * - queue write from the trigger port register
+     - 1
+   * - head register with the expiry check
+     - 1
+   * - dispatch register
+     - 1
+   * - slice port register
+     - 1
+   * - context allocation
+     - 1
+   * - index select register
+     - 1
    * - 15 index reads at two per BX
-     - 22
+     - 22 or 23
    * - index SRAM read and pin register
      - 2
-   * - range queue write and hit read select
-     - 2
-   * - hit SRAM read and pin register
-     - 2
-   * - overwrite check, timestamp match and cluster merge
-     - 2
-   * - cluster close at the end of the range and cluster queue
-     - 2
-   * - fragment link and ingress FIFO
+   * - span update and hit select register
+     - 1
+   * - hit SRAM command register, read and pin register
      - 3
-   * - merge choice and framer
+   * - timestamp match
+     - 1
+   * - cluster opened
+     - 1
+   * - range closed, cluster into its queue
+     - 1
+   * - fragment output register
+     - 1
+   * - top link register and ingress FIFO
      - 2
-   * - event buffer write
+   * - merge output register
+     - 1
+   * - framer write register
+     - 1
+   * - event SRAM write
      - 1
    * - total
-     - 44 of 64
+     - 43 or 44 of 64
 
+The 15 index reads take 23 cycles when the first read has to wait for a BX start cycle to pass, and 22 otherwise.
+The latency run measures 44 cycles in ``LATENCY_MAX``.
 Slices 0 to 2 end their empty fragments after the same 15 index reads, so the merge has passed their end words before the cluster of slice 3 arrives.
 
 Each slice must sustain one trigger per 120 core cycles (1 MHz) with 8-BX windows.
@@ -301,9 +453,14 @@ At the average hit rate a trigger with W = 8 and D = 7 uses the shared resources
      - 80 link cycles
      - 29%
 
-A trigger holds a context for about 40 cycles, so on average a third of one context is busy, and eight contexts cover a burst of eight triggers.
+A trigger holds a context for about 40 cycles, so on average a third of one context is busy, and nine contexts cover a burst of nine triggers.
+The workload run, with triggers every 100 cycles (1.2 MHz), gives 1,199 kHz of complete events.
+
 At 23.3 words per event the 1,024-word event buffer holds 44 events, which is a link stall of about 44 µs at 1 MHz.
-A stall of 600 BX (15 µs) is therefore absorbed, while one of 2,400 BX (60 µs) fills the buffer, stops the slices, fills the trigger queue and truncates or drops triggers.
+A stall of 600 BX (15 µs) is therefore absorbed.
+One of 2,400 BX (60 µs) fills the buffer, stops the slices, fills the trigger queue, and then expires or drops triggers.
+The contexts that wait behind the stall have taken their index words at once, whatever the state of their cluster queues, so a long stall loses hits that they have not yet read rather than index words, and their events are flagged overwritten rather than truncated.
+The stall run, with stalls of 600, 2,400 and 700 BX, ends with 118 complete events, 16 flagged overwritten, 18 expired triggers, 10 dropped triggers and no truncated event.
 
 Floorplan
 ---------
@@ -311,10 +468,15 @@ Floorplan
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice's size is set by its cells at 56% utilization.
 Utilization is the standard-cell area of the routed design (fill and decap excluded) over the core area less the SRAM footprints.
-The floorplan check script measures it, and the outline is fixed at RTL freeze so that it is 56%.
+The floorplan check script measures it.
+The slice's outline is set so that the routed slice of the frozen RTL is at 56%, and it is fixed at RTL freeze and never grown after that.
 Rows are 3.78 µm high and sites 0.48 µm wide.
+
+The width comes first.
+The two hit SRAMs take 833.28 µm of it, the gap between them carries the 66 hit pins, and 2,146 sites keep the block near 3 to 1 with four slices in a row over the south strip.
+The height then follows from the cells.
+The plan's first outline (900 µm x 1,020 µm) was sized for 330,000 µm² of cells with scan and could not hold the synthesized slice, so the outline below was derived from the first synthesis, placed in r03 and routed once.
 
 .. list-table:: Slice size
    :header-rows: 1
@@ -322,58 +484,64 @@ Rows are 3.78 µm high and sites 0.48 µm wide.
    * - Item
      - Value
      - Derivation
-   * - standard cells
-     - 330,000 µm²
-     - 17,000 cells with scan, about 3,100 flops at 63.5 µm² (sg13g2_sdfrbpq_1) and 13,900 other cells at about 9.5 µm²
-   * - cells after tree and repair
-     - 380,000 µm²
-     - 330,000 µm² x 1.15
+   * - standard cells at synthesis, ``CONTEXTS`` = 9
+     - 364,200 µm²
+     - synthesis area of 603,364 µm² in r02 (16,934 cells), which includes the SRAMs, less the SRAMs
    * - SRAMs
      - 239,160 µm²
      - 3 x 416.64 µm x 191.34 µm
-   * - free area at 56%
-     - 678,600 µm²
-     - 380,000 µm² / 0.56
-   * - core area needed
-     - 917,800 µm²
-     - 678,600 µm² + 239,160 µm²
+   * - growth from synthesis to the routed slice
+     - 1.335
+     - first routed slice, 504,360 µm² of routed cells against 377,843 µm² at synthesis (617,003 µm² less the SRAMs, r01), for scan flops, repair, clock tree and hold buffers
+   * - routed cells at ``CONTEXTS`` = 9 (estimate)
+     - 486,200 µm²
+     - 364,200 µm² x 1.335
    * - core width
-     - 900.00 µm (1,875 sites)
-     - two hit SRAMs (2 x 416.64 µm) and a 66.72 µm gap that carries the 66 hit wires
-   * - core height
-     - 1,020.60 µm (270 rows)
-     - 917,800 µm² / 900 µm, rounded up to whole rows
-   * - outline
-     - 909.60 µm x 1,028.16 µm
+     - 1,030.08 µm (2,146 sites)
+     - as above
+   * - core height, as built
+     - 1,099.98 µm (291 rows)
+     - r03
+   * - outline, as built
+     - 1,039.68 µm x 1,107.54 µm
      - core and a margin of 4.80 µm (10 sites) on the sides and 3.78 µm (one row) at the top and bottom
-   * - logic band
-     - 637.92 µm
-     - core height less two SRAM heights (2 x 191.34 µm)
-   * - utilization of this outline
-     - 55.9%
-     - 380,000 µm² / (918,540 µm² - 239,160 µm²)
+   * - core less the SRAMs
+     - 893,907 µm²
+     - 1,030.08 µm x 1,099.98 µm less 239,160 µm²
+   * - utilization of the first routed slice
+     - 56.4%
+     - 504,360 µm² / 893,907 µm², on the RTL of r01 (eight contexts, range queues)
+   * - utilization at ``CONTEXTS`` = 9 (estimate)
+     - 54.4%
+     - 486,200 µm² / 893,907 µm²
+   * - core height for 56% at ``CONTEXTS`` = 9 (estimate)
+     - 1,077.30 µm (285 rows)
+     - (486,200 µm² / 0.56 + 239,160 µm²) / 1,030.08 µm = 1,075.06 µm, rounded up to whole rows
 
-Each 10,000 µm² of cells moves the utilization by 1.5 points.
-If scan, tree and repair add 20% instead of 15%, the same outline is at 58.3%, which is why the first synthesis count sets the outline.
-Counting the SRAMs with the cells, as the sign-off figure does, gives 67% on this outline.
+With the spans and a ninth context the synthesized slice is about 13,600 µm² smaller than in r01, so the outline as built is now about 1.6 points under 56%.
+It stays as built until RTL freeze.
+Then the routed utilization of the frozen RTL sets the row count (285 rows by the estimate above), and the block outline follows from it.
+Each 10,000 µm² of cells moves the utilization by 1.1 points on this outline.
+Counting the SRAMs with the cells, as the sign-off figure does, gives 66% for the first routed slice.
 
-The two hit SRAMs lie side by side along the north edge, channel 2k (``u_hit_ram0``) to the west and channel 2k+1 (``u_hit_ram1``) to the east, flush with the core's corners.
-The hit pins enter through the gap between them at a pitch of 0.96 µm, and the hit port registers and write units sit just south of the gap.
-The index SRAM ``u_index_ram`` lies in the middle of the south edge with its pins facing north.
-The issue logic, context table, read pipeline and cluster merge fill the band between them, with the SRAM output registers at the pins.
-Cells in the first 15 µm in front of each SRAM's pins are held to half density, to leave room for the pin wiring.
+The two hit SRAMs lie side by side along the north edge, unturned (R0) with their pins facing south, channel 2k (``u_hit_ram0``) to the west and channel 2k+1 (``u_hit_ram1``) to the east, flush with the core's corners.
+The 196.80 µm gap between them carries the 66 hit pins at a pitch of 1.92 µm (125 µm), and the hit port registers and write units sit just south of it.
+The index SRAM ``u_index_ram`` lies in the middle of the south edge, mirrored (MX) with its pins facing north.
+The issue logic, context table, read pipeline and cluster merge fill the 717.30 µm band between them, with the SRAM pin registers at the pins.
+Each SRAM has a halo of 2.88 µm by 3.78 µm, and the cells in the first 15.12 µm in front of its pins are held to half density to leave room for the pin wiring.
 
-The other slice pins are on the south edge at a pitch of 2.88 µm, in the 241.7 µm on either side of the index SRAM.
-The dispatch, BX, configuration, status, scan and reset pins are to the west, with the clock pin nearest the SRAM, and the fragment link is to the east.
+The other slice pins are on the south edge at a pitch of 2.88 µm, in the 306.72 µm on either side of the index SRAM.
+The 50 dispatch, BX, configuration, status, scan and reset pins take 141 µm to the west, with the clock pin nearest the SRAM, and the 67 pins of the fragment link take 190 µm to the east.
+All slice pins alternate between Metal2 and Metal4.
 
-The data pins of a 512x32 SRAM are spread along the whole pin edge (3 µm to 413 µm), and the address and control pins sit near its middle (192 µm to 225 µm).
-The read data registers are therefore placed in a row along the pin edge, and the address and control logic near the middle.
+The data pins of a 512x32 SRAM are spread along the whole pin edge (3 µm to 413 µm), and the address and control pins sit near its middle (192 µm to 225 µm), so the pin registers of the read data spread along the whole pin edge.
 
 Block outline
 ~~~~~~~~~~~~~
 
-The slices stand in a row under the north edge, slice 0 at the west, at a pitch of 933.12 µm.
-That pitch is twelve periods of the 77.76 µm TopMetal1 strap pitch, so the straps of all four slices line up with the top's straps, and it leaves channels of 23.52 µm between the slices.
+The slices stand in a row under the north edge, slice 0 at the west, at a pitch of 1,055.04 µm.
+That pitch is the first multiple of the 75.36 µm TopMetal1 strap pitch above the slice width (14 periods), so the straps of all four slices line up with the top's straps, and it leaves channels of 15.36 µm between the slices, within the 30 µm limit.
+The channels and the space beside the slices hold no rows, so they stay plain.
 
 .. list-table:: Block size
    :header-rows: 1
@@ -381,39 +549,40 @@ That pitch is twelve periods of the 77.76 µm TopMetal1 strap pitch, so the stra
    * - Item
      - Value
      - Derivation
-   * - slice row
-     - 3,708.96 µm
-     - 3 x 933.12 µm + 909.60 µm
+   * - slice pitch
+     - 1,055.04 µm
+     - 14 x 75.36 µm
+   * - channel
+     - 15.36 µm
+     - 1,055.04 µm - 1,039.68 µm
    * - core width
-     - 3,732.48 µm
-     - slice row and an 11.76 µm gap on the west and east
-   * - north gap
-     - 11.34 µm (3 rows)
-     - rows for the top's 264 hit port buffers (3,830 µm² in 42,300 µm², 9%)
+     - 4,204.80 µm
+     - 3 x 1,055.04 µm + 1,039.68 µm
    * - south strip
-     - 275.94 µm (73 rows)
-     - event SRAM (191.34 µm), its 3.78 µm halo, a logic band of 16 rows (60.48 µm) and 20.34 µm under the slices
+     - 332.64 µm (88 rows)
+     - event SRAM (191.34 µm) and a band of 141.30 µm between its pin edge and the slices
+   * - north gap
+     - 15.12 µm (4 rows)
+     - rows above the slices' halo for the top's hit port buffers
    * - core height
-     - 1,315.44 µm
-     - 275.94 µm + 1,028.16 µm + 11.34 µm
+     - 1,455.30 µm
+     - 332.64 µm + 1,107.54 µm + 15.12 µm
    * - outline
-     - 3,742.08 µm x 1,323.00 µm
+     - 4,214.40 µm x 1,462.86 µm
      - core and the same margins as the slice
    * - area and aspect
-     - 4.95 mm², 2.83 to 1
-     - 3,742.08 µm x 1,323.00 µm
+     - 6.17 mm², 2.88 to 1
+     - 4,214.40 µm x 1,462.86 µm
 
-The logic band holds the event SRAMs' pin registers (about 140 flops and the tie cells per SRAM, about 25 µm deep at 56%).
-The wires between the west end, the slices, the merge and the link crossing run horizontally above the event SRAMs.
-The busiest cut is just east of the merge, with about 320 wires: the fragment links of slices 2 and 3 (134), the dispatch and BX broadcast (38), about 20 other slice ports, the write data of ``u_event_ram1`` (64) and the read data of ``u_event_ram0`` on their way to the link crossing (64).
-The band and the space under the slices give 385 Metal3 and Metal5 tracks, and Metal5 over the SRAM between its grid stripes about 410 more, so the cut takes about 40% of them.
-These counts are estimates, and the first top placement confirms the band.
-At 0.22 mm the strip would leave the pin side 29 µm deep, which holds the registers but little of the wiring.
+The block outline follows the slice's, so it is fixed with it at RTL freeze.
+The floorplan check asks for at least 60 µm between the event SRAMs' pins and the slices, and the strip gives 141.30 µm.
+In r03 the top's own cells were placed at 490,507 µm², 40.4% of the core that the slices and event SRAMs leave, so the strip height is set by the band at the event SRAMs' pins and by the wiring along the strip, not by area.
 
-The top's 13,000 cells of logic take about 290,000 µm² after tree and repair, or 40% of the 730,000 µm² that the strip leaves beside the event SRAMs.
-The strip height is therefore set by the pin band and not by area.
-
-From west to east the strip holds the trigger queue, BX counter, registers, and clock and reset logic behind the west pins, then ``u_event_ram0``, the ingress FIFOs, merge and framer in a 240 µm gap at the middle where the four fragment links meet, then ``u_event_ram1``, then the link crossing with the link port below it on the south edge.
+The event SRAMs lie side by side on the south edge, mirrored (MX) with their pins facing north.
+``u_event_ram0`` starts 120 µm east of the middle of the core, which leaves the middle of the strip, where the four fragment links meet, to the merge, and ``u_event_ram1`` follows it to 3,801.76 µm.
+The link port is on the south edge east of ``u_event_ram1``, next to the link crossing, and the trigger and AXI ports are on the west edge beside the strip.
+The core reset synchronizer is held at the middle of the strip, so that its tree reaches the slices at both ends over at most half the block's width.
+The other units of the top are placed freely in the strip.
 
 .. list-table:: Block pins
    :header-rows: 1
@@ -423,21 +592,20 @@ From west to east the strip holds the trigger queue, BX counter, registers, and 
      - Count
      - Layers
    * - north
-     - ``hit0_*`` to ``hit7_*`` in matrix column order, channel 0 at the west, each directly above the slice pin that it feeds
+     - ``hit0_*`` to ``hit7_*`` in matrix column order, channel 0 at the west, each straight above the slice pin that it feeds (1.92 µm apart within a slice)
      - 264
-     - Metal2, Metal4
+     - Metal2, Metal4, as the slice pin below
    * - west
-     - ``scan_in``, ``scan_out`` (24), ``scan_en``, ``test_mode``, ``core_rst_n``, ``axi_rst_n``, ``core_clk``, ``axi_clk_out``, ``s_axi_*`` (98), ``trig_*`` (20), at a pitch of 1.68 µm beside the strip
+     - ``scan_in``, ``scan_out`` (24), ``scan_en``, ``test_mode``, ``core_rst_n``, ``axi_rst_n``, ``core_clk``, ``axi_clk_out``, ``s_axi_*`` (98), ``trig_*`` (20), at a pitch of 1.68 µm, centred beside the strip
      - 148
      - Metal3, Metal5
    * - south
-     - ``link_clk``, ``link_rst_n``, ``link_*`` (67), at a pitch of 1.92 µm east of ``u_event_ram1``
+     - ``link_clk``, ``link_rst_n``, ``link_*`` (67), at a pitch of 1.92 µm, centred east of ``u_event_ram1``
      - 69
      - Metal2, Metal4
 
-The 148 west pins take 247 µm of the strip's 276 µm.
-On a slice, the 66 hit pins take 63 µm of the 66.72 µm gap, the 50 west pins 141 µm and the 67 east pins 190 µm of the 241.7 µm on either side of the index SRAM.
-The clock enters on the west edge, about 3.2 mm from the clock pin of slice 3, and the top's tree covers that distance ahead of the slices' own trees.
+The west pins take 249 µm of the strip's 333 µm.
+The clock enters on the west edge, about 3.4 mm from the clock pin of slice 3, and the top's tree covers that distance ahead of the slices' own trees.
 
 .. list-table:: SRAM placement
    :header-rows: 1
@@ -455,14 +623,13 @@ The clock enters on the west edge, about 3.2 mm from the clock pin of slice 3, a
      - MX
      - north
    * - ``u_event_ram0``, ``u_event_ram1``
-     - top, south edge, either side of the merge
+     - top, south edge, side by side east of the merge
      - MX
      - north
 
 All SRAMs stay unturned (R0, MX, MY or R180).
 Their supply pins are vertical Metal4 bars, and only the horizontal Metal5 stripes can cross them.
 Turned by 90 degrees the bars would run parallel to the stripes and could not be joined to the grid.
-The channels between and beside the slices are kept clear of the top's cells.
 
 Power grid and IR drop
 ----------------------
@@ -478,13 +645,16 @@ Both VDD! and VDDARRAY! connect to VDD.
 The grid must therefore place at least one VDD and one VSS Metal5 stripe within the 38.8 µm span and within the array span of each SRAM.
 A plain stripe pitch does not guarantee this. A pitch of 50 µm that starts 25 µm from the far edge puts only VSS in the 38.8 µm span and leaves VDD! unconnected.
 
-The TopMetal1 straps are 2.2 µm wide at a pitch of 77.76 µm, with VDD and VSS half a pitch apart.
-The slices stand twelve strap periods apart, so the top's straps continue those of all four slices.
+The TopMetal1 straps are 2.2 µm wide at a pitch of 75.36 µm, with VDD and VSS half a pitch apart.
+The slices stand 14 strap periods apart, so the top's straps continue those of all four slices, and the top joins each strap that stops within 10 µm of a slice edge to the slice's strap pin.
+A VSS strap in each channel between the slices feeds the rails of the north gap without passing through a slice.
 The Metal5 stripes over the SRAMs are 2 µm wide, in VDD and VSS pairs at a 40 µm pitch that starts 10 µm from the SRAM's lower edge.
-This puts a VDD stripe at 10 µm in an R0 SRAM and at 170 µm in an MX SRAM, both inside the VDD! span, and the grid and macros checks of the first routed slice and top will confirm it.
+This puts a VDD stripe at 10 µm in an R0 SRAM and at 170 µm in an MX SRAM, both inside the VDD! span.
+The grid and macros checks of the first routed slice pass, and the top's are to be measured.
 
 The static drop of 3% per rail is split because the drops of the two levels add.
 A slice is judged from its TopMetal1 pins as ideal sources, and the top from feed points at the crossings of the chip grid's TopMetal2 with the block's TopMetal1.
+Neither drop has been measured yet.
 
 .. list-table:: IR-drop budget per rail
    :header-rows: 1
@@ -542,7 +712,7 @@ Every slice port but the clock is registered at the top or, for the hits, comes 
 The other ports run at most 2.8 mm across the strip to the trigger queue, the registers or the merge, and clock-to-output with about 0.4 ns per millimetre of buffered wire at the slow corner takes 1.7 ns.
 One budget of 4.0 ns covers all of them.
 
-.. list-table:: Slice port budgets (initial, confirmed by flat timing)
+.. list-table:: Slice port budgets (initial, to be confirmed by flat timing)
    :header-rows: 1
 
    * - Slice ports
@@ -626,11 +796,11 @@ Each timing exception has a written reason.
 * The reset inputs are bounded in the same way, because they are asserted asynchronously and released through synchronizers.
 * In shift mode ``scan_en`` and ``test_mode`` are held at 1 by case analysis, and in functional mode at 0.
 
-No multicycle path is planned.
+The constraints hold no multicycle path.
 A multicycle or false path inside one clock would need a proof or a testbench assertion.
 
-Known risks and the planned answer
-----------------------------------
+Known risks and the answer as built
+-----------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -638,79 +808,161 @@ Known risks and the planned answer
    * - Risk
      - Answer
    * - four 64-bit fragment links converging on the merge's one-cycle choice
-     - registers at both ends of each link, merge at the middle of the strip, ingress FIFOs of 8 words that cover the credit round trip
+     - registers at both ends of each link, ingress FIFOs of 8 words that cover the credit round trip, a merge output register whose select depends on the merge state alone, the merge at the middle of the strip. The r03 trial route of the top shows 74 tracks over capacity, all where the read data of ``u_event_ram0`` cross the third ingress FIFO.
    * - hit-buffer read paths around SRAM strips that block Metal1 to Metal4
-     - read data registered at the SRAM pins, SRAM pins facing the logic, cells held to half density in front of the pins, SRAM clocks 0.6 ns early
+     - read data registered at the SRAM pins, SRAM pins facing the logic, cells held to half density in front of the pins, SRAM clocks 0.6 ns early. The worst placed path of the slice in r03 is the read data of ``u_hit_ram1`` into its pin register, at +1.01 ns.
    * - running BX count fanned out to every context's window compare
-     - each context counts down its remaining BXs on a one-bit BX tick, so only the issued context is compared with the full count
+     - the trigger's age is compared with the full count once, at allocation. Each context then steps a saturating age at each BX start, and the timestamp match uses the trigger BX of the one context in the read pipeline.
    * - context select without drive-1 compound cells at 56% utilization
-     - select registered one cycle ahead, built from one-hot AND-OR trees of the remaining cells
+     - both selects registered one cycle ahead and built from one-hot AND-OR trees, pairwise age compares for the index select and the oldest pointer for the hit select. In r03 the issue select from a context's age is the worst logic path of the slice, at +1.57 ns (24 cells, RTL of r01).
 
 Verification
 ------------
 
+Testbench
+~~~~~~~~~
+
 The reference model and this specification come before the RTL.
 The reference model computes each event (words, flags, word count and CRC), the counters and ``LATENCY_MAX`` from the hits, triggers, configuration and resets, by the rules of the interface chapter.
 The self-checking top-level testbench is written from the specification by someone other than the RTL's author, and it compares every word at the link port with the model.
-Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog, and all runs together stay under 40 s.
+Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
+The slice is tested in place, through the top.
+The testbench sends ``trig_bx_reset`` after every core reset, except where a run tests the unsynchronized count.
 
-.. list-table:: Testbench runs (planned)
+All twelve runs pass with seed 1, in the simulator and in the sign-off bench check of both levels.
+The results below are the runs' own summary lines.
+
+.. list-table:: Testbench runs
    :header-rows: 1
 
    * - Run
      - Stimulus
-     - What it shows
+     - What it checks
+     - Result
    * - ``workload``
-     - triggers every 100 core cycles, 8-BX windows, average hit rate on all channels
-     - throughput, printed as ``FIGURE event_rate_khz`` (complete events, neither truncated nor expired, at the link port, at least 1,000 kHz), and the activity for power
+     - triggers every 100 core cycles, 8-BX windows, hit delay 7, average hit rate on all channels
+     - throughput, printed as ``FIGURE event_rate_khz`` (complete events at the link port, at least 1,000 kHz), and the activity for power
+     - 160 events, all complete, 1,199 kHz
    * - ``random``
-     - triggers at random spacing with a mean of 120 cycles
+     - triggers at random spacing with a mean of 120 cycles, a few late and future ones
      - no truncated event
+     - 120 events, all complete
    * - ``latency``
-     - isolated triggers, matching hits only in slice 3 in the last window BX, D = 7
+     - isolated triggers whose only matching hits are in slice 3 in the last window BX, D = 7
      - ``FIGURE first_word_latency_cycles`` from ``LATENCY_MAX``, at most 64
+     - 8 events, all complete, 44 cycles
    * - ``burst``
-     - hits at one per cycle, on all eight channels in the same and in alternate cycles
+     - one hit per cycle on all eight channels for 30 BX, then in alternate cycles for 20 BX
      - no hit lost, events complete after the burst, ``HITS`` exact
+     - 11 events, all complete
    * - ``close``
-     - three triggers one BX apart, and triggers whose range ends after they arrive
-     - complete events, with no hit missed while the index words are written
+     - 36 groups of three triggers one BX apart in all three phases, 1-BX and 8-BX triggers aged 507 BX in each phase, isolated triggers aged 0 to 1,000 BX
+     - complete events up to the expiry age, expiry above it
+     - 141 events, 136 complete and 5 expired
    * - ``expiry``
-     - trigger bursts into expiry and queue overflow, 1-BX and 8-BX triggers at the expiry age in each BX phase
+     - trigger bursts mixing old and recent BXs, an expiry age of 60, a write above 509, queue overflow behind a stalled link
      - expired and dropped flags and counters
+     - 55 events, 29 complete and 26 expired, 24 triggers dropped
    * - ``stall``
-     - link stalls of 600 BX and 2,400 BX with triggers in flight and queued
-     - no hit accepted across a count wrap, truncation and expiry as specified
+     - link stalls of 600, 2,400 and 700 BX with triggers in flight and queued, contexts held by fragments of 90 cluster words, heavy hit traffic during the stall
+     - no hit accepted across a count wrap, stale queue entries expired, hits lost only with a flag
+     - 152 events, 118 complete, 16 overwritten and 18 expired, 10 triggers dropped
    * - ``core_reset``
-     - core reset alone in mid-event and mid-traffic, AXI access during it, trigger and hits in the first cycle after it, triggers before and after ``trig_bx_reset``
-     - cut trailer, unsync flag, AXI clock running
+     - core reset alone in mid-event, while events stream and while the link is idle, AXI reads during it, trigger and hits around its release, triggers before and after ``trig_bx_reset``
+     - cut trailer, unsync flag, AXI clock running, first accepted cycle
+     - 40 events, 36 complete, 3 expired, 1 truncated and 1 cut
    * - ``link_reset``
-     - link reset alone in mid-event, transfer in the first cycle after it
+     - link reset alone in mid-event, with a word waiting for ready and between events, ready in the first cycle after it
      - event sent again from its header, no event lost
+     - 30 events, all complete, 2 sent again
    * - ``axi_reset``
-     - AXI reset alone in mid-traffic, access in the first cycle after it
+     - AXI reset alone with triggers in flight, a read in the first cycle after it
      - defaults restored, dispatched triggers keep their configuration
+     - 22 events, all complete
    * - ``config``
-     - changes of window, hit delay, enables, expiry age and counter clear
+     - changes of window, hit delay, enables and expiry age, late hits, a write and a read of one register in the same cycle, hits on all eight channels in one cycle, counter clear
      - each trigger uses the configuration sampled with it
+     - 48 events, 46 complete and 2 expired
    * - ``bx_reset``
-     - ``trig_bx_reset`` in mid-traffic, a long pulse, hits in the first cycle of each BX
+     - ``trig_bx_reset`` in mid-traffic with a trigger in the same cycle, a 12-cycle pulse
      - BX numbering, expiry of old triggers, truncation of open ranges
+     - 30 events, 27 complete, 1 expired and 2 truncated
 
-The testbench sends ``trig_bx_reset`` after every core reset, except where a run tests the unsynchronized count.
+Protocol models
+~~~~~~~~~~~~~~~
 
-Two Murphi models check the protocols before their RTL is written, and ``make model`` runs them outside CI.
-The first covers the messages of the credit links (dispatch credits, fragment words and credits) with the ordered merge and expiry, and treats a message that a state does not expect as an error.
-The second follows the slice's issue pipeline cycle by cycle with its context table, range queues and write queues, and only the stalls and bypasses stated here.
-Both check ownership (no word without a credit), data, order and deadlock, at the smallest size at which requests collide.
-Both models are planned. Their findings, the choices made while writing them and what they leave out will be added to this specification, and each counterexample becomes a testbench case.
+Two Murphi models, given in the protocol models chapter, check the protocols at the smallest size at which requests collide, and ``make model`` runs them outside CI.
+The credit model follows the messages of the credit links with the trigger queue's expiry and the ordered merge, and passes with liveness.
+The issue-pipeline model follows the slice's issue pipeline cycle by cycle and passes.
+Each check was seen to fail on a fault put back into a copy of its model (``make model-faults``).
+
+The models forced the following rules, which the chapter numbers and which the RTL follows except as noted after the list.
+
+* The merge takes its order from an order queue that holds every trigger leaving the trigger queue, dispatched or expired, and the trigger queue dispatches or expires only while that queue has room.
+* Expiry is judged as the head leaves the queue, never in the merge.
+* Each credit grantor keeps one count of credits owed per link, loaded with the full count at reset, and sends one pulse a cycle while it is not zero. The top returns a fragment credit when the merge takes the word, not when the word arrives. A core reset clears the link registers at both ends with the counters.
+* The selects are registered a cycle ahead and judge the cycle of the SRAM access, so no index read falls in the write cycle.
+* A channel is busy while its port register or write queue holds a hit, and a hit read of a busy channel waits.
+* The select updates what it reserves in the cycle in which it selects, so the next select never repeats a read or reads past the end.
+* Cluster room counts every read and close in flight.
+* The close follows the last hit read and waits for the index reads in flight.
+* The fragment output streams the cluster words and never waits for the fragment to end.
+* A hit read goes to the oldest context that can take it.
+
+Three points differ.
+
+* The order queue holds 8 triggers, while the chapter asks for more than ``CONTEXTS`` so that dispatch never waits for it (see Top).
+* The issue-pipeline model was written with the plan's range queues, which the spans replaced after the close run (row R12 of the design review), so its rules on range-queue room no longer apply and it does not yet cover the spans.
+* In the RTL a truncated context takes no more index words, but a word already in flight still adds its hits to the spans, whereas the model drops it.
+
+The protocol models chapter turns each counterexample into a testbench scenario.
+Those stated at slice level need a testbench of the slice alone, which does not exist, and they are planned.
+
+Sign-off so far
+~~~~~~~~~~~~~~~
 
 Sign-off is the ``signoff`` command, configured for the slice and for the top with the limits of this specification.
-CI runs the lock, design and testbench checks on every landing (with mutants from the first passing testbench and coverage from RTL freeze), the flow through the slice's global placement, the equivalence proof of that netlist, the early checks on both levels, and the floorplan check script.
-The floorplan check script holds the placed design to the floorplan and scan targets (utilization by the definition above, keep-outs, pin sides, SRAM orientation, chains and routing layers).
-``make signoff`` rebuilds both levels from a clean checkout and runs the command together with the project's scripts: a scan shift simulation through all 12 chains, a short four-state simulation in which no control output is unknown after reset, and flat timing of the four slices and the top.
 
-Nothing of the above has run yet.
+.. list-table::
+   :header-rows: 1
+
+   * - Level and design
+     - Checks
+     - Result
+   * - slice, RTL of this specification
+     - lock, design, bench
+     - pass, 12 runs through the top
+   * - slice, RTL of this specification
+     - coverage
+     - lines 100% (422 of 422), branches 100% (128 of 128)
+   * - slice, RTL of this specification
+     - mutants
+     - 28 of 30 caught (93.3%), control 19 of 20 (95%)
+   * - top, RTL of this specification
+     - lock, design, bench
+     - pass, 12 runs, with the figures of the table above
+   * - top, RTL of this specification
+     - coverage
+     - lines 100% (989 of 989), branches 99.7% (366 of 367)
+   * - top, RTL of this specification
+     - mutants
+     - 26 of 30 caught (86.7%, 2 more proved equivalent, 3 set aside by rule), control 19 of 20 (95%)
+   * - slice, first routed layout on the RTL of r01 (eight contexts, range queues)
+     - placement, structure, grid, antennas, macros, routing, parasitics, corners, slack, electrical, equivalence, crossings, constraints, clocks, DRC, LVS
+     - pass, setup +1.25 ns, hold +0.08 ns at the fast corner, DRC 0, LVS clean, 504,360 µm² of cells
+
+In the run on the routed slice the checks that need the testbench (bench, coverage, mutants, gate-level simulation, power and IR drop) did not run, because the slice's sign-off configuration did not yet name the top's event SRAMs, which the testbench instantiates.
+They are therefore still to be measured on a routed slice, as are the routed top, flat timing of the four slices and the top, the scan shift simulation through all 12 chains and the four-state simulation after reset.
+
+The following misses are open and wait for better tests.
+
+* Slice mutants that survive: the words-left term of a context's range close, the written-word term of its index eligibility, and (control) bit 9 of its age in the index-age test. The last one shows that no run truncates a context at the index age limit, because with spans a waiting context takes its words at once, and the stall run ends without a truncated event.
+* Top mutants that survive: bit 4 of a slice's fragment credit count, the core-reset term of the power-on reset of the link crossing, one pairwise age compare of a slice's index select, the busy term of the oldest context's select, and (control) the AXI divider's enable flop without its reset.
+* Branch not covered: the carry of the hit counter's low half into its high half, which needs 65,536 hits.
+
+CI runs, on every landing, the lock, design, testbench and mutant checks of both levels, the slice flow through placement with the equivalence proof of its netlist and the floorplan checks, the off-list cell checks and the equivalence proofs of both synthesized netlists, the top's placement and floorplan check, and the early checks on both placed levels.
+The floorplan check script holds the placed design to the floorplan and scan targets (utilization by the definition above, keep-outs, pin sides, SRAM orientation, chains and routing layers), and it refuses a slice with a turned index SRAM and a flop without scan (r03).
+``make signoff`` rebuilds both levels from a clean checkout and runs the command together with the project's scripts: a scan shift simulation through all 12 chains, a short four-state simulation in which no control output is unknown after reset, and flat timing of the four slices and the top.
 A figure of this specification that is not derived here is to be measured, and each run that decides something is recorded in runs/.
 
 References
