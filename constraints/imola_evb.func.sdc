@@ -62,12 +62,6 @@ set_output_delay {*}$link -min 0.000 [get_ports {link_data* link_valid link_last
 set_input_delay {*}$link -max 5.000 [get_ports link_ready]
 set_input_delay {*}$link -min 0.000 [get_ports link_ready]
 
-# Resets
-set_input_delay {*}$core -max 4.200 [get_ports {core_rst_n axi_rst_n}]
-set_input_delay {*}$core -min 0.000 [get_ports {core_rst_n axi_rst_n}]
-set_input_delay {*}$link -max 4.200 [get_ports link_rst_n]
-set_input_delay {*}$link -min 0.000 [get_ports link_rst_n]
-
 # Scan ports, chain 11 on the link clock
 set core_scan_in [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
     scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
@@ -83,7 +77,10 @@ set_output_delay {*}$link -max 4.200 [get_ports {scan_out[11]}]
 set_output_delay {*}$link -min 0.000 [get_ports {scan_out[11]}]
 
 # Resets are asserted asynchronously and released through two-flop synchronizers, so their inputs get a
-# bound of one core period in place of a clocked check, and no hold check.
+# bound of one core period in place of a clocked check, and no hold check. The bound counts from the
+# pin, so their input delay is zero at the clock's edge, without the registers' clock latency.
+set_input_delay 0.000 -clock core_clk [get_ports {core_rst_n axi_rst_n}]
+set_input_delay 0.000 -clock link_clk [get_ports link_rst_n]
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n link_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n link_rst_n}]
 

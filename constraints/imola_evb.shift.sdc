@@ -55,7 +55,7 @@ set_output_delay {*}$link -max $budget_max [get_ports {scan_out[11]}]
 set_output_delay {*}$link -min $budget_min [get_ports {scan_out[11]}]
 
 # Functional ports, quiet in shift but timed alike
-set core_inputs [get_ports {hit*_data* hit*_valid trig_* core_rst_n axi_rst_n}]
+set core_inputs [get_ports {hit*_data* hit*_valid trig_*}]
 set_input_delay {*}$core -max $budget_max $core_inputs
 set_input_delay {*}$core -min $budget_min $core_inputs
 set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready
@@ -66,13 +66,16 @@ set_input_delay -clock axi_clk_out -max $budget_max $axi_inputs
 set_input_delay -clock axi_clk_out -min $budget_min $axi_inputs
 set_output_delay -clock axi_clk_out -max $budget_max $axi_outputs
 set_output_delay -clock axi_clk_out -min $budget_min $axi_outputs
-set_input_delay {*}$link -max $budget_max [get_ports {link_ready link_rst_n}]
-set_input_delay {*}$link -min $budget_min [get_ports {link_ready link_rst_n}]
+set_input_delay {*}$link -max $budget_max [get_ports link_ready]
+set_input_delay {*}$link -min $budget_min [get_ports link_ready]
 set_output_delay {*}$link -max $budget_max [get_ports {link_data* link_valid link_last}]
 set_output_delay {*}$link -min $budget_min [get_ports {link_data* link_valid link_last}]
 
 # Resets are asserted asynchronously and released through two-flop synchronizers, so their inputs get a
-# bound of one functional core period in place of a clocked check, and no hold check.
+# bound of one functional core period in place of a clocked check, and no hold check. The bound counts
+# from the pin, so their input delay is zero at the clock's edge, without the registers' clock latency.
+set_input_delay 0.000 -clock core_clk [get_ports {core_rst_n axi_rst_n}]
+set_input_delay 0.000 -clock link_clk [get_ports link_rst_n]
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n link_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n link_rst_n}]
 

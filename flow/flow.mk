@@ -1,27 +1,41 @@
-# Layout flow through placement
+# Layout flow
 
 PNR ?= openroad
 OPENROAD ?= openroad
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_THREADS ?= 4
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
+
+# Hooks and tree options of the router, named as in the kit flow and set by the make include
+FLOW_HOOK_NAMES := SET_RC_TCL PRE_CTS_TCL POST_CTS_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
+    PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
+export $(FLOW_HOOK_NAMES) CTS_ARGS
+FLOW_HOOK_FILES = $(foreach name,$(FLOW_HOOK_NAMES),$($(name)))
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 FLOW_CELLS := build/cells/dont_use.txt
 FLOW_COMMON := flow/lib/open.tcl $(FLOW_CELLS)
 SLICE_VIEWS := build/evb_slice/views/evb_slice.lef \
     $(foreach corner,slow typ fast,build/evb_slice/views/evb_slice_$(corner).lib)
 
-.PHONY: floorplan-slice global-slice place-slice views-slice check-floorplan-slice check-floorplan-refusal \
-    floorplan-top global-top place-top check-floorplan-top flow-force
+.PHONY: floorplan-slice global-slice place-slice clock-slice route-slice final-slice views-slice \
+    check-floorplan-slice check-floorplan-refusal floorplan-top global-top place-top clock-top route-top \
+    final-top check-floorplan-top flow-force
 
 flow-force:
 
 # Keep a stamp of what a stage reads, renewed only when that content changes
 define flow_stamp
 	@mkdir -p $(@D)
-	@{ $(PNR) -version 2>&1 | head -1; echo threads=$(FLOW_THREADS); sha256sum $(1); } | sha256sum > $@.new
+	@{ $(PNR) -version 2>&1 | head -1; echo threads=$(FLOW_THREADS) tree=$(CTS_ARGS); \
+	    sha256sum $(1) $(FLOW_HOOK_FILES); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: inputs of $@ changed"; fi
 endef
 
@@ -31,10 +45,10 @@ define flow_run
 	@echo "flow: $(1) $(3)"
 	@BLOCK=$(1) $(4) $(PNR) -threads $(FLOW_THREADS) -no_init -exit flow/lib/$(2).tcl \
 	    > build/$(1)/logs/$(3).log 2>&1 || { tail -30 build/$(1)/logs/$(3).log; exit 1; }
-	@grep -E '^flow:|^scan swap:|^Design area' build/$(1)/logs/$(3).log || true
+	@grep -E '^flow:|^scan swap:|^scan stitch:|^Design area' build/$(1)/logs/$(3).log || true
 endef
 
-# Stages of one block: name, netlist, constraints, views of its blocks
+# Stages of one block: name, netlist, constraints, views of its blocks, its SRAMs, layouts of its blocks
 define flow_block
 build/$(1)/stamps/floorplan.sha: flow-force $(2) $(3) $(4) $(FLOW_CELLS)
 	$$(call flow_stamp,$(2) $(3) $(4) $(FLOW_COMMON) flow/lib/procs.tcl flow/lib/floorplan.tcl \
@@ -83,6 +97,50 @@ build/$(1)/placed.png: build/$(1)/placed.odb flow/lib/picture.tcl
 	@BLOCK=$(1) STAGE=placed QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/lib/picture.tcl \
 	    > build/$(1)/logs/picture.log 2>&1 || { tail -20 build/$(1)/logs/picture.log; exit 1; }
 
+build/$(1)/stamps/clock.sha: flow-force build/$(1)/placed.odb
+	$$(call flow_stamp,build/$(1)/placed.odb flow/lib/clock.tcl flow/$(1)/clock.tcl $(3) $(4) $(FLOW_COMMON) \
+	    flow/$(1)/setup.tcl)
+
+build/$(1)/clock.odb: build/$(1)/stamps/clock.sha
+	$$(call flow_run,$(1),clock,clock)
+
+build/$(1)/stamps/route.sha: flow-force build/$(1)/clock.odb
+	$$(call flow_stamp,build/$(1)/clock.odb flow/lib/route.tcl $(3) $(4) $(FLOW_COMMON) flow/$(1)/setup.tcl)
+
+build/$(1)/route.odb: build/$(1)/stamps/route.sha
+	$$(call flow_run,$(1),route,route)
+
+build/$(1)/stamps/final.sha: flow-force build/$(1)/route.odb
+	$$(call flow_stamp,build/$(1)/route.odb flow/lib/final.tcl $(3) $(4) $(FLOW_COMMON) flow/$(1)/setup.tcl)
+
+build/$(1)/final/final.def: build/$(1)/stamps/final.sha
+	$$(call flow_run,$(1),final,final)
+
+build/$(1)/final/final.odb build/$(1)/final/final.v: build/$(1)/final/final.def
+
+build/$(1)/final/final.gds: build/$(1)/final/final.def flow/lib/gds.py $(6)
+	@echo "flow: GDS of $(1)"
+	@$(KLAYOUT_PYTHON) flow/lib/gds.py --def build/$(1)/final/final.def --top $(1) \
+	    --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	    $$(addprefix --lef ,$(CELL_LEFS) $$(foreach sram,$(5),$(KIT_SRAM)/lef/$$(sram).lef) $$(filter %.lef,$(4))) \
+	    $$(addprefix --gds ,$(CELL_GDS) $$(foreach sram,$(5),$(KIT_SRAM)/gds/$$(sram).gds) $(6)) \
+	    --out $$@.new > build/$(1)/logs/gds.log 2>&1 || { tail -20 build/$(1)/logs/gds.log; exit 1; }
+	@mv $$@.new $$@
+	@grep -E '^gds: (wrote|ERROR)' build/$(1)/logs/gds.log
+
+build/$(1)/final/final.png: build/$(1)/final/final.def flow/lib/picture.tcl
+	@echo "flow: picture of $(1)"
+	@BLOCK=$(1) STAGE=final/final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/lib/picture.tcl \
+	    > build/$(1)/logs/picture_final.log 2>&1 || { tail -20 build/$(1)/logs/picture_final.log; exit 1; }
+
+build/$(1)/reports/check_floorplan_final.txt: build/$(1)/final/final.def scripts/check_floorplan.py \
+    flow/$(1)/setup.tcl
+	@echo "flow: floorplan check of the routed $(1)"
+	@$(PYTHON) scripts/check_floorplan.py --block $(1) --def build/$(1)/final/final.def --stage final > $$@.new \
+	    || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@tail -1 $$@
+
 build/$(1)/reports/check_floorplan.txt: build/$(1)/placed.odb scripts/check_floorplan.py flow/$(1)/setup.tcl
 	@echo "flow: floorplan check of $(1)"
 	@$(PYTHON) scripts/check_floorplan.py --block $(1) --def build/$(1)/placed.def > $$@.new \
@@ -91,12 +149,12 @@ build/$(1)/reports/check_floorplan.txt: build/$(1)/placed.odb scripts/check_floo
 	@tail -1 $$@
 endef
 
-$(eval $(call flow_block,evb_slice,build/evb_slice/synth/synth.v,constraints/evb_slice.func.sdc,))
-$(eval $(call flow_block,imola_evb,build/imola_evb/synth/synth.v,constraints/imola_evb.func.sdc,$(SLICE_VIEWS)))
+$(eval $(call flow_block,evb_slice,build/evb_slice/synth/synth.v,constraints/evb_slice.func.sdc,,$(SLICE_SRAM),))
+$(eval $(call flow_block,imola_evb,build/imola_evb/synth/synth.v,constraints/imola_evb.func.sdc,$(SLICE_VIEWS),$(TOP_SRAM),build/evb_slice/final/final.gds))
 
-# Slice views for the top, one corner a session
-build/evb_slice/stamps/views_%.sha: flow-force build/evb_slice/placed.odb
-	$(call flow_stamp,build/evb_slice/placed.odb flow/lib/views.tcl constraints/evb_slice.func.sdc \
+# Slice views for the top from the routed slice, one corner a session
+build/evb_slice/stamps/views_%.sha: flow-force build/evb_slice/route.odb
+	$(call flow_stamp,build/evb_slice/route.odb flow/lib/views.tcl constraints/evb_slice.func.sdc \
 	    $(FLOW_COMMON) flow/evb_slice/setup.tcl)
 
 build/evb_slice/views/evb_slice_%.lib: build/evb_slice/stamps/views_%.sha
@@ -118,13 +176,21 @@ build/evb_slice/reports/check_floorplan_refusal.txt: build/evb_slice/placed.odb 
 	    else echo "check_floorplan: exit $$status, expected 1 with both faults named"; exit 1; fi
 
 # Targets
+FINAL_FILES = final/final.def final/final.odb final/final.v final/final.gds final/final.png \
+    reports/check_floorplan_final.txt
 floorplan-slice: build/evb_slice/floorplan.odb
 global-slice: build/evb_slice/global.odb
 place-slice: build/evb_slice/placed.odb build/evb_slice/reports/placed.rpt build/evb_slice/placed.png
+clock-slice: build/evb_slice/clock.odb
+route-slice: build/evb_slice/route.odb
+final-slice: $(addprefix build/evb_slice/,$(FINAL_FILES))
 views-slice: $(SLICE_VIEWS)
 check-floorplan-slice: build/evb_slice/reports/check_floorplan.txt
 check-floorplan-refusal: build/evb_slice/reports/check_floorplan_refusal.txt
 floorplan-top: build/imola_evb/floorplan.odb
 global-top: build/imola_evb/global.odb
 place-top: build/imola_evb/placed.odb build/imola_evb/reports/placed.rpt build/imola_evb/placed.png
+clock-top: build/imola_evb/clock.odb
+route-top: build/imola_evb/route.odb
+final-top: $(addprefix build/imola_evb/,$(FINAL_FILES))
 check-floorplan-top: build/imola_evb/reports/check_floorplan.txt

@@ -17,15 +17,16 @@ set scan_chains {core {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}}
 set scan_sync_first *stage1*
 
 # Outline
-# Synthesis gives 358,000 to 378,000 um2 of cells, scan flops add about 70,000 um2 and placement
-# repair about 5%, which is 468,000 um2 placed. The core of 2146 sites by 291 rows (1030.08 x
-# 1099.98 um) less the three SRAMs (239,160 um2) leaves 893,900 um2, so the placed cells fill 52% of
-# it and the tree and hold buffers bring the routed slice to about 56%. The width keeps the block
-# about 3:1 with four slices in a row.
+# Synthesis gives 364,000 um2 of cells at nine contexts, scan flops add about 65,000 um2 and
+# placement repair 4%, which is 446,000 um2 placed. The tree and hold buffers add 36,000 um2, so
+# the routed slice holds 482,000 um2. The core of 2146 sites by 282 rows (1030.08 x 1065.96 um) less
+# the three SRAMs (239,160 um2) leaves 858,900 um2, which the placed cells fill to 52% and the
+# routed ones to 56%. The width holds the two hit SRAMs and the hit pins between them, and keeps the
+# block about 3:1 with four slices in a row.
 set site_width 0.48
 set row_height 3.78
 set core_sites 2146
-set core_rows 291
+set core_rows 282
 set core_margin_x 4.80
 set core_margin_y 3.78
 set core_area [list $core_margin_x $core_margin_y \
@@ -63,7 +64,17 @@ set supply_pin_layers {TopMetal1}
 set place_density 0.60
 set anchored_cells {}
 
+# Clock tree and repair
+# The SRAMs are clocked ahead of the flops by the specification's lead of about 0.6 ns. The hold margin
+# covers the rest of their 0.85 to 0.91 ns hold on address and data.
+set sram_clock_lead 0.60
+set tap_reach 600
+set setup_margin 0.05
+set hold_margin 0.10
+
 # Routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -88,7 +88,21 @@ set place_density 0.55
 set anchored_cells [list *u_core_reset.stage* [expr {([lindex $core_area 0] + [lindex $core_area 2]) / 2}] \
     [expr {([lindex $core_area 1] + $slice_y) / 2}]]
 
+# Clock tree and repair
+# The event SRAMs are clocked ahead of the flops by the specification's lead of about 0.6 ns. The hold
+# margin covers the rest of their hold on address and data.
+set sram_clock_lead 0.60
+set tap_reach 600
+set setup_margin 0.05
+set hold_margin 0.10
+
 # Routing
+# The south strip carries the fragment links and the event SRAMs' data along it on Metal3 and Metal5,
+# the only horizontal layers, and the via stacks under the TopMetal1 straps take some of their tracks.
+# Metal3 keeps most of its capacity here, because at 0.50 the strap columns under slice 2's fragment
+# pins overflowed by 249 tracks at global route.
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

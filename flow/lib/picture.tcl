@@ -19,7 +19,8 @@ foreach view $block_views {
 }
 read_def $out/$stage.def
 
-# Draw the whole block, then the cells alone without the grid
-save_image -resolution 1.0 $out/$stage.png
-save_image -resolution 1.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# Draw the whole block about 800 pixels wide, then the cells alone without the grid
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
+save_image -width $width $out/$stage.png
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $out/${stage}_cells.png
