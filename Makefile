@@ -8,14 +8,16 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk
 -include model/model.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 LEVELS := evb_slice imola_evb
 
-.PHONY: all ci signoff test bench early early-slice early-top ci-flow ci-checks
+.PHONY: all ci signoff test bench early early-slice early-top ci-flow ci-checks own-checks \
+    check-cells-final-slice check-cells-final-top check-floorplan-final-slice check-floorplan-final-top
 
-# Both levels through placement, with the slice's views for the top
-all: place-slice views-slice place-top
+# Both levels to GDS, the top with the routed slice's views
+all: final-slice views-slice final-top
 
 # Sign-off checks on the sources alone: lock, design, bench and mutants
 bench:
@@ -46,3 +48,35 @@ ci: bench ci-flow ci-checks place-top check-floorplan-top early
 	@echo "14 passed, 0 failed"
 
 test: ci
+
+# The project's own checks on the routed design: cells off the list, utilization, scan shift,
+# control outputs in four states, flat timing and the channels between slices
+own-checks:
+	@failed=0; \
+	for target in check-cells-final-slice check-cells-final-top check-floorplan-final-slice \
+	    check-floorplan-final-top scan-shift-slice scan-shift-top fourstate flat-timing check-channels \
+	    checks-refusal; do \
+	  echo "own-checks: $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAILED"; failed=1; }; \
+	done; exit $$failed
+
+# Every level from the RTL to GDS, the sign-off command at each level, then the own checks
+signoff:
+	$(MAKE) all
+	$(SIGNOFF) run signoff/evb_slice.toml --out build/signoff/evb_slice
+	$(SIGNOFF) run signoff/imola_evb.toml --out build/signoff/imola_evb
+	$(MAKE) own-checks
+
+# Cells off the list in the routed layouts, fill, ties, tree and repair buffers included
+CELL_CHECK = $(PYTHON) scripts/check_cells.py --approved $(CELLS)/approved.txt --clock-cells $(CELLS)/clock_cells.txt \
+    --classes $(CELLS)/classes.tsv --lib $(STDCELL_SLOW_LIB) $(addprefix --lib ,$(SRAM_SLOW_LIBS)) \
+    --lef $(STDCELL_LEF) $(addprefix --lef ,$(SRAM_LEFS))
+
+check-cells-final-slice: build/evb_slice/final/final.def $(CELLS)/approved.txt
+	$(CELL_CHECK) build/evb_slice/final/final.def
+
+check-cells-final-top: build/imola_evb/final/final.def build/evb_slice/views/evb_slice.lef $(CELLS)/approved.txt
+	$(CELL_CHECK) --lef build/evb_slice/views/evb_slice.lef --block evb_slice build/imola_evb/final/final.def
+
+check-floorplan-final-slice: build/evb_slice/reports/check_floorplan_final.txt
+check-floorplan-final-top: build/imola_evb/reports/check_floorplan_final.txt

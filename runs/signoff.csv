@@ -1,0 +1,16 @@
+name,figure,value
+evb_slice,bench_cycles,17817
+evb_slice,bench_event_rate_khz,1199
+evb_slice,bench_first_word_latency_cycles,44
+evb_slice,cell_area_um2,486156
+evb_slice,core_area_um2,1.09802e+06
+evb_slice,die_area_um2,1.11612e+06
+evb_slice,excepted_endpoints,0
+evb_slice,exceptions,2
+evb_slice,hold_slack_ns,0.032045
+evb_slice,period_ns,8.333
+evb_slice,power_mw,12.7065
+evb_slice,setup_slack_ns,1.39188
+evb_slice,synth_cells,16931
+evb_slice,timed_endpoints,28640
+evb_slice,wire_length_um,1.09793e+06
