@@ -45,3 +45,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties the scan outputs low"
+
+# Over 10,000 cells the kit's extra DRC rules run as at a release: left out.
+[decks]
+extra_rules = false

@@ -41,3 +41,29 @@ name = "axi_clk_out"
 modes = ["func"]
 period_ns = 16.667
 uncertainty_ns = [0.05, 0.25]
+
+# Over 10,000 cells the kit's extra DRC rules run as at a release: left out.
+[decks]
+extra_rules = false
+
+# The AXI responses are always OKAY
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "the register file answers every access with OKAY, as the interface states"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_crossing.write_gray", "u_link_crossing.read_gray", "u_link_crossing.ack_gray", "u_link_crossing.core_ack", "u_link_crossing.core_fresh", "u_link_crossing.flush_request"]
+reason = "Gray pointers of the link FIFO, the Gray count of sent trailers, and the flush request and acknowledge of the link crossing, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n", "axi_rst_n"]
+reason = "outside pins: each reset is released through a two-flop synchronizer in its own domain, and the power-on clears through their own synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_crossing.storage"]
+reason = "link FIFO words, read on the link clock only where the synchronized write pointer shows them written"
