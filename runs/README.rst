@@ -61,9 +61,31 @@ The records beside this table give the cause and the fix of each run that decide
      - 74
      - not run
      - 377,000
+   * - r04
+     - slice
+     - 3ed89b8
+     - sign-off (PASS)
+     - 1.392
+     - 0.00
+     - 0.032 (fast)
+     - 1
+     - 0
+     - 486,156
+   * - r05
+     - top
+     - 3ed89b8
+     - sign-off (PASS)
+     - 1.302
+     - 0.00
+     - 0.025 (fast)
+     - 2
+     - 0
+     - 536,328
 
 Records:
 
 * ``r01-first-synthesis.rst``: the first cell counts of both levels.
 * ``r02-contexts.rst``: the choice of ``CONTEXTS``.
 * ``r03-placement.rst``: both levels placed on the designed floorplan.
+* ``r04-slice-signoff.rst``: the slice routed and signed off.
+* ``r05-top-signoff.rst``: the top routed and signed off, and flat timing.
