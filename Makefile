@@ -19,11 +19,11 @@ LEVELS := evb_slice imola_evb
 # Both levels to GDS, the top with the routed slice's views
 all: final-slice views-slice final-top
 
-# Sign-off checks on the sources alone: lock, design, bench and mutants
+# Sign-off checks on the sources alone: lock, design, bench, coverage and mutants
 bench:
 	@for level in $(LEVELS); do \
 	  echo "bench: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 	    --out build/signoff_bench/$$level || exit 1; \
 	done
 

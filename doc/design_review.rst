@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before any design work, by reading and arithmetic only, and then fixed.
 Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run or flow step that covers it.
 Rows R11, L16 and L17 were found later, by working the same kinds of case through the specification while it was written, and row R12 by the testbench's close run on the first RTL.
-A run named in the last column exists and passes with seed 1, and a run record (r01 to r03) is named by its number.
+A run named in the last column exists and passes with seed 1, and a run record (r01 to r05) is named by its number.
 Where a check covers only part of a row, or has not run yet, the cell says so and marks the rest as planned.
 
 .. list-table::
@@ -30,7 +30,7 @@ Where a check covers only part of a row, or has not run yet, the cell says so an
      - An SRAM turned by 90 degrees has horizontal Metal4 supply bars, parallel to the horizontal Metal5 stripes, so no stripe crosses them.
      - serious
      - Every SRAM stays unturned. The slice was redrawn with the hit SRAMs on the north edge and the index SRAM on the south edge.
-     - Floorplan check script (SRAM orientation) on both placed levels (r03). Sign-off grid and macros checks of the first routed slice pass. Those of the routed top are planned.
+     - Floorplan check script (SRAM orientation) on both placed levels (r03). Sign-off grid and macros checks pass on the routed slice (r04) and the routed top (r05).
    * - R4
      - Counters on the 60 MHz clock miss hits in core cycles 1, 3 and 5, so a hit counter reads 0, and eight channels can give eight hits in one core cycle.
      - serious
@@ -45,7 +45,7 @@ Where a check covers only part of a row, or has not run yet, the cell says so an
      - A trigger for BX b is dispatched at b+502 and the link stalls until b+1100. Word b+4 shows an age of (1100 - 4) mod 1024 = 72 and looks valid, so hits from 1,024 BX later pass the window and lap checks. The queue head has the same fault.
      - serious
      - Each context and each queue entry counts its age on the BX tick and saturates (sticky stale bit). A context closes its fragment as truncated once its next word is older than 511 BX, and the queue expires a stale entry.
-     - ``stall`` run, stalls of 600 BX and 2,400 BX with triggers in flight and queued, which expire from the queue. No run truncates a context at the index age limit, because with spans a waiting context takes its words at once (a mutant of that limit survives), so a test of it is planned.
+     - ``stall`` run, stalls of 600 BX and 2,400 BX with triggers in flight and queued, which expire from the queue. In the mutant run before commit 0735791 no run truncated a context at the index age limit, because with spans a waiting context takes its words at once, and a mutant of that limit survived. The ``stall`` run has since gained a trigger 505 BX old held behind a stalled link, and whether it catches that mutant is not yet recorded.
    * - R7
      - A core reset alone at chip BX 700 restarts the count at 0 while hits and triggers keep the chip's numbering, so every event is empty and unflagged until the next ``trig_bx_reset``.
      - serious
@@ -55,17 +55,17 @@ Where a check covers only part of a row, or has not run yet, the cell says so an
      - The AXI ports were timed from the mean arrival of ``axi_clk`` at the registers. With 0.5 ns in the register branch and 0.2 ns in the forwarding branch, an input with a 0.0 ns minimum delay arrives 0.3 ns earlier than timing assumes, so hold is optimistic.
      - serious
      - Port delays are given against a generated clock on ``axi_clk_out``, and the two branches are balanced.
-     - Sign-off timing of the routed top in the functional mode at the fast corner. Planned.
+     - Sign-off timing of the routed top in the functional mode at the fast corner passes, with the top's worst hold at +0.025 ns (r05).
    * - R9
      - With the cell limit at 34,000, the size check passes a slice netlist of up to 51,000 cells, which the planned outline cannot hold.
      - not adopted
      - Synthesis settings alone move the count by half, so the limit stays at twice the estimate. The fit is held by the outline, which becomes a locked die-area goal at RTL freeze, and by the utilization measurement.
-     - r01 (first synthesis) and r02, which set ``CONTEXTS`` = 9 at 16,934 cells after the spans of R12. The outline is fixed at RTL freeze.
+     - r01 (first synthesis) and r02, which set ``CONTEXTS`` = 9 at 16,934 cells after the spans of R12. The outline was fixed at RTL freeze from the routed slice of r04 (282 rows).
    * - R10
      - The 56% utilization is not a locked limit. The sign-off figure counts the SRAMs with the cells (67% on this outline).
      - not adopted
      - The specification's definition (cells over the core less the SRAMs) is measured in CI, and the outline is fixed from it at RTL freeze.
-     - Floorplan check script, which measures 56.4% on the first routed slice (RTL of r01).
+     - Floorplan check script, which measures 56.6% on the routed slice of the frozen RTL (r04, r05).
    * - R11
      - A trigger for BX c - 2 arrives in BX c with an 8-BX window and a hit delay of 7, so its range ends at BX c + 12. Index reads run at two per BX and reach BX c after two reads, before its word is written. The address still holds the word of BX c - 512, whose hits carry other timestamps, so the hits of BX c to c + 12 are missed without a flag.
      - serious
@@ -80,12 +80,12 @@ Where a check covers only part of a row, or has not run yet, the cell says so an
      - SRAM address and data hold is 0.85 to 0.91 ns at the slow corner (slack -0.55 ns from a flop at the pin), and delay cells are off the list.
      - lesser
      - SRAM clock pins about 0.6 ns early, unused bit masks tied high, remaining hold buffers counted in the size.
-     - Sign-off timing of the first routed slice at the slow and fast corners, hold +0.08 ns at the fast corner. The routed top is planned.
+     - Sign-off slack of the routed slice (r04) and top (r05) at the slow and fast corners, hold +0.032 ns and +0.025 ns at the fast corner.
    * - L2
      - The slice's clock latency puts its registers far from the top's mean.
      - lesser
      - The top's tree clocks each slice clock pin early by the slice's insertion delay.
-     - Flat timing of the four slices and the top. Planned.
+     - Flat timing of the four slices and the top (r05) meets setup at both corners and hold at the slow corner. At the fast corner hold misses by 18 ps from one input port of the top, because flat, the port budgets count from a mean clock arrival that includes the slices' registers. The miss is open.
    * - L3
      - The slice's copy of the BX count lags the top's count.
      - lesser
@@ -120,7 +120,7 @@ Where a check covers only part of a row, or has not run yet, the cell says so an
      - A south strip of 0.22 mm leaves the event SRAMs' pin side 29 µm deep.
      - lesser
      - The strip is 88 rows (332.64 µm), which leaves 141.30 µm between the event SRAMs' pins and the slices.
-     - Floorplan check script (at least 60 µm) on the top placed in r03.
+     - Floorplan check script (at least 60 µm) on the top placed in r03. The signed-off top of r05 keeps the same 88-row strip.
    * - L10
      - An index SRAM placed beside a hit SRAM faces its pins.
      - lesser
@@ -130,7 +130,7 @@ Where a check covers only part of a row, or has not run yet, the cell says so an
      - Cell area before tree and repair understates the placed slice.
      - lesser
      - Utilization is measured on the routed design.
-     - Floorplan check script, 56.4% on the first routed slice (RTL of r01).
+     - Floorplan check script, 56.6% on the routed slice of the frozen RTL (r04, r05).
    * - L12
      - At one hit per cycle a channel's SRAM has no idle cycle, so its reads wait for the whole burst and the in-order merge stalls behind it.
      - lesser, not adopted
@@ -160,4 +160,4 @@ Where a check covers only part of a row, or has not run yet, the cell says so an
      - The SRAM VDD! bars cover only the 38.8 µm next to the pin edge, and VDDARRAY! the span from 45.5 µm. Metal5 stripe pairs at a 50 µm pitch starting 25 µm from the far edge put VDD at 166 µm and 66 µm and VSS at 116 µm and 16 µm from the pin edge, so no VDD stripe crosses VDD! and that pin is left unconnected.
      - lesser
      - The grid places a VDD and a VSS stripe within each of the two spans of every SRAM.
-     - Sign-off grid and macros checks of the first routed slice pass. Those of the routed top are planned.
+     - Sign-off grid and macros checks pass on the routed slice (r04) and the routed top (r05).

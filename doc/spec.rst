@@ -460,23 +460,28 @@ At 23.3 words per event the 1,024-word event buffer holds 44 events, which is a 
 A stall of 600 BX (15 µs) is therefore absorbed.
 One of 2,400 BX (60 µs) fills the buffer, stops the slices, fills the trigger queue, and then expires or drops triggers.
 The contexts that wait behind the stall have taken their index words at once, whatever the state of their cluster queues, so a long stall loses hits that they have not yet read rather than index words, and their events are flagged overwritten rather than truncated.
-The stall run, with stalls of 600, 2,400 and 700 BX, ends with 118 complete events, 16 flagged overwritten, 18 expired triggers, 10 dropped triggers and no truncated event.
+The stall run, with stalls of 600, 2,400 and 700 BX, ends with 133 complete events, 16 flagged overwritten, 18 expired triggers, 10 dropped triggers and no truncated event.
 
 Floorplan
 ---------
+
+RTL freeze is declared at commit 3ed89b8, the RTL with ``CONTEXTS`` = 9 that was signed off in r04 (slice) and r05 (top).
+The outlines below are derived from it and are never grown.
+After the freeze the RTL changes only for a reason given by a sign-off report, a review finding or a failing test.
 
 Slice outline
 ~~~~~~~~~~~~~
 
 Utilization is the standard-cell area of the routed design (fill and decap excluded) over the core area less the SRAM footprints.
 The floorplan check script measures it.
-The slice's outline is set so that the routed slice of the frozen RTL is at 56%, and it is fixed at RTL freeze and never grown after that.
+The slice's outline is set from the routed slice of the frozen RTL so that it is close to 56%.
 Rows are 3.78 µm high and sites 0.48 µm wide.
 
 The width comes first.
 The two hit SRAMs take 833.28 µm of it, the gap between them carries the 66 hit pins, and 2,146 sites keep the block near 3 to 1 with four slices in a row over the south strip.
-The height then follows from the cells.
-The plan's first outline (900 µm x 1,020 µm) was sized for 330,000 µm² of cells with scan and could not hold the synthesized slice, so the outline below was derived from the first synthesis, placed in r03 and routed once.
+The height then follows from the routed cells.
+The plan's first outline (900 µm x 1,020 µm) was sized for 330,000 µm² of cells with scan and could not hold the synthesized slice.
+The outline placed in r03 (291 rows) was sized for the eight-context slice with range queues, and the spans made the slice smaller.
 
 .. list-table:: Slice size
    :header-rows: 1
@@ -484,50 +489,43 @@ The plan's first outline (900 µm x 1,020 µm) was sized for 330,000 µm² of ce
    * - Item
      - Value
      - Derivation
-   * - standard cells at synthesis, ``CONTEXTS`` = 9
-     - 364,200 µm²
-     - synthesis area of 603,364 µm² in r02 (16,934 cells), which includes the SRAMs, less the SRAMs
+   * - routed cells of the frozen RTL
+     - 486,156 µm²
+     - r04, fill and decap excluded
    * - SRAMs
      - 239,160 µm²
      - 3 x 416.64 µm x 191.34 µm
-   * - growth from synthesis to the routed slice
-     - 1.335
-     - first routed slice, 504,360 µm² of routed cells against 377,843 µm² at synthesis (617,003 µm² less the SRAMs, r01), for scan flops, repair, clock tree and hold buffers
-   * - routed cells at ``CONTEXTS`` = 9 (estimate)
-     - 486,200 µm²
-     - 364,200 µm² x 1.335
    * - core width
      - 1,030.08 µm (2,146 sites)
      - as above
-   * - core height, as built
-     - 1,099.98 µm (291 rows)
-     - r03
-   * - outline, as built
-     - 1,039.68 µm x 1,107.54 µm
-     - core and a margin of 4.80 µm (10 sites) on the sides and 3.78 µm (one row) at the top and bottom
+   * - core height for exactly 56%
+     - 1,075.0 µm (284.4 rows)
+     - (486,156 µm² / 0.56 + 239,160 µm²) / 1,030.08 µm
+   * - core height
+     - 1,065.96 µm (282 rows)
+     - 282 x 3.78 µm
+   * - core area
+     - 1,098,024 µm²
+     - 1,030.08 µm x 1,065.96 µm
    * - core less the SRAMs
-     - 893,907 µm²
-     - 1,030.08 µm x 1,099.98 µm less 239,160 µm²
-   * - utilization of the first routed slice
-     - 56.4%
-     - 504,360 µm² / 893,907 µm², on the RTL of r01 (eight contexts, range queues)
-   * - utilization at ``CONTEXTS`` = 9 (estimate)
-     - 54.4%
-     - 486,200 µm² / 893,907 µm²
-   * - core height for 56% at ``CONTEXTS`` = 9 (estimate)
-     - 1,077.30 µm (285 rows)
-     - (486,200 µm² / 0.56 + 239,160 µm²) / 1,030.08 µm = 1,075.06 µm, rounded up to whole rows
+     - 858,864 µm²
+     - 1,098,024 µm² - 239,160 µm²
+   * - utilization
+     - 56.6%
+     - 486,156 µm² / 858,864 µm²
+   * - outline
+     - 1,039.68 µm x 1,073.52 µm
+     - core and a margin of 4.80 µm (10 sites) on the sides and 3.78 µm (one row) at the top and bottom
 
-With the spans and a ninth context the synthesized slice is about 13,600 µm² smaller than in r01, so the outline as built is now about 1.6 points under 56%.
-It stays as built until RTL freeze.
-Then the routed utilization of the frozen RTL sets the row count (285 rows by the estimate above), and the block outline follows from it.
-Each 10,000 µm² of cells moves the utilization by 1.1 points on this outline.
-Counting the SRAMs with the cells, as the sign-off figure does, gives 66% for the first routed slice.
+The row count was set by a trial with the routed cells of the frozen slice.
+The 282 rows are 9 µm lower than the height for exactly 56%, so the slice is at 56.6%, and it routed with no violation in r04.
+Each 10,000 µm² of cells moves the utilization by 1.2 points on this outline.
+Counting the SRAMs with the cells, as the sign-off figure does, gives 66.1%.
 
 The two hit SRAMs lie side by side along the north edge, unturned (R0) with their pins facing south, channel 2k (``u_hit_ram0``) to the west and channel 2k+1 (``u_hit_ram1``) to the east, flush with the core's corners.
 The 196.80 µm gap between them carries the 66 hit pins at a pitch of 1.92 µm (125 µm), and the hit port registers and write units sit just south of it.
 The index SRAM ``u_index_ram`` lies in the middle of the south edge, mirrored (MX) with its pins facing north.
-The issue logic, context table, read pipeline and cluster merge fill the 717.30 µm band between them, with the SRAM pin registers at the pins.
+The issue logic, context table, read pipeline and cluster merge fill the 683.28 µm band between them, with the SRAM pin registers at the pins.
 Each SRAM has a halo of 2.88 µm by 3.78 µm, and the cells in the first 15.12 µm in front of its pins are held to half density to leave room for the pin wiring.
 
 The other slice pins are on the south edge at a pitch of 2.88 µm, in the 306.72 µm on either side of the index SRAM.
@@ -565,18 +563,18 @@ The channels and the space beside the slices hold no rows, so they stay plain.
      - 15.12 µm (4 rows)
      - rows above the slices' halo for the top's hit port buffers
    * - core height
-     - 1,455.30 µm
-     - 332.64 µm + 1,107.54 µm + 15.12 µm
+     - 1,421.28 µm
+     - 332.64 µm + 1,073.52 µm + 15.12 µm
    * - outline
-     - 4,214.40 µm x 1,462.86 µm
+     - 4,214.40 µm x 1,428.84 µm
      - core and the same margins as the slice
    * - area and aspect
-     - 6.17 mm², 2.88 to 1
-     - 4,214.40 µm x 1,462.86 µm
+     - 6.02 mm², 2.95 to 1
+     - 4,214.40 µm x 1,428.84 µm
 
-The block outline follows the slice's, so it is fixed with it at RTL freeze.
+The block outline follows from the slice's and is fixed with it.
 The floorplan check asks for at least 60 µm between the event SRAMs' pins and the slices, and the strip gives 141.30 µm.
-In r03 the top's own cells were placed at 490,507 µm², 40.4% of the core that the slices and event SRAMs leave, so the strip height is set by the band at the event SRAMs' pins and by the wiring along the strip, not by area.
+In r05 the top's own routed cells take 536,328 µm², 44.3% of the core that the slices and event SRAMs leave, so the strip height is set by the band at the event SRAMs' pins and by the wiring along the strip, not by area.
 
 The event SRAMs lie side by side on the south edge, mirrored (MX) with their pins facing north.
 ``u_event_ram0`` starts 120 µm east of the middle of the core, which leaves the middle of the strip, where the four fragment links meet, to the merge, and ``u_event_ram1`` follows it to 3,801.76 µm.
@@ -650,11 +648,11 @@ The slices stand 14 strap periods apart, so the top's straps continue those of a
 A VSS strap in each channel between the slices feeds the rails of the north gap without passing through a slice.
 The Metal5 stripes over the SRAMs are 2 µm wide, in VDD and VSS pairs at a 40 µm pitch that starts 10 µm from the SRAM's lower edge.
 This puts a VDD stripe at 10 µm in an R0 SRAM and at 170 µm in an MX SRAM, both inside the VDD! span.
-The grid and macros checks of the first routed slice pass, and the top's are to be measured.
+The sign-off grid and macros checks pass on the routed slice (r04) and the routed top (r05).
 
 The static drop of 3% per rail is split because the drops of the two levels add.
 A slice is judged from its TopMetal1 pins as ideal sources, and the top from feed points at the crossings of the chip grid's TopMetal2 with the block's TopMetal1.
-Neither drop has been measured yet.
+Sign-off measures 0.134% (1.6 mV) in the slice on the workload run (r04) and 0.055% (0.7 mV) in the top (r05).
 
 .. list-table:: IR-drop budget per rail
    :header-rows: 1
@@ -712,7 +710,7 @@ Every slice port but the clock is registered at the top or, for the hits, comes 
 The other ports run at most 2.8 mm across the strip to the trigger queue, the registers or the merge, and clock-to-output with about 0.4 ns per millimetre of buffered wire at the slow corner takes 1.7 ns.
 One budget of 4.0 ns covers all of them.
 
-.. list-table:: Slice port budgets (initial, to be confirmed by flat timing)
+.. list-table:: Slice port budgets
    :header-rows: 1
 
    * - Slice ports
@@ -781,14 +779,21 @@ The values below come from the kit's Liberty tables at 0.1 ns clock slew and a s
 The address pins need 0.815 ns at the slow corner and 0.375 ns at the fast corner, which leaves +0.09 ns and +0.02 ns.
 The SRAMs' hold requirement is 0.85 to 0.91 ns at the smallest slews and their setup on address and data is negative, so the SRAM clock pins are clocked about 0.6 ns ahead of the logic's flops at the slow corner.
 The early branch is built from clock buffers, whose delay at the fast corner is 0.46 times that at the slow corner, so it is about 0.28 ns early there.
-The fast-corner margin is small, and hold repair may still add buffers at the SRAM inputs.
+The fast-corner margin is small, so hold repair may add buffers at the SRAM inputs.
+Sign-off hold slack at the fast corner is +0.032 ns in the slice (r04) and +0.025 ns in the top (r05).
 The control pins (A_MEN, A_WEN, A_REN) have a positive setup of up to 0.46 ns, and with the early clock more than 6.6 ns remain for the logic in front of them.
 Bit masks that are not used are tied high and the BIST pins are tied off, so they have no timing.
 Hold buffers that remain are counted in the size.
 
-The slice's clock insertion delay is to be measured from its timing views at each corner.
-The top's tree clocks each slice's clock pin early by that delay, so that the slice's registers are clocked with the top's registers, and flat timing of the four slices and the top will confirm it.
+The slice's clock insertion delay is read from its timing views at each corner.
+The top's tree clocks each slice's clock pin early by that delay, so that the slice's registers are clocked with the top's registers.
 Note that a skew check on the top's port registers that counts the slice clock pins will see them early by that delay.
+
+Flat timing of the four slices and the top (r05) meets setup at both corners and hold at the slow corner, and it has no miss at a slice port.
+At the fast corner it misses hold by 18 ps from one input port of the top into the trigger queue.
+Flat, the port budgets count from the mean clock arrival over the slices' registers too, which is later than over the top's own registers, so an input with a 0.0 ns minimum delay gains too little.
+Sign-off of the top times the slices by their views, counts from the top's registers and passes.
+The miss stays open until the flow gives the top's input ports a hold margin or the port budgets are counted from the top's own registers.
 
 Each timing exception has a written reason.
 
@@ -808,9 +813,9 @@ Known risks and the answer as built
    * - Risk
      - Answer
    * - four 64-bit fragment links converging on the merge's one-cycle choice
-     - registers at both ends of each link, ingress FIFOs of 8 words that cover the credit round trip, a merge output register whose select depends on the merge state alone, the merge at the middle of the strip. The r03 trial route of the top shows 74 tracks over capacity, all where the read data of ``u_event_ram0`` cross the third ingress FIFO.
+     - registers at both ends of each link, ingress FIFOs of 8 words that cover the credit round trip, a merge output register whose select depends on the merge state alone, the merge at the middle of the strip. The r03 trial route of the top shows 74 tracks over capacity, all where the read data of ``u_event_ram0`` cross the third ingress FIFO. The routed top of r05 has 2 tracks over capacity at global route, on edges of reduced capacity, and no violation after detailed routing.
    * - hit-buffer read paths around SRAM strips that block Metal1 to Metal4
-     - read data registered at the SRAM pins, SRAM pins facing the logic, cells held to half density in front of the pins, SRAM clocks 0.6 ns early. The worst placed path of the slice in r03 is the read data of ``u_hit_ram1`` into its pin register, at +1.01 ns.
+     - read data registered at the SRAM pins, SRAM pins facing the logic, cells held to half density in front of the pins, SRAM clocks 0.6 ns early. The worst placed path of the slice in r03 is the read data of ``u_hit_ram1`` into its pin register, at +1.01 ns. The routed slice of r04 has +1.392 ns of setup slack at the slow corner.
    * - running BX count fanned out to every context's window compare
      - the trigger's age is compared with the full count once, at allocation. Each context then steps a saturating age at each BX start, and the timestamp match uses the trigger BX of the one context in the read pipeline.
    * - context select without drive-1 compound cells at 56% utilization
@@ -829,8 +834,8 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
 The slice is tested in place, through the top.
 The testbench sends ``trig_bx_reset`` after every core reset, except where a run tests the unsynchronized count.
 
-All twelve runs pass with seed 1, in the simulator and in the sign-off bench check of both levels.
-The results below are the runs' own summary lines.
+All twelve runs pass with seed 1, in the simulator and in the sign-off bench check of both levels (r04, r05).
+The results below are the runs' own summary lines from ``make sim`` with seed 1, on the bench of commit 0735791 that r04 and r05 ran and the frozen RTL.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -856,21 +861,21 @@ The results below are the runs' own summary lines.
      - no hit lost, events complete after the burst, ``HITS`` exact
      - 11 events, all complete
    * - ``close``
-     - 36 groups of three triggers one BX apart in all three phases, 1-BX and 8-BX triggers aged 507 BX in each phase, isolated triggers aged 0 to 1,000 BX
+     - 36 groups of three triggers one BX apart in all three phases, 1-BX and 8-BX triggers aged 507 BX in each phase, isolated triggers aged 0 to 1,000 BX, triggers whose range is still open, young triggers waiting beside one 480 to 505 BX old, 1-BX windows in each phase, hits written during hit reads, triggers behind a stalled link
      - complete events up to the expiry age, expiry above it
-     - 141 events, 136 complete and 5 expired
+     - 738 events, 733 complete and 5 expired
    * - ``expiry``
-     - trigger bursts mixing old and recent BXs, an expiry age of 60, a write above 509, queue overflow behind a stalled link
+     - trigger bursts mixing old and recent BXs, an expiry age of 60, a write above 509, queue overflow behind a stalled link, expired and current triggers behind a full event buffer
      - expired and dropped flags and counters
-     - 55 events, 29 complete and 26 expired, 24 triggers dropped
+     - 83 events, 40 complete and 43 expired, 31 triggers dropped
    * - ``stall``
-     - link stalls of 600, 2,400 and 700 BX with triggers in flight and queued, contexts held by fragments of 90 cluster words, heavy hit traffic during the stall
+     - link stalls of 600, 2,400 and 700 BX with triggers in flight and queued, contexts held by fragments of 90 cluster words, heavy hit traffic during the stall, a trigger 505 BX old held behind a stall of 40 BX
      - no hit accepted across a count wrap, stale queue entries expired, hits lost only with a flag
-     - 152 events, 118 complete, 16 overwritten and 18 expired, 10 triggers dropped
+     - 167 events, 133 complete, 16 overwritten and 18 expired, 10 triggers dropped
    * - ``core_reset``
-     - core reset alone in mid-event, while events stream and while the link is idle, AXI reads during it, trigger and hits around its release, triggers before and after ``trig_bx_reset``
+     - core reset alone in mid-event, while events stream and while the link is idle, AXI reads during it, trigger and hits around its release, triggers before and after ``trig_bx_reset``, triggers whose range is still open
      - cut trailer, unsync flag, AXI clock running, first accepted cycle
-     - 40 events, 36 complete, 3 expired, 1 truncated and 1 cut
+     - 52 events, 48 complete, 2 expired, 2 truncated and 2 cut
    * - ``link_reset``
      - link reset alone in mid-event, with a word waiting for ready and between events, ready in the first cycle after it
      - event sent again from its header, no event lost
@@ -880,9 +885,9 @@ The results below are the runs' own summary lines.
      - defaults restored, dispatched triggers keep their configuration
      - 22 events, all complete
    * - ``config``
-     - changes of window, hit delay, enables and expiry age, late hits, a write and a read of one register in the same cycle, hits on all eight channels in one cycle, counter clear
+     - changes of window, hit delay, enables and expiry age, late hits, a write and a read of one register in the same cycle, hits on all eight channels in one cycle, 8,192 cycles of eight hits so that ``HITS`` passes 65,536, counter clear
      - each trigger uses the configuration sampled with it
-     - 48 events, 46 complete and 2 expired
+     - 60 events, 58 complete and 2 expired
    * - ``bx_reset``
      - ``trig_bx_reset`` in mid-traffic with a trigger in the same cycle, a 12-cycle pulse
      - BX numbering, expiry of old triggers, truncation of open ranges
@@ -918,47 +923,85 @@ Three points differ.
 The protocol models chapter turns each counterexample into a testbench scenario.
 Those stated at slice level need a testbench of the slice alone, which does not exist, and they are planned.
 
-Sign-off so far
-~~~~~~~~~~~~~~~
+Sign-off
+~~~~~~~~
 
 Sign-off is the ``signoff`` command, configured for the slice and for the top with the limits of this specification.
+Both levels pass the whole run on the frozen RTL.
 
-.. list-table::
+.. list-table:: Sign-off runs
    :header-rows: 1
 
-   * - Level and design
-     - Checks
-     - Result
-   * - slice, RTL of this specification
-     - lock, design, bench
-     - pass, 12 runs through the top
-   * - slice, RTL of this specification
-     - coverage
+   * - Level
+     - Run
+     - Verdict
+     - Figures
+   * - slice
+     - r04
+     - ``SIGNOFF PASS``, 28 checks passed
+     - setup +1.392 ns (slow), hold +0.032 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.134%, 12.7 mW
+   * - top
+     - r05
+     - ``SIGNOFF PASS``, 30 checks passed
+     - setup +1.302 ns (slow), hold +0.025 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.055%, 68.5 mW, 1,199 kHz, first word in 44 cycles
+
+The DRC ran without the kit's extra rules, which the configuration leaves out over 10,000 cells, as at a release.
+The top's timing reads the slices through their Liberty views, not flat.
+At the top the equivalence of 16 of 17,238 compare points (the CRC registers, which synthesis restructured) rests on 20,000 random cycles, not on a proof.
+
+The run records show that the coverage and mutant checks passed, but not their figures.
+The last figures recorded here are from the sign-off bench check before the testbench scenarios of commit 0735791, which were added for the survivors and the uncovered branch listed below.
+
+.. list-table:: Coverage and mutants before commit 0735791
+   :header-rows: 1
+
+   * - Level
+     - Coverage
+     - Mutants
+   * - slice
      - lines 100% (422 of 422), branches 100% (128 of 128)
-   * - slice, RTL of this specification
-     - mutants
      - 28 of 30 caught (93.3%), control 19 of 20 (95%)
-   * - top, RTL of this specification
-     - lock, design, bench
-     - pass, 12 runs, with the figures of the table above
-   * - top, RTL of this specification
-     - coverage
+   * - top
      - lines 100% (989 of 989), branches 99.7% (366 of 367)
-   * - top, RTL of this specification
-     - mutants
      - 26 of 30 caught (86.7%, 2 more proved equivalent, 3 set aside by rule), control 19 of 20 (95%)
-   * - slice, first routed layout on the RTL of r01 (eight contexts, range queues)
-     - placement, structure, grid, antennas, macros, routing, parasitics, corners, slack, electrical, equivalence, crossings, constraints, clocks, DRC, LVS
-     - pass, setup +1.25 ns, hold +0.08 ns at the fast corner, DRC 0, LVS clean, 504,360 µm² of cells
 
-In the run on the routed slice the checks that need the testbench (bench, coverage, mutants, gate-level simulation, power and IR drop) did not run, because the slice's sign-off configuration did not yet name the top's event SRAMs, which the testbench instantiates.
-They are therefore still to be measured on a routed slice, as are the routed top, flat timing of the four slices and the top, the scan shift simulation through all 12 chains and the four-state simulation after reset.
+The project's own checks ran on the same layouts.
 
-The following misses are open and wait for better tests.
+.. list-table:: Own checks on the signed-off layouts
+   :header-rows: 1
 
-* Slice mutants that survive: the words-left term of a context's range close, the written-word term of its index eligibility, and (control) bit 9 of its age in the index-age test. The last one shows that no run truncates a context at the index age limit, because with spans a waiting context takes its words at once, and the stall run ends without a truncated event.
-* Top mutants that survive: bit 4 of a slice's fragment credit count, the core-reset term of the power-on reset of the link crossing, one pairwise age compare of a slice's index select, the busy term of the oldest context's select, and (control) the AXI divider's enable flop without its reset.
-* Branch not covered: the carry of the hit counter's low half into its high half, which needs 65,536 hits.
+   * - Check
+     - Result
+     - Run
+   * - cells off the list, routed DEFs with fill, ties and tree
+     - 0 at both levels
+     - r05
+   * - utilization of the slice
+     - 56.6%
+     - r04, r05
+   * - channels between slices
+     - 15.36 µm (at most 30 µm)
+     - r05
+   * - flat timing, slow corner
+     - setup +1.174 ns, hold +0.128 ns
+     - r05
+   * - flat timing, fast corner
+     - setup +2.910 ns, hold -0.018 ns (fails)
+     - r05
+
+The run records hold no result of the scan shift simulation through all 12 chains or of the four-state simulation after reset on these layouts.
+The design is therefore not yet signed off as a whole.
+
+The following misses and weaknesses are open.
+
+* Flat timing misses fast-corner hold by 18 ps from one input port into ``u_trigger_queue.entry_data[12][33]`` (section Timing budget). It is listed in ``signoff/pending``.
+* Flat timing reports 732 drivers whose nets cross a slice boundary as partly annotated, so their wire inside the slice is estimated.
+* The equivalence of the top's CRC registers rests on random cycles, as above.
+* Slice mutants that survived before commit 0735791: the words-left term of a context's range close, the written-word term of its index eligibility, and (control) bit 9 of its age in the index-age test. The last one shows that no run then truncated a context at the index age limit, because with spans a waiting context takes its words at once.
+* Top mutants that survived before commit 0735791: bit 4 of a slice's fragment credit count, the core-reset term of the power-on reset of the link crossing, one pairwise age compare of a slice's index select, the busy term of the oldest context's select, and (control) the AXI divider's enable flop without its reset.
+* Branch not covered before commit 0735791: the carry of the hit counter's low half into its high half, which needs 65,536 hits.
+
+Whether the later scenarios catch those mutants and cover that branch is not in the run records.
 
 CI runs, on every landing, the lock, design, testbench and mutant checks of both levels, the slice flow through placement with the equivalence proof of its netlist and the floorplan checks, the off-list cell checks and the equivalence proofs of both synthesized netlists, the top's placement and floorplan check, and the early checks on both placed levels.
 The floorplan check script holds the placed design to the floorplan and scan targets (utilization by the definition above, keep-outs, pin sides, SRAM orientation, chains and routing layers), and it refuses a slice with a turned index SRAM and a flop without scan (r03).

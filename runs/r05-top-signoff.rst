@@ -55,6 +55,12 @@ Own checks on the same layouts
      - 56.6%
    * - channels between slices
      - 15.36 um (at most 30)
+   * - scan shift, slice
+     - both chains (2,237 and 2,236 flops) shift a random pattern intact
+   * - scan shift, top with the slice netlists inside
+     - all twelve chains shift intact
+   * - control outputs in four states after the resets
+     - none unknown (91 AXI writes, 98 reads, 15 events)
    * - flat timing, slow corner
      - setup +1.174 ns, hold +0.128 ns
    * - flat timing, fast corner
