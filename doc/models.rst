@@ -4,7 +4,9 @@ Protocol models
 Two protocols carry the block's ordering and replay rules, and each has a small Murphi model.
 The first follows the messages on the credit links between the slices and the top, with the trigger queue's expiry and the trigger-ordered merge.
 The second follows the slice's issue pipeline cycle by cycle, from the index scan to the fragment output.
-Both were written from the specification and the plan before the RTL, and the rules that they forced are listed below so that the RTL and the testbench can follow them.
+Both were first written from the specification and the plan before the RTL.
+The issue model has since been brought to the slice RTL, in which each context keeps its pending hits as one span per channel instead of a queue of index words.
+The rules that the models forced are listed below so that the RTL and the testbench can follow them.
 
 The models are checked with Rumur, an explicit-state model checker (Debian package ``rumur``).
 They are not part of CI.
@@ -33,15 +35,21 @@ The copies and their traces are in ``build/model/faults``.
    * - ``credit_merge``
      - 4,286,196
      - 27,567,180
-     - 63 s
+     - 66 s
      - pass, with liveness
    * - ``issue_pipeline``
-     - 3,005,881
-     - 42,447,299
-     - 135 s
+     - 1,268,329
+     - 9,958,187
+     - 112 s
+     - pass
+   * - ``issue_pipeline_shallow``
+     - 955,464
+     - 7,035,786
+     - 89 s
      - pass
 
-The times depend on the load of the machine. The state counts do not.
+``issue_pipeline_shallow`` is the issue model with cluster queues of one word, which ``make model`` derives from ``model/issue_pipeline.m``.
+The times depend on the load of the machine, which was heavy during this run. The state counts do not.
 
 Credit links and merge
 ----------------------
@@ -89,27 +97,51 @@ This holds only because every register of the four links is cleared in the same 
 Issue pipeline
 --------------
 
-``model/issue_pipeline.m`` runs the slice's issue pipeline one core cycle per step.
-Each step reads the state at the start of the cycle and writes the state at its end, as registers do.
+``model/issue_pipeline.m`` runs the slice's issue pipeline one core cycle per step, as the slice RTL builds it, with the pending hits of each context kept as one span per channel.
+Each step reads the registers at the start of the cycle, forms that cycle's decisions from them, and writes the registers at its end.
 
 The BX count advances every third cycle.
-The index word of a BX is written in the first cycle of the next BX, and index reads are issued only for the other two cycles.
-Each context holds its BX cursor and the number of BXs still to fetch.
-In every cycle the select picks, from the contexts that still need index words, have room in their range queue and whose next word is written, the lowest BX, and it reads that word for every one of them that needs the same BX.
-In the same cycle it picks a hit read for the oldest context that has a queued word, room for two cluster words, and no hit waiting to be written on the channels that the read uses.
-Index reads and hit reads go through the same three stages: SRAM access, SRAM data out and the register at the SRAM pins.
-The next cycle writes the index word into the range queues, or merges the hits into cluster words.
-The close of a range, which flushes the open clusters, is a token that follows the context's last hit read through the same stages.
-Each channel has a port register and a write queue, and a write has priority on its SRAM.
-The fragment output takes one word per cycle from the oldest context while it holds a credit, and then its end word.
+In the first cycle of a BX the slice writes the index word of the BX that has just ended, and the word reaches the SRAM at the end of the second cycle.
+Index reads are issued only in the second and third cycles.
+Ages in the model follow the slice's age register, which steps at the end of the first cycle of a BX.
+
+Each context holds the number of index words that it still needs and the age of the next one.
+For each channel it holds a span (the number of hits still to read), an open cluster, and a cluster queue with a count of claims.
+
+The index select is registered.
+In every cycle it offers each context that still needs words, whose next word is written and still in the index, that is not truncated in this cycle and that does not take its last word in this cycle, and it keeps the one whose next word is oldest.
+In the next cycle every context whose next word has the age of that context's next word takes the word, and each steps its age back by one BX.
+Three cycles after the take (SRAM command, SRAM data out, register at the pins) the word's hit counts are added to the spans of every context that took it.
+A context never refuses a word.
+
+The hit select is registered too.
+It looks at each span as it will stand after this cycle's hit read and index word, and it picks the oldest context that has hits to read in a channel with a free cluster claim and an idle write path, which means no hit in the channel's port register or write queue.
+The read covers every channel that qualifies for that context.
+It passes the SRAM command, SRAM data out, the register at the pins and the timestamp match, and the hit is merged four cycles after the issue.
+Every read holds a claim on its channel's cluster queue from its issue.
+The merge frees the claim unless it pushes the open cluster into the queue, and the select counts the claim of a dropped hit as free in the cycle of its merge.
+
+Each channel has a port register, a write queue of one entry and the SRAM command register.
+A hit is written in the cycle after it reaches the port register.
+When a read takes the SRAM command in that cycle, the hit waits in the queue and is written in the next cycle, in which the select has kept reads off the channel.
+
+A range closes once the context needs no more words, no index read for it is in flight, both spans are empty and no hit read for it is in flight.
+Each open cluster is then pushed into its queue as soon as a claim is free, and the context is complete once no cluster is open.
+The fragment output serves the oldest context alone.
+In each cycle with a credit it sends one cluster word, from channel 0's queue first, and once the context is complete and both queues are empty it sends the end word and frees the context.
+
+In every cycle the model chooses whether each channel's port register holds a hit, whether a credit is held, whether a BX reset arrives (only in the first cycle of a BX, where it truncates every context that still needs index words), the counts of a returned index word, and the outcome of each merged hit (dropped, opening a cluster, or joining the open one).
+A trigger is dispatched at any clock edge while a context is free, with a range of 1 to 3 BX whose first word is 0 to 3 BX old.
+A trigger whose first word is older than the index is truncated at dispatch, as the slice truncates a trigger that is older than the index written since the last BX reset.
 
 Some parts are abstracted:
 
-- BXs are kept as ages relative to the current BX, so the model has no wrap of the 10-bit count.
-- An index word gives each channel zero or one hit for the context, chosen at random.
-- A hit read gives up to one cluster word per channel that it reads, and the close up to two, chosen at random. This stands for the timestamp match, the cluster merge and the lap-tag check.
-- The index holds 4 BX instead of 512. A context whose next word is older than 3 BX is truncated, and a context may be truncated at any earlier cycle once its next word is written, which stands for the real limit of 511 BX at any age.
-- Hits arrive at random, at most one per channel and cycle.
+- BXs are kept as ages, so the model has no wrap of the 10-bit count.
+- The index holds 2 BX instead of 512. A word 0 BX old is not written yet, and a word older than 2 BX has been overwritten.
+- Hit addresses are not modelled. An index word gives each context its hit counts, and the model takes it as given that the hits of consecutive BXs lie one after another in each hit SRAM. The hit write unit assigns addresses in arrival order, which ensures this, and the slice loads a word's start address only into an empty span.
+- An index word holds at most one hit, in one channel.
+- The timestamp match, the overwrite check and the cluster merge are a random outcome for each hit.
+- Hits and credits arrive at random, at most one hit per channel and cycle.
 
 .. list-table:: Checks of the issue-pipeline model
    :header-rows: 1
@@ -117,32 +149,36 @@ Some parts are abstracted:
    * - Property
      - Check
    * - No read of an unwritten or overwritten index word
-     - At the SRAM access, the word's BX has ended and the word is not older than the index depth, and no index read falls in the write cycle.
+     - At the SRAM access, the word is 1 or 2 BX old, and no index read falls in the cycle in which the index word is written.
    * - No read of a hit still waiting to be written
-     - At the SRAM access, no hit of the same or an earlier BX is in the channel's port register or write queue, and no read and write of one hit SRAM share a cycle. The write queue never holds more than one hit (invariant).
+     - At the SRAM access, every hit of the channel in the port register or the write queue belongs to a later BX than the newest index word that the reading context had taken. A read and a write never share a cycle of one hit SRAM, and the write queue never loses a hit.
    * - Index reads are shared
-     - Every context that needs the chosen BX and has room takes the word, and no read is issued that no context takes.
-   * - Each context gets its own data
-     - Every index word that reaches a range queue has the BX that the context expects next. No index word arrives after the context has closed, no read is in flight when a context is freed, and a truncated context never reads.
+     - Every context whose next word is the one read, written and still in the index, takes it. Every word that reaches a context is the BX that follows the last one it took.
    * - Queues never overflow
-     - Writing a full range queue, cluster queue or write queue is an error.
+     - Writing a full cluster queue, claiming more entries than the queue has, a span count above its range and a hit read of an empty span are errors. The claims equal the queued words plus the reads in flight (invariant).
    * - Exactly one fragment per context, in dispatch order
-     - Contexts are freed only by the fragment output, which serves the oldest context alone, and only after its range is read and closed.
+     - Contexts are freed only by the fragment output, which serves the oldest context alone, once it is complete with empty queues and no read for it is in flight.
    * - No deadlock
-     - While hits stop and credits flow, the oldest context that is not truncated makes progress at least once in 14 cycles. Its truncation at the age limit does not count as progress.
+     - While no hit arrives, no BX reset comes and credits flow, the oldest context makes progress at least once in 6 cycles. Its truncation does not count as progress.
 
-The bound of 14 cycles is the longest wait that the correct pipeline shows: a context cut at the age limit closes while a finished younger context waits behind it.
-With a bound of 13 the model fails.
+The bound of 6 cycles is the longest wait that the pipeline shows.
+The oldest context waits for its BX to end, and in the one cycle in which it could take the word, a younger context whose BX is older takes the index read.
+With a bound of 5 the model fails.
 
-The model has 2 contexts, ranges of 1 to 3 BX that start at the current BX or one before it, range queues of 2 words, cluster queues of 3 words, 2 channels and write queues of 2 hits.
-At this size one index read serves two contexts, a context that needs the same BX is left out for lack of room, a younger context reads while the oldest waits, and a context is truncated with index and hit reads in flight.
+The model has 2 contexts, 2 channels, ranges of 1 to 3 BX, an index of 2 BX, cluster queues of 2 words and write queues of 1 hit.
+At this size one index read serves two contexts, a younger context with an older BX reads the index first, a span collects the hits of several words and a word arrives as its span empties, a younger context reads hits and completes while the oldest waits, a hit read waits for a hit write and for a claim, a flush waits for a free queue entry, and a context is truncated with index and hit reads in flight.
+``make model`` runs the same model a second time with cluster queues of 1 word (``issue_pipeline_shallow``).
+Only there do the three hits that a range can hold in one channel exceed the queue and the open cluster together, which the rule that the fragment output never waits for the close needs.
+With queues of 2 words, a fragment output that waits for the close passes.
+With 1 word, in turn, no channel of a context ever has two reads in flight, so a hit select that looks at a span before this cycle's read passes there.
 
 The model was cut down to stay within the time limit, and the following are left out:
 
-- More than one hit per channel and BX in an index word. With two, even a run with ranges of at most 2 BX had passed 9 million states at the limit. The read position within an index word is therefore not explored.
-- Cluster queues of more than 3 words. With 4 words the run took 241 s, too close to the limit. At 3 words only one hit read per context is in flight at a time. The room rule counts every read in flight, so it does not depend on the depth.
-- A third context and ranges longer than 3 BX. With ranges of 4 BX the run did not finish. At 3 BX and 2 range-queue entries, a context cannot miss a shared index word while its cluster queue is full, so the deadlock that the room condition of the index scan prevents cannot arise. An assertion checks the condition itself instead (no index read that no context takes).
-- Hit values, timestamps, the lap tag, ``bx_reset``, configuration changes and the reset.
+- Index words with hits in both channels, and more than one hit per channel and word. With words that give both channels a hit, a trial run with ranges of 3 BX had passed 4.4 million states after 560 s with 2 threads and was stopped. A trial run with up to 2 hits per channel and word and ranges of 2 BX had passed 3.1 million states with queues of 1 word and was stopped.
+- Cluster queues of 3 words, as the slice has. The room rule is written against the depth and counts every read in flight, so it does not depend on the depth.
+- Ranges of more than 3 BX (the slice takes up to 15 index words) and the index depth of 512 BX.
+- The start address of a span. A word whose start address is loaded into a span that is not empty would go unnoticed, so the testbench must cover it (see the counterexamples below).
+- Hit values, timestamps, the lap tag and overwritten hits, the stale age, what a BX reset does to the BX count and to the count of written index words, configuration changes and the core reset.
 
 Rules that the models forced
 ----------------------------
@@ -162,20 +198,27 @@ Credit links and merge:
 
 Issue pipeline:
 
-9. The select is registered a cycle ahead, so it judges the cycle in which the SRAM is accessed. The models write the index in the first cycle of a BX, and then no index read is selected in the last cycle of a BX.
-10. A channel counts as busy while its port register or its write queue holds a hit, and a hit read that uses a busy channel waits. A write queue of one entry is then enough.
-11. The select updates the cursors, the read position and the room that it reserves in the cycle in which it selects, so the next cycle's select never repeats a read or reads past the end of a range.
-12. A context has range-queue room while its queued words plus its index reads in flight are fewer than the depth. It has cluster room while its queued words plus two for every read or close in flight leave room for two more.
-13. The close of a range goes through the pipeline behind the last hit read, needs cluster room for two words, and waits until no index read for the context is in flight.
-14. An index word with no hit for the context is not written into its range queue.
-15. A truncated context stops reading at once and drops its queued index words. Index words in flight for it are dropped when they arrive, and hit reads in flight complete and keep their cluster words. The close follows, and the context is freed only when no read for it is in flight.
-16. The fragment output streams the oldest context's cluster words as they come and never waits for the fragment to end. The end word carries the count.
-17. A hit read goes to the oldest context that can take it, so a context that waits for a busy channel or for room does not block a younger one.
+9. The index select is registered a cycle ahead. A context offers itself as it will stand after the cycle, so not when it takes its last word in this cycle and not when it is truncated in this cycle. Index reads are issued only in the second and third cycles of a BX, because the write of the first cycle reaches the SRAM in the second.
+10. A word is read only once its BX has ended and while it is in the index, judged on the context's age in the cycle of the read. A context whose next word is the running BX's waits.
+11. One index read serves every context whose next word is that BX, and each context takes the words of its range in BX order. A word only adds its hit counts to the context's spans, and its start address is loaded only into an empty span, so a context never refuses a word and never reads one twice.
+12. The hit select looks at each span as it will stand after this cycle's read and index word, so it never issues past the end of a span.
+13. A channel counts as busy while its port register or its write queue holds a hit, and no hit read is selected for a busy channel. A hit that arrives with a read then waits one cycle in the queue, and a write queue of one entry is enough.
+14. Every hit read holds a claim on its channel's cluster queue from its issue until its merge, or until its cluster leaves the queue if the merge pushes one. A context has room in a channel while its claims, plus the read that it issues in this cycle and less a hit dropped in this cycle's merge, are fewer than the depth. A flush at the end of the range takes a claim and waits for a free one.
+15. A range closes only when the context needs no more words, no index read for it is in flight, its spans are empty and no hit read for it is in flight.
+16. A truncated context stops taking index words at once. Words in flight still arrive and are added to its spans, and every hit of its spans is still read, so that the overwrite check flags the hits that are gone. The close follows.
+17. The fragment output streams the oldest context's cluster words as they come and never waits for the range to close. The end word carries the count.
+18. A hit read goes to the oldest context that can take it, so a context that waits for a busy channel or for a claim does not block a younger one.
+
+The model also shows two properties of the slice RTL that are not faults:
+
+- The word of a BX is first read in the third cycle of the BX that follows it, never in the second, because the select in the first cycle still sees the word as unwritten. A range that reaches past the running BX therefore takes its last word one cycle later than the index write would allow. The first-word latency budget counts triggers whose range has ended when they arrive, so it is not affected.
+- No hit read is selected while the write queue holds a hit, so the read term in the queue's pop condition never decides anything. A mutant that removes it is equivalent and survives every test.
 
 Counterexamples and their tests
 -------------------------------
 
-Each counterexample below was found by a version of a model that followed the plan's text to the letter, and it is the fault of the same name in `Faults put back`_.
+The first versions of the models followed the plan's text to the letter, and each counterexample in the table below was found by one of them.
+Each is the fault of the same name in `Faults put back`_, and the traces quoted are those of the current models.
 The testbench turns each into a test.
 
 .. list-table::
@@ -187,25 +230,36 @@ The testbench turns each into a test.
    * - ``order-room``: three triggers expire while the merge waits, and the third overflows an order queue of two entries.
      - 2
      - Hold ``link_ready`` at 0 until the event buffer is full and the merge stops. Send 20 triggers 3 cycles apart whose ``trig_bx`` is more than ``EXPIRY_AGE`` old, then 4 triggers for the current BX, and release ``link_ready``. Every accepted trigger gives one event in trigger order, the expired ones with the ``expired`` flag and no cluster word, and the triggers that found the queue full are counted in ``DROPPED``.
-   * - ``index-phase``: a 1-BX trigger for the previous BX is dispatched so that its first index read is selected in the last cycle of a BX, and the read falls on the index write.
+   * - ``index-phase``: a younger trigger whose BX is older takes the index read in the last cycle of a BX, so the older trigger's read is selected for the first cycle of the next BX, and its SRAM access would meet the index write.
      - 9
-     - At slice level, dispatch 1-BX triggers for the previous BX with ``dsp_valid`` in each of the three phases of ``bx_phase``. An assertion on the index SRAM's pins flags a read in the write cycle, and each fragment holds the hits of its BX.
-   * - ``port-register``: a hit reaches channel 1's port register in the cycle in which the select picks a read of channel 1, and the next cycle holds both the read and the write of that hit.
-     - 10
-     - At slice level, dispatch a trigger with hits on both channels in its window. While its hits are read, send one hit on channel 1 at each cycle offset from 0 to 5 after the first hit read, one offset per run. An assertion on each hit SRAM's pins flags a read and a write in one cycle, and a later trigger finds every hit.
-   * - ``cluster-room``: a younger context with a 1-BX range issues a paired read and then its close in the next cycle, both against an empty cluster queue, and the four words overflow a queue of three.
-     - 12, 13
-     - Hold ``frag_credit`` low at slice level, or ``link_ready`` at the top, so the fragment output stops. Dispatch an older trigger whose range is still being read and a younger 1-BX trigger whose BX has two hits per channel in different columns. Release the credits. The younger fragment holds every cluster word of the reference, and its end word's count agrees.
+     - At slice level, dispatch pairs of triggers, the second for an older BX than the first, with ``dsp_valid`` in each of the three phases of ``bx_phase``. An assertion on the index SRAM's pins flags a read in the write cycle, and each fragment holds the hits of its range.
+   * - ``port-register``: two triggers share a word with one hit of channel 0. The first reads it while a hit arrives on channel 0, which waits in the write queue. The select ignores the hit in the port register, gives the second trigger a read of channel 0 in the next cycle, and the next arriving hit overwrites the queue.
+     - 13
+     - At slice level, dispatch two triggers one BX apart with 2-BX windows whose shared BX holds one hit of channel 0. Send a burst of hits on channel 0, one per cycle, starting at each cycle offset from 0 to 5 after the first hit read, one offset per run. A later trigger finds every hit of the burst, and an assertion on each hit SRAM's pins flags a read and a write in one cycle.
+   * - ``cluster-room``: a 3-BX trigger with one hit of channel 0 in each BX reads them in three consecutive cycles. A select that does not count the read it issues in the same cycle gives the third read while the first two hold both claims of the queue.
+     - 14
+     - Hold ``frag_credit`` low at slice level. Dispatch a trigger whose range has ended, with one hit of channel 0 in each of 5 consecutive BXs, each in its own column. Release the credits. The fragment holds every cluster word of the reference, and its end word's count agrees.
 
 The other faults in the table below break rules that were written into the models from the start, and their traces give these tests:
 
-- ``early-close`` (rule 13). Set ``WINDOW`` and ``HIT_DELAY`` to 0 and send triggers whose single BX has hits on both channels. Each fragment holds those hits before its end word. The latency run, with its only hits in the window's last BX, covers the same rule for long ranges.
-- ``truncated-word`` (rule 15). At slice level, dispatch a trigger whose ``dsp_bx`` is 505 BX old, with an 8-BX window, a hit delay of 7 and hits in every BX, and hold ``frag_credit`` low until the context's next index word is older than 511 BX. Release it. The fragment ends truncated, holds no cluster word of a BX that it had not read before the cut, and the next trigger dispatched into the freed context holds none of the old words.
-- ``scan-room`` (finding R1 of the design review). Send trigger A for BX T+1 and then trigger B for BX T, both with 8-BX windows, a hit delay of 7 and many hits, with ``link_ready`` held low so B's cluster queue fills while A is the oldest. Release the link. A completes without truncation.
-- ``store-forward`` (rule 16). A fragment of more cluster words than the cluster queue holds, with the link running, completes. The sustained workload covers it.
+- ``unwritten-word`` (rule 10). Dispatch triggers for the running BX (``dsp_bx`` equal to the slice's BX count) with 2-BX windows, a hit delay of 0 and hits in both BXs. Each fragment holds the hits of both BXs. An assertion on the index SRAM's pins flags a read of the address of a BX that has not ended.
+- ``age-limit`` (rule 10). With the index full, dispatch triggers whose ``dsp_bx`` is 511 and 512 BX old with ``dsp_valid`` in each of the three phases of ``bx_phase``. A context whose first word passes the limit before it is read ends truncated with no cluster word, and no fragment holds a hit of the BX that overwrote the word.
+- ``unshared-read`` (rule 11). Send three triggers one BX apart with 8-BX windows and a hit delay of 7. The index SRAM is read 17 times for them, and every fragment matches the reference.
+- ``early-close`` (rule 15). Set ``WINDOW`` and ``HIT_DELAY`` to 0 and send triggers whose single BX has hits on both channels. Each fragment holds those hits before its end word. The latency run, with its only hits in the window's last BX, covers the same rule for long ranges.
+- ``close-hit-busy`` (rule 15). With the same settings, send triggers whose BX holds exactly one hit. Each fragment holds one cluster word and then an end word with a count of 1.
+- ``span-end`` (rule 12). Dispatch a 2-BX trigger whose range has ended, with one hit of channel 0 in each of its BXs and in the BX that follows. The fragment holds exactly the two hits of its range, each once.
+- ``hit-collision`` (rule 13). The burst of the ``port-register`` test, started in the cycle of a hit read, covers it.
+- ``store-forward`` (rule 17, shallow model). A fragment with more cluster words in one channel than the cluster queue holds, with the link running, completes. The sustained workload covers it.
 - ``wrong-context`` and ``merge-expires`` (rules 1 and 4). The expiry run, with expired triggers between dispatched ones, checks the order and the flags of every event.
 - ``credit-on-arrival`` (rule 6). A link stall of 600 BX with fragments waiting in every ingress FIFO ends with every event complete.
 
+The model does not check a span's start address (see the issue-pipeline section), so the testbench must.
+Dispatch triggers whose ranges have ended, with one hit of one channel in each BX, at spacings that make the last hit read of a span meet the arrival of the next word in each relative cycle from 2 cycles before to 2 cycles after.
+Every fragment must match the reference.
+
+The range-queue version of the issue model had two more faults, ``truncated-word`` and ``scan-room``.
+Neither has a counterpart in the span design, because a truncated context no longer drops queued words and a context never lacks room for an index word.
+Their tests stay in the testbench, since they cover truncation after a long stall and finding R1 of the design review.
 The reset of the whole core domain gave no counterexample, because all link registers are cleared with the counters (rule 7).
 Rule 5 follows from how the models count credits, not from a trace. Its test is at slice level: send a trigger in the first accepted cycle after a core reset with no hits, so that its empty fragments free the contexts while the credits after reset are still being sent. The slice then gives ``CONTEXTS`` plus one ``dsp_credit`` pulses in all.
 
@@ -241,29 +295,45 @@ Faults put back
      - liveness: every accepted trigger completes
    * - ``index-phase``
      - issue
-     - the index select judges its own cycle's phase
+     - index reads are issued in the first cycle of a BX too
      - index read in the index write phase
-   * - ``port-register``
+   * - ``unwritten-word``
      - issue
-     - a hit in the port register does not make the channel busy
-     - hit read and hit write on one SRAM in one cycle
-   * - ``cluster-room``
+     - a context may take the word of the running BX
+     - read of an unwritten index word
+   * - ``age-limit``
      - issue
-     - cluster room ignores reads and closes in flight
-     - cluster queue written while full
+     - a context may take a word older than the index
+     - read of an overwritten index word
+   * - ``unshared-read``
+     - issue
+     - only the selected context takes the word
+     - index read not shared by a context at its BX
    * - ``early-close``
      - issue
      - the close does not wait for index reads in flight
-     - index word arrives after the context closed
-   * - ``truncated-word``
+     - index read in flight for a freed context
+   * - ``close-hit-busy``
      - issue
-     - index words in flight are written into a truncated context
-     - hit read for a truncated context
-   * - ``scan-room``
+     - the close does not wait for hit reads in flight
+     - hit read in flight for a freed context
+   * - ``span-end``
      - issue
-     - the index scan picks the lowest BX among all contexts, with room or not
-     - index read that no context takes
+     - the hit select looks at the span before this cycle's read and word
+     - hit read past the end of a span
+   * - ``cluster-room``
+     - issue
+     - cluster room ignores the read issued in the same cycle
+     - cluster claims exceed the queue depth
+   * - ``port-register``
+     - issue
+     - a hit in the port register does not make the channel busy
+     - hit lost at a full write queue
+   * - ``hit-collision``
+     - issue
+     - a hit that arrives with a read is written at once
+     - hit read and hit write on one SRAM in one cycle
    * - ``store-forward``
-     - issue
+     - issue, shallow
      - the fragment output waits for the close before it sends
      - oldest context makes no progress

@@ -3,47 +3,63 @@
 const
   CONTEXTS: 2;
   CHANNELS: 2;
-  RANGE_DEPTH: 2;
-  CLUSTER_DEPTH: 3;
-  WRITE_DEPTH: 2;
+  -- The slice's queues hold 3 words. make model also runs this model with 1.
+  CLUSTER_DEPTH: 2;
   MAX_HITS: 1;
   MAX_LENGTH: 3;
-  MAX_START_AGE: 1;
-  -- These stand for the limit of 511 BX and the index depth of 512 BX.
-  AGE_LIMIT: 3;
-  INDEX_DEPTH: 4;
-  WRITE_PHASE: 0;
-  STAGES: 3;
-  -- The longest wait of the oldest context while hits stop and credits flow is 14
-  -- cycles, when a context cut at the age limit closes while a finished one waits behind it.
-  STALL_LIMIT: 14;
-  WORD_CHOICES: 4;
+  MAX_SPAN: MAX_HITS * MAX_LENGTH;
+  -- This stands for the index depth of 512 BX.
+  INDEX_DEPTH: 2;
+  MAX_START_AGE: INDEX_DEPTH + 1;
+  MAX_AGE: INDEX_DEPTH + 3;
+  -- A hit of this BX age or older has long been written.
+  OLD: 2;
+  -- The longest wait of the oldest context while credits flow and no hit arrives is 6
+  -- cycles. It waits for its BX to end, and in the one cycle in which it could read,
+  -- a younger context whose BX is older reads first.
+  STALL_LIMIT: 6;
+  -- An index word gives one hit to channel 0 or to channel 1, or none.
+  WORD_CHOICES: 3;
+
+  -- Index read stages after the take
+  INDEX_COMMAND: 1;
+  INDEX_ACCESS: 2;
+  INDEX_RETURN: 3;
+
+  -- Hit read stages
+  ISSUE: 0;
+  COMMAND: 1;
+  ACCESS: 2;
+  DATA: 3;
+  MERGE: 4;
+
+  -- Merge outcomes of one channel's hit
+  DROP: 0;
+  OPEN: 1;
+  JOIN: 2;
 
 type
   rank_t: 0..CONTEXTS-1;
   rank_count_t: 0..CONTEXTS;
   channel_t: 0..CHANNELS-1;
-  stage_t: 1..STAGES;
   phase_t: 0..2;
-  age_t: -MAX_LENGTH..INDEX_DEPTH+1;
-  hit_age_t: 0..2;
-  hit_count_t: 0..MAX_HITS;
-
-  entry_t: record
-    age: hit_age_t;
-    hits: array [channel_t] of hit_count_t;
-  end;
+  age_t: 0..MAX_AGE;
+  -- Ages follow the slice's age register, which steps at the end of the first cycle
+  -- of a BX, so a hit that arrives in that cycle is -1 BX old.
+  hit_age_t: -1..OLD;
+  span_t: 0..MAX_SPAN;
+  slot_count_t: 0..CLUSTER_DEPTH;
+  index_stage_t: INDEX_COMMAND..INDEX_RETURN;
+  hit_stage_t: ISSUE..MERGE;
 
   context_t: record
-    cursor: age_t;
-    remaining: 0..MAX_LENGTH;
-    entries: array [0..RANGE_DEPTH-1] of entry_t;
-    queued: 0..RANGE_DEPTH;
-    position: 0..MAX_HITS;
-    clusters: 0..CLUSTER_DEPTH;
-    truncated: boolean;
-    flushed: boolean;
-    closed: boolean;
+    words_left: 0..MAX_LENGTH;
+    age: age_t;
+    newest: hit_age_t;
+    remaining: array [channel_t] of span_t;
+    open: array [channel_t] of boolean;
+    queued: array [channel_t] of slot_count_t;
+    claim: array [channel_t] of slot_count_t;
   end;
 
   index_token_t: record
@@ -54,147 +70,128 @@ type
 
   hit_token_t: record
     valid: boolean;
-    close: boolean;
     rank: rank_t;
-    channels: array [channel_t] of boolean;
-    age: hit_age_t;
+    read: array [channel_t] of boolean;
+    newest: hit_age_t;
   end;
 
-  write_queue_t: record
-    ages: array [0..WRITE_DEPTH-1] of hit_age_t;
-    count: 0..WRITE_DEPTH;
+  hit_write_t: record
+    queued: boolean;
+    queue_age: hit_age_t;
   end;
 
 var
   phase: phase_t;
-  context: array [rank_t] of context_t;
   active: rank_count_t;
-  index_pipe: array [stage_t] of index_token_t;
-  hit_pipe: array [stage_t] of hit_token_t;
-  port: array [channel_t] of boolean;
-  write_queue: array [channel_t] of write_queue_t;
+  context: array [rank_t] of context_t;
+  index_select: rank_count_t;
+  index_pipe: array [index_stage_t] of index_token_t;
+  hit_pipe: array [hit_stage_t] of hit_token_t;
+  hit_write: array [channel_t] of hit_write_t;
   stall: 0..STALL_LIMIT;
   may_credit: boolean;
   may_word: boolean;
-  may_words: 0..2;
+  may_reset: boolean;
+  may_outcome: array [channel_t] of 0..2;
+  may_hit: array [channel_t] of boolean;
 
--- Room and eligibility
+-- Pipeline occupancy
 
-function index_in_flight(r: rank_t): 0..STAGES;
-var n: 0..STAGES;
+function index_busy(r: rank_t): boolean;
+begin
+  for s: index_stage_t do
+    if index_pipe[s].valid then
+      if index_pipe[s].mask[r] then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function younger_words(r: rank_t; after: index_stage_t): 0..3;
+var n: 0..3;
 begin
   n := 0;
-  for s: stage_t do
-    if index_pipe[s].valid then
+  for s: index_stage_t do
+    if s < after & index_pipe[s].valid then
       if index_pipe[s].mask[r] then n := n + 1; end;
     end;
   end;
   return n;
 end;
 
-function hits_in_flight(r: rank_t): 0..STAGES;
-var n: 0..STAGES;
+function hit_busy(r: rank_t): boolean;
 begin
-  n := 0;
-  for s: stage_t do
+  for s: COMMAND..MERGE do
     if hit_pipe[s].valid then
-      if hit_pipe[s].rank = r then n := n + 1; end;
+      if hit_pipe[s].rank = r then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function reads_in_flight(r: rank_t; c: channel_t): 0..4;
+var n: 0..4;
+begin
+  n := 0;
+  for s: COMMAND..MERGE do
+    if hit_pipe[s].valid then
+      if hit_pipe[s].rank = r & hit_pipe[s].read[c] then n := n + 1; end;
     end;
   end;
   return n;
 end;
 
-function range_room(r: rank_t): boolean;
+function range_done(r: rank_t): boolean;
 begin
-  return context[r].queued + index_in_flight(r) < RANGE_DEPTH;
+  return context[r].words_left = 0 &
+         !index_busy(r) &
+         context[r].remaining[0] = 0 &
+         context[r].remaining[1] = 0 &
+         !hit_busy(r);
 end;
 
-function cluster_room(r: rank_t): boolean;
+function complete(r: rank_t): boolean;
 begin
-  return context[r].clusters + 2 * hits_in_flight(r) + 2 <= CLUSTER_DEPTH;
+  return range_done(r) & !context[r].open[0] & !context[r].open[1];
 end;
 
-function fetching(r: rank_t): boolean;
+function clusters(r: rank_t): 0..2*CLUSTER_DEPTH;
 begin
-  return r < active & !context[r].truncated & context[r].remaining > 0;
-end;
-
-function reads_in_entry(e: entry_t): hit_count_t;
-var n: hit_count_t;
-begin
-  n := 0;
-  for c: channel_t do
-    if e.hits[c] > n then n := e.hits[c]; end;
-  end;
-  return n;
-end;
-
-function channel_free(c: channel_t): boolean;
-begin
-  return write_queue[c].count = 0 & !port[c];
-end;
-
-function word_limit(): 0..2;
-var n: 0..2;
-begin
-  if hit_pipe[STAGES].close then return 2; end;
-  n := 0;
-  for c: channel_t do
-    if hit_pipe[STAGES].channels[c] then n := n + 1; end;
-  end;
-  return n;
-end;
-
-function word_wanted(): boolean;
-begin
-  return index_pipe[STAGES].valid &
-         exists r: rank_t do
-           index_pipe[STAGES].mask[r] & r < active & !context[r].truncated
-         end;
-end;
-
-function credit_useful(): boolean;
-begin
-  return active > 0 & (context[0].clusters > 0 | context[0].closed);
-end;
-
-function read_ready(r: rank_t): boolean;
-begin
-  if !(r < active) then return false; end;
-  if context[r].queued = 0 | !cluster_room(r) then return false; end;
-  for c: channel_t do
-    if context[r].entries[0].hits[c] > context[r].position & !channel_free(c) then
-      return false;
-    end;
-  end;
-  return true;
-end;
-
-function close_ready(r: rank_t): boolean;
-begin
-  return r < active & !context[r].flushed & context[r].queued = 0 &
-         (context[r].truncated | context[r].remaining = 0) &
-         index_in_flight(r) = 0 & cluster_room(r);
-end;
-
-procedure truncate(r: rank_t);
-begin
-  context[r].truncated := true;
-  undefine context[r].cursor;
-  context[r].remaining := 0;
-  undefine context[r].entries;
-  context[r].queued := 0;
-  context[r].position := 0;
+  return context[r].queued[0] + context[r].queued[1];
 end;
 
 -- Inputs that can change the next state, kept so that the rule guard stays cheap
 procedure update_choices();
 begin
-  may_credit := credit_useful();
-  may_word := word_wanted();
-  may_words := 0;
-  if hit_pipe[STAGES].valid then
-    may_words := word_limit();
+  may_credit := active > 0;
+  if may_credit then
+    may_credit := clusters(0) > 0 | complete(0);
+  end;
+  may_word := index_pipe[INDEX_RETURN].valid;
+  may_reset := phase = 0 &
+               exists r: rank_t do r < active & context[r].words_left > 0 end;
+  -- A hit matters only where it can block a read or meet one at the SRAM.
+  for c: channel_t do
+    may_hit[c] := hit_write[c].queued | index_pipe[INDEX_RETURN].valid;
+    for s: ISSUE..COMMAND do
+      if hit_pipe[s].valid then
+        if hit_pipe[s].read[c] then may_hit[c] := true; end;
+      end;
+    end;
+    for r: rank_t do
+      if r < active then
+        if context[r].remaining[c] > 0 then may_hit[c] := true; end;
+      end;
+    end;
+    may_outcome[c] := DROP;
+    if hit_pipe[MERGE].valid then
+      if hit_pipe[MERGE].read[c] then
+        may_outcome[c] := OPEN;
+        if context[hit_pipe[MERGE].rank].open[c] then
+          may_outcome[c] := JOIN;
+        end;
+      end;
+    end;
   end;
 end;
 
@@ -205,305 +202,463 @@ begin
   phase := 0;
   active := 0;
   undefine context;
-  for s: stage_t do
+  index_select := CONTEXTS;
+  for s: index_stage_t do
     undefine index_pipe[s];
     index_pipe[s].valid := false;
+  end;
+  for s: hit_stage_t do
     undefine hit_pipe[s];
     hit_pipe[s].valid := false;
   end;
   for c: channel_t do
-    port[c] := false;
-    undefine write_queue[c].ages;
-    write_queue[c].count := 0;
+    hit_write[c].queued := false;
+    undefine hit_write[c].queue_age;
   end;
   stall := 0;
   update_choices();
 end;
 
--- Dispatch and truncation act at a clock edge, so they are drawn between two cycles.
+-- Dispatch writes a context at a clock edge, so it is drawn between two cycles. A
+-- trigger older than the index is truncated at once.
 
 ruleset age: 0..MAX_START_AGE; length: 1..MAX_LENGTH do
 rule "trigger dispatched"
   active < CONTEXTS
 ==>
 begin
-  context[active].cursor := age;
-  context[active].remaining := length;
-  context[active].queued := 0;
-  context[active].position := 0;
-  context[active].clusters := 0;
-  context[active].truncated := false;
-  context[active].flushed := false;
-  context[active].closed := false;
+  undefine context[active];
+  if age > INDEX_DEPTH then
+    context[active].words_left := 0;
+  else
+    context[active].words_left := length;
+    context[active].age := age;
+  end;
+  for c: channel_t do
+    context[active].remaining[c] := 0;
+    context[active].open[c] := false;
+    context[active].queued[c] := 0;
+    context[active].claim[c] := 0;
+  end;
   active := active + 1;
-  stall := 0;
   update_choices();
 end;
 end;
 
--- The real limit is 511 BX. Here a context may be cut at any time once it has a
--- written word to read, and must be cut when its next word passes AGE_LIMIT.
-ruleset r: rank_t do
-rule "context truncated"
-  fetching(r) & context[r].cursor >= 1
-==>
-begin
-  truncate(r);
-  stall := 0;
-  update_choices();
-end;
-end;
+-- One core cycle. A hit in the port register is an input of the cycle, because the
+-- register only delays the port.
 
--- One core cycle
-
-ruleset hit0: boolean; hit1: boolean; credit: boolean;
-        word: 0..WORD_CHOICES-1; words: 0..2 do
+ruleset hit0: boolean; hit1: boolean; credit: boolean; bx_reset: boolean;
+        word: 0..WORD_CHOICES-1; outcome0: DROP..JOIN; outcome1: DROP..JOIN do
 rule "core cycle"
+  (hit0 -> may_hit[0]) &
+  (hit1 -> may_hit[1]) &
   (credit -> may_credit) &
+  (bx_reset -> may_reset) &
   (word = 0 | may_word) &
-  words <= may_words
+  outcome0 <= may_outcome[0] &
+  outcome1 <= may_outcome[1]
 ==>
 var
-  index_next: index_token_t;
+  bx_start: boolean;
+  outcome: array [channel_t] of DROP..JOIN;
+  count: array [channel_t] of 0..MAX_HITS;
+  accept: array [channel_t] of boolean;
+  can_take: array [rank_t] of boolean;
+  truncate_now: array [rank_t] of boolean;
+  take: array [rank_t] of boolean;
+  eligible: array [rank_t] of boolean;
+  issue: boolean;
+  index_age: age_t;
+  taken: boolean;
+  winner: rank_count_t;
+  next_remaining: array [rank_t] of array [channel_t] of 0..MAX_SPAN+MAX_HITS;
+  newest: array [rank_t] of hit_age_t;
+  slots: -1..CLUSTER_DEPTH+2;
+  room: boolean;
+  read_ready: array [rank_t] of array [channel_t] of boolean;
+  hit_winner: rank_count_t;
   hit_next: hit_token_t;
-  lowest: age_t;
-  found: boolean;
-  pick: rank_t;
+  index_next: index_token_t;
+  flush: array [rank_t] of array [channel_t] of boolean;
+  done: array [rank_t] of boolean;
   drain: boolean;
-  retire: boolean;
-  write: array [channel_t] of boolean;
-  expected: age_t;
-  progress: boolean;
+  pop: array [channel_t] of boolean;
+  free: boolean;
+  release: boolean;
+  push: boolean;
+  read_request: boolean;
+  queue_pop: boolean;
+  queue_push: boolean;
+  write_direct: boolean;
+  port_age: hit_age_t;
   cooperative: boolean;
+  progress: boolean;
   before: context_t;
-  watched: boolean;
-  oldest: rank_t;
+  issue_rank: rank_count_t;
+  merge_rank: rank_count_t;
+  issue_read: array [channel_t] of boolean;
+  merge_read: array [channel_t] of boolean;
+  issuing: boolean;
+  merging: boolean;
 begin
-  cooperative := !hit0 & !hit1 & (credit | !may_credit);
+  bx_start := phase = 0;
+  outcome[0] := outcome0;
+  outcome[1] := outcome1;
+  count[0] := (word = 1 ? 1 : 0);
+  count[1] := (word = 2 ? 1 : 0);
+  accept[0] := hit0;
+  accept[1] := hit1;
+  cooperative := !hit0 & !hit1 & !bx_reset & (credit | !may_credit);
   progress := false;
-  watched := false;
-  for r: rank_t do
-    if !watched & r < active then
-      if !context[r].truncated then
-        watched := true;
-        oldest := r;
-      end;
-    end;
-  end;
-  if watched then before := context[oldest]; end;
-
-  -- Check the SRAM accesses of this cycle
+  if active > 0 then before := context[0]; end;
+  issue_rank := CONTEXTS;
+  merge_rank := CONTEXTS;
   for c: channel_t do
-    write[c] := write_queue[c].count > 0;
+    issue_read[c] := false;
+    merge_read[c] := false;
   end;
-  if index_pipe[1].valid then
-    assert phase != WRITE_PHASE "index read in the index write phase";
-    assert index_pipe[1].age >= 1 "read of an unwritten index word";
-    assert index_pipe[1].age <= INDEX_DEPTH "read of an overwritten index word";
+  if hit_pipe[ISSUE].valid then
+    issue_rank := hit_pipe[ISSUE].rank;
+    issue_read := hit_pipe[ISSUE].read;
   end;
-  if hit_pipe[1].valid & !hit_pipe[1].close then
+  if hit_pipe[MERGE].valid then
+    merge_rank := hit_pipe[MERGE].rank;
+    merge_read := hit_pipe[MERGE].read;
+  end;
+
+  -- Check the SRAM accesses of this cycle. A hit read must only reach hits of BXs
+  -- older than every hit that still waits to be written.
+  if index_pipe[INDEX_COMMAND].valid then
+    assert phase != 1 "index read in the index write phase";
+    assert index_pipe[INDEX_COMMAND].age >= 1 "read of an unwritten index word";
+    assert index_pipe[INDEX_COMMAND].age <= INDEX_DEPTH "read of an overwritten index word";
+  end;
+  if hit_pipe[COMMAND].valid then
     for c: channel_t do
-      if hit_pipe[1].channels[c] then
-        assert !write[c] "hit read and hit write on one SRAM in one cycle";
-        for i: 0..WRITE_DEPTH-1 do
-          if i < write_queue[c].count then
-            assert write_queue[c].ages[i] < hit_pipe[1].age "read of a hit still in the write queue";
-          end;
+      if hit_pipe[COMMAND].read[c] then
+        if accept[c] then
+          port_age := 0;
+          if bx_start then port_age := -1; end;
+          assert port_age < hit_pipe[COMMAND].newest "read of a hit still in the port register";
         end;
-        assert !port[c] | hit_pipe[1].age > 0 "read of a hit still in the port register";
+        if hit_write[c].queued then
+          assert hit_write[c].queue_age < hit_pipe[COMMAND].newest "read of a hit still in the write queue";
+        end;
       end;
     end;
   end;
 
-  -- Select the index read for the next cycle
-  undefine index_next;
-  index_next.valid := false;
-  if (phase + 1) % 3 != WRITE_PHASE then
-    found := false;
+  -- Decide which contexts take an index word
+  for r: rank_t do
+    can_take[r] := false;
+    truncate_now[r] := false;
+    if r < active then
+      if context[r].words_left > 0 then
+        can_take[r] := context[r].age != 0 & context[r].age <= INDEX_DEPTH;
+        truncate_now[r] := bx_reset | context[r].age > INDEX_DEPTH;
+      end;
+    end;
+  end;
+  issue := index_select < CONTEXTS & !bx_start;
+  taken := false;
+  if issue then
+    index_age := context[index_select].age;
+  end;
+  for r: rank_t do
+    take[r] := false;
+    if issue & can_take[r] then
+      if context[r].age = index_age then
+        take[r] := true;
+        taken := true;
+      end;
+    end;
+  end;
+
+  cover "younger context with an older BX reads the index first"
+    take[1] & can_take[0] & !take[0];
+
+  -- Every context at the BX that is read takes the word
+  if taken then
+    assert index_age >= 1 "read of an unwritten index word";
     for r: rank_t do
-      if fetching(r) then
-        if range_room(r) & context[r].cursor >= 1 then
-          if !found then
-            lowest := context[r].cursor;
-            found := true;
-          elsif context[r].cursor > lowest then
-            lowest := context[r].cursor;
-          end;
-        end;
+      if can_take[r] then
+        assert context[r].age != index_age | take[r] "index read not shared by a context at its BX";
       end;
-    end;
-    -- Every context that has room and needs the same BX takes the word.
-    if found then
-      index_next.valid := true;
-      index_next.age := lowest;
-      for r: rank_t do
-        index_next.mask[r] := false;
-        if fetching(r) then
-          if range_room(r) & context[r].cursor = lowest then
-            index_next.mask[r] := true;
-          end;
-        end;
-      end;
-      assert exists r: rank_t do index_next.mask[r] end "index read that no context takes";
     end;
   end;
 
-  -- Select the hit read or close for the next cycle
+  -- Select the index read for the next cycle, as each context will stand then
+  winner := CONTEXTS;
+  for r: rank_t do
+    eligible[r] := can_take[r] & !truncate_now[r] &
+                   !(take[r] & context[r].words_left = 1);
+    if eligible[r] then
+      if winner = CONTEXTS then
+        winner := r;
+      elsif context[r].age > context[winner].age then
+        winner := r;
+      end;
+    end;
+  end;
+
+  -- Add index words to the spans, and look one cycle ahead for hit work
+  for r: rank_t do
+    for c: channel_t do
+      next_remaining[r][c] := 0;
+      read_ready[r][c] := false;
+    end;
+    undefine newest[r];
+    if r < active then
+      if !isundefined(context[r].newest) then
+        newest[r] := context[r].newest;
+      end;
+      if index_pipe[INDEX_RETURN].valid then
+        if index_pipe[INDEX_RETURN].mask[r] then
+          newest[r] := OLD;
+          if index_pipe[INDEX_RETURN].age < OLD then
+            newest[r] := index_pipe[INDEX_RETURN].age;
+          end;
+        end;
+      end;
+      for c: channel_t do
+        issuing := issue_rank = r & issue_read[c];
+        merging := merge_rank = r & merge_read[c];
+        next_remaining[r][c] := context[r].remaining[c];
+        if issuing then
+          assert context[r].remaining[c] > 0 "hit read past the end of a span";
+          next_remaining[r][c] := next_remaining[r][c] - 1;
+        end;
+        if index_pipe[INDEX_RETURN].valid then
+          if index_pipe[INDEX_RETURN].mask[r] then
+            next_remaining[r][c] := next_remaining[r][c] + count[c];
+          end;
+        end;
+        -- A read whose hit is dropped frees its claim a cycle early.
+        slots := context[r].claim[c] + (issuing ? 1 : 0);
+        if merging & outcome[c] = DROP then slots := slots - 1; end;
+        room := slots < CLUSTER_DEPTH;
+        read_ready[r][c] := next_remaining[r][c] != 0 & room &
+                            !accept[c] & !hit_write[c].queued;
+        cover "hit read waits for a hit write"
+          next_remaining[r][c] != 0 & room & !read_ready[r][c];
+        cover "hit read waits for a cluster claim"
+          next_remaining[r][c] != 0 & !room;
+      end;
+    end;
+  end;
+
+  -- Select the hit read of the oldest context that can read
+  hit_winner := CONTEXTS;
+  for r: rank_t do
+    if hit_winner = CONTEXTS & (read_ready[r][0] | read_ready[r][1]) then
+      hit_winner := r;
+    end;
+  end;
   undefine hit_next;
   hit_next.valid := false;
-  found := false;
-  for r: rank_t do
-    if !found & (read_ready(r) | close_ready(r)) then
-      found := true;
-      pick := r;
-    end;
-  end;
-  if found then
+  if hit_winner < CONTEXTS then
     hit_next.valid := true;
-    hit_next.rank := pick;
-    if read_ready(pick) then
-      assert !context[pick].truncated "hit read for a truncated context";
-      hit_next.close := false;
-      hit_next.age := context[pick].entries[0].age;
+    hit_next.rank := hit_winner;
+    for c: channel_t do
+      hit_next.read[c] := read_ready[hit_winner][c];
+    end;
+    hit_next.newest := newest[hit_winner];
+  end;
+
+  -- Close a range once no read for it is in flight
+  for r: rank_t do
+    done[r] := false;
+    for c: channel_t do flush[r][c] := false; end;
+    if r < active then
+      done[r] := range_done(r);
       for c: channel_t do
-        hit_next.channels[c] := context[pick].entries[0].hits[c] > context[pick].position;
-      end;
-    else
-      hit_next.close := true;
-    end;
-  end;
-
-  -- Fragment output drains the oldest context only
-  drain := false;
-  retire := false;
-  if credit & active > 0 then
-    if context[0].clusters > 0 then
-      drain := true;
-    elsif context[0].closed & hits_in_flight(0) = 0 then
-      retire := true;
-    end;
-  end;
-
-  -- Write index words into range queues
-  if index_pipe[STAGES].valid then
-    for r: rank_t do
-      if index_pipe[STAGES].mask[r] & r < active then
-        if !context[r].truncated then
-          expected := context[r].cursor + index_in_flight(r);
-          assert index_pipe[STAGES].age = expected "index word for the wrong BX";
-          assert !context[r].flushed "index word arrives after the context closed";
-        end;
-        -- A word without hits for the context is not queued, and a word for a
-        -- truncated context is dropped.
-        if word != 0 & !context[r].truncated then
-          if context[r].queued = RANGE_DEPTH then
-            error "range queue written while full";
-          end;
-          context[r].entries[context[r].queued].age := 2;
-          if index_pipe[STAGES].age < 2 then
-            context[r].entries[context[r].queued].age := index_pipe[STAGES].age;
-          end;
-          context[r].entries[context[r].queued].hits[0] := word % (MAX_HITS + 1);
-          context[r].entries[context[r].queued].hits[1] := word / (MAX_HITS + 1);
-          context[r].queued := context[r].queued + 1;
-        end;
+        flush[r][c] := done[r] & context[r].open[c] & context[r].claim[c] != CLUSTER_DEPTH;
       end;
     end;
   end;
 
-  -- Merge hits into cluster words
-  if hit_pipe[STAGES].valid then
-    pick := hit_pipe[STAGES].rank;
-    if context[pick].clusters + words > CLUSTER_DEPTH then
-      error "cluster queue written while full";
-    end;
-    context[pick].clusters := context[pick].clusters + words;
-    if hit_pipe[STAGES].close then
-      context[pick].closed := true;
-    end;
-  end;
+  -- Drain the oldest context, channel 0 first, then its end word
+  drain := credit & active > 0;
+  for c: channel_t do pop[c] := false; end;
+  free := false;
   if drain then
-    context[0].clusters := context[0].clusters - 1;
+    pop[0] := context[0].queued[0] > 0;
+    pop[1] := context[0].queued[0] = 0 & context[0].queued[1] > 0;
+    free := clusters(0) = 0 & done[0] & !context[0].open[0] & !context[0].open[1];
   end;
 
-  -- Apply the selects
-  if index_next.valid then
-    for r: rank_t do
-      if index_next.mask[r] then
-        context[r].cursor := context[r].cursor - 1;
-        context[r].remaining := context[r].remaining - 1;
-      end;
+  -- Write the hits. A read takes the SRAM command, and a hit that arrives with it
+  -- waits a cycle in the queue. Reads stay off a channel while a hit waits, which
+  -- gives the writes priority.
+  for c: channel_t do
+    read_request := issue_read[c];
+    queue_pop := !read_request & hit_write[c].queued;
+    queue_push := accept[c] & (read_request | hit_write[c].queued);
+    write_direct := accept[c] & !queue_push;
+    if queue_push & hit_write[c].queued & !queue_pop then
+      error "hit lost at a full write queue";
     end;
+    if read_request & (queue_pop | write_direct) then
+      error "hit read and hit write on one SRAM in one cycle";
+    end;
+    port_age := 0;
+    if bx_start then port_age := -1; end;
+    if queue_push then
+      hit_write[c].queue_age := port_age;
+    elsif !hit_write[c].queued | queue_pop then
+      undefine hit_write[c].queue_age;
+    end;
+    hit_write[c].queued := queue_push | (hit_write[c].queued & !queue_pop);
   end;
-  if hit_next.valid then
-    pick := hit_next.rank;
-    if hit_next.close then
-      context[pick].flushed := true;
-    else
-      context[pick].position := context[pick].position + 1;
-      if context[pick].position = reads_in_entry(context[pick].entries[0]) then
-        context[pick].position := 0;
-        for i: 0..RANGE_DEPTH-2 do
-          if i + 1 < context[pick].queued then
-            context[pick].entries[i] := context[pick].entries[i+1];
-          end;
+
+  -- Update the contexts
+  for r: rank_t do
+    if r < active then
+      if index_pipe[INDEX_RETURN].valid then
+        if index_pipe[INDEX_RETURN].mask[r] then
+          assert index_pipe[INDEX_RETURN].age = context[r].age + 1 + younger_words(r, INDEX_RETURN)
+            "index word for the wrong BX";
         end;
-        context[pick].queued := context[pick].queued - 1;
-        undefine context[pick].entries[context[pick].queued];
+      end;
+      if truncate_now[r] then
+        context[r].words_left := 0;
+        cover "context truncated with an index read in flight" index_busy(r);
+        cover "context truncated with a hit read in flight" hit_busy(r);
+      elsif take[r] then
+        context[r].words_left := context[r].words_left - 1;
+      end;
+      if take[r] then
+        context[r].age := context[r].age - 1;
+      elsif bx_start & !isundefined(context[r].age) then
+        if context[r].age = MAX_AGE then
+          error "context age beyond the model's range";
+        end;
+        context[r].age := context[r].age + 1;
+      end;
+
+      -- Take the returned word into the spans
+      if !isundefined(newest[r]) then
+        context[r].newest := newest[r];
+      end;
+      for c: channel_t do
+        if next_remaining[r][c] > MAX_SPAN then
+          error "span count overflows";
+        end;
+        context[r].remaining[c] := next_remaining[r][c];
+      end;
+
+      -- Merge the hits, or flush the open clusters at the end of the range
+      for c: channel_t do
+        issuing := issue_rank = r & issue_read[c];
+        merging := merge_rank = r & merge_read[c];
+        push := false;
+        release := false;
+        if merging then
+          release := true;
+          if outcome[c] = OPEN then
+            push := context[r].open[c];
+            release := !push;
+            context[r].open[c] := true;
+          end;
+        elsif flush[r][c] then
+          push := true;
+          context[r].open[c] := false;
+        end;
+        slots := context[r].queued[c] + (push ? 1 : 0);
+        if r = 0 & pop[c] then slots := slots - 1; end;
+        if slots > CLUSTER_DEPTH then
+          error "cluster queue written while full";
+        end;
+        context[r].queued[c] := slots;
+        slots := context[r].claim[c] + (flush[r][c] ? 1 : 0) + (issuing ? 1 : 0);
+        if release then slots := slots - 1; end;
+        if r = 0 & pop[c] then slots := slots - 1; end;
+        if slots > CLUSTER_DEPTH then
+          error "cluster claims exceed the queue depth";
+        end;
+        context[r].claim[c] := slots;
       end;
     end;
   end;
 
   -- Advance the pipelines
-  for s: 0..STAGES-2 do
-    index_pipe[STAGES-s] := index_pipe[STAGES-s-1];
-    hit_pipe[STAGES-s] := hit_pipe[STAGES-s-1];
+  undefine index_next;
+  index_next.valid := false;
+  if taken then
+    index_next.valid := true;
+    index_next.age := index_age;
+    for r: rank_t do
+      index_next.mask[r] := take[r];
+    end;
   end;
-  index_pipe[1] := index_next;
-  hit_pipe[1] := hit_next;
+  for s: 0..INDEX_RETURN-INDEX_COMMAND-1 do
+    index_pipe[INDEX_RETURN-s] := index_pipe[INDEX_RETURN-s-1];
+  end;
+  index_pipe[INDEX_COMMAND] := index_next;
+  index_select := winner;
+  for s: 0..MERGE-ISSUE-1 do
+    hit_pipe[MERGE-s] := hit_pipe[MERGE-s-1];
+  end;
+  hit_pipe[ISSUE] := hit_next;
+  if hit_pipe[ACCESS].valid then
+    undefine hit_pipe[ACCESS].newest;
+  end;
 
-  -- Hit writes have priority on each channel's SRAM
-  for c: channel_t do
-    if write[c] then
-      for i: 0..WRITE_DEPTH-2 do
-        if i + 1 < write_queue[c].count then
-          write_queue[c].ages[i] := write_queue[c].ages[i+1];
+  -- Step the BX ages at the end of the first cycle of a BX
+  if bx_start then
+    for s: index_stage_t do
+      if index_pipe[s].valid then
+        if index_pipe[s].age = MAX_AGE then
+          error "index word age beyond the model's range";
+        end;
+        index_pipe[s].age := index_pipe[s].age + 1;
+      end;
+    end;
+    for s: ISSUE..COMMAND do
+      if hit_pipe[s].valid then
+        if hit_pipe[s].newest < OLD then
+          hit_pipe[s].newest := hit_pipe[s].newest + 1;
         end;
       end;
-      write_queue[c].count := write_queue[c].count - 1;
-      undefine write_queue[c].ages[write_queue[c].count];
     end;
-    if port[c] then
-      if write_queue[c].count = WRITE_DEPTH then
-        error "hit lost at a full write queue";
+    for r: rank_t do
+      if r < active then
+        if !isundefined(context[r].newest) then
+          if context[r].newest < OLD then
+            context[r].newest := context[r].newest + 1;
+          end;
+        end;
       end;
-      write_queue[c].ages[write_queue[c].count] := 0;
-      write_queue[c].count := write_queue[c].count + 1;
+    end;
+    for c: channel_t do
+      if hit_write[c].queued then
+        if hit_write[c].queue_age < OLD then
+          hit_write[c].queue_age := hit_write[c].queue_age + 1;
+        end;
+      end;
     end;
   end;
-  port[0] := hit0;
-  port[1] := hit1;
+  phase := (phase + 1) % 3;
 
-  -- Retire the oldest context after its end word
-  if retire then
-    if watched then
-      if oldest = 0 then
-        progress := true;
-        watched := false;
-      else
-        oldest := oldest - 1;
-      end;
-    end;
-    assert context[0].queued = 0 & context[0].remaining = 0
-      "context retires before reading its whole range";
-    for s: stage_t do
+  -- Free the oldest context after its end word
+  if free then
+    progress := true;
+    assert context[0].words_left = 0 & context[0].remaining[0] = 0 & context[0].remaining[1] = 0
+      "context freed before its range is read";
+    assert clusters(0) = 0 & !context[0].open[0] & !context[0].open[1]
+      "context freed with clusters left";
+    for s: index_stage_t do
       if index_pipe[s].valid then
-        assert !index_pipe[s].mask[0] "index read in flight for a retired context";
-      end;
-      if hit_pipe[s].valid then
-        assert hit_pipe[s].rank != 0 "hit read in flight for a retired context";
+        assert !index_pipe[s].mask[0] "index read in flight for a freed context";
       end;
     end;
+    for s: hit_stage_t do
+      if hit_pipe[s].valid then
+        assert hit_pipe[s].rank != 0 "hit read in flight for a freed context";
+      end;
+    end;
+    assert index_select != 0 "index read selected for a freed context";
     for r: 0..CONTEXTS-2 do
       if r + 1 < active then
         context[r] := context[r+1];
@@ -511,85 +666,43 @@ begin
     end;
     active := active - 1;
     undefine context[active];
-    for s: stage_t do
+    for s: index_stage_t do
       if index_pipe[s].valid then
         for r: 0..CONTEXTS-2 do
           index_pipe[s].mask[r] := index_pipe[s].mask[r+1];
         end;
         index_pipe[s].mask[CONTEXTS-1] := false;
       end;
+    end;
+    for s: hit_stage_t do
       if hit_pipe[s].valid then
         hit_pipe[s].rank := hit_pipe[s].rank - 1;
       end;
     end;
+    if index_select < CONTEXTS then
+      index_select := index_select - 1;
+    end;
   end;
 
-  -- Step the BX count
-  if phase = 2 then
-    phase := 0;
-    for r: rank_t do
-      if r < active & !context[r].truncated & !isundefined(context[r].cursor) then
-        context[r].cursor := context[r].cursor + 1;
-      end;
-      if fetching(r) then
-        if context[r].cursor > AGE_LIMIT then
-          truncate(r);
-        end;
-      end;
-      if r < active then
-        for i: 0..RANGE_DEPTH-1 do
-          if i < context[r].queued then
-            if context[r].entries[i].age < 2 then
-              context[r].entries[i].age := context[r].entries[i].age + 1;
-            end;
-          end;
-        end;
-      end;
-    end;
-    for s: stage_t do
-      if index_pipe[s].valid then
-        index_pipe[s].age := index_pipe[s].age + 1;
-      end;
-      if hit_pipe[s].valid & !hit_pipe[s].close then
-        if hit_pipe[s].age < 2 then
-          hit_pipe[s].age := hit_pipe[s].age + 1;
-        end;
-      end;
-    end;
-    for c: channel_t do
-      for i: 0..WRITE_DEPTH-1 do
-        if i < write_queue[c].count then
-          if write_queue[c].ages[i] < 2 then
-            write_queue[c].ages[i] := write_queue[c].ages[i] + 1;
-          end;
-        end;
-      end;
-    end;
-  else
-    phase := phase + 1;
-  end;
-
-  -- Forget the cursor of a context with all its index words
+  -- Forget the age of a context that takes no more index words
   for r: rank_t do
-    if r < active & !context[r].truncated then
-      if context[r].remaining = 0 & index_in_flight(r) = 0 then
-        undefine context[r].cursor;
+    if r < active then
+      if context[r].words_left = 0 & !index_busy(r) then
+        undefine context[r].age;
       end;
     end;
   end;
 
-  -- Watch the oldest context that is not truncated. Its truncation at the age limit
-  -- does not count as progress, or the limit would hide a context that waits for ever.
-  if watched then
-    if !context[oldest].truncated then
-      if context[oldest].remaining != before.remaining | context[oldest].queued != before.queued |
-         context[oldest].position != before.position | context[oldest].clusters != before.clusters |
-         context[oldest].flushed != before.flushed | context[oldest].closed != before.closed then
-        progress := true;
-      end;
+  -- Watch the oldest context. Its truncation does not count as progress, or the
+  -- age limit would hide a context that waits for ever.
+  if !progress & active > 0 then
+    if context[0].remaining != before.remaining | context[0].open != before.open |
+       context[0].queued != before.queued | context[0].claim != before.claim |
+       (context[0].words_left != before.words_left & !truncate_now[0]) then
+      progress := true;
     end;
   end;
-  if cooperative & !progress & exists r: rank_t do r < active & !context[r].truncated end then
+  if cooperative & !progress & active > 0 then
     if stall = STALL_LIMIT then
       error "oldest context makes no progress";
     end;
@@ -604,40 +717,53 @@ end;
 
 -- Checks beyond the assertions in the cycle
 
-invariant "write queue never holds more than one hit"
-  forall c: channel_t do write_queue[c].count <= 1 end;
+invariant "cluster claims match the queue and the reads in flight"
+  forall r: rank_t do
+    r < active ->
+    forall c: channel_t do
+      context[r].claim[c] = context[r].queued[c] + reads_in_flight(r, c)
+    end
+  end;
 
 -- Scenarios that the exploration must reach
 
 cover "one index read serves two contexts"
-  index_pipe[1].valid & forall r: rank_t do index_pipe[1].mask[r] end;
+  index_pipe[INDEX_COMMAND].valid & forall r: rank_t do index_pipe[INDEX_COMMAND].mask[r] end;
 
-cover "context with the same BX left out for lack of range-queue room"
-  index_pipe[1].valid &
+-- The word of a BX is first read in the third cycle of the BX that follows it. The
+-- select in the first cycle still sees the word as unwritten, so the second cycle
+-- never reads it.
+cover "index word read in the BX after its write"
+  index_pipe[INDEX_COMMAND].valid & index_pipe[INDEX_COMMAND].age = 1 & phase = 0;
+
+cover "index word read at the age limit"
+  index_pipe[INDEX_COMMAND].valid & index_pipe[INDEX_COMMAND].age = INDEX_DEPTH & phase = 0;
+
+cover "span holds the hits of several index words"
+  exists r: rank_t do r < active & context[r].remaining[0] = MAX_SPAN end;
+
+cover "index word arrives as the span empties"
+  index_pipe[INDEX_RETURN].valid & hit_pipe[ISSUE].valid &
   exists r: rank_t do
-    fetching(r) & !index_pipe[1].mask[r] & context[r].cursor = index_pipe[1].age
+    r < active & index_pipe[INDEX_RETURN].mask[r] & hit_pipe[ISSUE].rank = r &
+    exists c: channel_t do hit_pipe[ISSUE].read[c] & context[r].remaining[c] = 1 end
   end;
-
-cover "range queue full"
-  exists r: rank_t do r < active & context[r].queued = RANGE_DEPTH end;
 
 cover "cluster queue full"
-  exists r: rank_t do r < active & context[r].clusters = CLUSTER_DEPTH end;
+  exists r: rank_t do r < active & context[r].queued[0] = CLUSTER_DEPTH end;
 
-cover "index word read in the first phase after its write"
-  index_pipe[1].valid & index_pipe[1].age = 1;
-
-cover "younger context reads hits while the oldest waits"
-  active = CONTEXTS & hit_pipe[1].valid & !hit_pipe[1].close & hit_pipe[1].rank != 0;
-
-cover "hit read waits for a hit write"
-  active > 0 & context[0].queued > 0 &
-  exists c: channel_t do
-    context[0].entries[0].hits[c] > context[0].position & !channel_free(c)
+cover "flush waits for a free cluster entry"
+  exists r: rank_t do
+    r < active & range_done(r) & context[r].open[0] & context[r].claim[0] = CLUSTER_DEPTH
   end;
 
-cover "truncated context with a hit read in flight"
-  exists r: rank_t do r < active & context[r].truncated & hits_in_flight(r) > 0 end;
+cover "younger context reads hits while the oldest waits"
+  active = CONTEXTS & hit_pipe[ISSUE].valid & hit_pipe[ISSUE].rank != 0 &
+  (context[0].remaining[0] > 0 | context[0].remaining[1] > 0);
 
-cover "truncated context with an index read in flight"
-  exists r: rank_t do r < active & context[r].truncated & index_in_flight(r) > 0 end;
+cover "younger context complete while the oldest reads"
+  active = CONTEXTS & complete(1) & !complete(0);
+
+cover "hit waits in the write queue"
+  exists c: channel_t do hit_write[c].queued end;
+

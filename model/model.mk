@@ -4,22 +4,40 @@ MODEL_BUILD := build/model
 MODEL_THREADS := 4
 MODEL_TIME_LIMIT := 300
 MODEL_CC := cc -std=gnu11 -O2 -mcx16
-MODELS := credit_merge issue_pipeline
+MODELS := credit_merge issue_pipeline issue_pipeline_shallow
+
+# The issue model also runs with cluster queues of one word, which the three hits that
+# a range can hold in one channel overflow together with the open cluster. Its own
+# queues of two words let a channel have two reads in flight.
+MODEL_SOURCE_credit_merge := model/credit_merge.m
+MODEL_SOURCE_issue_pipeline := model/issue_pipeline.m
+MODEL_SOURCE_issue_pipeline_shallow := $(MODEL_BUILD)/issue_pipeline_shallow.m
 
 # The merge model checks deadlock through its liveness property. The verifier's own
 # deadlock check stays off there, because every run ends idle once its triggers are done.
 MODEL_FLAGS_credit_merge := --pack-state off --deadlock-detection off
 MODEL_FLAGS_issue_pipeline := --pack-state off
+MODEL_FLAGS_issue_pipeline_shallow := --pack-state off
 
 .PHONY: model model-faults $(MODELS:%=model-%)
 
 model: $(MODELS:%=model-%)
 
+# Derive the shallow issue model, and fail if the depth is not found
+$(MODEL_BUILD)/issue_pipeline_shallow.m: model/issue_pipeline.m model/model.mk
+	@mkdir -p $(@D)
+	sed 's/^  CLUSTER_DEPTH: 2;$$/  CLUSTER_DEPTH: 1;/' $< > $@.tmp
+	grep -q '^  CLUSTER_DEPTH: 1;$$' $@.tmp
+	mv $@.tmp $@
+
 # Generate and compile each verifier
-$(MODELS:%=$(MODEL_BUILD)/%): $(MODEL_BUILD)/%: model/%.m model/model.mk
+$(MODEL_BUILD)/credit_merge: $(MODEL_SOURCE_credit_merge)
+$(MODEL_BUILD)/issue_pipeline: $(MODEL_SOURCE_issue_pipeline)
+$(MODEL_BUILD)/issue_pipeline_shallow: $(MODEL_SOURCE_issue_pipeline_shallow)
+$(MODELS:%=$(MODEL_BUILD)/%): $(MODEL_BUILD)/%: model/model.mk
 	@mkdir -p $(@D)
 	@echo "model $*: generating verifier"
-	rumur --threads $(MODEL_THREADS) $(MODEL_FLAGS_$*) --output $@.c $<
+	rumur --threads $(MODEL_THREADS) $(MODEL_FLAGS_$*) --output $@.c $(MODEL_SOURCE_$*)
 	$(MODEL_CC) -o $@ $@.c -lpthread
 
 # Run each model; a time-out, a crash or a missing summary line fails
@@ -42,7 +60,8 @@ $(MODELS:%=model-%): model-%: $(MODEL_BUILD)/%
 # Faults put back into a copy of a model, each of which its checks must catch. Each
 # replaces one line fragment, which must occur exactly once in the model.
 MODEL_FAULTS := order-room credit-on-arrival merge-expires wrong-context merge-waits \
-  index-phase port-register cluster-room early-close truncated-word scan-room store-forward
+  index-phase unwritten-word age-limit unshared-read early-close close-hit-busy \
+  span-end cluster-room port-register hit-collision store-forward
 
 FAULT_order-room_MODEL := credit_merge
 FAULT_order-room_FROM := return ordered < ORDER_DEPTH;
@@ -70,50 +89,70 @@ FAULT_merge-waits_TO := ingress_count[merge_slice] = FIFO_DEPTH
 FAULT_merge-waits_EXPECT := liveness property "every accepted trigger completes" violated
 
 FAULT_index-phase_MODEL := issue_pipeline
-FAULT_index-phase_FROM := if (phase + 1) % 3 != WRITE_PHASE then
-FAULT_index-phase_TO := if phase != WRITE_PHASE then
+FAULT_index-phase_FROM := issue := index_select < CONTEXTS & !bx_start;
+FAULT_index-phase_TO := issue := index_select < CONTEXTS;
 FAULT_index-phase_EXPECT := index read in the index write phase
 
-FAULT_port-register_MODEL := issue_pipeline
-FAULT_port-register_FROM := return write_queue[c].count = 0 & !port[c];
-FAULT_port-register_TO := return write_queue[c].count = 0;
-FAULT_port-register_EXPECT := hit read and hit write on one SRAM in one cycle
+FAULT_unwritten-word_MODEL := issue_pipeline
+FAULT_unwritten-word_FROM := can_take[r] := context[r].age != 0 &
+FAULT_unwritten-word_TO := can_take[r] :=
+FAULT_unwritten-word_EXPECT := read of an unwritten index word
 
-FAULT_cluster-room_MODEL := issue_pipeline
-FAULT_cluster-room_FROM := context[r].clusters + 2 * hits_in_flight(r) + 2
-FAULT_cluster-room_TO := context[r].clusters + 2
-FAULT_cluster-room_EXPECT := cluster queue written while full
+FAULT_age-limit_MODEL := issue_pipeline
+FAULT_age-limit_FROM := & context[r].age <= INDEX_DEPTH;
+FAULT_age-limit_TO := ;
+FAULT_age-limit_EXPECT := read of an overwritten index word
+
+FAULT_unshared-read_MODEL := issue_pipeline
+FAULT_unshared-read_FROM := if context[r].age = index_age then
+FAULT_unshared-read_TO := if r = index_select then
+FAULT_unshared-read_EXPECT := index read not shared by a context at its BX
 
 FAULT_early-close_MODEL := issue_pipeline
-FAULT_early-close_FROM := index_in_flight(r) = 0 & cluster_room(r);
-FAULT_early-close_TO := cluster_room(r);
-FAULT_early-close_EXPECT := index word arrives after the context closed
+FAULT_early-close_FROM := !index_busy(r) &
+FAULT_early-close_TO := true &
+FAULT_early-close_EXPECT := index read in flight for a freed context
 
-FAULT_truncated-word_MODEL := issue_pipeline
-FAULT_truncated-word_FROM := if word != 0 & !context[r].truncated then
-FAULT_truncated-word_TO := if word != 0 then
-FAULT_truncated-word_EXPECT := hit read for a truncated context
+FAULT_close-hit-busy_MODEL := issue_pipeline
+FAULT_close-hit-busy_FROM := !hit_busy(r);
+FAULT_close-hit-busy_TO := true;
+FAULT_close-hit-busy_EXPECT := hit read in flight for a freed context
 
-FAULT_scan-room_MODEL := issue_pipeline
-FAULT_scan-room_FROM := if range_room(r) & context[r].cursor >= 1 then
-FAULT_scan-room_TO := if context[r].cursor >= 1 then
-FAULT_scan-room_EXPECT := index read that no context takes
+FAULT_span-end_MODEL := issue_pipeline
+FAULT_span-end_FROM := read_ready[r][c] := next_remaining[r][c] != 0
+FAULT_span-end_TO := read_ready[r][c] := context[r].remaining[c] != 0
+FAULT_span-end_EXPECT := hit read past the end of a span
 
-FAULT_store-forward_MODEL := issue_pipeline
-FAULT_store-forward_FROM := if context[0].clusters > 0 then
-FAULT_store-forward_TO := if context[0].clusters > 0 & context[0].closed then
+FAULT_cluster-room_MODEL := issue_pipeline
+FAULT_cluster-room_FROM := slots := context[r].claim[c] + (issuing ? 1 : 0);
+FAULT_cluster-room_TO := slots := context[r].claim[c];
+FAULT_cluster-room_EXPECT := cluster claims exceed the queue depth
+
+FAULT_port-register_MODEL := issue_pipeline
+FAULT_port-register_FROM := !accept[c] & !hit_write[c].queued;
+FAULT_port-register_TO := !hit_write[c].queued;
+FAULT_port-register_EXPECT := hit lost at a full write queue
+
+FAULT_hit-collision_MODEL := issue_pipeline
+FAULT_hit-collision_FROM := write_direct := accept[c] & !queue_push;
+FAULT_hit-collision_TO := write_direct := accept[c];
+FAULT_hit-collision_EXPECT := hit read and hit write on one SRAM in one cycle
+
+FAULT_store-forward_MODEL := issue_pipeline_shallow
+FAULT_store-forward_FROM := drain := credit & active > 0;
+FAULT_store-forward_TO := drain := credit & active > 0 & done[0];
 FAULT_store-forward_EXPECT := oldest context makes no progress
 
 .PHONY: $(MODEL_FAULTS:%=model-fault-%)
 
 model-faults: $(MODEL_FAULTS:%=model-fault-%)
 
-$(MODEL_FAULTS:%=model-fault-%): model-fault-%: $(foreach m,$(MODELS),model/$(m).m)
+$(MODEL_FAULTS:%=model-fault-%): model-fault-%: $(foreach m,$(MODELS),$(MODEL_SOURCE_$(m)))
 	@mkdir -p $(MODEL_BUILD)/faults
 	@echo "fault $*: $(FAULT_$*_MODEL) with '$(FAULT_$*_TO)'"
 	@FROM='$(FAULT_$*_FROM)' TO='$(FAULT_$*_TO)' perl -0777 -ne \
 	  '$$n = () = /\Q$$ENV{FROM}\E/g; die "fault $*: $$n matches in $$ARGV\n" unless $$n == 1; s/\Q$$ENV{FROM}\E/$$ENV{TO}/; print' \
-	  model/$(FAULT_$*_MODEL).m > $(MODEL_BUILD)/faults/$*.m
+	  $(MODEL_SOURCE_$(FAULT_$*_MODEL)) > $(MODEL_BUILD)/faults/$*.m
 	@rumur --quiet --threads $(MODEL_THREADS) $(MODEL_FLAGS_$(FAULT_$*_MODEL)) \
 	  --output $(MODEL_BUILD)/faults/$*.c $(MODEL_BUILD)/faults/$*.m
 	@$(MODEL_CC) -o $(MODEL_BUILD)/faults/$* $(MODEL_BUILD)/faults/$*.c -lpthread
