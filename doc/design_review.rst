@@ -105,7 +105,7 @@ Where a check covers only part of a row, or has not run yet, the cell says so an
      - Hit reads are issued without room in the cluster queue, and the registered select can run past the end of a range.
      - lesser
      - Each channel's cluster queue counts a claim for every read and flush in flight, and a read is issued only while a claim is free. The select looks at each span as it will stand after the cycle, so no read is issued past its end.
-     - Issue-pipeline model (fault ``cluster-room``), on the plan's range queues. ``stall`` run, contexts held behind fragments of 90 cluster words.
+     - Issue-pipeline model of the spans (cluster-queue room and claims). ``stall`` run, contexts held behind fragments of 90 cluster words.
    * - L7
      - The latency run is not the worst case unless the matching hits are in slice 3.
      - lesser

@@ -914,11 +914,10 @@ The models forced the following rules, which the chapter numbers and which the R
 * The fragment output streams the cluster words and never waits for the fragment to end.
 * A hit read goes to the oldest context that can take it.
 
-Three points differ.
+Two points differ.
 
-* The order queue holds 8 triggers, while the chapter asks for more than ``CONTEXTS`` so that dispatch never waits for it (see Top).
-* The issue-pipeline model was written with the plan's range queues, which the spans replaced after the close run (row R12 of the design review), so its rules on range-queue room no longer apply and it does not yet cover the spans.
-* In the RTL a truncated context takes no more index words, but a word already in flight still adds its hits to the spans, whereas the model drops it.
+* The order queue holds 8 triggers, while the chapter asks for more than ``CONTEXTS`` so that dispatch never waits for it (see Top). It costs throughput only.
+* The issue-pipeline model follows the spans, but it holds at most one hit in one channel per index word and does not model hit addresses, so a span's start address is left to the testbench.
 
 The protocol models chapter turns each counterexample into a testbench scenario.
 Those stated at slice level need a testbench of the slice alone, which does not exist, and they are planned.
