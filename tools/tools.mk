@@ -166,3 +166,10 @@ check-cells-offlist: $(CELLS)/approved.txt
 	    status=$$?; grep -E '^check_cells: (off|clock tree:|FAIL|PASS|ERROR)' build/synth/offlist.log; \
 	    if [ $$status -eq 1 ]; then echo "check_cells: offlist.v refused as expected"; \
 	    else echo "check_cells: offlist.v gave exit $$status, expected 1"; exit 1; fi
+
+# Tool-neutral names for the equivalence targets
+.PHONY: equiv-slice equiv-top equiv-slice-layout equiv-top-layout
+equiv-slice: eqcheck-slice
+equiv-top: eqcheck-top
+equiv-slice-layout: eqcheck-slice-layout
+equiv-top-layout: eqcheck-top-layout
