@@ -38,9 +38,9 @@ early-top: build/imola_evb/placed.def
 
 # The slice flow through placement, its equivalence and the floorplan checks
 ci-flow: place-slice check-floorplan-slice check-floorplan-refusal
-	$(MAKE) eqcheck-slice-layout evb_slice_LAYOUT_NETLIST=build/evb_slice/placed.v
+	$(MAKE) equiv-slice-layout evb_slice_LAYOUT_NETLIST=build/evb_slice/placed.v
 
-ci-checks: check-cells-offlist check-cells-slice check-cells-top eqcheck-slice eqcheck-top
+ci-checks: check-cells-offlist check-cells-slice check-cells-top equiv-slice equiv-top
 
 # What continuous integration runs on every landing
 ci: bench ci-flow ci-checks place-top check-floorplan-top early
