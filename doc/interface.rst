@@ -119,9 +119,9 @@ A trigger uses the window length and hit delay in force when it is sampled.
 A trigger sampled within 4 core cycles after the write handshake of ``WINDOW`` or ``HIT_DELAY`` may use either value.
 
 A trigger selects hits as follows, with W the window length (1 to 8 BX) and D the hit delay (0 to 7 BX).
-A hit of any channel belongs to the trigger's event when its arrival BX lies in trig_bx to trig_bx+W-1+D and its own BX timestamp lies in trig_bx to trig_bx+W-1.
+A hit of any channel belongs to the trigger's event when its own BX timestamp t lies in trig_bx to trig_bx+W-1 and its arrival BX lies in t to t+D.
 Both ranges are taken modulo 1024.
-A hit that arrives more than D BX after its timestamp is never selected.
+The hits of a trigger therefore arrive in trig_bx to trig_bx+W-1+D, its range, and a hit that arrives more than D BX after its own timestamp, or before it, is never selected.
 
 The trigger queue holds 16 triggers that have not yet been dispatched to the slices.
 A trigger that arrives while the queue is full is dropped and counted in ``DROPPED``.
@@ -132,7 +132,11 @@ An expired trigger gives an event with the ``expired`` flag and no cluster word,
 A dispatched trigger is never expired.
 
 A trigger sampled in the same cycle as the first cycle of ``trig_bx_reset`` belongs to the old numbering, and so do the triggers still in the queue at that edge: they are all expired.
-Triggers sampled at R+1 and R+2 are in the new numbering.
+Triggers sampled at R+1 and later carry BX numbers of the new numbering.
+A trigger for a BX before the restart carries the number that the new count gives it, counted back from BX 0 modulo 1024 (the BX just before BX 0 is 1023).
+The BX count at the sampling of a trigger is the arrival BX of a hit sampled two edges later, and it is 0 for triggers sampled at R+1 to R+3.
+Until this count reaches 512 after a restart, a trigger whose ``trig_bx`` is greater than the count at its sampling lies before the restart, and it is expired, whatever its age and ``EXPIRY_AGE``.
+The same holds after a core reset, where the count starts from 0 as the reset ends.
 A dispatched trigger whose range still needs index words at R closes its fragments as truncated.
 
 Triggers are ignored, and not counted, while the core is in reset.
@@ -240,11 +244,11 @@ It takes each word from bit 63 down to bit 0, the header first.
 Clusters
 ~~~~~~~~
 
-The selected hits of each channel are taken in arrival order and joined into clusters.
-A hit joins the channel's open cluster when it has the same column, the same BX timestamp and the same row group, and its row's map bit is still 0.
-Otherwise the open cluster is closed and the hit opens a new one.
-Every open cluster is closed at the end of the trigger's range.
-Hits that are not selected do not close a cluster.
+The selected hits of each channel are joined into clusters, one cluster for each column, BX timestamp and row group.
+The hits of one cluster need not arrive one after another: hits of other columns and BXs can come between them, up to D BX later.
+A hit joins the channel's cluster with the same column, BX timestamp and row group when its row's map bit is still 0.
+When there is no such cluster, or the bit is already set, the hit opens a new cluster, which takes the place of the earlier one for the hits that follow.
+A channel's cluster words leave in the order in which their first hits arrived.
 A cluster word always has at least one map bit set.
 
 An event holds at most 90 cluster words from one slice.
@@ -386,6 +390,8 @@ Registers
      - Triggers accepted while the BX count was unsynchronized
 
 The counters are 32 bits wide, count on ``core_clk``, wrap, and are cleared by the core reset and by ``CTRL[8]``.
+The core reset clears the counters, ``LATENCY_MAX`` and ``STATUS`` at a ``core_clk`` edge, two or three edges after ``core_rst_n`` falls, and never between edges.
+An AXI read during a core reset therefore returns each of them either as it was before the reset or as after the clear, never a mixture.
 The configuration registers are on the AXI clock and are cleared only by the AXI reset.
 
 Scan ports
@@ -485,11 +491,13 @@ Core reset alone
    The trigger queue, slices, merge, framer and event buffer are cleared, and events not yet completed on the link are lost.
    If the link is in the middle of an event, it ends that event with a trailer in which ``cut`` is set, the trigger ID is the event's, and the other fields are zero, with ``link_last``.
    The link then sends nothing until the core has built a new event.
-   The AXI clock and registers keep running, and counters read 0.
+   The AXI clock and registers keep running, and counters read 0 once cleared.
+   The link sends no word that the core did not write after the reset, whatever the order in which the reset reaches the link side's synchronizers.
    The BX count is unsynchronized until ``trig_bx_reset``.
 Link reset alone
    ``link_valid`` is 0 during the reset.
    The event whose transfer was cut short is sent again from its header once the reset ends. No event is lost.
+   An event whose trailer was transferred before the reset is never sent again, even when the reset follows the trailer within the same cycle.
 AXI reset alone
    The configuration registers return to their defaults. Triggers already accepted keep the window and delay they were sampled with. Counters are not cleared.
 
