@@ -24,73 +24,50 @@ module evb_context_table #(
   input  wire [CONTEXTS-1:0]    index_busy,
   input  wire [CONTEXTS-1:0]    index_return,
   input  wire [31:0]            index_word,
-  input  wire [CONTEXTS-1:0]    hit_select,
-  input  wire [CONTEXTS-1:0]    hit_select0,
-  input  wire [CONTEXTS-1:0]    hit_select1,
-  input  wire [CONTEXTS-1:0]    hit_busy,
-  output wire [CONTEXTS-1:0]    hit_work0,
-  output wire [CONTEXTS-1:0]    hit_work1,
-  output wire [CONTEXTS-1:0]    hit_room0,
-  output wire [CONTEXTS-1:0]    hit_room1,
-  output reg  [13:0]            hit_address0,
-  output reg  [13:0]            hit_address1,
-  output reg  [9:0]             selected_bx,
-  output reg  [2:0]             selected_window,
-  output reg                    selected_stale,
-  input  wire [CONTEXTS-1:0]    merge_select,
-  input  wire [1:0]             merge_done,
-  input  wire [1:0]             merge_kept,
-  input  wire [CONTEXTS*2-1:0]  merge_push,
-  input  wire [CONTEXTS*2-1:0]  merge_open,
-  input  wire [CONTEXTS*2-1:0]  merge_join,
   input  wire [1:0]             merge_overwritten,
-  input  wire [49:0]            merge_hit,
-  output wire [CONTEXTS*2-1:0]  context_open_valid,
-  output wire [CONTEXTS*23-1:0] context_open_key0,
-  output wire [CONTEXTS*23-1:0] context_open_key1,
+  input  wire [3:0]             merge_frontier0,
+  input  wire [3:0]             merge_frontier1,
   input  wire [CONTEXTS-1:0]    oldest,
-  input  wire                   credit_ready,
+  input  wire                   free,
   output reg                    oldest_busy,
-  output reg                    oldest_complete,
   output reg  [7:0]             oldest_id,
+  output reg  [9:0]             oldest_bx,
+  output reg  [2:0]             oldest_window,
+  output reg  [2:0]             oldest_delay,
+  output reg                    oldest_stale,
   output reg                    oldest_truncated,
   output reg                    oldest_overwritten,
-  output reg  [1:0]             cluster_valid,
-  output reg  [38:0]            cluster_word0,
-  output reg  [38:0]            cluster_word1,
-  output reg  [9:0]             oldest_bx
+  output reg  [3:0]             oldest_returned,
+  output reg  [13:0]            oldest_start0,
+  output reg  [13:0]            oldest_start1,
+  output reg  [29:0]            oldest_counts0,
+  output reg  [29:0]            oldest_counts1,
+  output wire [1:0]             range_done
 );
 
   reg  [9:0]             index_age;
-  wire [CONTEXTS*14-1:0] context_address0;
-  wire [CONTEXTS*14-1:0] context_address1;
+  wire [CONTEXTS*8-1:0]  context_id;
   wire [CONTEXTS*10-1:0] context_bx;
   wire [CONTEXTS*3-1:0]  context_window;
+  wire [CONTEXTS*3-1:0]  context_delay;
   wire [CONTEXTS-1:0]    context_stale;
-  wire [CONTEXTS*2-1:0]  context_cluster_valid;
-  wire [CONTEXTS*39-1:0] context_cluster_word0;
-  wire [CONTEXTS*39-1:0] context_cluster_word1;
   wire [CONTEXTS-1:0]    context_busy;
-  wire [CONTEXTS-1:0]    context_complete;
-  wire [CONTEXTS*8-1:0]  context_id;
+  wire [CONTEXTS-1:0]    context_taking_done;
   wire [CONTEXTS-1:0]    context_truncated;
   wire [CONTEXTS-1:0]    context_overwritten;
+  wire [CONTEXTS*4-1:0]  context_returned;
+  wire [CONTEXTS*14-1:0] context_start0;
+  wire [CONTEXTS*14-1:0] context_start1;
+  wire [CONTEXTS*30-1:0] context_counts0;
+  wire [CONTEXTS*30-1:0] context_counts1;
+
+  // Recover the hit delay from the word count and the window
+  wire [2:0] alloc_delay = alloc_words[2:0] - alloc_window - 3'd1;
 
   genvar n;
 
   generate
     for (n = 0; n < CONTEXTS; n = n + 1) begin : g_context
-      wire       drain;
-      wire [1:0] pop;
-      wire       free;
-
-      // Drain the oldest context from its own queue state, so that the
-      // pops need no multiplexer
-      assign drain  = oldest[n] & credit_ready & context_busy[n];
-      assign pop[0] = drain & context_cluster_valid[n*2];
-      assign pop[1] = drain & ~context_cluster_valid[n*2] & context_cluster_valid[n*2+1];
-      assign free   = drain & (context_cluster_valid[n*2 +: 2] == 2'b00) & context_complete[n];
-
       evb_context u_context (
         .clk               (clk),
         .rst_n             (rst_n),
@@ -98,6 +75,7 @@ module evb_context_table #(
         .alloc_id          (alloc_id),
         .alloc_bx          (alloc_bx),
         .alloc_window      (alloc_window),
+        .alloc_delay       (alloc_delay),
         .alloc_words       (alloc_words),
         .alloc_age         (alloc_age),
         .alloc_truncated   (alloc_truncated),
@@ -111,34 +89,20 @@ module evb_context_table #(
         .index_busy        (index_busy[n]),
         .index_return      (index_return[n]),
         .index_word        (index_word),
-        .hit_read          ({hit_select1[n], hit_select0[n]}),
-        .hit_busy          (hit_busy[n]),
-        .hit_work          ({hit_work1[n], hit_work0[n]}),
-        .hit_room          ({hit_room1[n], hit_room0[n]}),
-        .next_address0     (context_address0[n*14 +: 14]),
-        .next_address1     (context_address1[n*14 +: 14]),
+        .merge_overwritten (oldest[n] & (|merge_overwritten)),
+        .free              (oldest[n] & free),
+        .busy              (context_busy[n]),
+        .taking_done       (context_taking_done[n]),
+        .trigger_id        (context_id[n*8 +: 8]),
         .trigger_bx        (context_bx[n*10 +: 10]),
         .window            (context_window[n*3 +: 3]),
+        .delay             (context_delay[n*3 +: 3]),
         .hit_stale         (context_stale[n]),
-        .merge             (merge_select[n]),
-        .merge_done        (merge_done),
-        .merge_kept        (merge_kept),
-        .merge_push        (merge_push[n*2 +: 2]),
-        .merge_open        (merge_open[n*2 +: 2]),
-        .merge_join        (merge_join[n*2 +: 2]),
-        .merge_overwritten (|merge_overwritten),
-        .merge_hit         (merge_hit),
-        .open_valid        (context_open_valid[n*2 +: 2]),
-        .open_key0         (context_open_key0[n*23 +: 23]),
-        .open_key1         (context_open_key1[n*23 +: 23]),
-        .cluster_valid     (context_cluster_valid[n*2 +: 2]),
-        .cluster_word0     (context_cluster_word0[n*39 +: 39]),
-        .cluster_word1     (context_cluster_word1[n*39 +: 39]),
-        .pop               (pop),
-        .free              (free),
-        .busy              (context_busy[n]),
-        .complete          (context_complete[n]),
-        .trigger_id        (context_id[n*8 +: 8]),
+        .words_returned    (context_returned[n*4 +: 4]),
+        .start_address0    (context_start0[n*14 +: 14]),
+        .start_address1    (context_start1[n*14 +: 14]),
+        .hit_counts0       (context_counts0[n*30 +: 30]),
+        .hit_counts1       (context_counts1[n*30 +: 30]),
         .truncated         (context_truncated[n]),
         .overwritten       (context_overwritten[n])
       );
@@ -157,42 +121,44 @@ module evb_context_table #(
 
   assign selected_age = index_age[8:0];
 
-  always @* begin
-    hit_address0    = 14'd0;
-    hit_address1    = 14'd0;
-    selected_bx     = 10'd0;
-    selected_window = 3'd0;
-    selected_stale  = 1'b0;
-    for (i = 0; i < CONTEXTS; i = i + 1) begin
-      hit_address0    = hit_address0 | (context_address0[i*14 +: 14] & {14{hit_select[i]}});
-      hit_address1    = hit_address1 | (context_address1[i*14 +: 14] & {14{hit_select[i]}});
-      selected_bx     = selected_bx | (context_bx[i*10 +: 10] & {10{hit_select[i]}});
-      selected_window = selected_window | (context_window[i*3 +: 3] & {3{hit_select[i]}});
-      selected_stale  = selected_stale | (context_stale[i] & hit_select[i]);
-    end
-  end
+  reg oldest_taking_done;
 
   always @* begin
     oldest_busy        = 1'b0;
-    oldest_complete    = 1'b0;
     oldest_id          = 8'd0;
+    oldest_bx          = 10'd0;
+    oldest_window      = 3'd0;
+    oldest_delay       = 3'd0;
+    oldest_stale       = 1'b0;
     oldest_truncated   = 1'b0;
     oldest_overwritten = 1'b0;
-    cluster_valid      = 2'b00;
-    cluster_word0      = 39'd0;
-    cluster_word1      = 39'd0;
-    oldest_bx          = 10'd0;
+    oldest_taking_done = 1'b0;
+    oldest_returned    = 4'd0;
+    oldest_start0      = 14'd0;
+    oldest_start1      = 14'd0;
+    oldest_counts0     = 30'd0;
+    oldest_counts1     = 30'd0;
     for (i = 0; i < CONTEXTS; i = i + 1) begin
       oldest_busy        = oldest_busy | (context_busy[i] & oldest[i]);
-      oldest_complete    = oldest_complete | (context_complete[i] & oldest[i]);
       oldest_id          = oldest_id | (context_id[i*8 +: 8] & {8{oldest[i]}});
+      oldest_bx          = oldest_bx | (context_bx[i*10 +: 10] & {10{oldest[i]}});
+      oldest_window      = oldest_window | (context_window[i*3 +: 3] & {3{oldest[i]}});
+      oldest_delay       = oldest_delay | (context_delay[i*3 +: 3] & {3{oldest[i]}});
+      oldest_stale       = oldest_stale | (context_stale[i] & oldest[i]);
       oldest_truncated   = oldest_truncated | (context_truncated[i] & oldest[i]);
       oldest_overwritten = oldest_overwritten | (context_overwritten[i] & oldest[i]);
-      cluster_valid      = cluster_valid | (context_cluster_valid[i*2 +: 2] & {2{oldest[i]}});
-      cluster_word0      = cluster_word0 | (context_cluster_word0[i*39 +: 39] & {39{oldest[i]}});
-      cluster_word1      = cluster_word1 | (context_cluster_word1[i*39 +: 39] & {39{oldest[i]}});
-      oldest_bx          = oldest_bx | (context_bx[i*10 +: 10] & {10{oldest[i]}});
+      oldest_taking_done = oldest_taking_done | (context_taking_done[i] & oldest[i]);
+      oldest_returned    = oldest_returned | (context_returned[i*4 +: 4] & {4{oldest[i]}});
+      oldest_start0      = oldest_start0 | (context_start0[i*14 +: 14] & {14{oldest[i]}});
+      oldest_start1      = oldest_start1 | (context_start1[i*14 +: 14] & {14{oldest[i]}});
+      oldest_counts0     = oldest_counts0 | (context_counts0[i*30 +: 30] & {30{oldest[i]}});
+      oldest_counts1     = oldest_counts1 | (context_counts1[i*30 +: 30] & {30{oldest[i]}});
     end
   end
+
+  // Close a channel's range once every word is taken and all its hits
+  // have passed the merge
+  assign range_done[0] = oldest_taking_done & (merge_frontier0 == oldest_returned);
+  assign range_done[1] = oldest_taking_done & (merge_frontier1 == oldest_returned);
 
 endmodule

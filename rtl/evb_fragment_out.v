@@ -11,15 +11,16 @@ module evb_fragment_out #(
   output reg                 frag_last,
   output reg  [CONTEXTS-1:0] oldest,
   input  wire                oldest_busy,
-  input  wire                oldest_complete,
   input  wire [7:0]          oldest_id,
   input  wire                oldest_truncated,
   input  wire                oldest_overwritten,
-  input  wire [1:0]          cluster_valid,
   input  wire [9:0]          oldest_bx,
+  input  wire [1:0]          range_done,
+  input  wire [1:0]          cluster_final,
+  input  wire [1:0]          cluster_empty,
   input  wire [38:0]         cluster_word0,
   input  wire [38:0]         cluster_word1,
-  output wire                credit_ready,
+  output wire [1:0]          pop,
   output wire                free
 );
 
@@ -36,22 +37,24 @@ module evb_fragment_out #(
     end
   end
 
-  // Drain the oldest context. Channel 0 goes first, then channel 1, then
-  // the end word once the range is closed. The context table makes the
-  // same choice to pop its queues and free the context.
-  wire        can_send   = oldest_busy & credit_ready;
-  wire        send_end   = can_send & (cluster_valid == 2'b00) & oldest_complete;
-  wire        send       = (can_send & (cluster_valid != 2'b00)) | send_end;
-  wire [38:0] cluster    = cluster_valid[0] ? cluster_word0 : cluster_word1;
-  wire [63:0] end_word   = {2'b11, oldest_id, 44'd0, oldest_truncated, oldest_overwritten, 1'b0, word_count};
+  // Drain the oldest context. A final cluster of channel 0 goes first,
+  // then one of channel 1, then the end word once both ranges are done
+  // and both stores are empty.
+  wire        credit_ready = credit_count != 8'd0;
+  wire        can_send     = oldest_busy & credit_ready;
+  wire        send_end     = can_send & (range_done == 2'b11) & (cluster_empty == 2'b11);
+  wire        send         = (can_send & (cluster_final != 2'b00)) | send_end;
+  wire [38:0] cluster      = cluster_final[0] ? cluster_word0 : cluster_word1;
+  wire [63:0] end_word     = {2'b11, oldest_id, 44'd0, oldest_truncated, oldest_overwritten, 1'b0, word_count};
 
-  // Rebuild the cluster BX. A context keeps it as a 3-bit offset from the
-  // trigger BX, which saves 7 bits in every cluster entry.
+  // Rebuild the cluster BX. A store keeps it as a 3-bit offset from the
+  // trigger BX, which saves 7 bits in every entry.
   wire [9:0]  cluster_bx = oldest_bx + {7'd0, cluster[22:20]};
   wire [63:0] data_word  = {2'b01, cluster[38:23], cluster_bx, cluster[19:16], 16'd0, cluster[15:0]};
 
-  assign credit_ready = credit_count != 8'd0;
-  assign free         = send_end;
+  assign pop[0] = can_send & cluster_final[0];
+  assign pop[1] = can_send & ~cluster_final[0] & cluster_final[1];
+  assign free   = send_end;
 
   // Send the word and count credits
   always @(posedge clk or negedge rst_n) begin

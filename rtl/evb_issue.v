@@ -13,27 +13,24 @@ module evb_issue #(
   output reg  [CONTEXTS-1:0]    index_select,
   output wire                   index_issue,
   output wire [8:0]             index_address,
-  input  wire [CONTEXTS-1:0]    oldest,
-  input  wire [CONTEXTS-1:0]    hit_work0,
-  input  wire [CONTEXTS-1:0]    hit_work1,
-  input  wire [CONTEXTS-1:0]    hit_room0,
-  input  wire [CONTEXTS-1:0]    hit_room1,
+  input  wire                   restart,
+  input  wire [13:0]            oldest_start0,
+  input  wire [13:0]            oldest_start1,
+  input  wire [29:0]            oldest_counts0,
+  input  wire [29:0]            oldest_counts1,
+  input  wire [3:0]             oldest_returned,
+  input  wire [1:0]             hit_room,
   input  wire [1:0]             hit_block,
-  output reg  [CONTEXTS-1:0]    hit_select0,
-  output reg  [CONTEXTS-1:0]    hit_select1,
-  output wire [CONTEXTS-1:0]    hit_select,
-  output wire [1:0]             hit_read
+  output wire [1:0]             hit_read,
+  output wire [13:0]            hit_address0,
+  output wire [13:0]            hit_address1,
+  output wire [3:0]             read_offset0,
+  output wire [3:0]             read_offset1
 );
 
   reg                         index_valid;
   reg [CONTEXTS-1:0]          index_winner;
   reg [CONTEXTS*CONTEXTS-1:0] age_order;
-  reg [CONTEXTS-1:0]          hit_eligible0;
-  reg [CONTEXTS-1:0]          hit_eligible1;
-  reg [CONTEXTS-1:0]          hit_eligible;
-  reg [CONTEXTS-1:0]          from_oldest;
-  reg [CONTEXTS-1:0]          older;
-  reg [CONTEXTS-1:0]          hit_winner;
 
   integer i;
   integer j;
@@ -83,50 +80,34 @@ module evb_issue #(
   assign index_issue   = index_valid & ~bx_start;
   assign index_address = bx_previous - selected_age;
 
-  // Mark the contexts from the oldest on
-  always @* begin
-    from_oldest[0] = oldest[0];
-    for (i = 1; i < CONTEXTS; i = i + 1) begin
-      from_oldest[i] = from_oldest[i-1] | oldest[i];
-    end
-  end
+  // Read the hits of the oldest context only, one reader per channel, so
+  // the cluster stores serve one trigger at a time
+  evb_hit_reader u_reader0 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .restart        (restart),
+    .start_address  (oldest_start0),
+    .hit_counts     (oldest_counts0),
+    .words_returned (oldest_returned),
+    .block          (hit_block[0]),
+    .room           (hit_room[0]),
+    .read           (hit_read[0]),
+    .address        (hit_address0),
+    .offset         (read_offset0)
+  );
 
-  // Select the oldest hit read. The contexts older than each one follow
-  // from the oldest pointer alone, so the requests pass one AND-OR level
-  // and no priority chain.
-  always @* begin
-    hit_eligible0 = hit_work0 & hit_room0 & {CONTEXTS{~hit_block[0]}};
-    hit_eligible1 = hit_work1 & hit_room1 & {CONTEXTS{~hit_block[1]}};
-    hit_eligible  = hit_eligible0 | hit_eligible1;
-    for (i = 0; i < CONTEXTS; i = i + 1) begin
-      for (j = 0; j < CONTEXTS; j = j + 1) begin
-        if (j < i) begin
-          older[j] = 1'b1;
-        end else begin
-          older[j] = 1'b0;
-        end
-      end
-      if (from_oldest[i]) begin
-        older = older & from_oldest;
-      end else begin
-        older = older | from_oldest;
-      end
-      hit_winner[i] = hit_eligible[i] & ~|(hit_eligible & older);
-    end
-  end
-
-  // Register the hit select, one vector per channel
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hit_select0 <= {CONTEXTS{1'b0}};
-      hit_select1 <= {CONTEXTS{1'b0}};
-    end else begin
-      hit_select0 <= hit_winner & hit_eligible0;
-      hit_select1 <= hit_winner & hit_eligible1;
-    end
-  end
-
-  assign hit_select = hit_select0 | hit_select1;
-  assign hit_read   = {|hit_select1, |hit_select0};
+  evb_hit_reader u_reader1 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .restart        (restart),
+    .start_address  (oldest_start1),
+    .hit_counts     (oldest_counts1),
+    .words_returned (oldest_returned),
+    .block          (hit_block[1]),
+    .room           (hit_room[1]),
+    .read           (hit_read[1]),
+    .address        (hit_address1),
+    .offset         (read_offset1)
+  );
 
 endmodule

@@ -77,49 +77,47 @@ module evb_slice #(
   wire                   index_issue;
   wire [8:0]             index_address;
   wire [CONTEXTS-1:0]    take;
-  wire [CONTEXTS-1:0]    hit_work0;
-  wire [CONTEXTS-1:0]    hit_work1;
-  wire [CONTEXTS-1:0]    hit_room0;
-  wire [CONTEXTS-1:0]    hit_room1;
-  wire [CONTEXTS-1:0]    hit_select0;
-  wire [CONTEXTS-1:0]    hit_select1;
-  wire [CONTEXTS-1:0]    hit_select;
+  wire [1:0]             hit_room;
   wire [1:0]             hit_read;
   wire [13:0]            hit_address0;
   wire [13:0]            hit_address1;
-  wire [9:0]             selected_bx;
-  wire [2:0]             selected_window;
-  wire                   selected_stale;
+  wire [3:0]             read_offset0;
+  wire [3:0]             read_offset1;
 
-  // Read pipeline and merge
+  // Oldest context
+  wire [CONTEXTS-1:0]    oldest;
+  wire                   oldest_busy;
+  wire [7:0]             oldest_id;
+  wire [9:0]             oldest_bx;
+  wire [2:0]             oldest_window;
+  wire [2:0]             oldest_delay;
+  wire                   oldest_stale;
+  wire                   oldest_truncated;
+  wire                   oldest_overwritten;
+  wire [3:0]             oldest_returned;
+  wire [13:0]            oldest_start0;
+  wire [13:0]            oldest_start1;
+  wire [29:0]            oldest_counts0;
+  wire [29:0]            oldest_counts1;
+  wire [1:0]             range_done;
+
+  // Read pipeline and cluster stores
   wire [CONTEXTS-1:0]    index_busy;
   wire [CONTEXTS-1:0]    index_return;
   wire [31:0]            index_word;
-  wire [CONTEXTS-1:0]    hit_busy;
-  wire [CONTEXTS-1:0]    merge_select;
   wire [1:0]             merge_read;
-  wire [1:0]             merge_selected;
+  wire [1:0]             merge_kept;
   wire [1:0]             merge_overwritten;
   wire [49:0]            merge_hit;
-  wire [CONTEXTS*2-1:0]  context_open_valid;
-  wire [CONTEXTS*23-1:0] context_open_key0;
-  wire [CONTEXTS*23-1:0] context_open_key1;
-  wire [CONTEXTS*2-1:0]  merge_push;
-  wire [CONTEXTS*2-1:0]  merge_open;
-  wire [CONTEXTS*2-1:0]  merge_join;
-
-  // Fragment out
-  wire [CONTEXTS-1:0]    oldest;
-  wire                   oldest_busy;
-  wire                   oldest_complete;
-  wire [7:0]             oldest_id;
-  wire                   oldest_truncated;
-  wire                   oldest_overwritten;
-  wire [1:0]             cluster_valid;
-  wire [9:0]             oldest_bx;
+  wire [3:0]             merge_frontier0;
+  wire [3:0]             merge_frontier1;
+  wire [1:0]             cluster_final;
+  wire [1:0]             cluster_empty;
   wire [38:0]            cluster_word0;
   wire [38:0]            cluster_word1;
-  wire                   credit_ready;
+
+  // Fragment out
+  wire [1:0]             pop;
   wire                   free;
 
   // Chains are stitched in the layout
@@ -243,26 +241,29 @@ module evb_slice #(
   evb_issue #(
     .CONTEXTS (CONTEXTS)
   ) u_issue (
-    .clk            (core_clk),
-    .rst_n          (core_rst_n),
-    .bx_start       (bx_start),
-    .bx_previous    (bx_previous),
-    .context_age    (context_age),
-    .index_eligible (index_eligible),
-    .selected_age   (selected_age),
-    .index_select   (index_select),
-    .index_issue    (index_issue),
-    .index_address  (index_address),
-    .oldest         (oldest),
-    .hit_work0      (hit_work0),
-    .hit_work1      (hit_work1),
-    .hit_room0      (hit_room0),
-    .hit_room1      (hit_room1),
-    .hit_block      (hit_block),
-    .hit_select0    (hit_select0),
-    .hit_select1    (hit_select1),
-    .hit_select     (hit_select),
-    .hit_read       (hit_read)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .bx_start        (bx_start),
+    .bx_previous     (bx_previous),
+    .context_age     (context_age),
+    .index_eligible  (index_eligible),
+    .selected_age    (selected_age),
+    .index_select    (index_select),
+    .index_issue     (index_issue),
+    .index_address   (index_address),
+    .restart         (free),
+    .oldest_start0   (oldest_start0),
+    .oldest_start1   (oldest_start1),
+    .oldest_counts0  (oldest_counts0),
+    .oldest_counts1  (oldest_counts1),
+    .oldest_returned (oldest_returned),
+    .hit_room        (hit_room),
+    .hit_block       (hit_block),
+    .hit_read        (hit_read),
+    .hit_address0    (hit_address0),
+    .hit_address1    (hit_address1),
+    .read_offset0    (read_offset0),
+    .read_offset1    (read_offset1)
   );
 
   evb_context_table #(
@@ -289,41 +290,25 @@ module evb_slice #(
     .index_busy         (index_busy),
     .index_return       (index_return),
     .index_word         (index_word),
-    .hit_select         (hit_select),
-    .hit_select0        (hit_select0),
-    .hit_select1        (hit_select1),
-    .hit_busy           (hit_busy),
-    .hit_work0          (hit_work0),
-    .hit_work1          (hit_work1),
-    .hit_room0          (hit_room0),
-    .hit_room1          (hit_room1),
-    .hit_address0       (hit_address0),
-    .hit_address1       (hit_address1),
-    .selected_bx        (selected_bx),
-    .selected_window    (selected_window),
-    .selected_stale     (selected_stale),
-    .merge_select       (merge_select),
-    .merge_done         (merge_read),
-    .merge_kept         (merge_selected),
-    .merge_push         (merge_push),
-    .merge_open         (merge_open),
-    .merge_join         (merge_join),
     .merge_overwritten  (merge_overwritten),
-    .merge_hit          (merge_hit),
-    .context_open_valid (context_open_valid),
-    .context_open_key0  (context_open_key0),
-    .context_open_key1  (context_open_key1),
+    .merge_frontier0    (merge_frontier0),
+    .merge_frontier1    (merge_frontier1),
     .oldest             (oldest),
-    .credit_ready       (credit_ready),
+    .free               (free),
     .oldest_busy        (oldest_busy),
-    .oldest_complete    (oldest_complete),
     .oldest_id          (oldest_id),
+    .oldest_bx          (oldest_bx),
+    .oldest_window      (oldest_window),
+    .oldest_delay       (oldest_delay),
+    .oldest_stale       (oldest_stale),
     .oldest_truncated   (oldest_truncated),
     .oldest_overwritten (oldest_overwritten),
-    .cluster_valid      (cluster_valid),
-    .cluster_word0      (cluster_word0),
-    .cluster_word1      (cluster_word1),
-    .oldest_bx          (oldest_bx)
+    .oldest_returned    (oldest_returned),
+    .oldest_start0      (oldest_start0),
+    .oldest_start1      (oldest_start1),
+    .oldest_counts0     (oldest_counts0),
+    .oldest_counts1     (oldest_counts1),
+    .range_done         (range_done)
   );
 
   evb_read_pipeline #(
@@ -336,40 +321,60 @@ module evb_slice #(
     .index_busy        (index_busy),
     .index_return      (index_return),
     .index_word        (index_word),
-    .hit_select        (hit_select),
+    .restart           (free),
     .hit_read          (hit_read),
     .hit_address0      (hit_address0),
     .hit_address1      (hit_address1),
+    .read_offset0      (read_offset0),
+    .read_offset1      (read_offset1),
     .write_address0    (write_address0),
     .write_address1    (write_address1),
-    .trigger_bx        (selected_bx),
-    .window            (selected_window),
-    .hit_stale         (selected_stale),
+    .trigger_bx        (oldest_bx),
+    .window            (oldest_window),
+    .delay             (oldest_delay),
+    .hit_stale         (oldest_stale),
     .hit_read_data0    (hit_ram0_read_data),
     .hit_read_data1    (hit_ram1_read_data),
-    .hit_busy          (hit_busy),
-    .merge_select      (merge_select),
     .merge_read        (merge_read),
-    .merge_selected    (merge_selected),
+    .merge_kept        (merge_kept),
     .merge_overwritten (merge_overwritten),
-    .merge_hit         (merge_hit)
+    .merge_hit         (merge_hit),
+    .merge_frontier0   (merge_frontier0),
+    .merge_frontier1   (merge_frontier1)
   );
 
-  evb_cluster_merge #(
-    .CONTEXTS (CONTEXTS)
-  ) u_cluster_merge (
-    .merge_select   (merge_select),
-    .merge_selected (merge_selected),
-    .hit_key0       ({merge_hit[24:9], merge_hit[2:0]}),
-    .hit_row0       (merge_hit[8:7]),
-    .hit_key1       ({merge_hit[49:34], merge_hit[27:25]}),
-    .hit_row1       (merge_hit[33:32]),
-    .open_valid     (context_open_valid),
-    .open_key0      (context_open_key0),
-    .open_key1      (context_open_key1),
-    .merge_join     (merge_join),
-    .merge_open     (merge_open),
-    .merge_push     (merge_push)
+  evb_cluster_store u_cluster_store0 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .hit_read   (hit_read[0]),
+    .room       (hit_room[0]),
+    .merge_read (merge_read[0]),
+    .merge_kept (merge_kept[0]),
+    .merge_hit  (merge_hit[24:0]),
+    .frontier   (merge_frontier0),
+    .delay      (oldest_delay),
+    .range_done (range_done[0]),
+    .pop        (pop[0]),
+    .head_final (cluster_final[0]),
+    .empty      (cluster_empty[0]),
+    .head_word  (cluster_word0)
+  );
+
+  evb_cluster_store u_cluster_store1 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .hit_read   (hit_read[1]),
+    .room       (hit_room[1]),
+    .merge_read (merge_read[1]),
+    .merge_kept (merge_kept[1]),
+    .merge_hit  (merge_hit[49:25]),
+    .frontier   (merge_frontier1),
+    .delay      (oldest_delay),
+    .range_done (range_done[1]),
+    .pop        (pop[1]),
+    .head_final (cluster_final[1]),
+    .empty      (cluster_empty[1]),
+    .head_word  (cluster_word1)
   );
 
   evb_fragment_out #(
@@ -383,15 +388,16 @@ module evb_slice #(
     .frag_last          (frag_last),
     .oldest             (oldest),
     .oldest_busy        (oldest_busy),
-    .oldest_complete    (oldest_complete),
     .oldest_id          (oldest_id),
     .oldest_truncated   (oldest_truncated),
     .oldest_overwritten (oldest_overwritten),
-    .cluster_valid      (cluster_valid),
     .oldest_bx          (oldest_bx),
+    .range_done         (range_done),
+    .cluster_final      (cluster_final),
+    .cluster_empty      (cluster_empty),
     .cluster_word0      (cluster_word0),
     .cluster_word1      (cluster_word1),
-    .credit_ready       (credit_ready),
+    .pop                (pop),
     .free               (free)
   );
 
