@@ -5,10 +5,13 @@ module evb_bx_counter #(
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
+  input  wire                 power_on_n,
+  input  wire                 clear_n,
   input  wire                 trig_bx_reset,
   output reg  [9:0]           bx_count,
   output reg                  bx_tick,
   output wire                 bx_restart,
+  output reg                  bx_first_half,
   output reg                  bx_unsync,
   output reg  [SLICES*10-1:0] slice_bx_count,
   output reg  [SLICES*2-1:0]  slice_bx_phase,
@@ -40,20 +43,44 @@ module evb_bx_counter #(
       bx_phase  <= 2'd0;
       bx_tick   <= 1'b0;
       restarted <= 1'b0;
-      bx_unsync <= 1'b1;
     end else begin
       restarted <= bx_restart;
       bx_tick   <= ~bx_restart & (bx_phase == 2'd2);
       if (bx_restart) begin
-        bx_count  <= 10'd0;
-        bx_phase  <= 2'd0;
-        bx_unsync <= 1'b0;
+        bx_count <= 10'd0;
+        bx_phase <= 2'd0;
       end else if (bx_phase == 2'd2) begin
         bx_count <= bx_count + 10'd1;
         bx_phase <= 2'd0;
       end else begin
         bx_phase <= bx_phase + 2'd1;
       end
+    end
+  end
+
+  // Mark the count below 512 since the last restart or core reset. A trigger
+  // BX above the count then lies before the restart.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bx_first_half <= 1'b1;
+    end else if (bx_restart) begin
+      bx_first_half <= 1'b1;
+    end else if (bx_phase == 2'd2 && bx_count == 10'd511) begin
+      bx_first_half <= 1'b0;
+    end
+  end
+
+  // Flag the count unsynchronized after a core reset. The AXI side reads the
+  // flag, so the core reset sets it only through the synchronous clear. The
+  // clear ends one cycle after the core logic leaves reset, so a restart
+  // takes precedence.
+  always @(posedge clk or negedge power_on_n) begin
+    if (!power_on_n) begin
+      bx_unsync <= 1'b1;
+    end else if (bx_restart) begin
+      bx_unsync <= 1'b0;
+    end else if (!clear_n) begin
+      bx_unsync <= 1'b1;
     end
   end
 

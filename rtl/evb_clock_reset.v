@@ -12,12 +12,15 @@ module evb_clock_reset (
   output wire axi_reset_n,
   output wire link_reset_n,
   output wire core_power_on_n,
-  output wire link_power_on_n
+  output wire link_power_on_n,
+  output wire counter_power_on_n,
+  output wire core_clear_n
 );
 
   wire divider_reset_n;
   reg  axi_enable;
   wire axi_reset_sync_n;
+  wire core_clear_sync_n;
 
   // Core and link resets
   evb_reset_sync u_core_reset (
@@ -86,5 +89,19 @@ module evb_clock_reset (
   );
 
   assign axi_reset_n = axi_reset_sync_n | test_mode;
+
+  // Clear the core registers that the AXI side reads two edges after the
+  // synchronized core reset, on core clock edges only, so that a read never
+  // samples them while they change. The synchronized reset, unlike the pin,
+  // also carries a core reset shorter than one cycle.
+  evb_sync u_core_clear (
+    .clk      (core_clk),
+    .rst_n    (divider_reset_n),
+    .data_in  (core_reset_n),
+    .data_out (core_clear_sync_n)
+  );
+
+  assign core_clear_n       = core_clear_sync_n | test_mode;
+  assign counter_power_on_n = divider_reset_n;
 
 endmodule

@@ -4,7 +4,7 @@ module evb_counters #(
   parameter SLICES = 4
 ) (
   input  wire                  clk,
-  input  wire                  rst_n,
+  input  wire                  power_on_n,
   input  wire                  clear,
   input  wire                  count_trigger,
   input  wire                  count_expired,
@@ -30,9 +30,58 @@ module evb_counters #(
   reg [2*SLICES-1:0] hit_pulse;
   reg [3:0]          hit_sum;
   reg [3:0]          hit_total;
+  reg                trigger_pulse;
+  reg                expired_pulse;
+  reg                dropped_pulse;
+  reg                unsynced_pulse;
+  reg                event_pulse;
+  reg                truncated_pulse;
+  reg                overwritten_pulse;
+  reg [2:0]          latency_pulse;
+  reg [15:0]         latency_stage1;
+  reg [15:0]         latency_stage2;
+  reg [15:0]         latency_stage3;
   wire [16:0]        hits_low_sum;
   wire [15:0]        hits_high_next;
   integer            index;
+
+  // Register the counter events outside the core reset. The core reset is
+  // asserted between clock edges and clears the sources of these events, so
+  // the counters take them only through this stage and change at clock
+  // edges alone. The stage holds zeros before the synchronous clear arrives.
+  always @(posedge clk or negedge power_on_n) begin
+    if (!power_on_n) begin
+      hit_pulse         <= {2*SLICES{1'b0}};
+      trigger_pulse     <= 1'b0;
+      expired_pulse     <= 1'b0;
+      dropped_pulse     <= 1'b0;
+      unsynced_pulse    <= 1'b0;
+      event_pulse       <= 1'b0;
+      truncated_pulse   <= 1'b0;
+      overwritten_pulse <= 1'b0;
+      latency_pulse     <= 3'd0;
+    end else begin
+      hit_pulse         <= stat_hit;
+      trigger_pulse     <= count_trigger;
+      expired_pulse     <= count_expired;
+      dropped_pulse     <= count_dropped;
+      unsynced_pulse    <= count_unsynced;
+      event_pulse       <= count_event;
+      truncated_pulse   <= count_truncated;
+      overwritten_pulse <= count_overwritten;
+      latency_pulse     <= {latency_pulse[1:0], latency_valid};
+    end
+  end
+
+  // Delay the latency by three stages. A core reset that falls just before
+  // an edge can tear the bus as it is captured, and the synchronous clear is
+  // certain only from the fourth edge after the fall, so a torn value must
+  // not reach LATENCY_MAX before that edge.
+  always @(posedge clk) begin
+    latency_stage1 <= latency;
+    latency_stage2 <= latency_stage1;
+    latency_stage3 <= latency_stage2;
+  end
 
   // Add up the hits of one cycle
   always @(*) begin
@@ -42,13 +91,11 @@ module evb_counters #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hit_pulse <= {2*SLICES{1'b0}};
-      hit_sum   <= 4'd0;
+  always @(posedge clk or negedge power_on_n) begin
+    if (!power_on_n) begin
+      hit_sum <= 4'd0;
     end else begin
-      hit_pulse <= stat_hit;
-      hit_sum   <= hit_total;
+      hit_sum <= hit_total;
     end
   end
 
@@ -59,8 +106,8 @@ module evb_counters #(
   assign hits_high_next = hits_low_sum[16] ? hits[31:16] + 16'd1 : hits[31:16];
 
   // Counters. A clear wins over an increment in the same cycle.
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk or negedge power_on_n) begin
+    if (!power_on_n) begin
       triggers    <= 32'd0;
       expired     <= 32'd0;
       dropped     <= 32'd0;
@@ -81,16 +128,16 @@ module evb_counters #(
       unsynced    <= 32'd0;
       latency_max <= 16'd0;
     end else begin
-      triggers    <= triggers + {31'd0, count_trigger};
-      expired     <= expired + {31'd0, count_expired};
-      dropped     <= dropped + {31'd0, count_dropped};
-      truncated   <= truncated + {31'd0, count_truncated};
+      triggers    <= triggers + {31'd0, trigger_pulse};
+      expired     <= expired + {31'd0, expired_pulse};
+      dropped     <= dropped + {31'd0, dropped_pulse};
+      truncated   <= truncated + {31'd0, truncated_pulse};
       hits        <= {hits_high_next, hits_low_sum[15:0]};
-      overwritten <= overwritten + {31'd0, count_overwritten};
-      events      <= events + {31'd0, count_event};
-      unsynced    <= unsynced + {31'd0, count_unsynced};
-      if (latency_valid && latency > latency_max) begin
-        latency_max <= latency;
+      overwritten <= overwritten + {31'd0, overwritten_pulse};
+      events      <= events + {31'd0, event_pulse};
+      unsynced    <= unsynced + {31'd0, unsynced_pulse};
+      if (latency_pulse[2] && latency_stage3 > latency_max) begin
+        latency_max <= latency_stage3;
       end
     end
   end

@@ -23,7 +23,6 @@ module evb_link_crossing (
 
   // Core side
   reg  [64:0] storage [0:DEPTH-1];
-  reg  [3:0]  write_binary;
   reg  [3:0]  write_gray;
   reg         core_fresh;
   reg         core_ack;
@@ -34,8 +33,10 @@ module evb_link_crossing (
   wire [3:0]  ack_gray_core;
   wire [3:0]  ack_binary_core;
   wire        request_core;
+  wire [3:0]  write_binary;
   wire [3:0]  write_binary_next;
   wire [3:0]  used;
+  wire        storage_free;
 
   // Link side
   reg  [3:0]  read_binary;
@@ -46,7 +47,6 @@ module evb_link_crossing (
   reg         event_open;
   reg  [7:0]  open_id;
   reg         word_counted;
-  reg  [3:0]  ack_binary;
   reg  [3:0]  ack_gray;
   wire [3:0]  write_gray_link;
   wire [3:0]  write_binary_link;
@@ -62,6 +62,7 @@ module evb_link_crossing (
   wire [64:0] read_word;
   wire [63:0] cut_word;
   wire [3:0]  read_binary_next;
+  wire [3:0]  ack_binary;
   wire [3:0]  ack_binary_next;
 
   // Gray code conversions
@@ -82,10 +83,12 @@ module evb_link_crossing (
     end
   endfunction
 
-  // Signals from the link side
+  // Signals from the link side. The read pointer and the flush request are
+  // kept through a core reset alone, so that the FIFO fill and the clear of
+  // the write pointer never change between clock edges as the reset falls.
   evb_sync #(.WIDTH(4)) u_read_sync (
     .clk      (core_clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_power_on_n),
     .data_in  (read_gray),
     .data_out (read_gray_core)
   );
@@ -99,7 +102,7 @@ module evb_link_crossing (
 
   evb_sync u_request_sync (
     .clk      (core_clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_power_on_n),
     .data_in  (flush_request),
     .data_out (request_core)
   );
@@ -128,26 +131,32 @@ module evb_link_crossing (
 
   // Write pointer. A core reset leaves it as it is, because the link side
   // may still be reading. It is cleared only during the flush, while the
-  // link side waits.
+  // link side waits. It is held in Gray code alone, so that a push cut by
+  // the core reset at a clock edge either moves it by one or leaves it.
+  assign write_binary      = gray_to_binary(write_gray);
   assign write_binary_next = write_binary + 4'd1;
   assign used              = write_binary - read_binary_core;
   assign link_space        = link_run ? (4'd8 - used) : 4'd0;
 
   always @(posedge core_clk or negedge core_power_on_n) begin
     if (!core_power_on_n) begin
-      write_binary <= 4'd0;
-      write_gray   <= 4'd0;
+      write_gray <= 4'd0;
     end else if (request_core) begin
-      write_binary <= 4'd0;
-      write_gray   <= 4'd0;
+      write_gray <= 4'd0;
     end else if (link_run & push_valid) begin
-      write_binary <= write_binary_next;
-      write_gray   <= binary_to_gray(write_binary_next);
+      write_gray <= binary_to_gray(write_binary_next);
     end
   end
 
+  // Write the word under the write pointer in every cycle in which the FIFO
+  // has room, pushed or not. The link side reads it only once the pointer
+  // has passed it. The write enable then depends on no flop of the core
+  // reset, so a core reset at a push edge cannot leave a word half written
+  // behind a pointer that has moved.
+  assign storage_free = ~used[3];
+
   always @(posedge core_clk) begin
-    if (link_run & push_valid) begin
+    if (storage_free) begin
       storage[write_binary[2:0]] <= push_data;
     end
   end
@@ -290,16 +299,17 @@ module evb_link_crossing (
     end
   end
 
-  // Trailers taken by the link, kept through a link reset alone
+  // Trailers taken by the link, kept through a link reset alone. The count
+  // is held in Gray code alone, so that a link reset at the edge of a
+  // trailer either counts it or not, and never leaves the count torn.
+  assign ack_binary      = gray_to_binary(ack_gray);
   assign ack_binary_next = ack_binary + 4'd1;
 
   always @(posedge link_clk or negedge link_power_on_n) begin
     if (!link_power_on_n) begin
-      ack_binary <= 4'd0;
-      ack_gray   <= 4'd0;
+      ack_gray <= 4'd0;
     end else if (transfer & link_last & word_counted) begin
-      ack_binary <= ack_binary_next;
-      ack_gray   <= binary_to_gray(ack_binary_next);
+      ack_gray <= binary_to_gray(ack_binary_next);
     end
   end
 

@@ -12,6 +12,7 @@ module evb_trigger_queue #(
   input  wire [9:0]             bx_count,
   input  wire                   bx_tick,
   input  wire                   bx_restart,
+  input  wire                   bx_first_half,
   input  wire                   bx_unsync,
   input  wire [2:0]             cfg_window,
   input  wire [2:0]             cfg_hit_delay,
@@ -62,6 +63,7 @@ module evb_trigger_queue #(
   wire                   accept;
   wire                   drop;
   wire [9:0]             write_age;
+  wire                   write_before_restart;
   wire                   write_stale;
   wire [ENTRY_WIDTH-1:0] write_entry;
   wire [ENTRY_WIDTH-1:0] read_entry;
@@ -99,9 +101,14 @@ module evb_trigger_queue #(
   assign queue_full  = fill[4];
   assign accept      = port_valid & ~queue_full;
   assign drop        = port_valid & queue_full;
-  assign write_age   = bx_count - port_bx;
-  assign write_stale = (write_age >= 10'd512) | bx_restart;
   assign write_entry = {cycle_count, bx_unsync, dropped_pending, cfg_hit_delay, cfg_window, port_bx, port_id};
+
+  // Expire on entry what is already too old. While the count is below 512
+  // after a restart, a trigger BX above the count is a BX before the restart,
+  // which its modular age would show as young.
+  assign write_age            = bx_count - port_bx;
+  assign write_before_restart = bx_first_half & (port_bx > bx_count);
+  assign write_stale          = (write_age >= 10'd512) | write_before_restart | bx_restart;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -62,16 +62,23 @@ module imola_evb (
 
   // Clocks and resets
   wire axi_clk;
+  // The synchronized core reset is also the data input of the counter
+  // clear's synchronizer
+  /* verilator lint_off SYNCASYNCNET */
   wire core_reset_n;
+  /* verilator lint_on SYNCASYNCNET */
   wire axi_reset_n;
   wire link_reset_n;
   wire core_power_on_n;
   wire link_power_on_n;
+  wire counter_power_on_n;
+  wire core_clear_n;
 
   // BX count
   wire [9:0]           bx_count;
   wire                 bx_tick;
   wire                 bx_restart;
+  wire                 bx_first_half;
   wire                 bx_unsync;
   wire [SLICES*10-1:0] slice_bx_count;
   wire [SLICES*2-1:0]  slice_bx_phase;
@@ -122,6 +129,7 @@ module imola_evb (
   wire [2:0]  cfg_hit_delay;
   wire [8:0]  cfg_expiry_age;
   wire        clear_counters;
+  wire        counter_clear;
   wire        count_trigger;
   wire        count_expired;
   wire        count_dropped;
@@ -142,18 +150,20 @@ module imola_evb (
   wire [15:0] latency_max;
 
   evb_clock_reset u_clock_reset (
-    .core_clk        (core_clk),
-    .link_clk        (link_clk),
-    .core_rst_n      (core_rst_n),
-    .axi_rst_n       (axi_rst_n),
-    .link_rst_n      (link_rst_n),
-    .test_mode       (test_mode),
-    .axi_clk         (axi_clk),
-    .core_reset_n    (core_reset_n),
-    .axi_reset_n     (axi_reset_n),
-    .link_reset_n    (link_reset_n),
-    .core_power_on_n (core_power_on_n),
-    .link_power_on_n (link_power_on_n)
+    .core_clk           (core_clk),
+    .link_clk           (link_clk),
+    .core_rst_n         (core_rst_n),
+    .axi_rst_n          (axi_rst_n),
+    .link_rst_n         (link_rst_n),
+    .test_mode          (test_mode),
+    .axi_clk            (axi_clk),
+    .core_reset_n       (core_reset_n),
+    .axi_reset_n        (axi_reset_n),
+    .link_reset_n       (link_reset_n),
+    .core_power_on_n    (core_power_on_n),
+    .link_power_on_n    (link_power_on_n),
+    .counter_power_on_n (counter_power_on_n),
+    .core_clear_n       (core_clear_n)
   );
 
   assign axi_clk_out = axi_clk;
@@ -163,10 +173,13 @@ module imola_evb (
   ) u_bx_counter (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .power_on_n     (counter_power_on_n),
+    .clear_n        (core_clear_n),
     .trig_bx_reset  (trig_bx_reset),
     .bx_count       (bx_count),
     .bx_tick        (bx_tick),
     .bx_restart     (bx_restart),
+    .bx_first_half  (bx_first_half),
     .bx_unsync      (bx_unsync),
     .slice_bx_count (slice_bx_count),
     .slice_bx_phase (slice_bx_phase),
@@ -185,6 +198,7 @@ module imola_evb (
     .bx_count       (bx_count),
     .bx_tick        (bx_tick),
     .bx_restart     (bx_restart),
+    .bx_first_half  (bx_first_half),
     .bx_unsync      (bx_unsync),
     .cfg_window     (cfg_window),
     .cfg_hit_delay  (cfg_hit_delay),
@@ -407,12 +421,15 @@ module imola_evb (
     .link_ready      (link_ready)
   );
 
+  // Clear the counters by CTRL[8] or by the core reset, on clock edges only
+  assign counter_clear = clear_counters | ~core_clear_n;
+
   evb_counters #(
     .SLICES (SLICES)
   ) u_counters (
     .clk               (core_clk),
-    .rst_n             (core_reset_n),
-    .clear             (clear_counters),
+    .power_on_n        (counter_power_on_n),
+    .clear             (counter_clear),
     .count_trigger     (count_trigger),
     .count_expired     (count_expired),
     .count_dropped     (count_dropped),
