@@ -11,32 +11,95 @@ SIM_RUNS ?= workload random latency burst close expiry stall core_reset link_res
 SIM_SOURCES := $(SIM_FILES) $(wildcard rtl/*.v rtl/*.sv rtl/*.f tb/*.sv)
 SIM_BINARY := $(SIM_DIR)/verilator/Vtb
 
-.PHONY: sim sim-build sim-fourstate
+.PHONY: sim sim-build sim-fourstate sim-cdc sim-cdc-seed reset-edges
 
-# Build the bench in Verilator
-$(SIM_BINARY): $(SIM_SOURCES)
-	@mkdir -p $(SIM_DIR)/verilator
-	@echo "sim: building $(SIM_TOP) in Verilator"
+# Build a bench in Verilator: folder, file list
+define verilator_build
+	@mkdir -p $(1)/verilator
+	@echo "sim: building $(SIM_TOP) in Verilator from $(2)"
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module $(SIM_TOP) -f $(SIM_FILES) -Mdir $(SIM_DIR)/verilator -o Vtb -j $(SIM_JOBS) \
-	  > $(SIM_DIR)/verilator-build.log 2>&1 || { tail -n 40 $(SIM_DIR)/verilator-build.log; exit 1; }
+	  --top-module $(SIM_TOP) -f $(2) -Mdir $(1)/verilator -o Vtb -j $(SIM_JOBS) \
+	  > $(1)/verilator-build.log 2>&1 || { tail -n 40 $(1)/verilator-build.log; exit 1; }
+endef
+
+# Run a bench binary: binary, log folder, runs, seed, label. A run passes when
+# its last bench line, not counting the synchronizer model's, is BENCH PASS.
+define sim_runs
+	@failed=0; total_start=$$(date +%s.%N); for run in $(3); do \
+	  start=$$(date +%s.%N); \
+	  $(1) +test=$$run +seed=$(4) +period_ns=$(SIM_PERIOD_NS) > $(2)/$$run.seed$(4).log 2>&1; \
+	  code=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- \|^sync: ' $(2)/$$run.seed$(4).log | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(2)/$$run.seed$(4).log; then \
+	    printf '$(5): %-12s seed %-3s pass  %6.2f s\n' $$run $(4) $$seconds; \
+	  else \
+	    printf '$(5): %-12s seed %-3s FAIL  %6.2f s  (%s)\n' $$run $(4) $$seconds $(2)/$$run.seed$(4).log; failed=1; \
+	  fi; \
+	done; \
+	printf '$(5): seed %s, all runs in %.2f s\n' $(4) $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	exit $$failed
+endef
+
+$(SIM_BINARY): $(SIM_SOURCES)
+	$(call verilator_build,$(SIM_DIR),$(SIM_FILES))
 
 sim-build: $(SIM_BINARY)
 
-# Run every run; a run passes when its last bench line is BENCH PASS
 sim: $(SIM_BINARY)
-	@failed=0; for run in $(SIM_RUNS); do \
-	  start=$$(date +%s.%N); \
-	  $(SIM_BINARY) +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$$run.log 2>&1; \
+	$(call sim_runs,$(SIM_BINARY),$(SIM_DIR),$(SIM_RUNS),$(SIM_SEED),sim)
+
+# The bench with a synchronizer model that lets each bit change one cycle
+# late at random, on the RTL in CDC_RTL, for the resets of one domain alone
+CDC_DIR ?= build/sim/cdc
+CDC_RTL ?= rtl
+CDC_SEEDS ?= 1 2 3
+CDC_RUNS ?= core_reset link_reset workload
+CDC_BINARY := $(CDC_DIR)/verilator/Vtb
+
+$(CDC_DIR)/tb.f: tb/tb.f tools/sim.mk $(wildcard $(CDC_RTL)/*.f)
+	@mkdir -p $(CDC_DIR)
+	@sed 's@^rtl/@$(CDC_RTL)/@' $(CDC_RTL)/evb_slice.f > $(CDC_DIR)/evb_slice.f
+	@sed -e 's@^rtl/@$(CDC_RTL)/@' -e 's@^$(CDC_RTL)/evb_sync\.v$$@tb/evb_sync_jitter.v@' $(CDC_RTL)/imola_evb.f \
+	  > $(CDC_DIR)/imola_evb.f
+	@grep -q '^tb/evb_sync_jitter.v$$' $(CDC_DIR)/imola_evb.f || { echo "sim-cdc: evb_sync.v not found in $(CDC_RTL)/imola_evb.f"; exit 1; }
+	@sed 's@^-f rtl/@-f $(CDC_DIR)/@' tb/tb.f > $@
+
+$(CDC_BINARY): $(CDC_DIR)/tb.f tb/evb_sync_jitter.v $(wildcard $(CDC_RTL)/*.v tb/*.sv)
+	$(call verilator_build,$(CDC_DIR),$(CDC_DIR)/tb.f)
+
+sim-cdc: $(CDC_BINARY)
+	@rm -f $(CDC_DIR)/*.seed*.log
+	@failed=0; for seed in $(CDC_SEEDS); do \
+	  $(MAKE) --no-print-directory sim-cdc-seed CDC_SEED=$$seed || failed=1; \
+	done; \
+	delayed=$$(cat $(CDC_DIR)/*.log | sed -n 's/^sync: .* delayed \([0-9]*\) of .*/\1/p' | paste -sd+ | bc); \
+	echo "sim-cdc: $${delayed:-0} synchronizer bit changes resolved a cycle late over all runs"; \
+	if [ "$${delayed:-0}" -eq 0 ]; then echo "sim-cdc: FAIL, the synchronizer model never delayed a change"; exit 1; fi; \
+	if [ $$failed -ne 0 ]; then echo "sim-cdc: FAIL"; exit 1; fi; \
+	echo "sim-cdc: PASS"
+
+sim-cdc-seed:
+	$(call sim_runs,$(CDC_BINARY),$(CDC_DIR),$(CDC_RUNS),$(CDC_SEED),sim-cdc)
+
+# Registers read by the AXI port change only at rising core clock edges
+# through core resets at offsets across one AXI cycle, on the RTL in RESET_EDGES_RTL
+RESET_EDGES_DIR ?= build/checks/reset_edges
+RESET_EDGES_RTL ?= rtl
+
+reset-edges:
+	@mkdir -p $(RESET_EDGES_DIR)
+	@for list in evb_slice imola_evb; do \
+	  sed 's@^rtl/@$(RESET_EDGES_RTL)/@' $(RESET_EDGES_RTL)/$$list.f > $(RESET_EDGES_DIR)/$$list.f; done
+	@echo "reset-edges: simulating tests/reset_edges_tb.sv on $(RESET_EDGES_RTL) in four states"
+	@$(POPPY) sim $(FOURSTATE_MODELS) -f $(RESET_EDGES_DIR)/evb_slice.f -f $(RESET_EDGES_DIR)/imola_evb.f \
+	  tests/reset_edges_tb.sv --top reset_edges_tb --seed 1 --threads 1 --build-threads $(THREADS) --timescale 1ns/1ps \
+	  > $(RESET_EDGES_DIR)/sim.log 2>&1; \
 	  code=$$?; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  last=$$(grep -v '^- ' $(SIM_DIR)/$$run.log | tail -n 1); \
-	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(SIM_DIR)/$$run.log; then \
-	    printf 'sim: %-12s pass  %6.2f s\n' $$run $$seconds; \
-	  else \
-	    printf 'sim: %-12s FAIL  %6.2f s  (%s)\n' $$run $$seconds $(SIM_DIR)/$$run.log; failed=1; \
-	  fi; \
-	done; exit $$failed
+	  grep '^reset_edges:' $(RESET_EDGES_DIR)/sim.log; \
+	  last=$$(grep -v '^- \|^poppy: ' $(RESET_EDGES_DIR)/sim.log | grep -v '^\s*$$' | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "RESET EDGES PASS" ]; then echo "reset-edges: PASS"; \
+	  else echo "reset-edges: FAIL, exit $$code, last line: $$last ($(RESET_EDGES_DIR)/sim.log)"; exit 1; fi
 
 # Run every run in four states in Poppy
 sim-fourstate:
