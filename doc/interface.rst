@@ -390,8 +390,9 @@ Registers
      - Triggers accepted while the BX count was unsynchronized
 
 The counters are 32 bits wide, count on ``core_clk``, wrap, and are cleared by the core reset and by ``CTRL[8]``.
-The core reset clears the counters, ``LATENCY_MAX`` and ``STATUS`` at a ``core_clk`` edge, two or three edges after ``core_rst_n`` falls, and never between edges.
+The core reset clears the counters, ``LATENCY_MAX`` and ``STATUS`` at a ``core_clk`` edge, the third after ``core_rst_n`` falls, or the fourth when the fall is so close to an edge that the reset synchronizer resolves late, and never between edges.
 An AXI read during a core reset therefore returns each of them either as it was before the reset or as after the clear, never a mixture.
+A counter shows an increment one core cycle after the event, and ``LATENCY_MAX`` three cycles after the event's first cluster word is written.
 The configuration registers are on the AXI clock and are cleared only by the AXI reset.
 
 Scan ports
@@ -492,7 +493,7 @@ Core reset alone
    If the link is in the middle of an event, it ends that event with a trailer in which ``cut`` is set, the trigger ID is the event's, and the other fields are zero, with ``link_last``.
    The link then sends nothing until the core has built a new event.
    The AXI clock and registers keep running, and counters read 0 once cleared.
-   The link sends no word that the core did not write after the reset, whatever the order in which the reset reaches the link side's synchronizers.
+   The words of the open event that are already in the link crossing can still be sent before the cut trailer. After the cut trailer the link sends only words that the core wrote after the reset, whatever the order in which the reset reaches the link side's synchronizers.
    The BX count is unsynchronized until ``trig_bx_reset``.
 Link reset alone
    ``link_valid`` is 0 during the reset.
