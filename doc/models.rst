@@ -5,7 +5,7 @@ Two protocols carry the block's ordering and replay rules, and each has a small 
 The first follows the messages on the credit links between the slices and the top, with the trigger queue's expiry and the trigger-ordered merge.
 The second follows the slice's issue pipeline cycle by cycle, from the index scan to the fragment output.
 Both were first written from the specification and the plan before the RTL.
-The issue model has since been brought to the slice RTL, in which each context keeps its pending hits as one span per channel instead of a queue of index words.
+The issue model now follows the slice's hit reads through one reader per channel and its per-channel cluster store, which hold a cluster until every hit that can join it has been merged.
 The rules that the models forced are listed below so that the RTL and the testbench can follow them.
 
 The models are checked with Rumur, an explicit-state model checker (Debian package ``rumur``).
@@ -22,6 +22,7 @@ The verifiers and their logs are in ``build/model``, and the log of a failing ru
 
 Run ``make model-faults`` to see that the checks work.
 It puts each fault of the table in `Faults put back`_ into a copy of its model and passes only if the model then fails with the expected message.
+The copies run on one thread, so that each finds the same error first in every run.
 The copies and their traces are in ``build/model/faults``.
 
 .. list-table:: Results of ``make model`` (Rumur 2025.02.02, 4 threads)
@@ -38,18 +39,12 @@ The copies and their traces are in ``build/model/faults``.
      - 66 s
      - pass, with liveness
    * - ``issue_pipeline``
-     - 1,268,329
-     - 9,958,187
-     - 112 s
-     - pass
-   * - ``issue_pipeline_shallow``
-     - 955,464
-     - 7,035,786
-     - 89 s
+     - 2,057,052
+     - 14,090,328
+     - 104 s
      - pass
 
-``issue_pipeline_shallow`` is the issue model with cluster queues of one word, which ``make model`` derives from ``model/issue_pipeline.m``.
-The times depend on the load of the machine, which was heavy during this run. The state counts do not.
+The times depend on the load of the machine, which was heavy during these runs. The state counts do not.
 
 Credit links and merge
 ----------------------
@@ -97,7 +92,7 @@ This holds only because every register of the four links is cleared in the same 
 Issue pipeline
 --------------
 
-``model/issue_pipeline.m`` runs the slice's issue pipeline one core cycle per step, as the slice RTL builds it, with the pending hits of each context kept as one span per channel.
+``model/issue_pipeline.m`` runs the slice's issue pipeline one core cycle per step, with the hit reads and the cluster store of the slice.
 Each step reads the registers at the start of the cycle, forms that cycle's decisions from them, and writes the registers at its end.
 
 The BX count advances every third cycle.
@@ -105,43 +100,51 @@ In the first cycle of a BX the slice writes the index word of the BX that has ju
 Index reads are issued only in the second and third cycles.
 Ages in the model follow the slice's age register, which steps at the end of the first cycle of a BX.
 
-Each context holds the number of index words that it still needs and the age of the next one.
-For each channel it holds a span (the number of hits still to read), an open cluster, and a cluster queue with a count of claims.
-
+Each context holds its window W, its hit delay D, the number of index words that it still needs, the age of the next one, and the number of words that have arrived.
 The index select is registered.
 In every cycle it offers each context that still needs words, whose next word is written and still in the index, that is not truncated in this cycle and that does not take its last word in this cycle, and it keeps the one whose next word is oldest.
 In the next cycle every context whose next word has the age of that context's next word takes the word, and each steps its age back by one BX.
-Three cycles after the take (SRAM command, SRAM data out, register at the pins) the word's hit counts are added to the spans of every context that took it.
+The word arrives three cycles after the take (SRAM command, SRAM data out, register at the pins) at every context that took it.
 A context never refuses a word.
 
+Only the oldest context reads hits, through the channel's reader.
+The reader holds the arrival offset r of the BX that it reads and the hits left in that BX.
+It loads the BX's hit count once the BX's word has arrived, and it moves to the next BX in the cycle of the BX's last read, or after one cycle on a BX without hits.
 The hit select is registered too.
-It looks at each span as it will stand after this cycle's hit read and index word, and it picks the oldest context that has hits to read in a channel with a free cluster claim and an idle write path, which means no hit in the channel's port register or write queue.
-The read covers every channel that qualifies for that context.
+It looks at the reader as it will stand after this cycle's read and word, and it issues a read while a hit is left, the channel's port register and write queue are empty, and the store has room.
+The store has room while its entries plus the channel's reads in flight, with the read issued in this cycle and less a read whose hit the merge drops in this cycle, are fewer than its size.
+Each read carries r.
 It passes the SRAM command, SRAM data out, the register at the pins and the timestamp match, and the hit is merged four cycles after the issue.
-Every read holds a claim on its channel's cluster queue from its issue.
-The merge frees the claim unless it pushes the open cluster into the queue, and the select counts the claim of a dropped hit as free in the cycle of its merge.
+Every stage also carries the reader's frontier, with or without a read: the number of BXs from offset 0 whose word has arrived and whose hits have all been read.
+The merge stage writes its frontier into the frontier register F together with the store.
+
+The store keeps its entries in the order in which they were opened.
+An entry holds a key (column and row group), a timestamp offset j, a map of two rows and a joinable bit.
+A kept hit joins the joinable entry of its key and offset when its row's bit is 0.
+Otherwise it opens an entry at the tail, and the entry of the same key and offset loses its joinable bit.
+The head is final once F > j + D, or once the range has ended.
+The range ends once the context needs no more words, none is in flight, and F equals the number of words that have arrived.
+The fragment output serves the oldest context alone.
+In each cycle with a credit it sends the head if it is final, and once the range has ended and the store is empty it sends the end word and frees the context.
+The readers then load the next oldest context at offset 0, and the frontier of every stage and F are cleared.
 
 Each channel has a port register, a write queue of one entry and the SRAM command register.
 A hit is written in the cycle after it reaches the port register.
 When a read takes the SRAM command in that cycle, the hit waits in the queue and is written in the next cycle, in which the select has kept reads off the channel.
 
-A range closes once the context needs no more words, no index read for it is in flight, both spans are empty and no hit read for it is in flight.
-Each open cluster is then pushed into its queue as soon as a claim is free, and the context is complete once no cluster is open.
-The fragment output serves the oldest context alone.
-In each cycle with a credit it sends one cluster word, from channel 0's queue first, and once the context is complete and both queues are empty it sends the end word and frees the context.
-
-In every cycle the model chooses whether each channel's port register holds a hit, whether a credit is held, whether a BX reset arrives (only in the first cycle of a BX, where it truncates every context that still needs index words), the counts of a returned index word, and the outcome of each merged hit (dropped, opening a cluster, or joining the open one).
-A trigger is dispatched at any clock edge while a context is free, with a range of 1 to 3 BX whose first word is 0 to 3 BX old.
+In every cycle the model chooses whether the port register holds a hit, whether a credit is held, whether a BX reset arrives (only in the first cycle of a BX, where it truncates every context that still needs index words), the hit count of a BX that the reader loads (0 to 2), and the data of the merged hit.
+The hit is either dropped (lost, outside the window, or more than D BX after its timestamp), or kept with an offset j that the match keeps (j < W and j <= r <= j + D), a key and a row.
+A trigger is dispatched at any clock edge while a context is free, with a window of 1 or 2 BX and a hit delay of 0 or 1 BX, so a range of 1 to 3 BX, whose first word is 0 to 3 BX old.
 A trigger whose first word is older than the index is truncated at dispatch, as the slice truncates a trigger that is older than the index written since the last BX reset.
 
 Some parts are abstracted:
 
 - BXs are kept as ages, so the model has no wrap of the 10-bit count.
 - The index holds 2 BX instead of 512. A word 0 BX old is not written yet, and a word older than 2 BX has been overwritten.
-- Hit addresses are not modelled. An index word gives each context its hit counts, and the model takes it as given that the hits of consecutive BXs lie one after another in each hit SRAM. The hit write unit assigns addresses in arrival order, which ensures this, and the slice loads a word's start address only into an empty span.
-- An index word holds at most one hit, in one channel.
-- The timestamp match, the overwrite check and the cluster merge are a random outcome for each hit.
-- Hits and credits arrive at random, at most one hit per channel and cycle.
+- Hit addresses are not modelled. The reader takes the hits of each BX as the next ones of its channel, which the hit write unit ensures by writing hits in arrival order.
+- A BX's hit count is drawn when the reader loads it, not when its word arrives. Each count is loaded once, so this is the same as drawing it with the word, and the counts of younger contexts stay out of the state.
+- Keys are numbered in the order of their first entry in the store, and the first entry of each key and offset holds row 0, so that stores that differ only in these names are one state. A hit takes the key of an entry or a new one. A hit with the key of a cluster that has already left is therefore never drawn, but the release check below covers it, because such a hit would still have been unmerged when the cluster left.
+- The overwrite check, the window compare and the timestamp of each hit are a choice.
 
 .. list-table:: Checks of the issue-pipeline model
    :header-rows: 1
@@ -150,35 +153,44 @@ Some parts are abstracted:
      - Check
    * - No read of an unwritten or overwritten index word
      - At the SRAM access, the word is 1 or 2 BX old, and no index read falls in the cycle in which the index word is written.
-   * - No read of a hit still waiting to be written
-     - At the SRAM access, every hit of the channel in the port register or the write queue belongs to a later BX than the newest index word that the reading context had taken. A read and a write never share a cycle of one hit SRAM, and the write queue never loses a hit.
    * - Index reads are shared
      - Every context whose next word is the one read, written and still in the index, takes it. Every word that reaches a context is the BX that follows the last one it took.
-   * - Queues never overflow
-     - Writing a full cluster queue, claiming more entries than the queue has, a span count above its range and a hit read of an empty span are errors. The claims equal the queued words plus the reads in flight (invariant).
-   * - Exactly one fragment per context, in dispatch order
-     - Contexts are freed only by the fragment output, which serves the oldest context alone, once it is complete with empty queues and no read for it is in flight.
+   * - No hit read twice or past the end
+     - Each read is the next hit left in the reader's BX, of a word that has arrived, and carries that BX's offset. A context is freed only after its reader has passed every word that arrived.
+   * - No hit lost on the write path
+     - A read and a write never share a cycle of one hit SRAM, and the write queue never loses a hit.
+   * - The store never overflows
+     - Opening an entry in a full store is an error. A full store has a final head (invariant), which is the bound that the store's size rests on.
+   * - Release waits for every hit that can join
+     - When a head with offset j leaves, no hit of the context that arrives at offsets up to j + D is still to come, unread, in flight or in this cycle's merge.
+   * - No cluster split
+     - A kept hit joins the newest entry of its key and offset, which the check finds without the joinable bit, when its row's bit is 0, and opens an entry otherwise. Together with the release check, no hit can belong to a cluster that has left.
+   * - One fragment per context, in dispatch order
+     - Contexts are freed only by the fragment output, which serves the oldest context alone, once its range has ended, its store is empty and no read for it is in flight. Cluster words leave in the order in which the store opened them.
    * - No deadlock
-     - While no hit arrives, no BX reset comes and credits flow, the oldest context makes progress at least once in 6 cycles. Its truncation does not count as progress.
+     - While no hit arrives, no BX reset comes and credits flow, the oldest context makes progress at least once in 6 cycles: it takes or receives a word, reads a hit, moves or loads its reader, merges a kept hit, moves F or sends a word. Its truncation does not count as progress.
 
 The bound of 6 cycles is the longest wait that the pipeline shows.
 The oldest context waits for its BX to end, and in the one cycle in which it could take the word, a younger context whose BX is older takes the index read.
 With a bound of 5 the model fails.
 
-The model has 2 contexts, 2 channels, ranges of 1 to 3 BX, an index of 2 BX, cluster queues of 2 words and write queues of 1 hit.
-At this size one index read serves two contexts, a younger context with an older BX reads the index first, a span collects the hits of several words and a word arrives as its span empties, a younger context reads hits and completes while the oldest waits, a hit read waits for a hit write and for a claim, a flush waits for a free queue entry, and a context is truncated with index and hit reads in flight.
-``make model`` runs the same model a second time with cluster queues of 1 word (``issue_pipeline_shallow``).
-Only there do the three hits that a range can hold in one channel exceed the queue and the open cluster together, which the rule that the fragment output never waits for the close needs.
-With queues of 2 words, a fragment output that waits for the close passes.
-With 1 word, in turn, no channel of a context ever has two reads in flight, so a hit select that looks at a span before this cycle's read passes there.
+The store's size rests on a bound.
+While the head, opened by a hit of arrival offset a with timestamp offset j <= a, is not final, F <= j + D <= a + D.
+Reads and merges keep arrival order, and F counts every BX before the newest merged hit, so every entry behind the head was opened by a hit that arrived in a to a + D.
+With at most 3 hits per BX and channel, a full store of 3 (D + 1) = 24 entries for D = 7 has a final head, and only the fragment credit can hold it.
+The model checks the same bound at its size (2 hits per BX, D = 1, 4 entries) as an invariant, and it fails with 3 entries.
+
+The model has 2 contexts, one channel, windows of 1 or 2 BX, hit delays of 0 or 1 BX, up to 2 hits per BX, a store of 4 entries, an index of 2 BX, two rows per row group and a write queue of 1 hit.
+At this size one index read serves two contexts, a younger context with an older BX reads the index first, a word arrives while the reader waits for it, the store fills, a read waits for room and for a hit write, a hit joins a cluster that other clusters have followed, a duplicate row opens a new cluster, heads leave both on F and at the range end, the readers load a context that has already taken its whole range, and a context is truncated with an index read and with hit reads in flight.
 
 The model was cut down to stay within the time limit, and the following are left out:
 
-- Index words with hits in both channels, and more than one hit per channel and word. With words that give both channels a hit, a trial run with ranges of 3 BX had passed 4.4 million states after 560 s with 2 threads and was stopped. A trial run with up to 2 hits per channel and word and ranges of 2 BX had passed 3.1 million states with queues of 1 word and was stopped.
-- Cluster queues of 3 words, as the slice has. The room rule is written against the depth and counts every read in flight, so it does not depend on the depth.
+- The second channel. It has its own reader and store, and meets the first only at the fragment output (channel 0 first) and in the end word, which waits for both stores. With one channel the run takes about 2 minutes, and a second channel would square the states of the reader, the store and the write path, so it was not tried.
+- Three hits per BX, hit delays above 1 and the store of 24 entries. The bound above holds for any size, and the model checks it at its own.
 - Ranges of more than 3 BX (the slice takes up to 15 index words) and the index depth of 512 BX.
-- The start address of a span. A word whose start address is loaded into a span that is not empty would go unnoticed, so the testbench must cover it (see the counterexamples below).
-- Hit values, timestamps, the lap tag and overwritten hits, the stale age, what a BX reset does to the BX count and to the count of written index words, configuration changes and the core reset.
+- Hit addresses, so the start address of a context's first word (valid even when that BX has no hit) and the reader's next address are left to the testbench.
+- ToT, the restored cluster BX, the lap tag and overwritten hits, the stale age, what a BX reset does to the BX count and to the count of written index words, configuration changes and the core reset.
+- The check of the span version that no hit read reaches a hit still in the port register or the write queue. A read now reaches only BXs whose word has arrived, three cycles after the index read, which itself follows the write of every hit of the BX, so that check could not fail.
 
 Rules that the models forced
 ----------------------------
@@ -200,14 +212,14 @@ Issue pipeline:
 
 9. The index select is registered a cycle ahead. A context offers itself as it will stand after the cycle, so not when it takes its last word in this cycle and not when it is truncated in this cycle. Index reads are issued only in the second and third cycles of a BX, because the write of the first cycle reaches the SRAM in the second.
 10. A word is read only once its BX has ended and while it is in the index, judged on the context's age in the cycle of the read. A context whose next word is the running BX's waits.
-11. One index read serves every context whose next word is that BX, and each context takes the words of its range in BX order. A word only adds its hit counts to the context's spans, and its start address is loaded only into an empty span, so a context never refuses a word and never reads one twice.
-12. The hit select looks at each span as it will stand after this cycle's read and index word, so it never issues past the end of a span.
+11. One index read serves every context whose next word is that BX, and each context takes the words of its range in BX order. A word only brings the hit counts of its BX, so a context never refuses a word and never takes one twice.
+12. The hit select looks at the reader as it will stand after this cycle's read and index word, so it never reads a hit twice or past the end of a BX. The reader passes a BX without hits on its own, one a cycle.
 13. A channel counts as busy while its port register or its write queue holds a hit, and no hit read is selected for a busy channel. A hit that arrives with a read then waits one cycle in the queue, and a write queue of one entry is enough.
-14. Every hit read holds a claim on its channel's cluster queue from its issue until its merge, or until its cluster leaves the queue if the merge pushes one. A context has room in a channel while its claims, plus the read that it issues in this cycle and less a hit dropped in this cycle's merge, are fewer than the depth. A flush at the end of the range takes a claim and waits for a free one.
-15. A range closes only when the context needs no more words, no index read for it is in flight, its spans are empty and no hit read for it is in flight.
-16. A truncated context stops taking index words at once. Words in flight still arrive and are added to its spans, and every hit of its spans is still read, so that the overwrite check flags the hits that are gone. The close follows.
-17. The fragment output streams the oldest context's cluster words as they come and never waits for the range to close. The end word carries the count.
-18. A hit read goes to the oldest context that can take it, so a context that waits for a busy channel or for a claim does not block a younger one.
+14. A read is issued only while the store's entries plus the channel's reads in flight, with the read issued in this cycle and less a read whose hit is dropped in this cycle, are fewer than the store's size. The size is 3 (D + 1) for the largest D, 24 entries.
+15. A range ends only when the context needs no more words, no index read for it is in flight, and F equals the number of words that have arrived, so that every hit read has been merged.
+16. A truncated context stops taking index words at once. Words in flight still arrive, and every hit of the words that arrived is still read, so that the overwrite check flags the hits that are gone. The range end follows.
+17. The fragment output sends each head as soon as it is final and never waits for the range to end. The end word carries the count.
+18. A head is final on F, the register that the merge stage writes together with the store, and never on the frontier of the hit that is merged in the same cycle. Every stage carries the frontier, with or without a read, and the end word clears it in every stage and in F, or the next context's range would end on a count of the freed one.
 
 The model also shows two properties of the slice RTL that are not faults:
 
@@ -236,9 +248,6 @@ The testbench turns each into a test.
    * - ``port-register``: two triggers share a word with one hit of channel 0. The first reads it while a hit arrives on channel 0, which waits in the write queue. The select ignores the hit in the port register, gives the second trigger a read of channel 0 in the next cycle, and the next arriving hit overwrites the queue.
      - 13
      - At slice level, dispatch two triggers one BX apart with 2-BX windows whose shared BX holds one hit of channel 0. Send a burst of hits on channel 0, one per cycle, starting at each cycle offset from 0 to 5 after the first hit read, one offset per run. A later trigger finds every hit of the burst, and an assertion on each hit SRAM's pins flags a read and a write in one cycle.
-   * - ``cluster-room``: a 3-BX trigger with one hit of channel 0 in each BX reads them in three consecutive cycles. A select that does not count the read it issues in the same cycle gives the third read while the first two hold both claims of the queue.
-     - 14
-     - Hold ``frag_credit`` low at slice level. Dispatch a trigger whose range has ended, with one hit of channel 0 in each of 5 consecutive BXs, each in its own column. Release the credits. The fragment holds every cluster word of the reference, and its end word's count agrees.
 
 The other faults in the table below break rules that were written into the models from the start, and their traces give these tests:
 
@@ -246,20 +255,31 @@ The other faults in the table below break rules that were written into the model
 - ``age-limit`` (rule 10). With the index full, dispatch triggers whose ``dsp_bx`` is 511 and 512 BX old with ``dsp_valid`` in each of the three phases of ``bx_phase``. A context whose first word passes the limit before it is read ends truncated with no cluster word, and no fragment holds a hit of the BX that overwrote the word.
 - ``unshared-read`` (rule 11). Send three triggers one BX apart with 8-BX windows and a hit delay of 7. The index SRAM is read 17 times for them, and every fragment matches the reference.
 - ``early-close`` (rule 15). Set ``WINDOW`` and ``HIT_DELAY`` to 0 and send triggers whose single BX has hits on both channels. Each fragment holds those hits before its end word. The latency run, with its only hits in the window's last BX, covers the same rule for long ranges.
-- ``close-hit-busy`` (rule 15). With the same settings, send triggers whose BX holds exactly one hit. Each fragment holds one cluster word and then an end word with a count of 1.
-- ``span-end`` (rule 12). Dispatch a 2-BX trigger whose range has ended, with one hit of channel 0 in each of its BXs and in the BX that follows. The fragment holds exactly the two hits of its range, each once.
+- ``close-on-issue`` (rule 15). With the same settings, send triggers whose BX holds exactly one hit. Each fragment holds one cluster word and then an end word with a count of 1.
+- ``read-twice`` (rule 12). Dispatch a 2-BX trigger whose range has ended, with one hit of channel 0 in each of its BXs and in the BX that follows. The fragment holds exactly the two hits of its range, each once.
+- ``empty-bx`` (rule 12). The latency run, with its only hits in the window's last BX, covers it.
 - ``hit-collision`` (rule 13). The burst of the ``port-register`` test, started in the cycle of a hit read, covers it.
-- ``store-forward`` (rule 17, shallow model). A fragment with more cluster words in one channel than the cluster queue holds, with the link running, completes. The sustained workload covers it.
 - ``wrong-context`` and ``merge-expires`` (rules 1 and 4). The expiry run, with expired triggers between dispatched ones, checks the order and the flags of every event.
 - ``credit-on-arrival`` (rule 6). A link stall of 600 BX with fragments waiting in every ingress FIFO ends with every event complete.
 
-The model does not check a span's start address (see the issue-pipeline section), so the testbench must.
-Dispatch triggers whose ranges have ended, with one hit of one channel in each BX, at spacings that make the last hit read of a span meet the arrival of the next word in each relative cycle from 2 cycles before to 2 cycles after.
-Every fragment must match the reference.
+The faults of the cluster store came with it, and the ``close`` and ``burst`` runs of the testbench hold their scenarios:
+
+- ``store-room``, ``store-size`` and ``release-at-end`` (rules 14 and 17). The trace of ``store-room`` reads a range with 2, 1 and 2 hits in its three BXs in five consecutive cycles while the store is still empty, and the fifth hit finds it full. The ``burst`` run opens 24 clusters per channel in 8 BXs, 3 a BX, and joins them up to 7 BX later, with the link running and stalled. The store fills, a store one entry smaller would hang, and so would a store that sends nothing before the range ends.
+- ``release-early`` (the release check). The ``close`` run joins hits of one cluster that arrive at its timestamp and 7 BX later, with other clusters between them.
+- ``release-bypass`` (rule 18). The ``close`` run's 1-BX windows with a hit delay of 0 read two hits of one row group from one BX back to back, and the second joins the head in the cycle in which F first passes its BX.
+- ``stale-frontier`` (rule 18). The trace frees an empty fragment and then ends the next range at once, because the next context has taken as many words as the freed one. The ``close`` run's three triggers one BX apart with equal ranges give this whenever a fragment ends while the next context holds all its words.
+- ``adjacent-only`` (the review finding). The ``close`` run sends the finding's three hits, column 5 rows 0 and 1 with column 9 between them.
+- ``keep-joinable``. The ``close`` run repeats a row of one cluster and then sends another row of it, which must join the new cluster.
+
+The model does not check hit addresses (see the issue-pipeline section), so the testbench must.
+Dispatch triggers whose ranges have ended and whose first BXs have no hit, with hits in BXs that are not adjacent, so that the start address of the first word is used while that BX is empty.
+The latency run, with its only hits in the window's last BX, does this.
 
 The range-queue version of the issue model had two more faults, ``truncated-word`` and ``scan-room``.
-Neither has a counterpart in the span design, because a truncated context no longer drops queued words and a context never lacks room for an index word.
+Neither has a counterpart since the span design, because a truncated context no longer drops queued words and a context never lacks room for an index word.
 Their tests stay in the testbench, since they cover truncation after a long stall and finding R1 of the design review.
+The span version had ``cluster-room``, ``span-end``, ``close-hit-busy`` and ``store-forward``, whose places ``store-room``, ``read-twice``, ``close-on-issue`` and ``release-at-end`` take.
+The ``cluster-room`` counterexample was found by the first version of the issue model, and its test stays in the testbench, since it keeps cluster words waiting with the credits held: hold ``frag_credit`` low at slice level, dispatch a trigger whose range has ended with one hit of channel 0 in each of 5 consecutive BXs, each in its own column, and release the credits. The fragment holds every cluster word of the reference.
 The reset of the whole core domain gave no counterexample, because all link registers are cleared with the counters (rule 7).
 Rule 5 follows from how the models count credits, not from a trace. Its test is at slice level: send a trigger in the first accepted cycle after a core reset with no hits, so that its empty fragments free the contexts while the credits after reset are still being sent. The slice then gives ``CONTEXTS`` plus one ``dsp_credit`` pulses in all.
 
@@ -311,20 +331,16 @@ Faults put back
      - index read not shared by a context at its BX
    * - ``early-close``
      - issue
-     - the close does not wait for index reads in flight
+     - the range end does not wait for index reads in flight
      - index read in flight for a freed context
-   * - ``close-hit-busy``
+   * - ``close-on-issue``
      - issue
-     - the close does not wait for hit reads in flight
+     - the range ends on the reader's position instead of F
      - hit read in flight for a freed context
-   * - ``span-end``
+   * - ``read-twice``
      - issue
-     - the hit select looks at the span before this cycle's read and word
-     - hit read past the end of a span
-   * - ``cluster-room``
-     - issue
-     - cluster room ignores the read issued in the same cycle
-     - cluster claims exceed the queue depth
+     - the hit select looks at the reader before this cycle's read
+     - hit read twice or past the end
    * - ``port-register``
      - issue
      - a hit in the port register does not make the channel busy
@@ -333,7 +349,39 @@ Faults put back
      - issue
      - a hit that arrives with a read is written at once
      - hit read and hit write on one SRAM in one cycle
-   * - ``store-forward``
-     - issue, shallow
-     - the fragment output waits for the close before it sends
+   * - ``store-room``
+     - issue
+     - room counts the store's entries but not the reads in flight
+     - cluster store written while full
+   * - ``store-size``
+     - issue
+     - the store has one entry fewer than the bound
+     - a full cluster store has a final head
+   * - ``release-early``
+     - issue
+     - the head is final once F >= j + D
+     - cluster released before its hits are merged
+   * - ``release-bypass``
+     - issue
+     - the head is final on the frontier of the hit merged in the same cycle
+     - cluster released before its hits are merged
+   * - ``release-at-end``
+     - issue
+     - heads are final only at the range end
+     - a full cluster store has a final head
+   * - ``stale-frontier``
+     - issue
+     - the end word clears F but not the frontier of the stages
+     - hit read in flight for a freed context
+   * - ``empty-bx``
+     - issue
+     - the reader leaves a BX only in the cycle of a read
      - oldest context makes no progress
+   * - ``adjacent-only``
+     - issue
+     - a hit is compared with the newest entry only
+     - cluster split
+   * - ``keep-joinable``
+     - issue
+     - a duplicate row leaves the old entry joinable
+     - hit joins an older cluster of its key

@@ -2,24 +2,26 @@
 
 const
   CONTEXTS: 2;
-  CHANNELS: 2;
-  -- The slice's queues hold 3 words. make model also runs this model with 1.
-  CLUSTER_DEPTH: 2;
-  MAX_HITS: 1;
-  MAX_LENGTH: 3;
-  MAX_SPAN: MAX_HITS * MAX_LENGTH;
+  -- The inputs of a cycle are drawn for one channel.
+  CHANNELS: 1;
+  -- Hits per channel and BX. The slice allows 3.
+  MAX_HITS: 2;
+  MAX_WINDOW: 2;
+  MAX_DELAY: 1;
+  MAX_WORDS: MAX_WINDOW + MAX_DELAY;
+  -- The slice's store holds 3 x (7 + 1) entries. This is the same bound at the
+  -- model's size.
+  STORE_SIZE: MAX_HITS * (MAX_DELAY + 1);
+  -- Rows of a cluster's row group
+  ROWS: 2;
+  -- Data of the hit at the merge: 0 drops it, and the others keep it with its
+  -- timestamp offset back from its arrival, its key and its row.
+  HIT_VALUES: 1 + (MAX_DELAY + 1) * (STORE_SIZE + 1) * ROWS;
   -- This stands for the index depth of 512 BX.
   INDEX_DEPTH: 2;
   MAX_START_AGE: INDEX_DEPTH + 1;
   MAX_AGE: INDEX_DEPTH + 3;
-  -- A hit of this BX age or older has long been written.
-  OLD: 2;
-  -- The longest wait of the oldest context while credits flow and no hit arrives is 6
-  -- cycles. It waits for its BX to end, and in the one cycle in which it could read,
-  -- a younger context whose BX is older reads first.
   STALL_LIMIT: 6;
-  -- An index word gives one hit to channel 0 or to channel 1, or none.
-  WORD_CHOICES: 3;
 
   -- Index read stages after the take
   INDEX_COMMAND: 1;
@@ -33,33 +35,50 @@ const
   DATA: 3;
   MERGE: 4;
 
-  -- Merge outcomes of one channel's hit
-  DROP: 0;
-  OPEN: 1;
-  JOIN: 2;
-
 type
   rank_t: 0..CONTEXTS-1;
   rank_count_t: 0..CONTEXTS;
   channel_t: 0..CHANNELS-1;
   phase_t: 0..2;
   age_t: 0..MAX_AGE;
-  -- Ages follow the slice's age register, which steps at the end of the first cycle
-  -- of a BX, so a hit that arrives in that cycle is -1 BX old.
-  hit_age_t: -1..OLD;
-  span_t: 0..MAX_SPAN;
-  slot_count_t: 0..CLUSTER_DEPTH;
+  word_t: 0..MAX_WORDS-1;
+  word_count_t: 0..MAX_WORDS;
+  hit_count_t: 0..MAX_HITS;
+  offset_t: 0..MAX_WINDOW-1;
+  -- Keys are numbered in the order of their first entry in the store.
+  key_t: 0..STORE_SIZE;
+  row_t: 0..ROWS-1;
+  slot_t: 0..STORE_SIZE-1;
+  slot_count_t: 0..STORE_SIZE;
   index_stage_t: INDEX_COMMAND..INDEX_RETURN;
   hit_stage_t: ISSUE..MERGE;
+  flight_stage_t: COMMAND..MERGE;
 
   context_t: record
-    words_left: 0..MAX_LENGTH;
+    window: 1..MAX_WINDOW;
+    delay: 0..MAX_DELAY;
+    words_left: word_count_t;
+    returned: word_count_t;
     age: age_t;
-    newest: hit_age_t;
-    remaining: array [channel_t] of span_t;
-    open: array [channel_t] of boolean;
-    queued: array [channel_t] of slot_count_t;
-    claim: array [channel_t] of slot_count_t;
+  end;
+
+  -- One reader per channel serves the oldest context. It holds the hits left in the
+  -- BX at its position once that BX's word has arrived.
+  reader_t: record
+    position: word_count_t;
+    left: hit_count_t;
+  end;
+
+  entry_t: record
+    key: key_t;
+    offset: offset_t;
+    map: array [row_t] of boolean;
+    joinable: boolean;
+  end;
+
+  store_t: record
+    count: slot_count_t;
+    entry: array [slot_t] of entry_t;
   end;
 
   index_token_t: record
@@ -69,31 +88,31 @@ type
   end;
 
   hit_token_t: record
-    valid: boolean;
-    rank: rank_t;
     read: array [channel_t] of boolean;
-    newest: hit_age_t;
-  end;
-
-  hit_write_t: record
-    queued: boolean;
-    queue_age: hit_age_t;
+    arrival: array [channel_t] of word_t;
+    frontier: array [channel_t] of word_count_t;
   end;
 
 var
   phase: phase_t;
   active: rank_count_t;
   context: array [rank_t] of context_t;
+  reader: array [channel_t] of reader_t;
+  store: array [channel_t] of store_t;
+  merged_frontier: array [channel_t] of word_count_t;
   index_select: rank_count_t;
   index_pipe: array [index_stage_t] of index_token_t;
   hit_pipe: array [hit_stage_t] of hit_token_t;
-  hit_write: array [channel_t] of hit_write_t;
+  write_queued: array [channel_t] of boolean;
   stall: 0..STALL_LIMIT;
   may_credit: boolean;
-  may_word: boolean;
+  may_load: array [channel_t] of boolean;
   may_reset: boolean;
-  may_outcome: array [channel_t] of 0..2;
   may_hit: array [channel_t] of boolean;
+  may_keep: boolean;
+  back_low: 0..MAX_DELAY;
+  back_high: 0..MAX_DELAY;
+  key_limit: key_t;
 
 -- Pipeline occupancy
 
@@ -119,79 +138,221 @@ begin
   return n;
 end;
 
-function hit_busy(r: rank_t): boolean;
+function hit_busy(): boolean;
 begin
-  for s: COMMAND..MERGE do
-    if hit_pipe[s].valid then
-      if hit_pipe[s].rank = r then return true; end;
+  for s: flight_stage_t do
+    for c: channel_t do
+      if hit_pipe[s].read[c] then return true; end;
     end;
   end;
   return false;
 end;
 
-function reads_in_flight(r: rank_t; c: channel_t): 0..4;
-var n: 0..4;
+function reads_in_flight(c: channel_t): 0..MERGE+1;
+var n: 0..MERGE+1;
 begin
   n := 0;
-  for s: COMMAND..MERGE do
-    if hit_pipe[s].valid then
-      if hit_pipe[s].rank = r & hit_pipe[s].read[c] then n := n + 1; end;
-    end;
+  for s: hit_stage_t do
+    if hit_pipe[s].read[c] then n := n + 1; end;
   end;
   return n;
 end;
 
-function range_done(r: rank_t): boolean;
+-- The range of the oldest context ends once it takes no more index words, none is
+-- in flight, and every hit of the words it took has been merged.
+function range_done(): boolean;
 begin
-  return context[r].words_left = 0 &
-         !index_busy(r) &
-         context[r].remaining[0] = 0 &
-         context[r].remaining[1] = 0 &
-         !hit_busy(r);
+  if context[0].words_left != 0 | index_busy(0) then return false; end;
+  for c: channel_t do
+    if merged_frontier[c] != context[0].returned then return false; end;
+  end;
+  return true;
 end;
 
-function complete(r: rank_t): boolean;
+function head_final(c: channel_t): boolean;
 begin
-  return range_done(r) & !context[r].open[0] & !context[r].open[1];
+  if store[c].count = 0 then return false; end;
+  return merged_frontier[c] > store[c].entry[0].offset + context[0].delay | range_done();
 end;
 
-function clusters(r: rank_t): 0..2*CLUSTER_DEPTH;
+-- True while a hit of the oldest context that arrives in BX offsets up to last
+-- may still be merged: a word still to come, a hit not read yet or a read in flight.
+-- A BX whose count the reader has not loaded may hold hits.
+function unmerged_through(c: channel_t; last: word_count_t): boolean;
+var p: word_count_t;
 begin
-  return context[r].queued[0] + context[r].queued[1];
+  if context[0].returned <= last &
+     (context[0].words_left != 0 | index_busy(0)) then
+    return true;
+  end;
+  p := reader[c].position;
+  if p <= last & p < context[0].returned then
+    if isundefined(reader[c].left) then return true; end;
+    if reader[c].left > 0 | (p + 1 <= last & p + 1 < context[0].returned) then
+      return true;
+    end;
+  end;
+  for s: flight_stage_t do
+    if hit_pipe[s].read[c] then
+      if hit_pipe[s].arrival[c] <= last then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function pending_hits(c: channel_t): boolean;
+begin
+  if active = 0 then return false; end;
+  if reader[c].position >= context[0].returned then return false; end;
+  if isundefined(reader[c].left) then return true; end;
+  return reader[c].left > 0 | reader[c].position + 1 < context[0].returned;
+end;
+
+-- True when the reader steps past the last hit of its BX in this cycle
+function reader_steps(c: channel_t): boolean;
+var left: hit_count_t;
+begin
+  if isundefined(reader[c].left) then return false; end;
+  left := reader[c].left;
+  if hit_pipe[ISSUE].read[c] & left > 0 then left := left - 1; end;
+  return left = 0;
+end;
+
+-- Number the keys in the order of their first entry, and give the first entry of
+-- every key and offset row 0, so that stores that differ only in these names are
+-- one state. Rows are swapped as a pair, which needs ROWS = 2.
+procedure rename_keys_and_rows(var cluster_store: store_t);
+var
+  name: array [key_t] of key_t;
+  named: array [key_t] of boolean;
+  next: key_t;
+  old: key_t;
+  first: boolean;
+  swap: boolean;
+begin
+  for k: key_t do
+    named[k] := false;
+    name[k] := 0;
+  end;
+  next := 0;
+  for e: slot_t do
+    if e < cluster_store.count then
+      old := cluster_store.entry[e].key;
+      if !named[old] then
+        named[old] := true;
+        name[old] := next;
+        next := next + 1;
+      end;
+      cluster_store.entry[e].key := name[old];
+    end;
+  end;
+  for e: slot_t do
+    if e < cluster_store.count then
+      first := true;
+      for f: slot_t do
+        if f < e then
+          if cluster_store.entry[f].key = cluster_store.entry[e].key &
+             cluster_store.entry[f].offset = cluster_store.entry[e].offset then
+            first := false;
+          end;
+        end;
+      end;
+      if first & !cluster_store.entry[e].map[0] then
+        for f: slot_t do
+          if f >= e & f < cluster_store.count then
+            if cluster_store.entry[f].key = cluster_store.entry[e].key &
+               cluster_store.entry[f].offset = cluster_store.entry[e].offset then
+              swap := cluster_store.entry[f].map[0];
+              cluster_store.entry[f].map[0] := cluster_store.entry[f].map[1];
+              cluster_store.entry[f].map[1] := swap;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
 end;
 
 -- Inputs that can change the next state, kept so that the rule guard stays cheap
 procedure update_choices();
+var
+  sendable: boolean;
+  arrival: word_count_t;
 begin
-  may_credit := active > 0;
-  if may_credit then
-    may_credit := clusters(0) > 0 | complete(0);
+  sendable := false;
+  if active > 0 then
+    sendable := range_done() & forall c: channel_t do store[c].count = 0 end;
+    for c: channel_t do
+      if head_final(c) then sendable := true; end;
+    end;
   end;
-  may_word := index_pipe[INDEX_RETURN].valid;
+  may_credit := sendable;
+  -- A reader loads the count of the BX at its position once the BX's word has
+  -- arrived, at most one a cycle.
+  for c: channel_t do
+    may_load[c] := false;
+    if active > 0 then
+      arrival := context[0].returned;
+      if index_pipe[INDEX_RETURN].valid then
+        if index_pipe[INDEX_RETURN].mask[0] then arrival := arrival + 1; end;
+      end;
+      if reader_steps(c) then
+        may_load[c] := reader[c].position + 1 < arrival;
+      elsif isundefined(reader[c].left) then
+        may_load[c] := reader[c].position < arrival;
+      end;
+    end;
+  end;
   may_reset := phase = 0 &
                exists r: rank_t do r < active & context[r].words_left > 0 end;
   -- A hit matters only where it can block a read or meet one at the SRAM.
   for c: channel_t do
-    may_hit[c] := hit_write[c].queued | index_pipe[INDEX_RETURN].valid;
-    for s: ISSUE..COMMAND do
-      if hit_pipe[s].valid then
-        if hit_pipe[s].read[c] then may_hit[c] := true; end;
-      end;
+    may_hit[c] := write_queued[c] | index_pipe[INDEX_RETURN].valid |
+                  hit_pipe[ISSUE].read[c] | hit_pipe[COMMAND].read[c] |
+                  pending_hits(c);
+  end;
+
+  -- The match keeps timestamps j = arrival - back with j < W and
+  -- j <= arrival <= j + D. A key is one of the store's or the next new one.
+  may_keep := hit_pipe[MERGE].read[0];
+  back_low := 0;
+  back_high := 0;
+  key_limit := 0;
+  if may_keep then
+    arrival := hit_pipe[MERGE].arrival[0];
+    if arrival >= context[0].window then
+      back_low := arrival - context[0].window + 1;
     end;
-    for r: rank_t do
-      if r < active then
-        if context[r].remaining[c] > 0 then may_hit[c] := true; end;
-      end;
-    end;
-    may_outcome[c] := DROP;
-    if hit_pipe[MERGE].valid then
-      if hit_pipe[MERGE].read[c] then
-        may_outcome[c] := OPEN;
-        if context[hit_pipe[MERGE].rank].open[c] then
-          may_outcome[c] := JOIN;
+    back_high := context[0].delay;
+    if arrival < back_high then back_high := arrival; end;
+    for e: slot_t do
+      if e < store[0].count then
+        if store[0].entry[e].key >= key_limit then
+          key_limit := store[0].entry[e].key + 1;
         end;
       end;
     end;
+  end;
+end;
+
+procedure clear_token(var token: hit_token_t);
+begin
+  undefine token;
+  for c: channel_t do
+    token.read[c] := false;
+    token.frontier[c] := 0;
+  end;
+end;
+
+procedure clear_frontier();
+begin
+  for s: flight_stage_t do
+    for c: channel_t do
+      hit_pipe[s].frontier[c] := 0;
+    end;
+  end;
+  for c: channel_t do
+    merged_frontier[c] := 0;
   end;
 end;
 
@@ -202,18 +363,22 @@ begin
   phase := 0;
   active := 0;
   undefine context;
+  undefine reader;
+  for c: channel_t do
+    undefine store[c];
+    store[c].count := 0;
+    merged_frontier[c] := 0;
+  end;
   index_select := CONTEXTS;
   for s: index_stage_t do
     undefine index_pipe[s];
     index_pipe[s].valid := false;
   end;
   for s: hit_stage_t do
-    undefine hit_pipe[s];
-    hit_pipe[s].valid := false;
+    clear_token(hit_pipe[s]);
   end;
   for c: channel_t do
-    hit_write[c].queued := false;
-    undefine hit_write[c].queue_age;
+    write_queued[c] := false;
   end;
   stall := 0;
   update_choices();
@@ -222,23 +387,26 @@ end;
 -- Dispatch writes a context at a clock edge, so it is drawn between two cycles. A
 -- trigger older than the index is truncated at once.
 
-ruleset age: 0..MAX_START_AGE; length: 1..MAX_LENGTH do
+ruleset age: 0..MAX_START_AGE; window: 1..MAX_WINDOW; delay: 0..MAX_DELAY do
 rule "trigger dispatched"
   active < CONTEXTS
 ==>
 begin
   undefine context[active];
+  context[active].window := window;
+  context[active].delay := delay;
+  context[active].returned := 0;
   if age > INDEX_DEPTH then
     context[active].words_left := 0;
   else
-    context[active].words_left := length;
+    context[active].words_left := window + delay;
     context[active].age := age;
   end;
-  for c: channel_t do
-    context[active].remaining[c] := 0;
-    context[active].open[c] := false;
-    context[active].queued[c] := 0;
-    context[active].claim[c] := 0;
+  if active = 0 then
+    for c: channel_t do
+      reader[c].position := 0;
+      undefine reader[c].left;
+    end;
   end;
   active := active + 1;
   update_choices();
@@ -248,21 +416,24 @@ end;
 -- One core cycle. A hit in the port register is an input of the cycle, because the
 -- register only delays the port.
 
-ruleset hit0: boolean; hit1: boolean; credit: boolean; bx_reset: boolean;
-        word: 0..WORD_CHOICES-1; outcome0: DROP..JOIN; outcome1: DROP..JOIN do
+ruleset value: 0..HIT_VALUES-1; hit: boolean; credit: boolean; bx_reset: boolean;
+        count: hit_count_t do
 rule "core cycle"
-  (hit0 -> may_hit[0]) &
-  (hit1 -> may_hit[1]) &
+  (value = 0 |
+   may_keep &
+   (value - 1) / ((STORE_SIZE + 1) * ROWS) >= back_low &
+   (value - 1) / ((STORE_SIZE + 1) * ROWS) <= back_high &
+   (value - 1) / ROWS % (STORE_SIZE + 1) <= key_limit) &
+  (count = 0 | may_load[0]) &
+  (hit -> may_hit[0]) &
   (credit -> may_credit) &
-  (bx_reset -> may_reset) &
-  (word = 0 | may_word) &
-  outcome0 <= may_outcome[0] &
-  outcome1 <= may_outcome[1]
+  (bx_reset -> may_reset)
 ==>
 var
   bx_start: boolean;
-  outcome: array [channel_t] of DROP..JOIN;
-  count: array [channel_t] of 0..MAX_HITS;
+  loaded: array [channel_t] of hit_count_t;
+  load: array [channel_t] of boolean;
+  keep: array [channel_t] of boolean;
   accept: array [channel_t] of boolean;
   can_take: array [rank_t] of boolean;
   truncate_now: array [rank_t] of boolean;
@@ -272,81 +443,54 @@ var
   index_age: age_t;
   taken: boolean;
   winner: rank_count_t;
-  next_remaining: array [rank_t] of array [channel_t] of 0..MAX_SPAN+MAX_HITS;
-  newest: array [rank_t] of hit_age_t;
-  slots: -1..CLUSTER_DEPTH+2;
-  room: boolean;
-  read_ready: array [rank_t] of array [channel_t] of boolean;
-  hit_winner: rank_count_t;
+  done: boolean;
+  pop: array [channel_t] of boolean;
+  sending: boolean;
+  free: boolean;
+  last: word_count_t;
+  offset: offset_t;
+  key: key_t;
+  row: row_t;
+  match: slot_count_t;
+  newest_entry: slot_count_t;
+  slots: slot_count_t;
+  correct: boolean;
+  claims: -1..STORE_SIZE+MERGE+2;
+  room: array [channel_t] of boolean;
+  ahead: array [channel_t] of reader_t;
+  read_next: array [channel_t] of boolean;
   hit_next: hit_token_t;
   index_next: index_token_t;
-  flush: array [rank_t] of array [channel_t] of boolean;
-  done: array [rank_t] of boolean;
-  drain: boolean;
-  pop: array [channel_t] of boolean;
-  free: boolean;
-  release: boolean;
-  push: boolean;
+  frontier_next: array [channel_t] of word_count_t;
   read_request: boolean;
   queue_pop: boolean;
   queue_push: boolean;
   write_direct: boolean;
-  port_age: hit_age_t;
   cooperative: boolean;
   progress: boolean;
-  before: context_t;
-  issue_rank: rank_count_t;
-  merge_rank: rank_count_t;
-  issue_read: array [channel_t] of boolean;
-  merge_read: array [channel_t] of boolean;
-  issuing: boolean;
-  merging: boolean;
+  word_arrived: boolean;
+  before_reader: array [channel_t] of reader_t;
+  before_frontier: array [channel_t] of word_count_t;
 begin
   bx_start := phase = 0;
-  outcome[0] := outcome0;
-  outcome[1] := outcome1;
-  count[0] := (word = 1 ? 1 : 0);
-  count[1] := (word = 2 ? 1 : 0);
-  accept[0] := hit0;
-  accept[1] := hit1;
-  cooperative := !hit0 & !hit1 & !bx_reset & (credit | !may_credit);
-  progress := false;
-  if active > 0 then before := context[0]; end;
-  issue_rank := CONTEXTS;
-  merge_rank := CONTEXTS;
   for c: channel_t do
-    issue_read[c] := false;
-    merge_read[c] := false;
+    loaded[c] := count;
+    accept[c] := hit;
+    keep[c] := value != 0;
   end;
-  if hit_pipe[ISSUE].valid then
-    issue_rank := hit_pipe[ISSUE].rank;
-    issue_read := hit_pipe[ISSUE].read;
+  cooperative := !hit & !bx_reset & (credit | !may_credit);
+  progress := false;
+  word_arrived := false;
+  if active > 0 then
+    before_reader := reader;
   end;
-  if hit_pipe[MERGE].valid then
-    merge_rank := hit_pipe[MERGE].rank;
-    merge_read := hit_pipe[MERGE].read;
-  end;
+  before_frontier := merged_frontier;
 
-  -- Check the SRAM accesses of this cycle. A hit read must only reach hits of BXs
-  -- older than every hit that still waits to be written.
+  -- Check the index SRAM access of this cycle
   if index_pipe[INDEX_COMMAND].valid then
     assert phase != 1 "index read in the index write phase";
     assert index_pipe[INDEX_COMMAND].age >= 1 "read of an unwritten index word";
     assert index_pipe[INDEX_COMMAND].age <= INDEX_DEPTH "read of an overwritten index word";
-  end;
-  if hit_pipe[COMMAND].valid then
-    for c: channel_t do
-      if hit_pipe[COMMAND].read[c] then
-        if accept[c] then
-          port_age := 0;
-          if bx_start then port_age := -1; end;
-          assert port_age < hit_pipe[COMMAND].newest "read of a hit still in the port register";
-        end;
-        if hit_write[c].queued then
-          assert hit_write[c].queue_age < hit_pipe[COMMAND].newest "read of a hit still in the write queue";
-        end;
-      end;
-    end;
   end;
 
   -- Decide which contexts take an index word
@@ -402,129 +546,202 @@ begin
     end;
   end;
 
-  -- Add index words to the spans, and look one cycle ahead for hit work
-  for r: rank_t do
-    for c: channel_t do
-      next_remaining[r][c] := 0;
-      read_ready[r][c] := false;
-    end;
-    undefine newest[r];
-    if r < active then
-      if !isundefined(context[r].newest) then
-        newest[r] := context[r].newest;
-      end;
-      if index_pipe[INDEX_RETURN].valid then
-        if index_pipe[INDEX_RETURN].mask[r] then
-          newest[r] := OLD;
-          if index_pipe[INDEX_RETURN].age < OLD then
-            newest[r] := index_pipe[INDEX_RETURN].age;
-          end;
-        end;
-      end;
-      for c: channel_t do
-        issuing := issue_rank = r & issue_read[c];
-        merging := merge_rank = r & merge_read[c];
-        next_remaining[r][c] := context[r].remaining[c];
-        if issuing then
-          assert context[r].remaining[c] > 0 "hit read past the end of a span";
-          next_remaining[r][c] := next_remaining[r][c] - 1;
-        end;
-        if index_pipe[INDEX_RETURN].valid then
-          if index_pipe[INDEX_RETURN].mask[r] then
-            next_remaining[r][c] := next_remaining[r][c] + count[c];
-          end;
-        end;
-        -- A read whose hit is dropped frees its claim a cycle early.
-        slots := context[r].claim[c] + (issuing ? 1 : 0);
-        if merging & outcome[c] = DROP then slots := slots - 1; end;
-        room := slots < CLUSTER_DEPTH;
-        read_ready[r][c] := next_remaining[r][c] != 0 & room &
-                            !accept[c] & !hit_write[c].queued;
-        cover "hit read waits for a hit write"
-          next_remaining[r][c] != 0 & room & !read_ready[r][c];
-        cover "hit read waits for a cluster claim"
-          next_remaining[r][c] != 0 & !room;
-      end;
-    end;
-  end;
-
-  -- Select the hit read of the oldest context that can read
-  hit_winner := CONTEXTS;
-  for r: rank_t do
-    if hit_winner = CONTEXTS & (read_ready[r][0] | read_ready[r][1]) then
-      hit_winner := r;
-    end;
-  end;
-  undefine hit_next;
-  hit_next.valid := false;
-  if hit_winner < CONTEXTS then
-    hit_next.valid := true;
-    hit_next.rank := hit_winner;
-    for c: channel_t do
-      hit_next.read[c] := read_ready[hit_winner][c];
-    end;
-    hit_next.newest := newest[hit_winner];
-  end;
-
-  -- Close a range once no read for it is in flight
-  for r: rank_t do
-    done[r] := false;
-    for c: channel_t do flush[r][c] := false; end;
-    if r < active then
-      done[r] := range_done(r);
-      for c: channel_t do
-        flush[r][c] := done[r] & context[r].open[c] & context[r].claim[c] != CLUSTER_DEPTH;
-      end;
-    end;
-  end;
-
-  -- Drain the oldest context, channel 0 first, then its end word
-  drain := credit & active > 0;
+  -- Send the final heads, channel 0 first, then the end word
   for c: channel_t do pop[c] := false; end;
   free := false;
-  if drain then
-    pop[0] := context[0].queued[0] > 0;
-    pop[1] := context[0].queued[0] = 0 & context[0].queued[1] > 0;
-    free := clusters(0) = 0 & done[0] & !context[0].open[0] & !context[0].open[1];
+  done := false;
+  sending := false;
+  if active > 0 then
+    done := range_done();
+    if credit then
+      for c: channel_t do
+        if !sending & head_final(c) then
+          pop[c] := true;
+          sending := true;
+        end;
+      end;
+      free := done & forall c: channel_t do store[c].count = 0 end;
+    end;
+  end;
+  for c: channel_t do
+    if pop[c] then
+      last := store[c].entry[0].offset + context[0].delay;
+      assert !unmerged_through(c, last) "cluster released before its hits are merged";
+      cover "head released while the range is open" !done;
+      cover "head released at the range end" done & merged_frontier[c] <= last;
+    end;
+  end;
+
+  -- Claims on each store, as they will stand for a read issued next cycle. A read
+  -- whose hit is dropped gives its claim back a cycle early.
+  for c: channel_t do
+    claims := store[c].count + reads_in_flight(c);
+    if hit_pipe[MERGE].read[c] then
+      if !keep[c] then claims := claims - 1; end;
+    end;
+    room[c] := claims < STORE_SIZE;
+  end;
+
+  -- Release the heads
+  for c: channel_t do
+    if pop[c] then
+      for s: slot_t do
+        if s + 1 < store[c].count then
+          store[c].entry[s] := store[c].entry[s+1];
+        end;
+      end;
+      store[c].count := store[c].count - 1;
+      undefine store[c].entry[store[c].count];
+    end;
+  end;
+
+  -- Merge the hits. A hit joins the joinable entry of its key when its row is free,
+  -- and otherwise opens an entry at the tail, which takes over the key. The check
+  -- finds the newest entry of the key without the joinable bit.
+  for c: channel_t do
+    if keep[c] then
+      offset := hit_pipe[MERGE].arrival[c] - (value - 1) / ((STORE_SIZE + 1) * ROWS);
+      key := (value - 1) / ROWS % (STORE_SIZE + 1);
+      row := (value - 1) % ROWS;
+      match := STORE_SIZE;
+      newest_entry := STORE_SIZE;
+      for s: slot_t do
+        if s < store[c].count then
+          if store[c].entry[s].key = key & store[c].entry[s].offset = offset then
+            newest_entry := s;
+            if store[c].entry[s].joinable & match = STORE_SIZE then match := s; end;
+          end;
+        end;
+      end;
+      if match < STORE_SIZE then
+        if store[c].entry[match].map[row] then
+          store[c].entry[match].joinable := false;
+          match := STORE_SIZE;
+          cover "duplicate row opens a new cluster" true;
+        end;
+      end;
+      if match < STORE_SIZE then
+        assert match = newest_entry "hit joins an older cluster of its key";
+        cover "hit joins a cluster that others have followed" match + 1 < store[c].count;
+        store[c].entry[match].map[row] := true;
+      else
+        if newest_entry < STORE_SIZE then
+          assert store[c].entry[newest_entry].map[row] "cluster split";
+        end;
+        slots := store[c].count;
+        if slots = STORE_SIZE then
+          error "cluster store written while full";
+        end;
+        undefine store[c].entry[slots];
+        store[c].entry[slots].key := key;
+        store[c].entry[slots].offset := offset;
+        for w: row_t do
+          store[c].entry[slots].map[w] := w = row;
+        end;
+        store[c].entry[slots].joinable := true;
+        store[c].count := slots + 1;
+      end;
+    end;
+    rename_keys_and_rows(store[c]);
+  end;
+
+  -- Step the readers with this cycle's hit read
+  for c: channel_t do
+    frontier_next[c] := 0;
+    load[c] := false;
+    if active > 0 then
+      load[c] := may_load[c];
+      if hit_pipe[ISSUE].read[c] then
+        correct := false;
+        if reader[c].position < context[0].returned &
+           hit_pipe[ISSUE].arrival[c] = reader[c].position &
+           !isundefined(reader[c].left) then
+          correct := reader[c].left > 0;
+        end;
+        assert correct "hit read twice or past the end";
+        reader[c].left := reader[c].left - 1;
+      end;
+      if !isundefined(reader[c].left) then
+        if reader[c].left = 0 then
+          reader[c].position := reader[c].position + 1;
+          undefine reader[c].left;
+        end;
+      end;
+      frontier_next[c] := reader[c].position;
+    end;
+  end;
+
+  -- Take the returned index word
+  for r: rank_t do
+    if r < active & index_pipe[INDEX_RETURN].valid then
+      if index_pipe[INDEX_RETURN].mask[r] then
+        assert index_pipe[INDEX_RETURN].age = context[r].age + 1 + younger_words(r, INDEX_RETURN)
+          "index word for the wrong BX";
+        context[r].returned := context[r].returned + 1;
+        if r = 0 then word_arrived := true; end;
+      end;
+    end;
+  end;
+
+  -- Load the hit count of the reader's BX
+  for c: channel_t do
+    if load[c] then
+      reader[c].left := loaded[c];
+    end;
+  end;
+
+  cover "index word arrives as the reader waits for it"
+    index_pipe[INDEX_RETURN].valid & active > 0 &
+    exists c: channel_t do reader[c].position + 1 = context[0].returned end &
+    index_pipe[INDEX_RETURN].mask[0];
+
+  -- Select the hit reads for the next cycle, with the readers and words as they
+  -- will stand then
+  for c: channel_t do
+    read_next[c] := false;
+    if active > 0 & !free then
+      ahead[c] := reader[c];
+      if !isundefined(ahead[c].left) then
+        if ahead[c].left > 0 then
+          read_next[c] := room[c] & !accept[c] & !write_queued[c];
+          cover "hit read waits for a hit write" room[c] & !read_next[c];
+          cover "hit read waits for room in the cluster store" !room[c];
+        end;
+      end;
+    end;
+  end;
+  clear_token(hit_next);
+  for c: channel_t do
+    if read_next[c] then
+      hit_next.read[c] := true;
+      hit_next.arrival[c] := ahead[c].position;
+    end;
   end;
 
   -- Write the hits. A read takes the SRAM command, and a hit that arrives with it
   -- waits a cycle in the queue. Reads stay off a channel while a hit waits, which
   -- gives the writes priority.
   for c: channel_t do
-    read_request := issue_read[c];
-    queue_pop := !read_request & hit_write[c].queued;
-    queue_push := accept[c] & (read_request | hit_write[c].queued);
+    read_request := hit_pipe[ISSUE].read[c];
+    queue_pop := !read_request & write_queued[c];
+    queue_push := accept[c] & (read_request | write_queued[c]);
     write_direct := accept[c] & !queue_push;
-    if queue_push & hit_write[c].queued & !queue_pop then
+    if queue_push & write_queued[c] & !queue_pop then
       error "hit lost at a full write queue";
     end;
     if read_request & (queue_pop | write_direct) then
       error "hit read and hit write on one SRAM in one cycle";
     end;
-    port_age := 0;
-    if bx_start then port_age := -1; end;
-    if queue_push then
-      hit_write[c].queue_age := port_age;
-    elsif !hit_write[c].queued | queue_pop then
-      undefine hit_write[c].queue_age;
-    end;
-    hit_write[c].queued := queue_push | (hit_write[c].queued & !queue_pop);
+    write_queued[c] := queue_push | (write_queued[c] & !queue_pop);
   end;
 
-  -- Update the contexts
+  -- Update the index state of the contexts
   for r: rank_t do
     if r < active then
-      if index_pipe[INDEX_RETURN].valid then
-        if index_pipe[INDEX_RETURN].mask[r] then
-          assert index_pipe[INDEX_RETURN].age = context[r].age + 1 + younger_words(r, INDEX_RETURN)
-            "index word for the wrong BX";
-        end;
-      end;
       if truncate_now[r] then
         context[r].words_left := 0;
         cover "context truncated with an index read in flight" index_busy(r);
-        cover "context truncated with a hit read in flight" hit_busy(r);
+        cover "context truncated with hit reads in flight" r = 0 & hit_busy();
       elsif take[r] then
         context[r].words_left := context[r].words_left - 1;
       end;
@@ -536,53 +753,11 @@ begin
         end;
         context[r].age := context[r].age + 1;
       end;
-
-      -- Take the returned word into the spans
-      if !isundefined(newest[r]) then
-        context[r].newest := newest[r];
-      end;
-      for c: channel_t do
-        if next_remaining[r][c] > MAX_SPAN then
-          error "span count overflows";
-        end;
-        context[r].remaining[c] := next_remaining[r][c];
-      end;
-
-      -- Merge the hits, or flush the open clusters at the end of the range
-      for c: channel_t do
-        issuing := issue_rank = r & issue_read[c];
-        merging := merge_rank = r & merge_read[c];
-        push := false;
-        release := false;
-        if merging then
-          release := true;
-          if outcome[c] = OPEN then
-            push := context[r].open[c];
-            release := !push;
-            context[r].open[c] := true;
-          end;
-        elsif flush[r][c] then
-          push := true;
-          context[r].open[c] := false;
-        end;
-        slots := context[r].queued[c] + (push ? 1 : 0);
-        if r = 0 & pop[c] then slots := slots - 1; end;
-        if slots > CLUSTER_DEPTH then
-          error "cluster queue written while full";
-        end;
-        context[r].queued[c] := slots;
-        slots := context[r].claim[c] + (flush[r][c] ? 1 : 0) + (issuing ? 1 : 0);
-        if release then slots := slots - 1; end;
-        if r = 0 & pop[c] then slots := slots - 1; end;
-        if slots > CLUSTER_DEPTH then
-          error "cluster claims exceed the queue depth";
-        end;
-        context[r].claim[c] := slots;
-      end;
     end;
   end;
 
-  -- Advance the pipelines
+  -- Advance the pipelines. The frontier of the merge stage goes into the store's
+  -- register with the merge, and every stage carries one, read or not.
   undefine index_next;
   index_next.valid := false;
   if taken then
@@ -597,13 +772,12 @@ begin
   end;
   index_pipe[INDEX_COMMAND] := index_next;
   index_select := winner;
+  merged_frontier := hit_pipe[MERGE].frontier;
   for s: 0..MERGE-ISSUE-1 do
     hit_pipe[MERGE-s] := hit_pipe[MERGE-s-1];
   end;
+  hit_pipe[COMMAND].frontier := frontier_next;
   hit_pipe[ISSUE] := hit_next;
-  if hit_pipe[ACCESS].valid then
-    undefine hit_pipe[ACCESS].newest;
-  end;
 
   -- Step the BX ages at the end of the first cycle of a BX
   if bx_start then
@@ -615,49 +789,25 @@ begin
         index_pipe[s].age := index_pipe[s].age + 1;
       end;
     end;
-    for s: ISSUE..COMMAND do
-      if hit_pipe[s].valid then
-        if hit_pipe[s].newest < OLD then
-          hit_pipe[s].newest := hit_pipe[s].newest + 1;
-        end;
-      end;
-    end;
-    for r: rank_t do
-      if r < active then
-        if !isundefined(context[r].newest) then
-          if context[r].newest < OLD then
-            context[r].newest := context[r].newest + 1;
-          end;
-        end;
-      end;
-    end;
-    for c: channel_t do
-      if hit_write[c].queued then
-        if hit_write[c].queue_age < OLD then
-          hit_write[c].queue_age := hit_write[c].queue_age + 1;
-        end;
-      end;
-    end;
   end;
   phase := (phase + 1) % 3;
 
-  -- Free the oldest context after its end word
+  -- Free the oldest context after its end word, and load the readers from the next
+  -- one. The frontier of every stage is cleared, because a stale count of the freed
+  -- context would end the next range at once.
   if free then
     progress := true;
-    assert context[0].words_left = 0 & context[0].remaining[0] = 0 & context[0].remaining[1] = 0
-      "context freed before its range is read";
-    assert clusters(0) = 0 & !context[0].open[0] & !context[0].open[1]
-      "context freed with clusters left";
+    assert context[0].words_left = 0 "context freed before its range is taken";
+    for c: channel_t do
+      assert reader[c].position = context[0].returned "context freed before its hits are read";
+      assert store[c].count = 0 "context freed with clusters left";
+    end;
     for s: index_stage_t do
       if index_pipe[s].valid then
         assert !index_pipe[s].mask[0] "index read in flight for a freed context";
       end;
     end;
-    for s: hit_stage_t do
-      if hit_pipe[s].valid then
-        assert hit_pipe[s].rank != 0 "hit read in flight for a freed context";
-      end;
-    end;
+    assert !hit_busy() "hit read in flight for a freed context";
     assert index_select != 0 "index read selected for a freed context";
     for r: 0..CONTEXTS-2 do
       if r + 1 < active then
@@ -674,14 +824,19 @@ begin
         index_pipe[s].mask[CONTEXTS-1] := false;
       end;
     end;
-    for s: hit_stage_t do
-      if hit_pipe[s].valid then
-        hit_pipe[s].rank := hit_pipe[s].rank - 1;
-      end;
-    end;
     if index_select < CONTEXTS then
       index_select := index_select - 1;
     end;
+    undefine reader;
+    if active > 0 then
+      for c: channel_t do
+        reader[c].position := 0;
+        undefine reader[c].left;
+      end;
+      cover "readers load a context that has taken its whole range"
+        context[0].words_left = 0 & context[0].returned > 0;
+    end;
+    clear_frontier();
   end;
 
   -- Forget the age of a context that takes no more index words
@@ -696,11 +851,12 @@ begin
   -- Watch the oldest context. Its truncation does not count as progress, or the
   -- age limit would hide a context that waits for ever.
   if !progress & active > 0 then
-    if context[0].remaining != before.remaining | context[0].open != before.open |
-       context[0].queued != before.queued | context[0].claim != before.claim |
-       (context[0].words_left != before.words_left & !truncate_now[0]) then
-      progress := true;
-    end;
+    progress := take[0] & !truncate_now[0] |
+                word_arrived |
+                merged_frontier != before_frontier |
+                exists c: channel_t do
+                  pop[c] | keep[c] | reader[c] != before_reader[c]
+                end;
   end;
   if cooperative & !progress & active > 0 then
     if stall = STALL_LIMIT then
@@ -715,14 +871,13 @@ begin
 end;
 end;
 
--- Checks beyond the assertions in the cycle
+-- Every entry of a store whose head is not final was opened by a hit that arrived
+-- within D BX of the head's own, at most MAX_HITS a BX, so a full store can always
+-- send its head.
 
-invariant "cluster claims match the queue and the reads in flight"
-  forall r: rank_t do
-    r < active ->
-    forall c: channel_t do
-      context[r].claim[c] = context[r].queued[c] + reads_in_flight(r, c)
-    end
+invariant "a full cluster store has a final head"
+  forall c: channel_t do
+    store[c].count = STORE_SIZE -> head_final(c)
   end;
 
 -- Scenarios that the exploration must reach
@@ -739,31 +894,12 @@ cover "index word read in the BX after its write"
 cover "index word read at the age limit"
   index_pipe[INDEX_COMMAND].valid & index_pipe[INDEX_COMMAND].age = INDEX_DEPTH & phase = 0;
 
-cover "span holds the hits of several index words"
-  exists r: rank_t do r < active & context[r].remaining[0] = MAX_SPAN end;
+cover "cluster store full"
+  exists c: channel_t do store[c].count = STORE_SIZE end;
 
-cover "index word arrives as the span empties"
-  index_pipe[INDEX_RETURN].valid & hit_pipe[ISSUE].valid &
-  exists r: rank_t do
-    r < active & index_pipe[INDEX_RETURN].mask[r] & hit_pipe[ISSUE].rank = r &
-    exists c: channel_t do hit_pipe[ISSUE].read[c] & context[r].remaining[c] = 1 end
-  end;
-
-cover "cluster queue full"
-  exists r: rank_t do r < active & context[r].queued[0] = CLUSTER_DEPTH end;
-
-cover "flush waits for a free cluster entry"
-  exists r: rank_t do
-    r < active & range_done(r) & context[r].open[0] & context[r].claim[0] = CLUSTER_DEPTH
-  end;
-
-cover "younger context reads hits while the oldest waits"
-  active = CONTEXTS & hit_pipe[ISSUE].valid & hit_pipe[ISSUE].rank != 0 &
-  (context[0].remaining[0] > 0 | context[0].remaining[1] > 0);
-
-cover "younger context complete while the oldest reads"
-  active = CONTEXTS & complete(1) & !complete(0);
+cover "younger context takes index words while the oldest reads hits"
+  active = CONTEXTS & index_pipe[INDEX_RETURN].valid & index_pipe[INDEX_RETURN].mask[1] &
+  !index_pipe[INDEX_RETURN].mask[0] & hit_busy();
 
 cover "hit waits in the write queue"
-  exists c: channel_t do hit_write[c].queued end;
-
+  exists c: channel_t do write_queued[c] end;

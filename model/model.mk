@@ -4,36 +4,23 @@ MODEL_BUILD := build/model
 MODEL_THREADS := 4
 MODEL_TIME_LIMIT := 300
 MODEL_CC := cc -std=gnu11 -O2 -mcx16
-MODELS := credit_merge issue_pipeline issue_pipeline_shallow
+MODELS := credit_merge issue_pipeline
 
-# The issue model also runs with cluster queues of one word, which the three hits that
-# a range can hold in one channel overflow together with the open cluster. Its own
-# queues of two words let a channel have two reads in flight.
 MODEL_SOURCE_credit_merge := model/credit_merge.m
 MODEL_SOURCE_issue_pipeline := model/issue_pipeline.m
-MODEL_SOURCE_issue_pipeline_shallow := $(MODEL_BUILD)/issue_pipeline_shallow.m
 
 # The merge model checks deadlock through its liveness property. The verifier's own
 # deadlock check stays off there, because every run ends idle once its triggers are done.
 MODEL_FLAGS_credit_merge := --pack-state off --deadlock-detection off
 MODEL_FLAGS_issue_pipeline := --pack-state off
-MODEL_FLAGS_issue_pipeline_shallow := --pack-state off
 
 .PHONY: model model-faults $(MODELS:%=model-%)
 
 model: $(MODELS:%=model-%)
 
-# Derive the shallow issue model, and fail if the depth is not found
-$(MODEL_BUILD)/issue_pipeline_shallow.m: model/issue_pipeline.m model/model.mk
-	@mkdir -p $(@D)
-	sed 's/^  CLUSTER_DEPTH: 2;$$/  CLUSTER_DEPTH: 1;/' $< > $@.tmp
-	grep -q '^  CLUSTER_DEPTH: 1;$$' $@.tmp
-	mv $@.tmp $@
-
 # Generate and compile each verifier
 $(MODEL_BUILD)/credit_merge: $(MODEL_SOURCE_credit_merge)
 $(MODEL_BUILD)/issue_pipeline: $(MODEL_SOURCE_issue_pipeline)
-$(MODEL_BUILD)/issue_pipeline_shallow: $(MODEL_SOURCE_issue_pipeline_shallow)
 $(MODELS:%=$(MODEL_BUILD)/%): $(MODEL_BUILD)/%: model/model.mk
 	@mkdir -p $(@D)
 	@echo "model $*: generating verifier"
@@ -58,10 +45,13 @@ $(MODELS:%=model-%): model-%: $(MODEL_BUILD)/%
 	echo "model $*: PASS in $$((end - start)) s"
 
 # Faults put back into a copy of a model, each of which its checks must catch. Each
-# replaces one line fragment, which must occur exactly once in the model.
+# replaces one line fragment, which must occur exactly once in the model. The copies
+# run on one thread, because several threads can meet different errors first.
+FAULT_THREADS := 1
 MODEL_FAULTS := order-room credit-on-arrival merge-expires wrong-context merge-waits \
-  index-phase unwritten-word age-limit unshared-read early-close close-hit-busy \
-  span-end cluster-room port-register hit-collision store-forward
+  index-phase unwritten-word age-limit unshared-read early-close close-on-issue \
+  read-twice port-register hit-collision store-room store-size release-early \
+  release-bypass release-at-end stale-frontier empty-bx adjacent-only keep-joinable
 
 FAULT_order-room_MODEL := credit_merge
 FAULT_order-room_FROM := return ordered < ORDER_DEPTH;
@@ -109,28 +99,23 @@ FAULT_unshared-read_TO := if r = index_select then
 FAULT_unshared-read_EXPECT := index read not shared by a context at its BX
 
 FAULT_early-close_MODEL := issue_pipeline
-FAULT_early-close_FROM := !index_busy(r) &
-FAULT_early-close_TO := true &
+FAULT_early-close_FROM := != 0 | index_busy(0) then return false;
+FAULT_early-close_TO := != 0 then return false;
 FAULT_early-close_EXPECT := index read in flight for a freed context
 
-FAULT_close-hit-busy_MODEL := issue_pipeline
-FAULT_close-hit-busy_FROM := !hit_busy(r);
-FAULT_close-hit-busy_TO := true;
-FAULT_close-hit-busy_EXPECT := hit read in flight for a freed context
+FAULT_close-on-issue_MODEL := issue_pipeline
+FAULT_close-on-issue_FROM := if merged_frontier[c] != context[0].returned then
+FAULT_close-on-issue_TO := if reader[c].position != context[0].returned then
+FAULT_close-on-issue_EXPECT := hit read in flight for a freed context
 
-FAULT_span-end_MODEL := issue_pipeline
-FAULT_span-end_FROM := read_ready[r][c] := next_remaining[r][c] != 0
-FAULT_span-end_TO := read_ready[r][c] := context[r].remaining[c] != 0
-FAULT_span-end_EXPECT := hit read past the end of a span
-
-FAULT_cluster-room_MODEL := issue_pipeline
-FAULT_cluster-room_FROM := slots := context[r].claim[c] + (issuing ? 1 : 0);
-FAULT_cluster-room_TO := slots := context[r].claim[c];
-FAULT_cluster-room_EXPECT := cluster claims exceed the queue depth
+FAULT_read-twice_MODEL := issue_pipeline
+FAULT_read-twice_FROM := ahead[c] := reader[c];
+FAULT_read-twice_TO := ahead[c] := before_reader[c];
+FAULT_read-twice_EXPECT := hit read twice or past the end
 
 FAULT_port-register_MODEL := issue_pipeline
-FAULT_port-register_FROM := !accept[c] & !hit_write[c].queued;
-FAULT_port-register_TO := !hit_write[c].queued;
+FAULT_port-register_FROM := !accept[c] & !write_queued[c];
+FAULT_port-register_TO := !write_queued[c];
 FAULT_port-register_EXPECT := hit lost at a full write queue
 
 FAULT_hit-collision_MODEL := issue_pipeline
@@ -138,10 +123,50 @@ FAULT_hit-collision_FROM := write_direct := accept[c] & !queue_push;
 FAULT_hit-collision_TO := write_direct := accept[c];
 FAULT_hit-collision_EXPECT := hit read and hit write on one SRAM in one cycle
 
-FAULT_store-forward_MODEL := issue_pipeline_shallow
-FAULT_store-forward_FROM := drain := credit & active > 0;
-FAULT_store-forward_TO := drain := credit & active > 0 & done[0];
-FAULT_store-forward_EXPECT := oldest context makes no progress
+FAULT_store-room_MODEL := issue_pipeline
+FAULT_store-room_FROM := claims := store[c].count + reads_in_flight(c);
+FAULT_store-room_TO := claims := store[c].count;
+FAULT_store-room_EXPECT := cluster store written while full
+
+FAULT_store-size_MODEL := issue_pipeline
+FAULT_store-size_FROM := STORE_SIZE: MAX_HITS * (MAX_DELAY + 1);
+FAULT_store-size_TO := STORE_SIZE: MAX_HITS * (MAX_DELAY + 1) - 1;
+FAULT_store-size_EXPECT := a full cluster store has a final head
+
+FAULT_release-early_MODEL := issue_pipeline
+FAULT_release-early_FROM := return merged_frontier[c] > store
+FAULT_release-early_TO := return merged_frontier[c] >= store
+FAULT_release-early_EXPECT := cluster released before its hits are merged
+
+FAULT_release-bypass_MODEL := issue_pipeline
+FAULT_release-bypass_FROM := return merged_frontier[c] > store
+FAULT_release-bypass_TO := return hit_pipe[MERGE].frontier[c] > store
+FAULT_release-bypass_EXPECT := cluster released before its hits are merged
+
+FAULT_release-at-end_MODEL := issue_pipeline
+FAULT_release-at-end_FROM := return merged_frontier[c] > store[c].entry[0].offset + context[0].delay | range_done();
+FAULT_release-at-end_TO := return range_done();
+FAULT_release-at-end_EXPECT := a full cluster store has a final head
+
+FAULT_stale-frontier_MODEL := issue_pipeline
+FAULT_stale-frontier_FROM := hit_pipe[s].frontier[c] := 0;
+FAULT_stale-frontier_TO := merged_frontier[c] := 0;
+FAULT_stale-frontier_EXPECT := hit read in flight for a freed context
+
+FAULT_empty-bx_MODEL := issue_pipeline
+FAULT_empty-bx_FROM := if reader[c].left = 0 then
+FAULT_empty-bx_TO := if reader[c].left = 0 & hit_pipe[ISSUE].read[c] then
+FAULT_empty-bx_EXPECT := oldest context makes no progress
+
+FAULT_adjacent-only_MODEL := issue_pipeline
+FAULT_adjacent-only_FROM := if store[c].entry[s].joinable & match = STORE_SIZE then
+FAULT_adjacent-only_TO := if store[c].entry[s].joinable & s + 1 = store[c].count then
+FAULT_adjacent-only_EXPECT := cluster split
+
+FAULT_keep-joinable_MODEL := issue_pipeline
+FAULT_keep-joinable_FROM := store[c].entry[match].joinable := false;
+FAULT_keep-joinable_TO := store[c].entry[match].joinable := true;
+FAULT_keep-joinable_EXPECT := hit joins an older cluster of its key
 
 .PHONY: $(MODEL_FAULTS:%=model-fault-%)
 
@@ -153,7 +178,7 @@ $(MODEL_FAULTS:%=model-fault-%): model-fault-%: $(foreach m,$(MODELS),$(MODEL_SO
 	@FROM='$(FAULT_$*_FROM)' TO='$(FAULT_$*_TO)' perl -0777 -ne \
 	  '$$n = () = /\Q$$ENV{FROM}\E/g; die "fault $*: $$n matches in $$ARGV\n" unless $$n == 1; s/\Q$$ENV{FROM}\E/$$ENV{TO}/; print' \
 	  $(MODEL_SOURCE_$(FAULT_$*_MODEL)) > $(MODEL_BUILD)/faults/$*.m
-	@rumur --quiet --threads $(MODEL_THREADS) $(MODEL_FLAGS_$(FAULT_$*_MODEL)) \
+	@rumur --quiet --threads $(FAULT_THREADS) $(MODEL_FLAGS_$(FAULT_$*_MODEL)) \
 	  --output $(MODEL_BUILD)/faults/$*.c $(MODEL_BUILD)/faults/$*.m
 	@$(MODEL_CC) -o $(MODEL_BUILD)/faults/$* $(MODEL_BUILD)/faults/$*.c -lpthread
 	@timeout $(MODEL_TIME_LIMIT) ./$(MODEL_BUILD)/faults/$* > $(MODEL_BUILD)/faults/$*.log 2>&1; status=$$?; \
