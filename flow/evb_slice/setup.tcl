@@ -17,16 +17,15 @@ set scan_chains {core {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}}
 set scan_sync_first *stage1*
 
 # Outline
-# Synthesis gives 364,000 um2 of cells at nine contexts, scan flops add about 65,000 um2 and
-# placement repair 4%, which is 446,000 um2 placed. The tree and hold buffers add 36,000 um2, so
-# the routed slice holds 482,000 um2. The core of 2146 sites by 282 rows (1030.08 x 1065.96 um) less
-# the three SRAMs (239,160 um2) leaves 858,900 um2, which the placed cells fill to 52% and the
-# routed ones to 56%. The width holds the two hit SRAMs and the hit pins between them, and keeps the
-# block about 3:1 with four slices in a row.
+# Synthesis gives 343,000 um2 of cells at nine contexts, scan flops add about 59,000 um2 and
+# placement repair 3%, so the routed slice with its tree and hold buffers holds 460,000 um2. The core
+# of 2146 sites by 273 rows (1030.08 x 1031.94 um) less the three SRAMs (239,160 um2) leaves
+# 823,800 um2, which the routed cells fill to 56%. The width holds the two hit SRAMs and the hit pins
+# between them, and keeps the block about 3:1 with four slices in a row.
 set site_width 0.48
 set row_height 3.78
 set core_sites 2146
-set core_rows 282
+set core_rows 273
 set core_margin_x 4.80
 set core_margin_y 3.78
 set core_area [list $core_margin_x $core_margin_y \
