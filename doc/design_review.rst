@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before any design work, by reading and arithmetic only, and then fixed.
 Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run or flow step that covers it.
 Rows R11, L16 and L17 were found later, by working the same kinds of case through the specification while it was written, and row R12 by the testbench's close run on the first RTL.
-A run named in the last column exists and passes with seed 1, and a run record (r01 to r05) is named by its number.
+A run named in the last column exists and passes with seed 1, and a run record (r01 to r07) is named by its number.
 Where a check covers only part of a row, or has not run yet, the cell says so and marks the rest as planned.
 
 .. list-table::
@@ -55,7 +55,7 @@ Where a check covers only part of a row, or has not run yet, the cell says so an
      - The AXI ports were timed from the mean arrival of ``axi_clk`` at the registers. With 0.5 ns in the register branch and 0.2 ns in the forwarding branch, an input with a 0.0 ns minimum delay arrives 0.3 ns earlier than timing assumes, so hold is optimistic.
      - serious
      - Port delays are given against a generated clock on ``axi_clk_out``, and the two branches are balanced.
-     - Sign-off timing of the routed top in the functional mode at the fast corner passes, with the top's worst hold at +0.025 ns (r05).
+     - Sign-off timing of the routed top in the functional mode at the fast corner passes, with the top's worst hold at +0.025 ns (r05) and +0.101 ns (r07).
    * - R9
      - With the cell limit at 34,000, the size check passes a slice netlist of up to 51,000 cells, which the planned outline cannot hold.
      - not adopted
@@ -65,7 +65,7 @@ Where a check covers only part of a row, or has not run yet, the cell says so an
      - The 56% utilization is not a locked limit. The sign-off figure counts the SRAMs with the cells (67% on this outline).
      - not adopted
      - The specification's definition (cells over the core less the SRAMs) is measured in CI, and the outline is fixed from it at RTL freeze.
-     - Floorplan check script, which measures 56.6% on the routed slice of the frozen RTL (r04, r05).
+     - Floorplan check script, which measures 56.6% on the routed slice of the frozen RTL (r04) and 55.7% on the slice with cluster stores (r06).
    * - R11
      - A trigger for BX c - 2 arrives in BX c with an 8-BX window and a hit delay of 7, so its range ends at BX c + 12. Index reads run at two per BX and reach BX c after two reads, before its word is written. The address still holds the word of BX c - 512, whose hits carry other timestamps, so the hits of BX c to c + 12 are missed without a flag.
      - serious
@@ -74,18 +74,18 @@ Where a check covers only part of a row, or has not run yet, the cell says so an
    * - R12
      - Three triggers one BX apart arrive about 500 BX after their BX, with 8-BX windows and a hit delay of 7. Each context kept its index words in a range queue of four entries. While the oldest context took the hit reads, the queues of the younger ones were full, so they missed the shared index reads, read their words again later and were truncated near the age limit (close run on the first RTL, trigger IDs 0x47 and 0x4a).
      - serious
-     - The hits of consecutive BXs lie one after another in the hit SRAM, so each context keeps a span per channel, the next hit address and the count of hits still to read. An index word adds its count to the span, so a context never refuses one, and each read serves every context at that BX.
+     - The hits of consecutive BXs lie one after another in the hit SRAM, so each context keeps per channel the start pointer of its range and what each index word adds (first as a span of the hits still to read, since S1 as the hit count of each BX). A context never refuses a word, and each read serves every context at that BX.
      - ``close`` run, 36 groups of three triggers one BX apart, all complete.
    * - L1
      - SRAM address and data hold is 0.85 to 0.91 ns at the slow corner (slack -0.55 ns from a flop at the pin), and delay cells are off the list.
      - lesser
      - SRAM clock pins about 0.6 ns early, unused bit masks tied high, remaining hold buffers counted in the size.
-     - Sign-off slack of the routed slice (r04) and top (r05) at the slow and fast corners, hold +0.032 ns and +0.025 ns at the fast corner.
+     - Sign-off slack of the routed slice and top at the slow and fast corners, hold +0.032 ns and +0.025 ns at the fast corner (r04, r05), +0.041 ns and +0.101 ns (r06, r07).
    * - L2
      - The slice's clock latency puts its registers far from the top's mean.
      - lesser
      - The top's tree clocks each slice clock pin early by the slice's insertion delay.
-     - Flat timing of the four slices and the top (r05) meets setup at both corners and hold at the slow corner. At the fast corner hold misses by 18 ps from one input port of the top, because flat, the port budgets count from a mean clock arrival that includes the slices' registers. The miss is open.
+     - Flat timing of the four slices and the top meets setup and hold at both corners (r07). In r05 fast-corner hold missed by 18 ps at one input port of the top, because flat, the port budgets count from a mean clock arrival that includes the slices' registers, and the margin at that kind of port is still thin (10 ps).
    * - L3
      - The slice's copy of the BX count lags the top's count.
      - lesser
@@ -110,7 +110,7 @@ Where a check covers only part of a row, or has not run yet, the cell says so an
      - The latency run is not the worst case unless the matching hits are in slice 3.
      - lesser
      - Matching hits only in slice 3, in the last window BX, with a hit delay of 7.
-     - ``latency`` run, 44 cycles.
+     - ``latency`` run, 46 cycles, held by the bench to the specification's 45 or 46.
    * - L8
      - The AXI clock could stop, or run at 120 MHz, during a core reset.
      - lesser
@@ -130,7 +130,7 @@ Where a check covers only part of a row, or has not run yet, the cell says so an
      - Cell area before tree and repair understates the placed slice.
      - lesser
      - Utilization is measured on the routed design.
-     - Floorplan check script, 56.6% on the routed slice of the frozen RTL (r04, r05).
+     - Floorplan check script, 56.6% on the routed slice of the frozen RTL (r04), 55.7% on the slice with cluster stores (r06).
    * - L12
      - At one hit per cycle a channel's SRAM has no idle cycle, so its reads wait for the whole burst and the in-order merge stalls behind it.
      - lesser, not adopted
@@ -161,3 +161,50 @@ Where a check covers only part of a row, or has not run yet, the cell says so an
      - lesser
      - The grid places a VDD and a VSS stripe within each of the two spans of every SRAM.
      - Sign-off grid and macros checks pass on the routed slice (r04) and the routed top (r05).
+
+Second review
+-------------
+
+The plan was later read again against the requirements, with the design as built, and the cases below were worked through it.
+Each was given a directed test or check and run on the design as it stood (commit de2aaea) before any change, and the design was changed only where the test failed.
+The testbench runs are those of commit 7cebc6a with seeds 1 to 3 on the RTL of commit 2d67406, and both levels then passed sign-off on the bench of commit cab360e (r06, r07).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - With a hit delay of 7 a channel delivers (column 5, row 0, BX 100), (column 9, row 40, BX 100) and, two BX later, (column 5, row 1, BX 100). Each context joined only hits that were adjacent in arrival order, so column 5 left as two words. Holding clusters back in the 3-word queue instead would hang the slice, because a burst opens 2 x 3 x 8 = 48 clusters. Hits more than D BX after their timestamp were also selected.
+     - serious, fixed
+     - Only the oldest context reads hits, and each read carries its arrival BX. A cluster store of 24 words per channel joins every hit with the word of its column, BX and row group, and a word leaves once the hits that arrive up to its BX plus D have been merged. While the head is not final every word was opened in D + 1 BXs, so 24 words always hold a final head and the reads never wait on themselves. A hit is selected only when it arrives within D BX of its own timestamp.
+     - ``close`` run, nine rounds on all channels with the example above, clusters spread over D + 1 BXs, a repeated row, hits too late and too early, with the link running and stalled. ``burst`` run, 48 clusters at once in each slice, 42 of them joined 7 BX later. Both failed on the design before the change and pass after it. Issue-pipeline model of the new scheme.
+   * - S2
+     - The link stalls while a context holds unread hits. Pointer and lap tag span 16,384 hits, so a stall that ends 16,384 to 16,895 hits after the range was written would let newer hits pass the lap check as the trigger's.
+     - serious, already handled
+     - A context's 12-bit age saturates at 4,095 BX, and a context whose age has saturated treats every hit as overwritten. 4,095 BX hold at most 12,285 hits, so the lap count cannot wrap unseen, and a wrap takes at least 5,461 BX at one hit per cycle.
+     - ``stall`` run, a stall that ends 16,629 hits after the range with one stale hit per cycle on the waiting channels, 8 of 14 events flagged overwritten and no stale hit shown. It passed on the design before the change, and a copy without the saturated-age rule fails it.
+   * - S3
+     - ``trig_bx_reset`` comes at old count 400, and the trigger for old BX 150 arrives 500 BX later at new count 250, numbered back from the new count as 774. Its age of 500 is below the expiry age, so it was dispatched and truncated by the slices instead of expired.
+     - serious, fixed
+     - While the count is below 512 after a restart or a core reset, a trigger BX above the count lies before the restart, and the queue expires the trigger on entry. A trigger that carries the old number 150 at new count 250 is, by the interface, a trigger for the new BX 150, because triggers after the restart carry the new numbering, and the block cannot tell the two apart.
+     - ``bx_reset`` run, 13 triggers for old BXs over new counts 0 to 484 and boundary triggers one BX either side of the count in each phase. ``core_reset`` run, the same after each BX reset. Both failed on the design before the change and pass after it.
+   * - S4
+     - A core reset alone with the link crossing empty and both pointers at 4. If the write pointer were cleared by the reset, and the pointer and the clear reached the link side one link cycle apart, the link side would send a stale word and then a cut trailer.
+     - serious, already handled
+     - The write pointer and the trailer count are cleared only at power-on and during the flush handshake, in which neither side reads or writes the FIFO. The change kept both in Gray code only and took the FIFO entry's write enable off the core-reset flops, because a reset that falls at a push edge could otherwise leave a half-written word behind a pointer that moved (found by reasoning, not by a test).
+     - ``core_reset`` run, 15 core resets with the link idle at different phases, with the jittered synchronizer model (``make sim-cdc``, seeds 1 to 3). A copy whose write pointer is cleared by the core reset fails it with every seed.
+   * - S5
+     - The encoder takes the trailer of event 5, and the link reset falls 5 ns later. If the core never saw the trailer count's last step, it would send event 5 again.
+     - serious, already handled
+     - The trailer count is kept through a link reset alone, and the event buffer reloads its read pointer from the commit pointer in every cycle of the flush. The flush lasts at least 10 core cycles and the count arrives within 5, so the event is freed first. The change keeps the count in Gray code only, because a reset inside the setup window of a trailer edge could tear a binary copy.
+     - ``link_reset`` run, 12 link resets 0.05 to 12.45 ns after the edge that takes a trailer, also with the jittered synchronizer model. It passed on the design before the change.
+   * - S6
+     - The counters are ``core_clk`` flops that the AXI read samples over a synchronous path. An asynchronous core reset that falls inside the read register's setup window can return a value that the counter never held, such as 0x00A3 for 0x00FF.
+     - serious, fixed
+     - The counters, ``LATENCY_MAX`` and the unsynchronized flag are reset only at power-on and cleared by a core clear that is asserted and released on ``core_clk``, and their events pass a register stage outside the core reset. They change only at clock edges, on the third or fourth edge after the fall.
+     - Reset-edge check (``make reset-edges``), 24 core resets across one AXI cycle: 168 changes off a clock edge on the design before the change, none after. ``core_reset`` run, 15 AXI reads from 36 ns before to 14 ns after the fall.

@@ -1,13 +1,13 @@
 Integration notes
 =================
 
-imola-evb is handed to chip integration as one hard block, ``imola_evb``, of 4,214.40 µm by 1,428.84 µm (2.95 to 1).
-Inside it the hardened slice ``evb_slice`` (1,039.68 µm by 1,073.52 µm) is placed four times in a row under the north edge, 1,055.04 µm apart, and the top's logic and the two event SRAMs fill a 333 µm strip along the south edge.
+imola-evb is handed to chip integration as one hard block, ``imola_evb``, of 4,214.40 µm by 1,394.82 µm (3.02 to 1).
+Inside it the hardened slice ``evb_slice`` (1,039.68 µm by 1,039.50 µm) is placed four times in a row under the north edge, 1,055.04 µm apart, and the top's logic and the two event SRAMs fill a 333 µm strip along the south edge.
 The block routes signals and its grid up to TopMetal1, and its supply pins are TopMetal1 straps.
 TopMetal2 over the block belongs to the chip's grid.
 
-The outline was fixed at RTL freeze from the routed utilization of the frozen slice (the specification, section Floorplan), and it is the one signed off in r04 and r05.
-It is 34.02 µm lower than the outline placed in r03, and it will not grow.
+The outline was fixed at RTL freeze from the routed utilization of the frozen slice (the specification, section Floorplan), and lowered by 34.02 µm when the second design review's cluster stores made the slice smaller.
+It is the one signed off in r06 and r07, and it will not grow.
 
 Hand-off views
 --------------
@@ -15,7 +15,7 @@ Hand-off views
 The set follows the views that a flat chip-level analysis reads (Digital on Top methodology for MAPS, sections How to handle timing in large chips? and Full flat timing verification): a netlist, one SPEF per corner and one SDC per analysis view.
 The Makefile builds both levels to GDS from a clean checkout (``make all``), with the slice's abstract and its timing view per corner written from the routed slice for the top.
 The final netlists of both levels come from the same run, and the SPEF of each level from the sign-off run's extraction.
-The views below are those of the layouts signed off in r04 and r05.
+The views below are those of the layouts signed off in r06 and r07.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ The views below are those of the layouts signed off in r04 and r05.
      - the top's layout merged with the slice's layout and the kit's SRAM layouts, pins on their drawing and pin layers
      - built
    * - LEF abstract
-     - outline 4,214.40 µm x 1,428.84 µm, signal pins on the edges, VDD and VSS pins on TopMetal1, obstructions on Metal1 to TopMetal1
+     - outline 4,214.40 µm x 1,394.82 µm, signal pins on the edges, VDD and VSS pins on TopMetal1, obstructions on Metal1 to TopMetal1
      - planned for the block. The slice's abstract is built from the routed slice.
    * - SDC, ``func``
      - ``core_clk`` 8.333 ns, ``axi_clk`` generated on the AXI clock gate (edges 1, 2 and 5 of ``core_clk``), a generated clock on ``axi_clk_out``, ``link_clk`` 12.5 ns asynchronous, the port budgets of the specification, the bounded link crossing
@@ -81,13 +81,13 @@ Clocks
 ------
 
 ``core_clk`` enters on the west edge, beside the strip.
-The block's clock latency from that pin to its registers is 2.68 ns in r05, and the block's Liberty model, once built, carries it in its arcs.
+The block's clock latency from that pin to its registers is 2.56 ns in r07, and the block's Liberty model, once built, carries it in its arcs.
 
 Each slice has its own clock tree.
-Its insertion delay (a clock latency of 1.48 ns in r04) is read from the slice's timing views, and the top's tree reaches each slice's clock pin earlier than the top's own registers by that delay.
+Its insertion delay (a clock latency of 1.31 ns in r06) is read from the slice's timing views, and the top's tree reaches each slice's clock pin earlier than the top's own registers by that delay.
 The slices' registers are then clocked together with the top's registers.
-Flat timing of the four slices and the top (r05) meets setup at both corners and hold at the slow corner, but misses fast-corner hold by 18 ps from one input port, because flat, the port budgets count from a mean clock arrival that includes the slices' registers.
-That miss is open (the specification, section Timing budget).
+Flat timing of the four slices and the top (r07) meets setup and hold at both corners, with the sign-off parasitics of both levels.
+Its thinnest margin is fast-corner hold, 10 ps from the ``trig_bx_reset`` port into its port register, so keep the port budgets' 0.0 ns minimum input delay at chip level.
 Inside each level the SRAM clock pins are clocked about 0.6 ns (slow corner) ahead of the flops, for SRAM hold.
 You see none of this at the block's pins, but a flat analysis must keep the propagated clocks of both levels.
 
@@ -102,7 +102,7 @@ The block's VDD and VSS pins are vertical TopMetal1 straps over the whole block,
 Connect them with horizontal TopMetal2 stripes of the chip's grid.
 The block's IR-drop analysis feeds the top from the crossings of TopMetal2 with these straps, at the stripe pitch of the chip's grid, which is to be agreed with the hand-off.
 Within the block the static drop is budgeted at 2.0% in a slice and 1.0% in the top, 3% per rail together, counted from those crossings.
-Sign-off measures 0.134% in the slice from its own TopMetal1 pins (r04) and 0.055% in the top (r05).
+Sign-off measures 0.101% in the slice from its own TopMetal1 pins (r06) and 0.061% in the top (r07).
 Any drop in the chip's grid above the crossings comes on top of that.
 
 What you must check flat

@@ -23,9 +23,9 @@ The word holds, for each channel, the pointer of the first hit of that BX with i
 
 A trigger enters the trigger queue at the top.
 When each slice has a free thread context, the trigger at the head is dispatched to all four slices in the same cycle.
-In each slice it takes a context, which reads the index words of the trigger's BX range and then the hits that they point to.
-The hits of consecutive BXs lie one after another in a channel's SRAM, so the context keeps them as one span per channel, which is the address of its next hit and the number of hits still to read.
-Hits whose timestamp lies in the window are merged into 64-bit cluster words.
+In each slice it takes a context, which reads the index words of the trigger's BX range as soon as they are written.
+The oldest context then reads the hits that they point to, in arrival order.
+Hits whose timestamp lies in the window are merged into 64-bit cluster words, one for each column, BX and row group, in a cluster store of each channel.
 Each slice returns one fragment per trigger, in trigger order, over a credit link.
 
 The top takes the fragments of slices 0 to 3 for the oldest trigger, frames them with a header and a CRC-16 trailer, and writes the event into the event buffer.
@@ -64,6 +64,13 @@ Paths between ``core_clk`` and ``axi_clk`` are synchronous and are timed as such
 All paths between ``core_clk`` and ``link_clk`` go through the link crossing.
 It is a FIFO of flops with Gray-coded pointers and two-flop synchronizers behind a wrapper.
 The pointer round trip is about three cycles of each clock (about 62 ns), which is five link words, so eight entries keep the link busy.
+
+The write pointer and the trailer count are cleared only at power-on, when the core and link resets are both asserted, and otherwise only during the flush handshake that follows a reset of either side, while neither side reads or writes the FIFO.
+A reset of one side alone therefore never changes, between clock edges, a pointer that the other side reads, in whatever order its effects pass the synchronizers.
+Both are held in Gray code alone, so a reset that falls at a clock edge either moves them by one step or leaves them.
+The FIFO entry under the write pointer is written in every cycle in which the FIFO has room, with an enable that no core-reset flop drives, so a pointer step that the link side sees always shows a whole word.
+After a link reset alone the event buffer reloads its read pointer from the commit pointer in every cycle of the flush, which lasts at least 10 core cycles, and the trailer count of the last transfer reaches the commit pointer within 5.
+An event whose trailer was transferred just before the reset is therefore freed and not sent again.
 
 Each domain has its own reset input.
 The slices get the top's synchronized core reset.
@@ -115,18 +122,18 @@ Its units are listed below in the order of the data flow.
    * - trigger receive
      - port registers of the dispatch and the BX count, context allocation in dispatch order, the trigger's age, context credits (``CONTEXTS`` after a reset, then one for each freed context)
    * - context table
-     - ``CONTEXTS`` contexts, each with the trigger ID and BX, the window length, the index words still to take (W + D), a 12-bit age of the next index word, a span (14-bit next hit address and 6-bit count) per channel, an open cluster and a queue of 3 cluster words per channel, and the truncated and overwritten flags
+     - ``CONTEXTS`` contexts, each with the trigger ID and BX, the window length, the hit delay, the index words still to take (W + D) and the words returned, a 12-bit age of the next index word, the start pointer (14 bits) and the hit count of each BX of the range (15 x 2 bits) per channel, and the truncated and overwritten flags
    * - issue
-     - registered index select and registered hit select, built from one-hot AND-OR trees
+     - registered index select built from one-hot AND-OR trees, and a hit reader per channel for the oldest context, with its registered select, next hit address and arrival offset
    * - read pipeline
-     - index and hit SRAM reads, read data registered at the SRAM pins, overwrite check against the channel's write pointer, timestamp match against the window
-   * - cluster merge
-     - compares the hit with the open cluster of every context, so that no multiplexer stands before the compare, and joins the hits of one column, BX and aligned four-row group into a cluster word with a 4-bit hit map
+     - index and hit SRAM reads, read data registered at the SRAM pins, overwrite check against the channel's write pointer, timestamp and arrival match against the window, the readers' arrival offsets carried beside the reads
+   * - cluster store (two)
+     - 24 cluster words in the order of their first hits, each compared with the hit, so that no multiplexer stands before the compare, and joining the hits of one column, BX and aligned four-row group into a word with a 4-bit hit map, release of the head once no later hit can join it
    * - fragment out
-     - credit count and credit port register, drain of the oldest context, fragment end word, context free
+     - credit count and credit port register, drain of the two cluster stores, fragment end word, context free
 
-Index and spans
-~~~~~~~~~~~~~~~
+Index and hit counts
+~~~~~~~~~~~~~~~~~~~~
 
 The index is written once per BX, in the first cycle of the BX (the BX start cycle), with the word of the BX that has just ended.
 Index reads use the other two cycles.
@@ -134,7 +141,7 @@ An index word can be read from the BX after its own until it is overwritten 512 
 
 With W the window length and D the hit delay, a trigger's BX range is the arrival BXs from its BX to its BX plus W - 1 + D, so a context takes W + D index words, 15 at most.
 D is the longest time that a hit can take from its BX to the slice.
-A hit is kept only when its own timestamp lies in the window.
+A hit is kept only when its own timestamp lies in the window and it arrived no later than D BX after that timestamp.
 
 Index reads are issued in BX order.
 Each read fetches the lowest BX that any context still needs, and every context whose next word is that BX takes the word from the same read.
@@ -142,12 +149,33 @@ Three triggers one BX apart with W = 8 and D = 7 then need 17 index reads instea
 The issue stage reads no index word of a BX that has not ended yet, and a context whose range reaches past the current BX waits for its words.
 Without this rule the read address would hold the word written 512 BX earlier, and the hits of the trigger would be lost without a flag.
 
-A context keeps no list of index words.
-The hits of consecutive BXs lie one after another in a channel's SRAM, so for each channel the context keeps a span, which is the address of its next hit and the number of hits still to read.
-An index word adds its count to the span, and its start pointer is used only while the span is empty.
-A context therefore never refuses an index word, and one read serves every context that needs that BX.
-A context starts its hit reads as soon as one of its spans holds a hit, while its later index words are still being read.
-The span count has 6 bits, for up to 45 hits (15 BX of 3 hits).
+A context takes every index word of its range as soon as it is written, whether or not it reads hits yet, so it never refuses a word and one read serves every context that needs that BX.
+The hits of consecutive BXs lie one after another in a channel's SRAM.
+The context therefore keeps, per channel, the start pointer of its first word and the hit count of each word (0 to 3), which also give the arrival BX of each hit.
+
+Hit reads and cluster stores
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the oldest context, the one that the fragment output drains, reads hits.
+Each channel has a hit reader that loads the oldest context's start pointer once its first word has returned, reads its hits in arrival order, one a cycle, from the BXs whose words it has taken, and steps over a BX without hits in one cycle.
+Each read carries its arrival offset (0 to 14) from the trigger BX.
+The reader loads the next context after the end word of the previous one.
+
+The hits of one cluster need not arrive one after another, because other columns and BXs can come between them up to D BX later.
+Each channel therefore has a cluster store of 24 words in the order in which their first hits arrived.
+A kept hit is compared with every word of the store and joins the word with its column, row group and BX whose row bit is still free.
+When there is none, it opens a word at the tail.
+A hit whose row bit is already set opens a new word, and the older word of the same key then takes no more hits.
+
+A word of BX offset j is final once every hit that arrives up to BX offset j + D has been merged.
+The readers' issue frontier, the number of BXs whose words are taken and whose hits have all been read, goes down the read pipeline beside the reads, so that at the merge it counts the BXs that are fully merged.
+The head word is final when this count is more than j + D, or when the range is done.
+The fragment output sends final head words and leaves the others in the store.
+
+While the head word, opened by a hit of arrival offset a with BX offset j (j is at most a), is not final, no hit after offset j + D, and so none after a + D, has been merged.
+Every word in the store was then opened by one of the hits that arrived in offsets a to a + D, 3 (D + 1) = 24 at most.
+A full store therefore always has a final head, which only the fragment credits can hold, and the reads never wait for a word that they would themselves release.
+A read is issued only while the words in the store and the reads in flight, with the read itself, stay below 24, and a read whose hit is dropped or joins a word gives its claim back at the merge.
 
 Read pipelines
 ~~~~~~~~~~~~~~
@@ -164,10 +192,10 @@ The table counts the register stages of each read from its select.
      - Hit read
    * - 1
      - select register: the lowest BX among the contexts whose next word is written and still in the index
-     - select register: the oldest context with a pending hit on a free channel and room in that channel's cluster queue, one vector per channel
+     - select register of the channel's reader: a hit of a taken BX pending, the channel free, room in the cluster store
    * - 2
      - SRAM command register, at the previous BX less the selected age; every context of that age takes the word
-     - SRAM command register at the context's next hit address, with the channel's write pointer registered beside it; the span steps
+     - SRAM command register at the reader's next hit address, with the channel's write pointer registered beside it; the reader steps
    * - 3
      - SRAM read
      - SRAM read; overwrite check registered
@@ -175,22 +203,17 @@ The table counts the register stages of each read from its select.
      - read data registered at the SRAM pins
      - read data registered at the SRAM pins
    * - 5
-     - spans of the taking contexts updated
-     - timestamp match, merge register
+     - hit counts of the taking contexts written
+     - timestamp and arrival match, merge register
    * - 6
      -
-     - the hit joins or opens the context's open cluster, and a closed cluster enters the cluster queue
+     - the hit joins a word of the cluster store or opens one
 
-A hit read reads one hit of each channel in the same cycle when the selected context has pending hits on both, since each channel has its own SRAM.
-The hit select goes to the oldest context, in dispatch order, that can take a read, so a context that waits for a busy channel or for room does not hold up a younger one.
-The select looks at each span as it will stand after the current cycle, so it never issues a read past the end of a span.
+The two channels' readers work independently, since each channel has its own SRAM.
+Each select looks at its reader as it will stand after the current cycle, so it never issues a read past the last hit of a taken word.
 
-Each channel's cluster queue holds 3 words.
-Every hit read in flight and every flush of an open cluster holds a claim on an entry, and a read whose hit lies outside the window gives its claim back a cycle early.
-A read of a channel is issued only while the claims, with the read itself, stay below 3, so a closed cluster always finds a free entry.
-
-A context closes its range once it has taken its W + D index words, no index read for it is in flight, both spans are empty and no hit read for it is in flight.
-Each open cluster then enters its queue, and the fragment output sends the end word once both queues are empty.
+A context closes its range once it has taken its W + D index words, or was truncated, no index read for it is in flight, and the frontier at the merge equals the words it took.
+Every word left in the stores is then final, and the fragment output sends the end word once both stores are empty.
 
 .. list-table:: Requests that meet in the slice
    :header-rows: 1
@@ -212,19 +235,16 @@ Each open cluster then enters its queue, and the fragment output sends the end w
      - The lowest BX goes first. A tie goes to the lower context number, and the other contexts of that age take the same word.
    * - hit read
      - several contexts with pending hits
-     - The oldest context that can take the read, as above.
-   * - span of a context
-     - index word and hit read in the same cycle
-     - The count becomes the old count less the read plus the word's count. The next address steps past the read, or is loaded from the word if the span is empty after the read.
-   * - cluster queue
-     - push and pop in the same cycle
-     - Both take effect.
+     - Only the oldest context reads. The others keep their words and wait.
+   * - cluster store
+     - a hit opening a word and the head leaving in the same cycle
+     - Both take effect. A hit that would join the leaving head cannot arrive, because the head is final.
    * - context
      - allocation and free
      - A context is allocated only after its credit has returned to the top and been spent again, so the two never meet.
    * - fragment output
      - cluster words of both channels and the end word
-     - Channel 0 goes first in each cycle, then channel 1, so the words of the two channels interleave as they come. The end word follows once the range is closed and both queues are empty.
+     - Channel 0's final head goes first in each cycle, then channel 1's, so the words of the two channels interleave as they become final. The end word follows once the range is closed and both stores are empty.
 
 Ages and overwrites
 ~~~~~~~~~~~~~~~~~~~
@@ -244,8 +264,8 @@ Fragments
 
 Fragments leave in trigger order.
 Contexts are allocated in dispatch order, and the fragment output drains them in the same order, the oldest only, one word per cycle while it holds a credit.
-It streams the cluster words as they enter the queues and never waits for the fragment to end, and the end word carries the count.
-A cluster queue keeps each cluster's BX as a 3-bit offset from the trigger BX, and the fragment output restores it.
+It sends each cluster word as soon as it is final and never waits for the fragment to end, and the end word carries the count.
+A cluster store keeps each cluster's BX as a 3-bit offset from the trigger BX, and the fragment output restores it.
 Sending the end word frees the context, and the slice returns a context credit to the top.
 A dispatched trigger gives one fragment from each slice, ended by a word that carries the trigger ID, the cluster count and the flags, also when no hit matched.
 
@@ -258,7 +278,7 @@ Top
    * - Unit
      - Content
    * - clock and reset
-     - AXI clock gate with its divider flop and the forwarded clock, reset synchronizers (the AXI one on the AXI clock), power-on synchronizers for the state that two domains share, test-mode overrides
+     - AXI clock gate with its divider flop and the forwarded clock, reset synchronizers (the AXI one on the AXI clock), the core clear for the registers that the AXI side reads, power-on synchronizers for the state that two domains share, test-mode overrides
    * - BX counter
      - samples ``trig_bx_reset`` with the trigger port and restarts on its first cycle, counts core cycles in threes, one broadcast register per slice
    * - trigger queue
@@ -270,7 +290,7 @@ Top
    * - event buffer
      - two 512x64 single-port SRAMs on ``core_clk``, interleaved by word, reserve, write, publish, read and commit pointers, read data registered at the SRAM pins, a queue of the ends of up to 8 events in flight on the link side
    * - link crossing
-     - FIFO of 8 words of 65 bits in flops with 4-bit Gray pointers and two-flop synchronizers, flush handshake after a reset, trailer count back to the core side, cut trailer, link port register
+     - FIFO of 8 words of 65 bits in flops with 4-bit Gray pointers and two-flop synchronizers, flush handshake after a reset, Gray trailer count back to the core side, cut trailer, link port register
    * - AXI4-Lite registers
      - configuration on ``axi_clk``, the counters and ``LATENCY_MAX`` on ``core_clk``
 
@@ -278,6 +298,8 @@ A trigger is written into the queue in the cycle after its port register, with t
 The head register is loaded in every cycle from the oldest entry and is checked for expiry on the way in, so a head that waits for a context can still expire.
 It expires when its stale bit is set, when the BX count restarts, or when its age is more than the expiry age (509 BX at most and by default, the index depth less the time from the check to the first index read).
 An entry's stale bit is set when it is written with an age of 512 BX or more, when the count restarts, and at the BX tick at which its age reaches 512, so its age never wraps with the 10-bit count.
+It is also set when the entry is written while the count is below 512 after a restart or a core reset and the trigger BX is above the count.
+Such a trigger is for a BX before the restart, numbered back from BX 0, and its age modulo 1024 would make it look young.
 A live head is dispatched when every slice holds a context credit and the merge's order queue has room, and an expired head needs only the room.
 Either way the trigger is written into the order queue with its expired flag.
 The head register is idle for one cycle after each pop.
@@ -305,6 +327,10 @@ The counters sit on ``core_clk`` because eight channels can give eight hits in o
 The hit pulses of the eight channels are added in a register stage before the counter.
 The 32-bit hit counter adds into its low half, and the carry of the low half only selects a precomputed high half, so that the add fits in one core cycle.
 The AXI read samples the counters over the synchronous core-to-AXI path.
+The core reset is asserted between clock edges, so the registers that the AXI side reads (the counters, ``LATENCY_MAX`` and the unsynchronized flag) are not cleared by it directly.
+They are reset only at power-on, when the AXI clock is stopped, and cleared synchronously by the core clear, which is the synchronized core reset passed through one more two-flop synchronizer on ``core_clk``.
+Their events pass a register stage outside the core reset, and the latency three stages, so that a source cleared between edges reaches them only at an edge after the clear has taken hold.
+Each of them then changes only at a ``core_clk`` edge, and the path into the AXI read register is timed as synchronous.
 
 .. list-table:: Requests that meet at the top
    :header-rows: 1
@@ -391,23 +417,25 @@ It counts from the edge that samples the trigger to the edge that writes the fir
      - 1
    * - index select register
      - 1
-   * - 15 index reads at two per BX
+   * - 15 index reads at two per BX, up to the SRAM command register of the last
      - 22 or 23
    * - index SRAM read and pin register
      - 2
-   * - span update and hit select register
+   * - hit counts of the last word written into the context
+     - 1
+   * - reader select register
      - 1
    * - hit SRAM command register, read and pin register
      - 3
-   * - timestamp match
+   * - timestamp and arrival match, merge register
      - 1
-   * - cluster opened
-     - 1
-   * - range closed, cluster into its queue
+   * - cluster word opened in the store, final at once
      - 1
    * - fragment output register
      - 1
    * - top link register and ingress FIFO
+     - 2
+   * - merge passes the end words of slices 1 and 2
      - 2
    * - merge output register
      - 1
@@ -416,11 +444,15 @@ It counts from the edge that samples the trigger to the edge that writes the fir
    * - event SRAM write
      - 1
    * - total
-     - 43 or 44 of 64
+     - 45 or 46 of 64
 
-The 15 index reads take 23 cycles when the first read has to wait for a BX start cycle to pass, and 22 otherwise.
-The latency run measures 44 cycles in ``LATENCY_MAX``.
-Slices 0 to 2 end their empty fragments after the same 15 index reads, so the merge has passed their end words before the cluster of slice 3 arrives.
+The 15 index reads take 23 cycles when the cycle after the index select register is a BX start cycle, in which no read is issued, and 22 otherwise.
+The latency run measures 46 cycles in ``LATENCY_MAX`` (``make sim`` with seed 1, bench of commit 7cebc6a, RTL of commit 2d67406).
+A traced simulation of the same run shows 23 cycles of index reads for the three triggers sampled at the first edge of a BX, which give 46 cycles, and 22 cycles for the other five, which give 45.
+
+The cluster word is final at the edge that opens it, because the frontier of its channel passes the last BX of the range at the same edge.
+Slices 0 to 2 take the same index words, and with no hit to read, their end words reach the ingress FIFOs one cycle before the cluster word of slice 3.
+The merge passes one end word a cycle, so it reaches slice 3 two cycles after that word has arrived.
 
 Each slice must sustain one trigger per 120 core cycles (1 MHz) with 8-BX windows.
 At the average hit rate a trigger with W = 8 and D = 7 uses the shared resources as follows.
@@ -459,15 +491,17 @@ The workload run, with triggers every 100 cycles (1.2 MHz), gives 1,199 kHz of c
 At 23.3 words per event the 1,024-word event buffer holds 44 events, which is a link stall of about 44 µs at 1 MHz.
 A stall of 600 BX (15 µs) is therefore absorbed.
 One of 2,400 BX (60 µs) fills the buffer, stops the slices, fills the trigger queue, and then expires or drops triggers.
-The contexts that wait behind the stall have taken their index words at once, whatever the state of their cluster queues, so a long stall loses hits that they have not yet read rather than index words, and their events are flagged overwritten rather than truncated.
-The stall run, with stalls of 600, 2,400 and 700 BX, ends with 133 complete events, 16 flagged overwritten, 18 expired triggers, 10 dropped triggers and no truncated event.
+The contexts that wait behind the stall have taken their index words at once, although only the oldest reads hits, so a long stall loses hits that they have not yet read rather than index words, and their events are flagged overwritten rather than truncated.
+The stall run, with stalls of 600, 2,400 and 700 BX and one through a whole lap of the hit pointer, ends with 136 complete events, 21 flagged overwritten, 24 expired triggers, 11 dropped triggers and no truncated event.
 
 Floorplan
 ---------
 
 RTL freeze is declared at commit 3ed89b8, the RTL with ``CONTEXTS`` = 9 that was signed off in r04 (slice) and r05 (top).
-The outlines below are derived from it and are never grown.
+The outlines are derived from the frozen RTL and are never grown.
 After the freeze the RTL changes only for a reason given by a sign-off report, a review finding or a failing test.
+The second review's findings S1 and S6 changed it (commits 74eb2d8 and 2d67406).
+The cluster stores made the slice smaller, so its outline was lowered by 9 rows to stay at 56% (r06), and the block's outline follows it.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -482,6 +516,7 @@ The two hit SRAMs take 833.28 µm of it, the gap between them carries the 66 hit
 The height then follows from the routed cells.
 The plan's first outline (900 µm x 1,020 µm) was sized for 330,000 µm² of cells with scan and could not hold the synthesized slice.
 The outline placed in r03 (291 rows) was sized for the eight-context slice with range queues, and the spans made the slice smaller.
+The frozen slice took 282 rows (56.6% in r04), and the slice with the cluster stores of the second review takes 273.
 
 .. list-table:: Slice size
    :header-rows: 1
@@ -489,9 +524,9 @@ The outline placed in r03 (291 rows) was sized for the eight-context slice with 
    * - Item
      - Value
      - Derivation
-   * - routed cells of the frozen RTL
-     - 486,156 µm²
-     - r04, fill and decap excluded
+   * - routed cells
+     - 459,219 µm²
+     - r06, fill and decap excluded
    * - SRAMs
      - 239,160 µm²
      - 3 x 416.64 µm x 191.34 µm
@@ -499,33 +534,33 @@ The outline placed in r03 (291 rows) was sized for the eight-context slice with 
      - 1,030.08 µm (2,146 sites)
      - as above
    * - core height for exactly 56%
-     - 1,075.0 µm (284.4 rows)
-     - (486,156 µm² / 0.56 + 239,160 µm²) / 1,030.08 µm
+     - 1,028.3 µm (272.0 rows)
+     - (459,219 µm² / 0.56 + 239,160 µm²) / 1,030.08 µm
    * - core height
-     - 1,065.96 µm (282 rows)
-     - 282 x 3.78 µm
+     - 1,031.94 µm (273 rows)
+     - 273 x 3.78 µm
    * - core area
-     - 1,098,024 µm²
-     - 1,030.08 µm x 1,065.96 µm
+     - 1,062,981 µm²
+     - 1,030.08 µm x 1,031.94 µm
    * - core less the SRAMs
-     - 858,864 µm²
-     - 1,098,024 µm² - 239,160 µm²
+     - 823,821 µm²
+     - 1,062,981 µm² - 239,160 µm²
    * - utilization
-     - 56.6%
-     - 486,156 µm² / 858,864 µm²
+     - 55.7%
+     - 459,219 µm² / 823,821 µm²
    * - outline
-     - 1,039.68 µm x 1,073.52 µm
+     - 1,039.68 µm x 1,039.50 µm
      - core and a margin of 4.80 µm (10 sites) on the sides and 3.78 µm (one row) at the top and bottom
 
-The row count was set by a trial with the routed cells of the frozen slice.
-The 282 rows are 9 µm lower than the height for exactly 56%, so the slice is at 56.6%, and it routed with no violation in r04.
+The row count was set by a trial with the routed cells of the slice (53.6% on 282 rows).
+The 273 rows are 4 µm higher than the height for exactly 56%, so the slice is at 55.7%, and it routed with no violation in r06.
 Each 10,000 µm² of cells moves the utilization by 1.2 points on this outline.
-Counting the SRAMs with the cells, as the sign-off figure does, gives 66.1%.
+Counting the SRAMs with the cells, as the sign-off figure does, gives 65.7%.
 
 The two hit SRAMs lie side by side along the north edge, unturned (R0) with their pins facing south, channel 2k (``u_hit_ram0``) to the west and channel 2k+1 (``u_hit_ram1``) to the east, flush with the core's corners.
 The 196.80 µm gap between them carries the 66 hit pins at a pitch of 1.92 µm (125 µm), and the hit port registers and write units sit just south of it.
 The index SRAM ``u_index_ram`` lies in the middle of the south edge, mirrored (MX) with its pins facing north.
-The issue logic, context table, read pipeline and cluster merge fill the 683.28 µm band between them, with the SRAM pin registers at the pins.
+The issue logic, context table, read pipeline and cluster stores fill the 649.26 µm band between them, with the SRAM pin registers at the pins.
 Each SRAM has a halo of 2.88 µm by 3.78 µm, and the cells in the first 15.12 µm in front of its pins are held to half density to leave room for the pin wiring.
 
 The other slice pins are on the south edge at a pitch of 2.88 µm, in the 306.72 µm on either side of the index SRAM.
@@ -563,18 +598,18 @@ The channels and the space beside the slices hold no rows, so they stay plain.
      - 15.12 µm (4 rows)
      - rows above the slices' halo for the top's hit port buffers
    * - core height
-     - 1,421.28 µm
-     - 332.64 µm + 1,073.52 µm + 15.12 µm
+     - 1,387.26 µm
+     - 332.64 µm + 1,039.50 µm + 15.12 µm
    * - outline
-     - 4,214.40 µm x 1,428.84 µm
+     - 4,214.40 µm x 1,394.82 µm
      - core and the same margins as the slice
    * - area and aspect
-     - 6.02 mm², 2.95 to 1
-     - 4,214.40 µm x 1,428.84 µm
+     - 5.88 mm², 3.02 to 1
+     - 4,214.40 µm x 1,394.82 µm
 
 The block outline follows from the slice's and is fixed with it.
 The floorplan check asks for at least 60 µm between the event SRAMs' pins and the slices, and the strip gives 141.30 µm.
-In r05 the top's own routed cells take 536,328 µm², 44.3% of the core that the slices and event SRAMs leave, so the strip height is set by the band at the event SRAMs' pins and by the wiring along the strip, not by area.
+In r07 the top's own routed cells take 530,456 µm², 43.8% of the core that the slices and event SRAMs leave, so the strip height is set by the band at the event SRAMs' pins and by the wiring along the strip, not by area.
 
 The event SRAMs lie side by side on the south edge, mirrored (MX) with their pins facing north.
 ``u_event_ram0`` starts 120 µm east of the middle of the core, which leaves the middle of the strip, where the four fragment links meet, to the merge, and ``u_event_ram1`` follows it to 3,801.76 µm.
@@ -648,11 +683,11 @@ The slices stand 14 strap periods apart, so the top's straps continue those of a
 A VSS strap in each channel between the slices feeds the rails of the north gap without passing through a slice.
 The Metal5 stripes over the SRAMs are 2 µm wide, in VDD and VSS pairs at a 40 µm pitch that starts 10 µm from the SRAM's lower edge.
 This puts a VDD stripe at 10 µm in an R0 SRAM and at 170 µm in an MX SRAM, both inside the VDD! span.
-The sign-off grid and macros checks pass on the routed slice (r04) and the routed top (r05).
+The sign-off grid and macros checks pass on the routed slice (r06) and the routed top (r07).
 
 The static drop of 3% per rail is split because the drops of the two levels add.
 A slice is judged from its TopMetal1 pins as ideal sources, and the top from feed points at the crossings of the chip grid's TopMetal2 with the block's TopMetal1.
-Sign-off measures 0.134% (1.6 mV) in the slice on the workload run (r04) and 0.055% (0.7 mV) in the top (r05).
+Sign-off measures 0.101% (1.2 mV) in the slice on the workload run (r06) and 0.061% (0.7 mV) in the top (r07).
 
 .. list-table:: IR-drop budget per rail
    :header-rows: 1
@@ -780,7 +815,7 @@ The address pins need 0.815 ns at the slow corner and 0.375 ns at the fast corne
 The SRAMs' hold requirement is 0.85 to 0.91 ns at the smallest slews and their setup on address and data is negative, so the SRAM clock pins are clocked about 0.6 ns ahead of the logic's flops at the slow corner.
 The early branch is built from clock buffers, whose delay at the fast corner is 0.46 times that at the slow corner, so it is about 0.28 ns early there.
 The fast-corner margin is small, so hold repair may add buffers at the SRAM inputs.
-Sign-off hold slack at the fast corner is +0.032 ns in the slice (r04) and +0.025 ns in the top (r05).
+Sign-off hold slack at the fast corner is +0.041 ns in the slice (r06) and +0.101 ns in the top (r07).
 The control pins (A_MEN, A_WEN, A_REN) have a positive setup of up to 0.46 ns, and with the early clock more than 6.6 ns remain for the logic in front of them.
 Bit masks that are not used are tied high and the BIST pins are tied off, so they have no timing.
 Hold buffers that remain are counted in the size.
@@ -789,11 +824,10 @@ The slice's clock insertion delay is read from its timing views at each corner.
 The top's tree clocks each slice's clock pin early by that delay, so that the slice's registers are clocked with the top's registers.
 Note that a skew check on the top's port registers that counts the slice clock pins will see them early by that delay.
 
-Flat timing of the four slices and the top (r05) meets setup at both corners and hold at the slow corner, and it has no miss at a slice port.
-At the fast corner it misses hold by 18 ps from one input port of the top into the trigger queue.
-Flat, the port budgets count from the mean clock arrival over the slices' registers too, which is later than over the top's own registers, so an input with a 0.0 ns minimum delay gains too little.
-Sign-off of the top times the slices by their views, counts from the top's registers and passes.
-The miss stays open until the flow gives the top's input ports a hold margin or the port budgets are counted from the top's own registers.
+Flat timing of the four slices and the top (r07) meets setup and hold at both corners, and it has no miss at a slice port.
+Flat, the port budgets count from the mean clock arrival over the slices' registers too, so an input with a 0.0 ns minimum delay has less hold margin than in the top's own sign-off.
+The thinnest margin is 10 ps at the fast corner, from the ``trig_bx_reset`` port into its port register.
+In r05 the same effect gave a miss of 18 ps into the trigger queue.
 
 Each timing exception has a written reason.
 
@@ -813,9 +847,9 @@ Known risks and the answer as built
    * - Risk
      - Answer
    * - four 64-bit fragment links converging on the merge's one-cycle choice
-     - registers at both ends of each link, ingress FIFOs of 8 words that cover the credit round trip, a merge output register whose select depends on the merge state alone, the merge at the middle of the strip. The r03 trial route of the top shows 74 tracks over capacity, all where the read data of ``u_event_ram0`` cross the third ingress FIFO. The routed top of r05 has 2 tracks over capacity at global route, on edges of reduced capacity, and no violation after detailed routing.
+     - registers at both ends of each link, ingress FIFOs of 8 words that cover the credit round trip, a merge output register whose select depends on the merge state alone, the merge at the middle of the strip. The r03 trial route of the top shows 74 tracks over capacity, all where the read data of ``u_event_ram0`` cross the third ingress FIFO. The routed top of r07 has 3 tracks over capacity at global route and no violation after detailed routing.
    * - hit-buffer read paths around SRAM strips that block Metal1 to Metal4
-     - read data registered at the SRAM pins, SRAM pins facing the logic, cells held to half density in front of the pins, SRAM clocks 0.6 ns early. The worst placed path of the slice in r03 is the read data of ``u_hit_ram1`` into its pin register, at +1.01 ns. The routed slice of r04 has +1.392 ns of setup slack at the slow corner.
+     - read data registered at the SRAM pins, SRAM pins facing the logic, cells held to half density in front of the pins, SRAM clocks 0.6 ns early. The worst placed path of the slice in r03 is the read data of ``u_hit_ram1`` into its pin register, at +1.01 ns. The routed slice of r06 has +1.469 ns of setup slack at the slow corner.
    * - running BX count fanned out to every context's window compare
      - the trigger's age is compared with the full count once, at allocation. Each context then steps a saturating age at each BX start, and the timestamp match uses the trigger BX of the one context in the read pipeline.
    * - context select without drive-1 compound cells at 56% utilization
@@ -834,8 +868,9 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
 The slice is tested in place, through the top.
 The testbench sends ``trig_bx_reset`` after every core reset, except where a run tests the unsynchronized count.
 
-All twelve runs pass with seed 1, in the simulator and in the sign-off bench check of both levels (r04, r05).
-The results below are the runs' own summary lines from ``make sim`` with seed 1, on the bench of commit 0735791 that r04 and r05 ran and the frozen RTL.
+All twelve runs pass with seed 1 in the simulator.
+The results below are the runs' own summary lines from ``make sim`` with seed 1, on the RTL of commit 2d67406 and the bench of commit 7cebc6a, except the ``stall`` run, whose lap stall holds every slice since the bench of the sign-off runs r06 and r07.
+The sign-off runs r06 and r07 ran the bench of commit cab360e.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -849,37 +884,37 @@ The results below are the runs' own summary lines from ``make sim`` with seed 1,
      - throughput, printed as ``FIGURE event_rate_khz`` (complete events at the link port, at least 1,000 kHz), and the activity for power
      - 160 events, all complete, 1,199 kHz
    * - ``random``
-     - triggers at random spacing with a mean of 120 cycles, a few late and future ones
-     - no truncated event
+     - triggers at random spacing with a mean of 120 cycles, a few hits later than the hit delay or before their timestamp, hits that rejoin the cluster of one of the last eight hits of their channel with other hits between them
+     - no truncated event, interleaved clusters merged into one word each
      - 120 events, all complete
    * - ``latency``
      - isolated triggers whose only matching hits are in slice 3 in the last window BX, D = 7
      - ``FIGURE first_word_latency_cycles`` from ``LATENCY_MAX``, at most 64
-     - 8 events, all complete, 44 cycles
+     - 8 events, all complete, 46 cycles
    * - ``burst``
-     - one hit per cycle on all eight channels for 30 BX, then in alternate cycles for 20 BX
-     - no hit lost, events complete after the burst, ``HITS`` exact
-     - 11 events, all complete
+     - one hit per cycle on all eight channels for 30 BX, then in alternate cycles for 20 BX, then in each slice in turn 48 clusters open at once (three hits a BX on both channels for 8 BX, 42 of them joined by a second hit 7 BX later), with the link stalled in two of the four rounds
+     - no hit lost, events complete after the burst, ``HITS`` exact, a slice with full cluster stores still completes its events
+     - 23 events, all complete
    * - ``close``
-     - 36 groups of three triggers one BX apart in all three phases, 1-BX and 8-BX triggers aged 507 BX in each phase, isolated triggers aged 0 to 1,000 BX, triggers whose range is still open, young triggers waiting beside one 480 to 505 BX old, 1-BX windows in each phase, hits written during hit reads, triggers behind a stalled link
-     - complete events up to the expiry age, expiry above it
-     - 738 events, 733 complete and 5 expired
+     - 36 groups of three triggers one BX apart in all three phases, 1-BX and 8-BX triggers aged 507 BX in each phase, isolated triggers aged 0 to 1,000 BX, triggers whose range is still open, young triggers waiting beside one 480 to 505 BX old, 1-BX windows in each phase, hits written during hit reads, triggers behind a stalled link, nine rounds of clusters whose hits arrive up to D BX apart with other keys between them, repeated rows, hits D + 1 BX late and hits before their timestamp (the last three rounds behind a stalled link)
+     - complete events up to the expiry age, expiry above it, one cluster word per column, BX and row group whatever the arrival order
+     - 777 events, 772 complete and 5 expired
    * - ``expiry``
      - trigger bursts mixing old and recent BXs, an expiry age of 60, a write above 509, queue overflow behind a stalled link, expired and current triggers behind a full event buffer
      - expired and dropped flags and counters
-     - 83 events, 40 complete and 43 expired, 31 triggers dropped
+     - 83 events, 45 complete and 38 expired, 31 triggers dropped
    * - ``stall``
-     - link stalls of 600, 2,400 and 700 BX with triggers in flight and queued, contexts held by fragments of 90 cluster words, heavy hit traffic during the stall, a trigger 505 BX old held behind a stall of 40 BX
-     - no hit accepted across a count wrap, stale queue entries expired, hits lost only with a flag
-     - 167 events, 133 complete, 16 overwritten and 18 expired, 10 triggers dropped
+     - link stalls of 600, 2,400 and 700 BX with triggers in flight and queued, contexts held by fragments of 90 cluster words, heavy hit traffic during the stall, a stall through more than a whole lap of the hit pointer and lap tag, with a range held in every slice and one hit a cycle on all eight channels until 16,629 hits have followed the first hit of the held range, a trigger 505 BX old held behind a stall of 40 BX
+     - no hit accepted across a count wrap or a lap wrap, stale queue entries expired, hits lost only with a flag
+     - 181 events, 136 complete, 21 overwritten and 24 expired, 11 triggers dropped
    * - ``core_reset``
-     - core reset alone in mid-event, while events stream and while the link is idle, AXI reads during it, trigger and hits around its release, triggers before and after ``trig_bx_reset``, triggers whose range is still open
-     - cut trailer, unsync flag, AXI clock running, first accepted cycle
-     - 52 events, 48 complete, 2 expired, 2 truncated and 2 cut
+     - core reset alone in mid-event, while events stream and while the link is idle, AXI reads and configuration writes during it, trigger and hits around its release, triggers for BXs from 40 below to 600 above the count since the reset, triggers before and after ``trig_bx_reset`` and for BXs before each restart, triggers whose range is still open, 15 more core resets with the link idle, in which ``core_rst_n`` falls from 36 ns before to 14 ns after the handshake of an AXI read of a counter, ``LATENCY_MAX`` or ``STATUS``
+     - cut trailer, unsync flag, expiry of triggers for BXs before the reset, AXI clock running, first accepted cycle, each read across the reset giving the value before the clear or after it, no word on the link after a reset with the link idle
+     - 136 events, 69 complete and 67 expired, 2 events cut
    * - ``link_reset``
-     - link reset alone in mid-event, with a word waiting for ready and between events, ready in the first cycle after it
-     - event sent again from its header, no event lost
-     - 30 events, all complete, 2 sent again
+     - link reset alone in mid-event, with a word waiting for ready and between events, ready in the first cycle after it, 12 link resets 0.05 to 12.45 ns after the link edge that transfers a trailer
+     - event sent again from its header, no event lost, an event whose trailer was transferred never sent again
+     - 55 events, all complete, 2 sent again
    * - ``axi_reset``
      - AXI reset alone with triggers in flight, a read in the first cycle after it
      - defaults restored, dispatched triggers keep their configuration
@@ -887,11 +922,28 @@ The results below are the runs' own summary lines from ``make sim`` with seed 1,
    * - ``config``
      - changes of window, hit delay, enables and expiry age, late hits, a write and a read of one register in the same cycle, hits on all eight channels in one cycle, 8,192 cycles of eight hits so that ``HITS`` passes 65,536, counter clear
      - each trigger uses the configuration sampled with it
-     - 60 events, 58 complete and 2 expired
+     - 72 events, 70 complete and 2 expired
    * - ``bx_reset``
-     - ``trig_bx_reset`` in mid-traffic with a trigger in the same cycle, a 12-cycle pulse
-     - BX numbering, expiry of old triggers, truncation of open ranges
-     - 30 events, 27 complete, 1 expired and 2 truncated
+     - ``trig_bx_reset`` in mid-traffic with a trigger in the same cycle, a 12-cycle pulse, three restarts over eight open ranges, a restart at old count 400 followed by 13 triggers for BXs before it and 13 for BXs at or near the new count
+     - BX numbering, expiry of old triggers and of triggers for BXs before a restart, truncation of open ranges
+     - 96 events, 51 complete, 19 expired and 26 truncated
+
+``make sim-cdc`` checks the resets of one domain alone against the order in which synchronized bits arrive.
+In the plain runs every synchronizer takes a new bit at the first edge, so the bits of a Gray pointer, the trailer count, the flush handshake and the core clear always cross together.
+For this target the top's file list takes a model of the synchronizer wrapper in which a bit that changed less than 4 ns before a clock edge keeps its old value for one more cycle, at random, seeded from the run's seed and the instance path.
+The reset synchronizers are not replaced, so the release of a reset is never delayed.
+The target runs ``core_reset``, ``link_reset`` and ``workload`` with seeds 1, 2 and 3, and it fails when a run fails or when the model delayed no change.
+On the RTL of commit 2d67406 all nine runs pass, and 7,214 of 38,412 bit changes resolved a cycle late.
+The AXI reset synchronizer saw only the release at power-on in each run, 1 ns after a core edge, and delayed none of these 9 changes, because the ``axi_reset`` run is not among the three.
+You can point the target at another copy of the RTL with ``CDC_RTL``.
+On a copy whose link read pointer crosses into the core domain in binary, the three plain runs pass and all nine jittered runs fail on wrong cluster words and CRCs.
+
+``make reset-edges`` runs a short bench of its own in four states.
+It fills the counters, ``LATENCY_MAX`` and ``STATUS`` with hit traffic and three triggers, then asserts ``core_rst_n`` 24 times, with the fall moved across one AXI cycle in steps of 0.669 ns.
+It asserts that each of the ten registers that the AXI read selects from changes only at a rising edge of ``core_clk``, is not cleared at the first or second core edge after the fall, and is cleared by the fourth.
+On the RTL of commit 2d67406 it passes with 5,307 register changes, none off an edge, and all 168 clears at the third edge.
+The clear at the fourth edge, which the interface chapter allows when the reset synchronizer resolves late, is never reached, because no synchronizer resolves late in this simulation.
+With ``RESET_EDGES_RTL`` pointing at the RTL of commit 74eb2d8, which cleared these registers with the core reset directly, it fails with 168 changes off an edge.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -908,16 +960,16 @@ The models forced the following rules, which the chapter numbers and which the R
 * Each credit grantor keeps one count of credits owed per link, loaded with the full count at reset, and sends one pulse a cycle while it is not zero. The top returns a fragment credit when the merge takes the word, not when the word arrives. A core reset clears the link registers at both ends with the counters.
 * The selects are registered a cycle ahead and judge the cycle of the SRAM access, so no index read falls in the write cycle.
 * A channel is busy while its port register or write queue holds a hit, and a hit read of a busy channel waits.
-* The select updates what it reserves in the cycle in which it selects, so the next select never repeats a read or reads past the end.
-* Cluster room counts every read and close in flight.
-* The close follows the last hit read and waits for the index reads in flight.
-* The fragment output streams the cluster words and never waits for the fragment to end.
-* A hit read goes to the oldest context that can take it.
+* The hit select looks at the reader as it will stand after the cycle, so it never repeats a read or reads past the end of a BX.
+* A read is issued only while the store's words and the reads in flight stay below the store's size, 3 (D + 1) for the largest D.
+* The range ends only when every word has arrived, no index read is in flight, and the frontier at the merge equals the words that arrived.
+* The fragment output sends each head word as soon as it is final and never waits for the fragment to end.
+* A head word is final on the frontier register written with the store, never on the frontier of the hit merged in the same cycle, and the end word clears the frontier in every pipeline stage.
 
 Two points differ.
 
 * The order queue holds 8 triggers, while the chapter asks for more than ``CONTEXTS`` so that dispatch never waits for it (see Top). It costs throughput only.
-* The issue-pipeline model follows the spans, but it holds at most one hit in one channel per index word and does not model hit addresses, so a span's start address is left to the testbench.
+* The issue-pipeline model has one channel, up to 2 hits per BX, a hit delay of 0 or 1 and a store of 4 words, and does not model hit addresses, so a reader's start address is left to the testbench.
 
 The protocol models chapter turns each counterexample into a testbench scenario.
 Those stated at slice level need a testbench of the slice alone, which does not exist, and they are planned.
@@ -926,7 +978,7 @@ Sign-off
 ~~~~~~~~
 
 Sign-off is the ``signoff`` command, configured for the slice and for the top with the limits of this specification.
-Both levels pass the whole run on the frozen RTL.
+Both levels pass the whole run on the RTL with the second review's fixes (r06, r07), as they did on the frozen RTL (r04, r05).
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -936,33 +988,30 @@ Both levels pass the whole run on the frozen RTL.
      - Verdict
      - Figures
    * - slice
-     - r04
+     - r06
      - ``SIGNOFF PASS``, 28 checks passed
-     - setup +1.392 ns (slow), hold +0.032 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.134%, 12.7 mW
+     - setup +1.469 ns (slow), hold +0.041 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.101%, 12.0 mW
    * - top
-     - r05
+     - r07
      - ``SIGNOFF PASS``, 30 checks passed
-     - setup +1.302 ns (slow), hold +0.025 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.055%, 68.5 mW, 1,199 kHz, first word in 44 cycles
+     - setup +1.057 ns (slow), hold +0.101 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.061%, 66.3 mW, 1,199.2 kHz, first word in 46 cycles
 
 The DRC ran without the kit's extra rules, which the configuration leaves out over 10,000 cells, as at a release.
 The top's timing reads the slices through their Liberty views, not flat.
-At the top the equivalence of 16 of 17,238 compare points (the CRC registers, which synthesis restructured) rests on 20,000 random cycles, not on a proof.
+At the top the equivalence of 16 of 17,397 compare points (the CRC registers, which synthesis restructured) rests on 20,000 random cycles, not on a proof.
 
-The run records show that the coverage and mutant checks passed, but not their figures.
-The last figures recorded here are from the sign-off bench check before the testbench scenarios of commit 0735791, which were added for the survivors and the uncovered branch listed below.
-
-.. list-table:: Coverage and mutants before commit 0735791
+.. list-table:: Coverage and mutants, bench of commit cab360e
    :header-rows: 1
 
    * - Level
      - Coverage
      - Mutants
-   * - slice
-     - lines 100% (422 of 422), branches 100% (128 of 128)
-     - 28 of 30 caught (93.3%), control 19 of 20 (95%)
-   * - top
-     - lines 100% (989 of 989), branches 99.7% (366 of 367)
-     - 26 of 30 caught (86.7%, 2 more proved equivalent, 3 set aside by rule), control 19 of 20 (95%)
+   * - slice (r06)
+     - lines 100% (386 of 386), branches 99.3% (147 of 148)
+     - 29 of 30 caught (96.7%), control 20 of 20
+   * - top (r07)
+     - lines 100% (983 of 983), branches 99.7% (396 of 397)
+     - 27 of 30 caught (90%, 2 more proved equivalent, 2 set aside by rule), control 20 of 20
 
 The project's own checks ran on the same layouts.
 
@@ -974,33 +1023,35 @@ The project's own checks ran on the same layouts.
      - Run
    * - cells off the list, routed DEFs with fill, ties and tree
      - 0 at both levels
-     - r05
+     - r07
    * - utilization of the slice
-     - 56.6%
-     - r04, r05
+     - 55.7%
+     - r06
    * - channels between slices
      - 15.36 µm (at most 30 µm)
-     - r05
+     - r07
+   * - scan shift through all 12 chains, four-state outputs after reset
+     - pass
+     - r07
    * - flat timing, slow corner
-     - setup +1.174 ns, hold +0.128 ns
-     - r05
+     - setup +1.063 ns, hold +0.137 ns
+     - r07
    * - flat timing, fast corner
-     - setup +2.910 ns, hold -0.018 ns (fails)
-     - r05
+     - setup +2.942 ns, hold +0.010 ns
+     - r07
 
-The run records hold no result of the scan shift simulation through all 12 chains or of the four-state simulation after reset on these layouts.
-The design is therefore not yet signed off as a whole.
+Every own check passes, and flat timing now meets hold at the fast corner too, by 10 ps from the ``trig_bx_reset`` port into its port register, where r05 missed it by 18 ps.
+The checks ran one by one on one build, with the sign-off parasitics of r06 and r07; ``make signoff`` as one command from a clean checkout is recorded in runs/ when it has run.
 
-The following misses and weaknesses are open.
+The following weaknesses are open.
 
-* Flat timing misses fast-corner hold by 18 ps from one input port into ``u_trigger_queue.entry_data[12][33]`` (section Timing budget). It is listed in ``signoff/pending``.
 * Flat timing reports 732 drivers whose nets cross a slice boundary as partly annotated, so their wire inside the slice is estimated.
 * The equivalence of the top's CRC registers rests on random cycles, as above.
-* Slice mutants that survived before commit 0735791: the words-left term of a context's range close, the written-word term of its index eligibility, and (control) bit 9 of its age in the index-age test. The last one shows that no run then truncated a context at the index age limit, because with spans a waiting context takes its words at once.
-* Top mutants that survived before commit 0735791: bit 4 of a slice's fragment credit count, the core-reset term of the power-on reset of the link crossing, one pairwise age compare of a slice's index select, the busy term of the oldest context's select, and (control) the AXI divider's enable flop without its reset.
-* Branch not covered before commit 0735791: the carry of the hit counter's low half into its high half, which needs 65,536 hits.
-
-Whether the later scenarios catch those mutants and cover that branch is not in the run records.
+* The slice's truncation at allocation of a trigger older than the index written since the last restart is reached by no run, because the trigger queue now expires every such trigger (S3). It stays as the slice's own guard.
+* Slice mutant that survives: the written-word term of a context's offer for the next index read, which wastes an index slot without changing a fragment.
+* Top mutants that survive: the core-reset term of the power-on reset of the link crossing (the initial state at power-on, which a two-state simulation cannot see), one pairwise age compare of a slice's index select (the order of index reads only), and the busy term of the oldest context's select (reachable only with a final word in a context that is not busy).
+* The mutant draws are those of the configured seed. Other draws were not run on this bench.
+* The order queue holds 8 triggers, fewer than ``CONTEXTS`` (throughput only).
 
 CI runs, on every landing, the lock, design, testbench and mutant checks of both levels, the slice flow through placement with the equivalence proof of its netlist and the floorplan checks, the off-list cell checks and the equivalence proofs of both synthesized netlists, the top's placement and floorplan check, and the early checks on both placed levels.
 The floorplan check script holds the placed design to the floorplan and scan targets (utilization by the definition above, keep-outs, pin sides, SRAM orientation, chains and routing layers), and it refuses a slice with a turned index SRAM and a flop without scan (r03).

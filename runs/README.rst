@@ -81,6 +81,26 @@ The records beside this table give the cause and the fix of each run that decide
      - 2
      - 0
      - 536,328
+   * - r06
+     - slice
+     - cab360e
+     - sign-off (PASS)
+     - 1.469
+     - 0.00
+     - 0.041 (fast)
+     - 2
+     - 0
+     - 459,219
+   * - r07
+     - top
+     - cab360e
+     - sign-off (PASS)
+     - 1.057
+     - 0.00
+     - 0.101 (fast)
+     - 3
+     - 0
+     - 530,456
 
 Records:
 
@@ -89,3 +109,5 @@ Records:
 * ``r03-placement.rst``: both levels placed on the designed floorplan.
 * ``r04-slice-signoff.rst``: the slice routed and signed off.
 * ``r05-top-signoff.rst``: the top routed and signed off, and flat timing.
+* ``r06-slice-cluster-stores.rst``: the slice with the cluster stores of the second review, on an outline 9 rows lower.
+* ``r07-top-second-review.rst``: the top with the second review's fixes, and flat timing.
