@@ -120,7 +120,7 @@ Its units are listed below in the order of the data flow.
    * - index write
      - one index word per BX, written in the BX start cycle, with the 14-bit start pointer and the 2-bit hit count (0 to 3) of each channel, SRAM command registers, and a count of the words written since the last core reset or BX reset (at most 512)
    * - trigger receive
-     - port registers of the dispatch and the BX count, context allocation in dispatch order, the trigger's age, context credits (``CONTEXTS`` after a reset, then one for each freed context)
+     - port registers of the dispatch and the BX count, context allocation in dispatch order, in turn from context 0 after a core reset (expired triggers take none), the trigger's age, context credits (``CONTEXTS`` after a reset, then one for each freed context)
    * - context table
      - ``CONTEXTS`` contexts, each with the trigger ID and BX, the window length, the hit delay, the index words still to take (W + D) and the words returned, a 12-bit age of the next index word, the start pointer (14 bits) and the hit count of each BX of the range (15 x 2 bits) per channel, and the truncated and overwritten flags
    * - issue
@@ -869,7 +869,7 @@ The slice is tested in place, through the top.
 The testbench sends ``trig_bx_reset`` after every core reset, except where a run tests the unsynchronized count.
 
 All twelve runs pass with seed 1 in the simulator.
-The results below are the runs' own summary lines from ``make sim`` with seed 1, on the RTL of commit 2d67406 and the bench of commit 7cebc6a, except the ``stall`` run, whose lap stall holds every slice since the bench of the sign-off runs r06 and r07.
+The results below are the runs' own summary lines from ``make sim`` with seed 1, on the RTL of commit 2d67406 and the bench of commit 7cebc6a, except the ``stall`` run, whose lap stall holds every slice since commit cab360e, and the ``close`` run, whose context pairs came in commit 6c71190.
 The sign-off runs r06 and r07 ran the bench of commit cab360e.
 
 .. list-table:: Testbench runs
@@ -896,9 +896,9 @@ The sign-off runs r06 and r07 ran the bench of commit cab360e.
      - no hit lost, events complete after the burst, ``HITS`` exact, a slice with full cluster stores still completes its events
      - 23 events, all complete
    * - ``close``
-     - 36 groups of three triggers one BX apart in all three phases, 1-BX and 8-BX triggers aged 507 BX in each phase, isolated triggers aged 0 to 1,000 BX, triggers whose range is still open, young triggers waiting beside one 480 to 505 BX old, 1-BX windows in each phase, hits written during hit reads, triggers behind a stalled link, nine rounds of clusters whose hits arrive up to D BX apart with other keys between them, repeated rows, hits D + 1 BX late and hits before their timestamp (the last three rounds behind a stalled link)
-     - complete events up to the expiry age, expiry above it, one cluster word per column, BX and row group whatever the arrival order
-     - 777 events, 772 complete and 5 expired
+     - every ordered pair of a slice's contexts competing for index reads (a trigger 508 BX old against one 20 to 40 BX old whose words are all readable, fillers between), 36 groups of three triggers one BX apart in all three phases, 1-BX and 8-BX triggers aged 507 BX in each phase, isolated triggers aged 0 to 1,000 BX, triggers whose range is still open, young triggers waiting beside one 480 to 505 BX old, 1-BX windows in each phase, hits written during hit reads, triggers behind a stalled link, nine rounds of clusters whose hits arrive up to D BX apart with other keys between them, repeated rows, hits D + 1 BX late and hits before their timestamp (the last three rounds behind a stalled link)
+     - complete events up to the expiry age, expiry above it, the oldest context served first, one cluster word per column, BX and row group whatever the arrival order
+     - 1,033 events, 1,028 complete and 5 expired
    * - ``expiry``
      - trigger bursts mixing old and recent BXs, an expiry age of 60, a write above 509, queue overflow behind a stalled link, expired and current triggers behind a full event buffer
      - expired and dropped flags and counters
@@ -979,6 +979,7 @@ Sign-off
 
 Sign-off is the ``signoff`` command, configured for the slice and for the top with the limits of this specification.
 Both levels pass the whole run on the RTL with the second review's fixes (r06, r07), as they did on the frozen RTL (r04, r05).
+``make signoff`` from a clean checkout of commit 2e272a3 passed at both levels with every own check (r08), and both levels passed again on the bench of commit 6c71190.
 
 .. list-table:: Sign-off runs
    :header-rows: 1
@@ -1000,7 +1001,7 @@ The DRC ran without the kit's extra rules, which the configuration leaves out ov
 The top's timing reads the slices through their Liberty views, not flat.
 At the top the equivalence of 16 of 17,397 compare points (the CRC registers, which synthesis restructured) rests on 20,000 random cycles, not on a proof.
 
-.. list-table:: Coverage and mutants, bench of commit cab360e
+.. list-table:: Coverage and mutants, benches of commits cab360e and 6c71190
    :header-rows: 1
 
    * - Level
@@ -1041,7 +1042,7 @@ The project's own checks ran on the same layouts.
      - r07
 
 Every own check passes, and flat timing now meets hold at the fast corner too, by 10 ps from the ``trig_bx_reset`` port into its port register, where r05 missed it by 18 ps.
-The checks ran one by one on one build, with the sign-off parasitics of r06 and r07; ``make signoff`` as one command from a clean checkout is recorded in runs/ when it has run.
+The same checks passed inside ``make signoff`` from a clean checkout (r08), so the design is signed off as a whole.
 
 The following weaknesses are open.
 
@@ -1049,7 +1050,7 @@ The following weaknesses are open.
 * The equivalence of the top's CRC registers rests on random cycles, as above.
 * The slice's truncation at allocation of a trigger older than the index written since the last restart is reached by no run, because the trigger queue now expires every such trigger (S3). It stays as the slice's own guard.
 * Slice mutant that survives: the written-word term of a context's offer for the next index read, which wastes an index slot without changing a fragment.
-* Top mutants that survive: the core-reset term of the power-on reset of the link crossing (the initial state at power-on, which a two-state simulation cannot see), one pairwise age compare of a slice's index select (the order of index reads only), and the busy term of the oldest context's select (reachable only with a final word in a context that is not busy).
+* Top mutants that survive: the core-reset term of the power-on reset of the link crossing (the initial state at power-on, which a two-state simulation cannot see), the busy term of the oldest context's select (reachable only with a final word in a context that is not busy), and one pairwise age compare of a slice's index select held at 1 in one context's term only, which makes the select two-hot. The close run's context pairs catch that compare stuck in both terms (r08), but not this form, and how a two-hot select resolves is not settled.
 * The mutant draws are those of the configured seed. Other draws were not run on this bench.
 * The order queue holds 8 triggers, fewer than ``CONTEXTS`` (throughput only).
 

@@ -101,6 +101,26 @@ The records beside this table give the cause and the fix of each run that decide
      - 3
      - 0
      - 530,456
+   * - r08
+     - slice
+     - 2e272a3, 6c71190
+     - sign-off (PASS)
+     - 1.469
+     - 0.00
+     - 0.041 (fast)
+     - 2
+     - 0
+     - 459,219
+   * - r08
+     - top
+     - 2e272a3, 6c71190
+     - sign-off (PASS)
+     - 1.057
+     - 0.00
+     - 0.101 (fast)
+     - 3
+     - 0
+     - 530,456
 
 Records:
 
@@ -111,3 +131,4 @@ Records:
 * ``r05-top-signoff.rst``: the top routed and signed off, and flat timing.
 * ``r06-slice-cluster-stores.rst``: the slice with the cluster stores of the second review, on an outline 9 rows lower.
 * ``r07-top-second-review.rst``: the top with the second review's fixes, and flat timing.
+* ``r08-clean-signoff.rst``: ``make signoff`` from a clean checkout, and both levels again on the bench with context pairs.

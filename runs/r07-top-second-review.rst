@@ -67,7 +67,7 @@ Each change was seen to kill its mutant in a copy of the RTL before the run (com
      - 1,199 kHz, 44 cycles
      - 1,199.2 kHz, 46 cycles
 
-The three survivors left are the core-reset term of the power-on reset of the link crossing, which only matters for the initial state at power-on and which a two-state simulation cannot see, one pairwise age compare of slice 2's index select, which changes only the order of index reads, and the busy term of the oldest context's select, which no state without a busy oldest context and a final word can reach.
+The three survivors left are the core-reset term of the power-on reset of the link crossing, which only matters for the initial state at power-on and which a two-state simulation cannot see, one pairwise age compare of slice 2's index select (examined further in r08), and the busy term of the oldest context's select, which no state without a busy oldest context and a final word can reach.
 The branch left uncovered is the slice's truncation at allocation, as in r06.
 The DRC ran without the kit's extra rules, as at a release, and the top's timing reads the slices through their Liberty views.
 
