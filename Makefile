@@ -9,6 +9,7 @@ include flow/flow.mk
 include tools/sim.mk
 -include model/model.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 LEVELS := evb_slice imola_evb

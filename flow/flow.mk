@@ -27,7 +27,7 @@ SLICE_VIEWS := build/evb_slice/views/evb_slice.lef \
 
 .PHONY: floorplan-slice global-slice place-slice clock-slice route-slice final-slice views-slice \
     check-floorplan-slice check-floorplan-refusal floorplan-top global-top place-top clock-top route-top \
-    final-top check-floorplan-top flow-force
+    final-top views-top check-floorplan-top flow-force
 
 flow-force:
 
@@ -164,6 +164,25 @@ build/evb_slice/views/evb_slice_%.lib: build/evb_slice/stamps/views_%.sha
 
 build/evb_slice/views/evb_slice.lef: build/evb_slice/views/evb_slice_slow.lib
 
+# Top views for chip integration from the routed top, one corner a session
+TOP_VIEWS := build/imola_evb/views/imola_evb.lef \
+    $(foreach corner,slow typ fast,build/imola_evb/views/imola_evb_$(corner).lib)
+
+# The top's views read sign-off's parasitics of the same layout where that run exists, so that they
+# agree with the hand-off SPEF
+top_views_spef = $(shell $(PYTHON) scripts/signoff_spef.py --level imola_evb --corner $(1))
+
+build/imola_evb/stamps/views_%.sha: flow-force build/imola_evb/final/final.def $(SLICE_VIEWS) scripts/signoff_spef.py
+	$(call flow_stamp,build/imola_evb/route.odb flow/lib/views.tcl constraints/imola_evb.func.sdc \
+	    $(SLICE_VIEWS) $(FLOW_COMMON) flow/imola_evb/setup.tcl $(call top_views_spef,$*))
+
+build/imola_evb/views/imola_evb_%.lib: build/imola_evb/stamps/views_%.sha
+	$(call flow_run,imola_evb,views,views_$*,CORNER=$* VIEWS_SPEF=$(call top_views_spef,$*))
+
+.PRECIOUS: build/imola_evb/stamps/views_%.sha
+
+build/imola_evb/views/imola_evb.lef: build/imola_evb/views/imola_evb_slow.lib
+
 # The floorplan check must refuse a slice with its index SRAM turned and a flop without scan
 build/evb_slice/reports/check_floorplan_refusal.txt: build/evb_slice/placed.odb scripts/check_floorplan.py
 	@sed -E -e '/index_ram.* RM_IHPSG13_1P_512x32_c2_bm_bist/ s/\) F?[NS] ;/) W ;/' \
@@ -193,4 +212,5 @@ place-top: build/imola_evb/placed.odb build/imola_evb/reports/placed.rpt build/i
 clock-top: build/imola_evb/clock.odb
 route-top: build/imola_evb/route.odb
 final-top: $(addprefix build/imola_evb/,$(FINAL_FILES))
+views-top: $(TOP_VIEWS)
 check-floorplan-top: build/imola_evb/reports/check_floorplan.txt
