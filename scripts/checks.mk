@@ -5,6 +5,8 @@ CHECK_STAGE ?= final
 CHECK_THREADS ?= 4
 PYTHON ?= python3
 STA ?= sta
+FLAT_RUNS := func-slow func-typ func-fast shift-slow shift-typ shift-fast
+LIBERTY_CORNERS := slow typ fast
 
 # Netlists and DEF of the stage under check
 ifeq ($(CHECK_STAGE),placed)
@@ -18,10 +20,11 @@ CHECK_TOP_DEF ?= build/imola_evb/final/final.def
 endif
 
 .PHONY: checks checks-refusal scan-shift-slice scan-shift-top scan-shift-refusal fourstate fourstate-refusal \
-    flat-timing flat-timing-slow flat-timing-fast flat-timing-refusal check-channels check-channels-refusal
+    flat-timing $(addprefix flat-timing-,$(FLAT_RUNS)) flat-timing-refusal check-liberty \
+    $(addprefix check-liberty-,$(LIBERTY_CORNERS)) check-liberty-refusal check-channels check-channels-refusal
 
-checks: scan-shift-slice scan-shift-top fourstate flat-timing check-channels
-checks-refusal: scan-shift-refusal fourstate-refusal flat-timing-refusal check-channels-refusal
+checks: scan-shift-slice scan-shift-top fourstate flat-timing check-liberty check-channels
+checks-refusal: scan-shift-refusal fourstate-refusal flat-timing-refusal check-liberty-refusal check-channels-refusal
 
 # Scan shift through every chain of each level, the top with the slice netlist in each slice
 # The trace must also repeat the chains that the stitching stage reported in its log
@@ -61,40 +64,111 @@ scan-shift-refusal:
 fourstate: sim-control-outputs
 fourstate-refusal: sim-control-outputs-refusal
 
-# Flat timing of the four slices and the top, one corner a session
+# Flat timing of the four slices and the top, one mode and corner a session
 FLAT_DIR = $(CHECKS)/flat_timing/$(CHECK_STAGE)
 
-flat-timing: flat-timing-slow flat-timing-fast
+flat-timing: flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
 
-flat-timing-slow flat-timing-fast: flat-timing-%:
-	@mkdir -p $(FLAT_DIR)/$*
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	@mkdir -p $(FLAT_DIR)/$(subst -,/,$*)
 	@start=$$(date +%s); \
-	  FLAT_CORNER=$* FLAT_STAGE=$(CHECK_STAGE) FLAT_OUT=$(FLAT_DIR)/$* \
+	  FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_STAGE=$(CHECK_STAGE) \
+	    FLAT_OUT=$(FLAT_DIR)/$(subst -,/,$*) \
 	    $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
-	    > $(FLAT_DIR)/$*/flat_timing.log 2>&1; \
-	  status=$$?; grep '^flat_timing:' $(FLAT_DIR)/$*/flat_timing.log; \
-	  last=$$(grep '^flat_timing:' $(FLAT_DIR)/$*/flat_timing.log | tail -n 1); \
-	  echo "flat_timing: $* corner took $$(( $$(date +%s) - start )) s"; \
+	    > $(FLAT_DIR)/$(subst -,/,$*)/flat_timing.log 2>&1; \
+	  status=$$?; grep '^flat_timing:' $(FLAT_DIR)/$(subst -,/,$*)/flat_timing.log; \
+	  last=$$(grep '^flat_timing:' $(FLAT_DIR)/$(subst -,/,$*)/flat_timing.log | tail -n 1); \
+	  echo "flat_timing: $* took $$(( $$(date +%s) - start )) s"; \
 	  if [ $$status -ne 0 ] || [ "$${last#flat_timing: PASS}" = "$$last" ]; then \
-	    [ "$${last#flat_timing: FAIL}" != "$$last" ] || tail -n 5 $(FLAT_DIR)/$*/flat_timing.log; \
+	    [ "$${last#flat_timing: FAIL}" != "$$last" ] || tail -n 5 $(FLAT_DIR)/$(subst -,/,$*)/flat_timing.log; \
 	    exit 1; fi
 
-# Flat timing must fail with the core clock period cut to 4 ns in a copy of the constraints
+# Flat timing must fail with the core clock period cut to 4 ns in a copy of the constraints, and with
+# the slice's parasitics of its frag_credit port left out of a copy of its SPEF
 FLAT_REFUSAL := $(CHECKS)/flat_timing_refusal
+FLAT_SLICE_SPEF := build/signoff/evb_slice/parasitics/slow_1p08V_125C.spef
 
 flat-timing-refusal:
-	@mkdir -p $(FLAT_REFUSAL)
+	@mkdir -p $(FLAT_REFUSAL)/period $(FLAT_REFUSAL)/annotation
 	@sed -E 's/^(create_clock -name core_clk -period) 8\.333 /\1 4.000 /' constraints/imola_evb.func.sdc \
 	    > $(FLAT_REFUSAL)/imola_evb.func.sdc
 	@if ! grep -q '^create_clock -name core_clk -period 4.000 ' $(FLAT_REFUSAL)/imola_evb.func.sdc; then \
 	  echo "flat_timing: FAIL, the core clock period was not found to cut"; exit 1; fi
-	@FLAT_CORNER=slow FLAT_STAGE=$(CHECK_STAGE) FLAT_SDC=$(FLAT_REFUSAL)/imola_evb.func.sdc FLAT_OUT=$(FLAT_REFUSAL) \
+	@FLAT_CORNER=slow FLAT_STAGE=$(CHECK_STAGE) FLAT_SDC=$(FLAT_REFUSAL)/imola_evb.func.sdc \
+	    FLAT_OUT=$(FLAT_REFUSAL)/period \
 	    $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
-	    > $(FLAT_REFUSAL)/flat_timing.log 2>&1; \
-	  status=$$?; grep '^flat_timing:' $(FLAT_REFUSAL)/flat_timing.log; \
-	  if [ $$status -eq 1 ] && grep -q '^flat_timing: FAIL slow setup' $(FLAT_REFUSAL)/flat_timing.log; then \
+	    > $(FLAT_REFUSAL)/period/flat_timing.log 2>&1; \
+	  status=$$?; grep '^flat_timing:' $(FLAT_REFUSAL)/period/flat_timing.log; \
+	  if [ $$status -eq 1 ] && grep -q '^flat_timing: FAIL func slow setup' $(FLAT_REFUSAL)/period/flat_timing.log; then \
 	    echo "flat_timing: PASS, the cut clock period was refused"; \
 	  else echo "flat_timing: FAIL, exit $$status, expected 1 with negative setup slack"; exit 1; fi
+	@test -f $(FLAT_SLICE_SPEF) || { echo "flat_timing: FAIL, $(FLAT_SLICE_SPEF) is missing"; exit 1; }
+	@awk '$$1 == "*NAME_MAP" { map = 1 } $$1 == "*PORTS" { map = 0 } map && $$2 == "frag_credit" { name = $$1 } \
+	    $$1 == "*D_NET" { skip = ($$2 == name || $$2 == "frag_credit"); if (skip) cut = 1 } \
+	    !skip { print } $$1 == "*END" { skip = 0 } END { exit !cut }' $(FLAT_SLICE_SPEF) \
+	    > $(FLAT_REFUSAL)/annotation/cut.spef \
+	    || { echo "flat_timing: FAIL, the slice's frag_credit net was not found to cut"; exit 1; }
+	@FLAT_CORNER=slow FLAT_STAGE=$(CHECK_STAGE) FLAT_SLICE_SPEF=$(FLAT_REFUSAL)/annotation/cut.spef \
+	    FLAT_OUT=$(FLAT_REFUSAL)/annotation \
+	    $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
+	    > $(FLAT_REFUSAL)/annotation/flat_timing.log 2>&1; \
+	  status=$$?; grep '^flat_timing:' $(FLAT_REFUSAL)/annotation/flat_timing.log | grep -v 'registers of'; \
+	  if [ $$status -eq 1 ] && grep -q '^flat_timing: FAIL [0-9]* partially unannotated drivers' \
+	      $(FLAT_REFUSAL)/annotation/flat_timing.log; then \
+	    echo "flat_timing: PASS, the slice's missing frag_credit parasitics were refused"; \
+	  else echo "flat_timing: FAIL, exit $$status, expected 1 with partly annotated drivers"; exit 1; fi
+
+# The top's Liberty model, alone in a wrapper under the functional constraints, against the flat
+# timing of the same corner, which runs first where its port slack is missing or older than its inputs
+LIBERTY_DIR := $(CHECKS)/liberty
+LIBERTY_MODEL = build/imola_evb/views/imola_evb_$(1).lib
+FLAT_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) constraints/imola_evb.func.sdc scripts/flat_timing.tcl \
+    $(wildcard build/signoff/imola_evb/parasitics/*.spef build/signoff/evb_slice/parasitics/*.spef)
+
+check-liberty: $(addprefix check-liberty-,$(LIBERTY_CORNERS))
+
+$(addprefix check-liberty-,$(LIBERTY_CORNERS)): check-liberty-%:
+	@mkdir -p $(LIBERTY_DIR)/$*
+	@flat=$(FLAT_DIR)/func/$*/ports.tsv; \
+	  if [ ! -f $$flat ] || [ -n "$$(find $(FLAT_INPUTS) -newer $$flat)" ]; then \
+	    $(MAKE) --no-print-directory flat-timing-func-$* \
+	      || { echo "check_liberty: FAIL, the flat timing of the $* corner failed"; exit 1; }; fi
+	@LIBERTY_CORNER=$* LIBERTY_MODEL=$(call LIBERTY_MODEL,$*) LIBERTY_FLAT=$(FLAT_DIR)/func/$* \
+	    LIBERTY_OUT=$(LIBERTY_DIR)/$* \
+	    $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_liberty.tcl \
+	    > $(LIBERTY_DIR)/$*/check_liberty.log 2>&1; \
+	  status=$$?; grep '^check_liberty:' $(LIBERTY_DIR)/$*/check_liberty.log; \
+	  last=$$(grep '^check_liberty:' $(LIBERTY_DIR)/$*/check_liberty.log | tail -n 1); \
+	  if [ $$status -ne 0 ] || [ "$${last#check_liberty: PASS}" = "$$last" ]; then \
+	    [ "$${last#check_liberty: FAIL}" != "$$last" ] || tail -n 5 $(LIBERTY_DIR)/$*/check_liberty.log; \
+	    exit 1; fi
+
+# The check must fail on a copy of the slow model without the arcs of trig_bx_reset, and on one
+# whose clock-to-output of link_valid is 1 ns longer
+LIBERTY_REFUSAL := $(CHECKS)/liberty_refusal
+LIBERTY_DROP = s{(\n    pin\("trig_bx_reset"\) \{.*?)\n      timing\(\) \{.*?(\n    \}\n)}{$$1$$2}s \
+    or die "check_liberty: FAIL, trig_bx_reset was not found in the model\n"
+LIBERTY_SLOW = s{(\n    pin\("link_valid"\) \{.*?timing_type : rising_edge;.*?cell_rise\(\w+\) \{\s*values\()([^;]*)} \
+    {my ($$head, $$table) = ($$1, $$2); $$table =~ s/(\d+\.\d+)/$$1 + 1.0/ge; $$head . $$table}se \
+    or die "check_liberty: FAIL, the clock-to-output of link_valid was not found in the model\n"
+
+check-liberty-refusal:
+	@mkdir -p $(LIBERTY_REFUSAL)/dropped $(LIBERTY_REFUSAL)/slower
+	@test -f $(call LIBERTY_MODEL,slow) || { echo "check_liberty: FAIL, $(call LIBERTY_MODEL,slow) is missing"; exit 1; }
+	@test -f $(FLAT_DIR)/func/slow/ports.tsv || $(MAKE) --no-print-directory flat-timing-func-slow
+	@perl -0777 -pe '$(LIBERTY_DROP)' $(call LIBERTY_MODEL,slow) > $(LIBERTY_REFUSAL)/dropped/imola_evb_slow.lib
+	@perl -0777 -pe '$(LIBERTY_SLOW)' $(call LIBERTY_MODEL,slow) > $(LIBERTY_REFUSAL)/slower/imola_evb_slow.lib
+	@for case in dropped:trig_bx_reset slower:link_valid; do \
+	  name=$${case%%:*}; port=$${case#*:}; \
+	  LIBERTY_CORNER=slow LIBERTY_MODEL=$(LIBERTY_REFUSAL)/$$name/imola_evb_slow.lib \
+	    LIBERTY_FLAT=$(FLAT_DIR)/func/slow LIBERTY_OUT=$(LIBERTY_REFUSAL)/$$name \
+	    $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_liberty.tcl \
+	    > $(LIBERTY_REFUSAL)/$$name/check_liberty.log 2>&1; \
+	  status=$$?; grep -E '^check_liberty: (FAIL|PASS|ERROR)' $(LIBERTY_REFUSAL)/$$name/check_liberty.log; \
+	  if [ $$status -eq 1 ] && grep -q "^check_liberty: FAIL $$port " $(LIBERTY_REFUSAL)/$$name/check_liberty.log; then \
+	    echo "check_liberty: PASS, the $$name model was refused at $$port"; \
+	  else echo "check_liberty: FAIL, exit $$status, expected 1 with $$port named"; exit 1; fi; \
+	done
 
 # Channels between the slices in the top's DEF
 check-channels:

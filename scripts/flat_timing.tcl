@@ -13,23 +13,31 @@ proc setting {name default} {
     return $default
 }
 
-# Take the corner, the stage and the constraints
+# Take the mode, the corner, the stage and the constraints
+set mode [setting FLAT_MODE func]
 set corner [setting FLAT_CORNER slow]
 set stage [setting FLAT_STAGE final]
-set sdc_file [setting FLAT_SDC constraints/imola_evb.func.sdc]
-set out [setting FLAT_OUT build/checks/flat_timing/$stage/$corner]
+set sdc_file [setting FLAT_SDC constraints/imola_evb.$mode.sdc]
+set slice_spef_override [setting FLAT_SLICE_SPEF ""]
+set out [setting FLAT_OUT build/checks/flat_timing/$stage/$mode/$corner]
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
-array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
-array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 if {![info exists cell_corner($corner)]} {
-    fail "corner $corner is neither slow nor fast"
+    fail "corner $corner is none of slow, typ and fast"
 }
 if {$stage ni {final placed}} {
     fail "stage $stage is neither final nor placed"
 }
+if {$mode ni {func shift}} {
+    fail "mode $mode is neither func nor shift"
+}
 file mkdir $out
+
+# Read the cells from the platform's copy of their Liberty, as the flow and sign-off do
 set kit [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib \
+set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
+set libraries [list $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner($corner).lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner($corner).lib]
 
@@ -55,17 +63,21 @@ proc level_files {level} {
     if {[file exists $flow_spef] && [file mtime $flow_spef] >= [file mtime $netlist]} {
         return [list $netlist $flow_spef]
     }
-    fail "no parasitics of $level match $netlist"
+    fail "no $corner parasitics of $level match $netlist"
 }
 lassign [level_files evb_slice] slice_netlist slice_spef
 lassign [level_files imola_evb] top_netlist top_spef
+if {$slice_spef_override ne ""} {
+    set slice_spef $slice_spef_override
+}
 foreach file [concat $libraries [list $slice_netlist $top_netlist $sdc_file] \
     [expr {$stage eq "final" ? [list $slice_spef $top_spef] : {}}]] {
     if {![file exists $file]} {
         fail "$file is missing"
     }
 }
-puts "flat_timing: $corner corner, $stage netlists $top_netlist and $slice_netlist"
+puts "flat_timing: $mode mode, $corner corner, $stage netlists $top_netlist and $slice_netlist"
+puts "flat_timing: constraints $sdc_file"
 if {$stage eq "final"} {
     puts "flat_timing: parasitics $top_spef, and $slice_spef for each of $slices"
 } else {
@@ -86,25 +98,52 @@ foreach slice $slices {
         fail "the top has no instance $slice"
     }
 }
+set failed 0
 
-# Read the parasitics, the slice's once for each instance
+# Read the parasitics, the top's first and then the slice's once for each instance
+# The reader gives every net of the top a new network and drops what an earlier read had hung on it,
+# so a slice read first would lose its side of every net that crosses its boundary. Read second, the
+# slice's side joins the top's network at the slice pin. The slice keeps its coupling capacitance as
+# such, because the reader grounds coupling only on nodes of the net that it reads, and the node of a
+# slice port belongs to the top's net.
 if {$stage eq "final"} {
-    foreach slice $slices {
-        if {![read_spef -path $slice $slice_spef]} {
-            fail "$slice_spef does not read into $slice"
-        }
-    }
     if {![read_spef $top_spef]} {
         fail "$top_spef does not read"
     }
-    report_parasitic_annotation -report_unannotated > $out/annotation.rpt
-    set channel [open $out/annotation.rpt]
-    foreach line [split [read $channel] \n] {
-        if {[string match "Found *" $line]} {
-            puts "flat_timing: $line"
+    foreach slice $slices {
+        if {![read_spef -keep_capacitive_coupling -path $slice $slice_spef]} {
+            fail "$slice_spef does not read into $slice"
         }
     }
+    report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+    set channel [open $out/annotation.rpt]
+    set lines [split [read $channel] \n]
     close $channel
+    set counts {}
+    foreach line $lines {
+        if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.} $line -> count kind]} {
+            dict set counts $kind $count
+        }
+    }
+    if {[dict size $counts] != 2} {
+        fail "$out/annotation.rpt has no driver counts"
+    }
+
+    # Fail on a driver whose loads are not all reached through its parasitics
+    dict for {kind count} $counts {
+        if {$count > 0} {
+            set names [lrange [lsearch -all -inline -regexp $lines {^ \S}] 0 4]
+            puts "flat_timing: FAIL $count $kind drivers, such as [join [lmap name $names {string trim $name}] {, }]"
+            incr failed
+        }
+    }
+    set boundary 0
+    foreach slice $slices {
+        incr boundary [llength [get_pins $slice/*]]
+    }
+    if {![dict get $counts unannotated] && ![dict get $counts "partially unannotated"]} {
+        puts "flat_timing: every driver annotated up to all its loads, across all $boundary slice pins too"
+    }
 }
 
 # Read the top's constraints, with the clocks propagated once the tree is built
@@ -120,22 +159,31 @@ if {$stage eq "final"} {
 # The SDC takes the mean clock arrival over every register that it sees, so the slices' own registers
 # move that reference here, against the top timed alone.
 if {$stage eq "final"} {
+    set channel [open $out/reference.tsv w]
+    puts $channel "clock\tpin\tlate_ns\tearly_ns"
     foreach clock {core_clk link_clk} {
         set reference [at_mean_arrival $clock]
         set index [lsearch $reference -reference_pin]
-        set pin [expr {$index >= 0 ? [get_full_name [lindex $reference $index+1]] : "the clock port"}]
-        puts "flat_timing: port budgets of $clock count from $pin"
+        if {$index < 0} {
+            fail "the port budgets of $clock count from no register"
+        }
+        set pin [lindex $reference $index+1]
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        puts [format "flat_timing: port budgets of %s count from %s, late %.3f ns, early %.3f ns" $clock \
+            [get_full_name $pin] $late $early]
+        puts $channel [format "%s\t%s\t%.4f\t%.4f" $clock [get_full_name $pin] $late $early]
     }
+    close $channel
 }
 
-# Worst slack of the paths between a group of start and end points
-proc worst_of {delay from to} {
+# Worst slack of the paths between a group of start and end points, or through a group of pins
+proc worst_of {delay from to {through ""}} {
     set arguments [list -path_delay $delay -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
-    if {$from ne ""} {
-        lappend arguments -from $from
-    }
-    if {$to ne ""} {
-        lappend arguments -to $to
+    foreach {option pins} [list -from $from -to $to -through $through] {
+        if {$pins ne ""} {
+            lappend arguments $option $pins
+        }
     }
     set worst ""
     foreach path [find_timing_paths {*}$arguments] {
@@ -152,16 +200,15 @@ proc worst_of {delay from to} {
 }
 
 # Report the worst setup and hold
-set failed 0
 foreach {check delay} {setup max hold min} {
     set slack [worst_slack -$delay]
     report_checks -path_delay $delay -group_path_count 10 -fields {fanout cap slew} -digits 3 > $out/$check.rpt
     if {![string is double -strict $slack] || abs($slack) > 1e6} {
-        puts "flat_timing: FAIL $corner $check: no constrained path was found (slack $slack)"
+        puts "flat_timing: FAIL $mode $corner $check: no constrained path was found (slack $slack)"
         incr failed
         continue
     }
-    set text [format "%s %s: worst slack %.3f ns, total negative %.3f ns" $corner $check $slack \
+    set text [format "%s %s %s: worst slack %.3f ns, total negative %.3f ns" $mode $corner $check $slack \
         [total_negative_slack -$delay]]
     if {$slack < 0} {
         puts "flat_timing: FAIL $text"
@@ -172,6 +219,77 @@ foreach {check delay} {setup max hold min} {
     puts "flat_timing:   $corner $check between registers [worst_of $delay [all_registers] [all_registers]]"
     puts "flat_timing:   $corner $check from input ports [worst_of $delay [all_inputs] {}]"
     puts "flat_timing:   $corner $check to output ports [worst_of $delay {} [all_outputs]]"
+    if {$mode eq "shift"} {
+        puts "flat_timing:   $corner $check into the slices' scan inputs [worst_of $delay {} {} [get_pins u_slice*/scan_in*]]"
+        puts "flat_timing:   $corner $check from the slices' scan outputs [worst_of $delay {} {} [get_pins u_slice*/scan_out*]]"
+    }
+}
+
+# Write the setup and hold slack of every port that is not a clock source
+set sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend sources [get_full_name $source]
+    }
+}
+set channel [open $out/ports.tsv w]
+puts $channel "port\tdirection\tsetup_ns\thold_ns"
+foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
+    if {$port in $sources} {
+        continue
+    }
+    set row [list $port [get_property [get_ports $port] direction]]
+    foreach delay {max min} {
+        set slack [get_property [get_ports $port] slack_$delay]
+        lappend row [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.4f $slack] : "none"}]
+    }
+    puts $channel [join $row \t]
+}
+close $channel
+
+# Measure the arrival of core_clk at the clock pins of the registers of each level
+# report_clock_skew reads far more than the arrivals spread on this kit, so the spread is taken from
+# the arrivals themselves. Late arrivals give the insertion and the skew, early ones the least insertion.
+if {$stage eq "final"} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set group [expr {[regexp {^(u_slice\d)/} $name -> slice] ? $slice : "top"}]
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]} {
+            puts "flat_timing: FAIL core_clk has no arrival at $name"
+            incr failed
+            continue
+        }
+        dict lappend arrivals $group [list $late $early]
+        dict lappend arrivals all [list $late $early]
+    }
+    if {![dict exists $arrivals all]} {
+        fail "core_clk reaches no register"
+    }
+    set channel [open $out/clock_arrival.tsv w]
+    puts $channel "registers\tcount\tlate_min_ns\tlate_max_ns\tskew_ns\tearly_min_ns"
+    foreach group [concat top $slices all] {
+        if {![dict exists $arrivals $group]} {
+            fail "core_clk reaches no register of $group"
+        }
+        set lates [lmap pair [dict get $arrivals $group] {lindex $pair 0}]
+        set earlies [lmap pair [dict get $arrivals $group] {lindex $pair 1}]
+        set low [tcl::mathfunc::min {*}$lates]
+        set high [tcl::mathfunc::max {*}$lates]
+        set least [tcl::mathfunc::min {*}$earlies]
+        puts $channel [format "%s\t%d\t%.4f\t%.4f\t%.4f\t%.4f" $group [llength $lates] $low $high \
+            [expr {$high - $low}] $least]
+        puts [format "flat_timing:   core_clk at %d registers of %s: late arrival %.3f to %.3f ns, skew %.3f ns, early from %.3f ns" \
+            [llength $lates] $group $low $high [expr {$high - $low}] $least]
+    }
+    close $channel
+    puts [format "flat_timing: figures %s %s core_clk_insertion_min_ns=%.3f core_clk_insertion_max_ns=%.3f core_clk_skew_ns=%.3f core_clk_early_min_ns=%.3f" \
+        $mode $corner $low $high [expr {$high - $low}] $least]
 }
 
 # Count the endpoints left without a check
@@ -186,8 +304,8 @@ if {[llength $unchecked]} {
 puts "flat_timing: reports in $out"
 
 if {$failed} {
-    puts "flat_timing: FAIL $corner corner, $failed checks with negative slack or no path"
+    puts "flat_timing: FAIL $mode mode, $corner corner, failed checks: $failed"
     exit 1
 }
-puts "flat_timing: PASS $corner corner, setup and hold met across the slices and the top"
+puts "flat_timing: PASS $mode mode, $corner corner, setup and hold met across the slices and the top"
 exit 0
