@@ -259,6 +259,7 @@ Event order and latency
 Events leave in trigger order, expired ones included.
 The first cluster word of an event is written into the event buffer within 64 core cycles of the edge that samples its trigger, when the block has no other trigger in progress, the link is not stalled, and the trigger's range has ended when it is sampled.
 A trigger whose range has not ended waits for its index words, because the index word of a BX is written only after that BX ends.
+Its first cluster word then follows the write of its last index word by a fixed number of cycles, the same whichever thread context of the slice holds the trigger.
 This first-word latency is measured for every event that has a cluster word, and the largest value since the last clear is kept in ``LATENCY_MAX``.
 
 The event buffer holds 1024 words.
