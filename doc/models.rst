@@ -135,7 +135,7 @@ When a read takes the SRAM command in that cycle, the hit waits in the queue and
 In every cycle the model chooses whether the port register holds a hit, whether a credit is held, whether a BX reset arrives (only in the first cycle of a BX, where it truncates every context that still needs index words), the hit count of a BX that the reader loads (0 to 2), and the data of the merged hit.
 The hit is either dropped (lost, outside the window, or more than D BX after its timestamp), or kept with an offset j that the match keeps (j < W and j <= r <= j + D), a key and a row.
 A trigger is dispatched at any clock edge while a context is free, with a window of 1 or 2 BX and a hit delay of 0 or 1 BX, so a range of 1 to 3 BX, whose first word is 0 to 3 BX old.
-A trigger whose first word is older than the index is truncated at dispatch, as the slice truncates a trigger that is older than the index written since the last BX reset.
+A trigger whose first word is older than the index is truncated at dispatch. The slice never receives such a trigger, because the trigger queue expires it, so the model covers more cases here than the RTL can meet.
 
 Some parts are abstracted:
 

@@ -118,7 +118,7 @@ Its units are listed below in the order of the data flow.
    * - hit write (two)
      - port register, write queue of one entry, 14-bit write pointer (9-bit address and 5-bit lap count), start pointer and hit count of the running BX, SRAM command registers
    * - index write
-     - one index word per BX, written in the BX start cycle, with the 14-bit start pointer and the 2-bit hit count (0 to 3) of each channel, SRAM command registers, and a count of the words written since the last core reset or BX reset (at most 512)
+     - one index word per BX, written in the BX start cycle, with the 14-bit start pointer and the 2-bit hit count (0 to 3) of each channel, and SRAM command registers
    * - trigger receive
      - port registers of the dispatch and the BX count, context allocation in dispatch order, in turn from context 0 after a core reset (expired triggers take none), the trigger's age, context credits (``CONTEXTS`` after a reset, then one for each freed context)
    * - context table
@@ -253,7 +253,9 @@ The slice's copy of the BX count is sent from the top one cycle early, so that i
 The trigger's age is computed once, at allocation, as the slice's BX count less the trigger BX, and this is the only compare with the full count.
 From then on each context keeps the age of its next index word in a 12-bit count, which steps up at each BX start, down at each word taken, and saturates at 4,095, so it never wraps with the 10-bit BX count.
 
-A context stops reading and closes its fragment as truncated when its next index word has been overwritten, when a BX reset arrives while it still needs words, or at allocation when the trigger is older than the index written since the last core reset or BX reset.
+A context stops reading and closes its fragment as truncated when its next index word has been overwritten, or when a BX reset arrives while it still needs words.
+A trigger is never older than the index written since the last core reset or BX reset when it takes a context, because the trigger queue expires every trigger older than ``EXPIRY_AGE`` (at most 511 BX) and every trigger for a BX before the restart, so the slice has no check of its own for it.
+``make formal-alloc-age`` proves this from a core reset at the top's ports.
 Each hit read carries its 14-bit hit pointer, and the channel's 14-bit write pointer is registered beside it.
 A hit whose pointer lies more than 512 writes behind the write pointer, or a whole lap of 16,384 writes behind it, has been overwritten, so it is dropped and its fragment is flagged as overwritten.
 A context whose age has saturated treats all its hits as overwritten, because the lap count cannot have wrapped unseen in 4,095 BX (at most 12,285 hits).

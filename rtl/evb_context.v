@@ -10,7 +10,6 @@ module evb_context (
   input  wire [2:0]  alloc_delay,
   input  wire [3:0]  alloc_words,
   input  wire [9:0]  alloc_age,
-  input  wire        alloc_truncated,
   input  wire        bx_start,
   input  wire        bx_reset,
   input  wire        index_issue,
@@ -74,9 +73,9 @@ module evb_context (
       trigger_bx  <= alloc_bx;
       window      <= alloc_window;
       delay       <= alloc_delay;
-      words_left  <= alloc_truncated ? 4'd0 : alloc_words;
+      words_left  <= alloc_words;
       age         <= {2'b00, alloc_age};
-      truncated   <= alloc_truncated;
+      truncated   <= 1'b0;
       overwritten <= 1'b0;
     end else begin
       if (free) begin

@@ -4,7 +4,6 @@ module evb_index_write (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        bx_start,
-  input  wire        bx_reset,
   input  wire [8:0]  bx_previous,
   input  wire [13:0] first_address0,
   input  wire [1:0]  hit_count0,
@@ -12,15 +11,11 @@ module evb_index_write (
   input  wire [1:0]  hit_count1,
   input  wire        read_request,
   input  wire [8:0]  read_address,
-  output reg  [9:0]  history_next,
   output reg         sram_write,
   output reg         sram_read,
   output reg  [8:0]  sram_address,
   output reg  [31:0] sram_write_data
 );
-
-  reg [9:0] history;
-  reg       bx_seen;
 
   // Write the word of the BX that just ended. The issue stage issues no
   // index read in a BX start cycle, so the write always finds the port
@@ -39,29 +34,6 @@ module evb_index_write (
         sram_write_data <= {first_address1, hit_count1, first_address0, hit_count0};
       end else if (read_request) begin
         sram_address <= read_address;
-      end
-    end
-  end
-
-  // Count the valid index words. The first BX after a core reset is
-  // partial, and a BX reset starts the count again.
-  always @* begin
-    history_next = history;
-    if (bx_start & bx_reset) begin
-      history_next = 10'd0;
-    end else if (bx_start & bx_seen & (history != 10'd512)) begin
-      history_next = history + 10'd1;
-    end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      history <= 10'd0;
-      bx_seen <= 1'b0;
-    end else begin
-      history <= history_next;
-      if (bx_start) begin
-        bx_seen <= 1'b1;
       end
     end
   end

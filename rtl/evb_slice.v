@@ -40,8 +40,6 @@ module evb_slice #(
   wire [2:0]             alloc_window;
   wire [3:0]             alloc_words;
   wire [9:0]             alloc_age;
-  wire                   alloc_truncated;
-  wire [9:0]             history_next;
 
   // Hit write
   wire [1:0]             hit_block;
@@ -138,7 +136,6 @@ module evb_slice #(
     .dsp_delay       (dsp_delay),
     .dsp_credit      (dsp_credit),
     .context_free    (free),
-    .history_next    (history_next),
     .bx_start        (bx_start),
     .bx_reset_port   (bx_reset_port),
     .bx_previous     (bx_previous),
@@ -148,8 +145,7 @@ module evb_slice #(
     .alloc_bx        (alloc_bx),
     .alloc_window    (alloc_window),
     .alloc_words     (alloc_words),
-    .alloc_age       (alloc_age),
-    .alloc_truncated (alloc_truncated)
+    .alloc_age       (alloc_age)
   );
 
   evb_hit_write u_hit_write0 (
@@ -196,7 +192,6 @@ module evb_slice #(
     .clk             (core_clk),
     .rst_n           (core_rst_n),
     .bx_start        (bx_start),
-    .bx_reset        (bx_reset_port),
     .bx_previous     (bx_previous),
     .first_address0  (bx_first_address0),
     .hit_count0      (bx_hit_count0),
@@ -204,7 +199,6 @@ module evb_slice #(
     .hit_count1      (bx_hit_count1),
     .read_request    (index_issue & (|take)),
     .read_address    (index_address),
-    .history_next    (history_next),
     .sram_write      (index_ram_write),
     .sram_read       (index_ram_read),
     .sram_address    (index_ram_address),
@@ -278,7 +272,6 @@ module evb_slice #(
     .alloc_window       (alloc_window),
     .alloc_words        (alloc_words),
     .alloc_age          (alloc_age),
-    .alloc_truncated    (alloc_truncated),
     .bx_start           (bx_start),
     .bx_reset           (bx_reset_port),
     .index_select       (index_select),

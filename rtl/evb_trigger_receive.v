@@ -15,7 +15,6 @@ module evb_trigger_receive #(
   input  wire [2:0]          dsp_delay,
   output reg                 dsp_credit,
   input  wire                context_free,
-  input  wire [9:0]          history_next,
   output wire                bx_start,
   output reg                 bx_reset_port,
   output reg  [8:0]          bx_previous,
@@ -25,8 +24,7 @@ module evb_trigger_receive #(
   output wire [9:0]          alloc_bx,
   output wire [2:0]          alloc_window,
   output wire [3:0]          alloc_words,
-  output wire [9:0]          alloc_age,
-  output wire                alloc_truncated
+  output wire [9:0]          alloc_age
 );
 
   reg [9:0] bx_count_port;
@@ -75,16 +73,15 @@ module evb_trigger_receive #(
   end
 
   // Compute the trigger age. This is the only compare with the full BX
-  // count. The contexts step the age at each BX start from here on, and a
-  // trigger older than the index written since the last reset is truncated
-  // at once.
+  // count, and the contexts step the age at each BX start from here on.
+  // The trigger queue expires every trigger older than the index written
+  // since the last core reset or BX reset, so none arrives here.
   assign alloc_valid     = dsp_valid_port;
   assign alloc_id        = dsp_id_port;
   assign alloc_bx        = dsp_bx_port;
   assign alloc_window    = dsp_window_port;
   assign alloc_words     = {1'b0, dsp_window_port} + {1'b0, dsp_delay_port} + 4'd1;
   assign alloc_age       = bx_count_port - dsp_bx_port;
-  assign alloc_truncated = alloc_age > history_next;
 
   // Return the context credits
   always @(posedge clk or negedge rst_n) begin

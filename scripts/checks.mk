@@ -189,3 +189,37 @@ check-channels-refusal:
 	  if [ $$status -eq 1 ] && grep -q 'FAIL u_slice0 to u_slice1: .* wider than' $(CHANNEL_REFUSAL)/check.log; then \
 	    echo "check_channels: PASS, the moved slice was refused"; \
 	  else echo "check_channels: FAIL, exit $$status, expected 1 with a channel too wide"; exit 1; fi
+
+# Trigger age at allocation: no trigger that reaches a slice is older than the index words
+# written there since the last core reset or BX reset, proved by induction from a core reset
+# at the top's ports, and one trigger exactly as old is reached
+FORMAL := build/formal
+SBY ?= sby
+
+.PHONY: formal-alloc-age formal-alloc-age-refusal
+
+formal-alloc-age:
+	@mkdir -p $(FORMAL)
+	@for task in prove cover; do \
+	  echo "alloc_age: $$task"; \
+	  $(SBY) -f formal/alloc_age.sby -d $(FORMAL)/alloc_age_$$task $$task > $(FORMAL)/alloc_age_$$task.log 2>&1; \
+	  status=$$?; grep -E 'summary: (successful|reached|engine_0)|DONE' $(FORMAL)/alloc_age_$$task.log; \
+	  if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' $(FORMAL)/alloc_age_$$task.log; then \
+	    echo "alloc_age: FAIL, $$task ended with exit $$status"; exit 1; fi; \
+	done; echo "alloc_age: PASS"
+
+# The check must fail on a copy of the RTL whose trigger queue takes a trigger for a BX above
+# the count in the first half after a restart
+ALLOC_REFUSAL := $(FORMAL)/alloc_age_refusal
+
+formal-alloc-age-refusal:
+	@rm -rf $(ALLOC_REFUSAL) && mkdir -p $(ALLOC_REFUSAL)
+	@cp -r rtl formal $(ALLOC_REFUSAL)/
+	@sed -i -E 's/^(  assign write_before_restart = ).*;$$/\11'"'"'b0;/' $(ALLOC_REFUSAL)/rtl/evb_trigger_queue.v
+	@if ! grep -q "^  assign write_before_restart = 1'b0;" $(ALLOC_REFUSAL)/rtl/evb_trigger_queue.v; then \
+	  echo "alloc_age: FAIL, the first-half rule was not found to cut"; exit 1; fi
+	@cd $(ALLOC_REFUSAL) && $(SBY) -f formal/alloc_age.sby -d run refusal > refusal.log 2>&1; \
+	  status=$$?; grep -E 'summary: .*(failed assertion|counterexample)|DONE' refusal.log; \
+	  if [ $$status -eq 2 ] && grep -q 'DONE (FAIL, rc=2)' refusal.log; then \
+	    echo "alloc_age: PASS, the cut first-half rule was refused"; \
+	  else echo "alloc_age: FAIL, exit $$status, expected 2 with a counterexample"; exit 1; fi
