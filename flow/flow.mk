@@ -27,7 +27,7 @@ SLICE_VIEWS := build/evb_slice/views/evb_slice.lef \
 
 .PHONY: floorplan-slice global-slice place-slice clock-slice route-slice final-slice views-slice \
     check-floorplan-slice check-floorplan-refusal floorplan-top global-top place-top clock-top route-top \
-    final-top views-top check-floorplan-top flow-force
+    final-top views-top check-floorplan-top pictures flow-force
 
 flow-force:
 
@@ -48,7 +48,8 @@ define flow_run
 	@grep -E '^flow:|^scan swap:|^scan stitch:|^Design area' build/$(1)/logs/$(3).log || true
 endef
 
-# Stages of one block: name, netlist, constraints, views of its blocks, its SRAMs, layouts of its blocks
+# Stages of one block: name, netlist, constraints, views of its blocks, its SRAMs, layouts of its blocks,
+# scan chains of its blocks
 define flow_block
 build/$(1)/stamps/floorplan.sha: flow-force $(2) $(3) $(4) $(FLOW_CELLS)
 	$$(call flow_stamp,$(2) $(3) $(4) $(FLOW_COMMON) flow/lib/procs.tcl flow/lib/floorplan.tcl \
@@ -70,12 +71,14 @@ build/$(1)/stamps/grid.sha: flow-force build/$(1)/scan.odb
 build/$(1)/grid.odb: build/$(1)/stamps/grid.sha
 	$$(call flow_run,$(1),grid,grid)
 
-build/$(1)/stamps/global.sha: flow-force build/$(1)/grid.odb
-	$$(call flow_stamp,build/$(1)/grid.odb flow/lib/global.tcl flow/lib/scan_stitch.tcl $(3) $(4) $(FLOW_COMMON) \
-	    flow/$(1)/setup.tcl)
+build/$(1)/stamps/global.sha: flow-force build/$(1)/grid.odb $(7)
+	$$(call flow_stamp,build/$(1)/grid.odb flow/lib/global.tcl flow/lib/scan_stitch.tcl $(3) $(4) $(7) \
+	    $(FLOW_COMMON) flow/$(1)/setup.tcl)
 
 build/$(1)/global.odb: build/$(1)/stamps/global.sha
 	$$(call flow_run,$(1),global,global)
+
+build/$(1)/reports/scan_chains.txt: build/$(1)/global.odb
 
 build/$(1)/stamps/repair.sha: flow-force build/$(1)/global.odb
 	$$(call flow_stamp,build/$(1)/global.odb flow/lib/repair.tcl $(3) $(4) $(FLOW_COMMON) flow/$(1)/setup.tcl)
@@ -134,23 +137,25 @@ build/$(1)/final/final.png: build/$(1)/final/final.def flow/lib/picture.tcl
 	    > build/$(1)/logs/picture_final.log 2>&1 || { tail -20 build/$(1)/logs/picture_final.log; exit 1; }
 
 build/$(1)/reports/check_floorplan_final.txt: build/$(1)/final/final.def scripts/check_floorplan.py \
-    flow/$(1)/setup.tcl
+    flow/$(1)/setup.tcl $(6:.gds=.def)
 	@echo "flow: floorplan check of the routed $(1)"
-	@$(PYTHON) scripts/check_floorplan.py --block $(1) --def build/$(1)/final/final.def --stage final > $$@.new \
-	    || { cat $$@.new; exit 1; }
+	@$(PYTHON) scripts/check_floorplan.py --block $(1) --def build/$(1)/final/final.def --stage final \
+	    $(addprefix --block-def ,$(6:.gds=.def)) > $$@.new || { cat $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@tail -1 $$@
 
-build/$(1)/reports/check_floorplan.txt: build/$(1)/placed.odb scripts/check_floorplan.py flow/$(1)/setup.tcl
+build/$(1)/reports/check_floorplan.txt: build/$(1)/placed.odb scripts/check_floorplan.py flow/$(1)/setup.tcl \
+    $(6:final/final.gds=placed.odb)
 	@echo "flow: floorplan check of $(1)"
-	@$(PYTHON) scripts/check_floorplan.py --block $(1) --def build/$(1)/placed.def > $$@.new \
-	    || { cat $$@.new; exit 1; }
+	@$(PYTHON) scripts/check_floorplan.py --block $(1) --def build/$(1)/placed.def \
+	    $(addprefix --block-def ,$(6:final/final.gds=placed.def)) > $$@.new || { cat $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@tail -1 $$@
 endef
 
 $(eval $(call flow_block,evb_slice,build/evb_slice/synth/synth.v,constraints/evb_slice.func.sdc,,$(SLICE_SRAM),))
-$(eval $(call flow_block,imola_evb,build/imola_evb/synth/synth.v,constraints/imola_evb.func.sdc,$(SLICE_VIEWS),$(TOP_SRAM),build/evb_slice/final/final.gds))
+$(eval $(call flow_block,imola_evb,build/imola_evb/synth/synth.v,constraints/imola_evb.func.sdc,$(SLICE_VIEWS),$(TOP_SRAM),build/evb_slice/final/final.gds,\
+    build/evb_slice/reports/scan_chains.txt))
 
 # Slice views for the top from the routed slice, one corner a session
 build/evb_slice/stamps/views_%.sha: flow-force build/evb_slice/route.odb
@@ -194,6 +199,10 @@ build/evb_slice/reports/check_floorplan_refusal.txt: build/evb_slice/placed.odb 
 	    then mv $@.new $@; echo "check_floorplan: the turned SRAM and the plain flop were refused as expected"; \
 	    else echo "check_floorplan: exit $$status, expected 1 with both faults named"; exit 1; fi
 
+# Pictures for the documents, from the routed layouts
+doc/images/%.png: build/%/final/final.png
+	cp $< $@
+
 # Targets
 FINAL_FILES = final/final.def final/final.odb final/final.v final/final.gds final/final.png \
     reports/check_floorplan_final.txt
@@ -214,3 +223,4 @@ route-top: build/imola_evb/route.odb
 final-top: $(addprefix build/imola_evb/,$(FINAL_FILES))
 views-top: $(TOP_VIEWS)
 check-floorplan-top: build/imola_evb/reports/check_floorplan.txt
+pictures: doc/images/evb_slice.png doc/images/imola_evb.png

@@ -24,6 +24,7 @@ FINAL_TOLERANCE_PCT = 2.0
 SETTINGS = ["design", "die_area", "core_area", "sram_masters", "block_views", "macro_halo_x", "macro_halo_y",
             "signal_layers", "clock_layers", "supply_pin_layers", "scan_chains"]
 REPEATER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+MAX_CHAIN_SPREAD = 4
 
 
 class Report:
@@ -41,7 +42,7 @@ class Report:
 def read_settings(block):
     """Evaluate the block's setup file in Tcl and return the settings."""
     script = f"source flow/{block}/setup.tcl\n"
-    script += "".join(f'puts "{name}=[join ${name}]"\n' for name in SETTINGS)
+    script += "".join(f'puts "{name}=[regsub -all {{\\s+}} [join ${name}] {{ }}]"\n' for name in SETTINGS)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=False)
     if result.returncode != 0:
         raise RuntimeError(f"setup of {block} does not evaluate: {result.stderr.strip()}")
@@ -167,7 +168,7 @@ def pin_side(pin, die):
     return side if sides[side] <= 1.0 else "inside"
 
 
-def check_common(design, settings, masters, report, stage):
+def check_common(design, settings, masters, report, stage, block_chains):
     die, core = design["die"], settings["core_area"]
     report.check("die", all(abs(a - b) < 0.01 for a, b in zip(die, settings["die_area"])),
                  f"DEF {die[2]:.2f} x {die[3]:.2f} um, setup {settings['die_area'][2]:.2f} x "
@@ -238,7 +239,7 @@ def check_common(design, settings, masters, report, stage):
 
     # Scan chains, from each scan input through scan data and Q to its scan output
     if stage != "floorplan":
-        check_chains(design, settings, cells, report)
+        check_chains(design, settings, cells, report, block_chains)
 
     # Utilization by the specification's definition
     counted = [c for c in cells if not NOT_COUNTED.match(c["master"])]
@@ -261,48 +262,109 @@ def check_common(design, settings, masters, report, stage):
     return cells, macros
 
 
-def check_chains(design, settings, cells, report):
-    masters = {c["name"]: c["master"] for c in cells}
+def walk_chains(design, starts, block_chains):
+    """Follow each scan input through scan data, Q and the blocks' chains to a scan output.
+
+    Return {scan input: (scan output or None, flops, flops inside blocks, fault)} and the flops passed."""
+    masters = {c["name"]: c["master"] for c in design["components"]}
     net_of, loads = {}, {}
     for name, net in design["nets"].items():
         for inst, pin in net["pins"]:
             net_of[(inst, pin)] = name
             loads.setdefault(name, []).append((inst, pin))
-    words = settings["scan_chains"]
-    pairs = [(words[i], words[i + 1]) for i in range(len(words) - 1)
-             if words[i].startswith("scan_in") and words[i + 1].startswith("scan_out")]
-    seen = set()
-    for scan_in, scan_out in pairs:
-        net, length, fault = net_of.get(("PIN", scan_in)), 0, ""
+    seen, entered, results = set(), set(), {}
+    for scan_in in starts:
+        net, length, inside, end, fault = net_of.get(("PIN", scan_in)), 0, 0, None, ""
         while net and not fault:
-            if ("PIN", scan_out) in loads.get(net, []):
-                break
             found, queue, visited = [], [net], {net}
             while queue:
                 current = queue.pop()
                 for inst, pin in loads.get(current, []):
+                    master = masters.get(inst, "")
                     if pin == "SCD":
-                        found.append(inst)
-                    elif pin == "A" and REPEATER.match(masters.get(inst, "")):
+                        found.append(("flop", inst, pin))
+                    elif pin == "A" and REPEATER.match(master):
                         for output in ("X", "Y"):
                             following = net_of.get((inst, output))
                             if following and following not in visited:
                                 visited.add(following)
                                 queue.append(following)
-                    elif inst == "PIN" and pin == scan_out:
-                        found.append(None)
-            flops = [f for f in found if f is not None]
-            if None in found:
+                    elif inst == "PIN" and pin.startswith("scan_out"):
+                        found.append(("port", inst, pin))
+                    elif pin in block_chains.get(master, {}):
+                        found.append(("block", inst, pin))
+            if len(found) != 1:
+                fault = f"after {length} flops, {len(found)} scan inputs follow {[f[1:] for f in found[:2]]}"
                 break
-            if len(flops) != 1 or flops[0] in seen:
-                fault = f"after {length} flops, {len(flops)} scan inputs follow {flops[:2]}"
+            kind, inst, pin = found[0]
+            if (kind == "flop" and inst in seen) or (kind == "block" and (inst, pin) in entered):
+                fault = f"after {length} flops, {inst} {pin} is reached a second time"
                 break
-            seen.add(flops[0])
-            length += 1
-            net = net_of.get((flops[0], "Q"))
-        if not net and not fault:
-            fault = f"ends after {length} flops without reaching {scan_out}"
-        report.check(f"chain {scan_in}", not fault, fault or f"{length} flops to {scan_out}")
+            if kind == "port":
+                end = pin
+                break
+            if kind == "flop":
+                seen.add(inst)
+                length += 1
+                net = net_of.get((inst, "Q"))
+                continue
+            entered.add((inst, pin))
+            out_pin, flops = block_chains[masters[inst]][pin]
+            length += flops
+            inside += flops
+            net = net_of.get((inst, out_pin))
+        if not end and not fault:
+            fault = f"ends after {length} flops without reaching a scan output"
+        results[scan_in] = (end, length, inside, fault)
+    return results, seen
+
+
+def block_chain_table(paths):
+    """Return {master: {scan input pin: (scan output pin, flops)}} from the DEFs of hardened blocks."""
+    table = {}
+    for path in paths:
+        design = read_def(path)
+        with open(path) as handle:
+            master = re.search(r"^DESIGN\s+(\S+)\s*;", handle.read(), re.M).group(1)
+        starts = sorted((name for name in design["pins"] if name.startswith("scan_in")), key=natural)
+        results, _ = walk_chains(design, starts, {})
+        table[master] = {}
+        for scan_in, (end, length, _, fault) in results.items():
+            if fault:
+                raise RuntimeError(f"{path}: chain {scan_in} {fault}")
+            table[master][scan_in] = (end, length)
+    return table
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def check_chains(design, settings, cells, report, block_chains):
+    words = settings["scan_chains"]
+    domain_of, pairs, domain = {}, [], ""
+    for i, word in enumerate(words):
+        if not word.startswith("scan_"):
+            domain = word
+        elif word.startswith("scan_in") and i + 1 < len(words) and words[i + 1].startswith("scan_out"):
+            pairs.append((word, words[i + 1]))
+            domain_of[word] = domain
+    results, seen = walk_chains(design, [scan_in for scan_in, _ in pairs], block_chains)
+    lengths = {}
+    for scan_in, scan_out in pairs:
+        end, length, inside, fault = results[scan_in]
+        if not fault and end != scan_out:
+            fault = f"{length} flops to {end}, expected {scan_out}"
+        detail = f"{length} flops to {scan_out}"
+        if inside:
+            detail += f", {inside} of them in a block and {length - inside} at this level"
+        report.check(f"chain {scan_in}", not fault, fault or detail)
+        lengths.setdefault(domain_of[scan_in], []).append(length)
+    for domain, counts in lengths.items():
+        spread = max(counts) - min(counts)
+        report.check(f"chain balance {domain}", spread <= MAX_CHAIN_SPREAD,
+                     f"{len(counts)} chain(s) of {min(counts)} to {max(counts)} flops, "
+                     f"at most {MAX_CHAIN_SPREAD} apart")
     scan = {c["name"] for c in cells if SCAN_FLOP.match(c["master"])}
     report.check("chains", scan <= seen, f"{len(seen)} of {len(scan)} scan flops on the chains")
 
@@ -319,9 +381,9 @@ def pin_band(macro, masters, design, settings, report):
                  f"{len(bands)} partial blockage(s) across its pin side")
 
 
-def check_slice(design, settings, masters, report, stage):
+def check_slice(design, settings, masters, report, stage, block_chains):
     die, core = design["die"], settings["core_area"]
-    cells, macros = check_common(design, settings, masters, report, stage)
+    cells, macros = check_common(design, settings, masters, report, stage, block_chains)
     west = find_macro(macros, r"hit_ram0", report)
     east = find_macro(macros, r"hit_ram1", report)
     index = find_macro(macros, r"index_ram", report)
@@ -348,9 +410,9 @@ def check_slice(design, settings, masters, report, stage):
     pin_report(design, wrong, report)
 
 
-def check_top(design, settings, masters, report, stage):
+def check_top(design, settings, masters, report, stage, block_chains):
     die, core = design["die"], settings["core_area"]
-    cells, macros = check_common(design, settings, masters, report, stage)
+    cells, macros = check_common(design, settings, masters, report, stage, block_chains)
     slices = [find_macro(macros, rf"u_slice{k}$", report) for k in range(4)]
     rams = [find_macro(macros, rf"event_ram{k}", report) for k in range(2)]
     if None in slices or None in rams:
@@ -408,6 +470,8 @@ def main():
     parser.add_argument("--block", required=True, choices=["evb_slice", "imola_evb"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--stage", choices=["floorplan", "placed", "final"], default="placed")
+    parser.add_argument("--block-def", action="append", default=[],
+                        help="DEF of a hardened block, whose scan chains the level's chains run through")
     args = parser.parse_args()
 
     try:
@@ -417,6 +481,7 @@ def main():
         lefs += [f"{view}.lef" for view in settings["block_views"]]
         masters = read_lef(lefs)
         design = read_def(args.def_file)
+        block_chains = block_chain_table(args.block_def)
     except (OSError, RuntimeError, AttributeError) as error:
         print(f"check_floorplan: ERROR {error}")
         return 2
@@ -424,9 +489,9 @@ def main():
     print(f"check_floorplan: {args.block} from {args.def_file}, stage {args.stage}")
     report = Report()
     if args.block == "evb_slice":
-        check_slice(design, settings, masters, report, args.stage)
+        check_slice(design, settings, masters, report, args.stage, block_chains)
     else:
-        check_top(design, settings, masters, report, args.stage)
+        check_top(design, settings, masters, report, args.stage, block_chains)
     if report.failed:
         print(f"check_floorplan: FAIL, {len(report.failed)} of {report.count} checks failed")
         return 1

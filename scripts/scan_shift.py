@@ -569,8 +569,8 @@ def compare_stitch_log(path, results):
     if not os.path.isfile(path):
         raise NetlistError(f"{path} does not exist")
     with open(path) as handle:
-        stitched = re.findall(r"^scan stitch: scan_in\[(\d+)\] to scan_out\[(\d+)\] on (\S+), (\d+) flops$",
-                              handle.read(), re.M)
+        stitched = re.findall(r"^scan stitch: scan_in\[(\d+)\] to scan_out\[(\d+)\] on (\S+), (\d+) flops"
+                              r"(?: \(.*\))?$", handle.read(), re.M)
     if not stitched:
         raise NetlistError(f"{path} reports no stitched chain")
     faults = 0

@@ -14,6 +14,7 @@ set flow_free_ports {scan_en}
 set scan_domains {core_clk core}
 set scan_gate_domains {}
 set scan_chains {core {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}}
+set block_scan_chains {}
 set scan_sync_first *stage1*
 
 # Outline
@@ -76,4 +77,5 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
+set input_port_diodes 0
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -11,11 +11,19 @@ set dont_use_file build/cells/dont_use.txt
 set clock_cells_file build/cells/clock_cells.txt
 set flow_free_ports {scan_en}
 
-# Scan chains, by clock domain; the slices' chains pass straight through their ports
+# Scan chains, by clock domain
+# Chains 0 to 7 run through the slices. Each takes a segment of the top's core flops ahead of its
+# slice, so that the ten core chains come out within a flop of each other.
 set scan_domains {core_clk core link_clk link}
 set scan_gate_domains {*u_axi_clock_gate* axi}
-set scan_chains {core {scan_in[8] scan_out[8] scan_in[9] scan_out[9]} axi {scan_in[10] scan_out[10]}
-    link {scan_in[11] scan_out[11]}}
+set scan_chains {
+    core {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]
+        scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7]
+        scan_in[8] scan_out[8] scan_in[9] scan_out[9]}
+    axi {scan_in[10] scan_out[10]}
+    link {scan_in[11] scan_out[11]}
+}
+set block_scan_chains {evb_slice build/evb_slice/reports/scan_chains.txt}
 set scan_sync_first *stage1*
 
 # Read the slice's size and its first ground strap from its abstract
@@ -105,4 +113,5 @@ set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
+set input_port_diodes 1
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -19,8 +19,41 @@ foreach view $block_views {
 }
 read_def $out/$stage.def
 
-# Draw the whole block about 800 pixels wide, then the cells alone without the grid
-set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
-save_image -width $width $out/$stage.png
-save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $out/${stage}_cells.png
+# Draw a square block 480 pixels wide, and a long one wider by its aspect, up to 1200 pixels
+set die [[ord::get_db_block] getDieArea]
+set picture_width [expr {min(1200, round(480.0 * [$die dx] / [$die dy]))}]
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set picture_width $::env(PICTURE_WIDTH)
+}
+
+# Draw the block twice: all layers with the signal wires, then the placement alone
+# The viewer's settings take effect only once it runs, so the drawing is handed to it as a script.
+# Cell outlines at this scale turn into noise that no PNG compresses, so the cells and SRAMs are
+# filled as highlight groups instead, and the straps are made translucent over them.
+proc draw_pictures {} {
+    global out stage picture_width sram_masters
+    save_image -width $picture_width $out/${stage}_routing.png
+
+    # Hide the wires, the rails and the cell outlines
+    foreach control {Nets/Signal Nets/Clock Layers/Metal1 Instances/StdCells/* Instances/Physical/*
+        Misc/Instances/Pins Misc/Instances/Blockages} {
+        gui::set_display_controls $control visible false
+    }
+    gui::set_display_controls Blockages/Placement visible true
+    gui::set_display_controls Layers/TopMetal1 color "#4080c0a0"
+    gui::set_display_controls Layers/Metal5 color "#c04080a0"
+
+    # Fill the SRAMs, the hardened blocks and the placed cells, fillers aside
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master in $sram_masters} {
+            gui::highlight_inst [$inst getName] 1
+        } elseif {[[$inst getMaster] isBlock]} {
+            gui::highlight_inst [$inst getName] 7
+        } elseif {![string match sg13g2_fill_* $master]} {
+            gui::highlight_inst [$inst getName] 5
+        }
+    }
+    save_image -width $picture_width $out/$stage.png
+}
+gui::show draw_pictures false

@@ -39,10 +39,48 @@ foreach inst [$db_block getInsts] {
         }
     }
 }
+set block_diodes $diodes
+
+# Put an antenna diode beside the gates that each input port drives, for the abstract that the level
+# above reads, in which the wire that reaches a port is not known. A port buffer is the one gate of
+# its port, and an unbuffered port gets a diode at each gate. Block pins have theirs already.
+set buffered_ports 0
+set unbuffered_ports {}
+if {$input_port_diodes} {
+    foreach port [$db_block getBTerms] {
+        set net [$port getNet]
+        if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set gates {}
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal] && ![[[$pin getInst] getMaster] isBlock]} {
+                lappend gates $pin
+            }
+        }
+        if {[llength $gates] == 1 && [string match sg13g2_*buf_* [[[[lindex $gates 0] getInst] getMaster] getName]]} {
+            incr buffered_ports
+        } else {
+            lappend unbuffered_ports "[$port getName] ([llength $gates] gates)"
+        }
+        foreach gate $gates {
+            lassign [$gate getAvgXY] found x y
+            set diode [odb::dbInst_create $db_block [[ord::get_db] findMaster $antenna_cell] \
+                antenna_port_[incr diodes]]
+            [$diode findITerm A] connect $net
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+        }
+    }
+}
 if {$diodes} {
     global_connect
     detailed_placement
-    puts "flow: $diodes antenna diodes beside the pins of blocks"
+    puts "flow: $block_diodes antenna diodes beside the pins of blocks"
+}
+if {$input_port_diodes} {
+    puts "flow: [expr {$diodes - $block_diodes}] antenna diodes beside the gates of input ports,\
+        $buffered_ports ports through a buffer, [llength $unbuffered_ports] without: [join $unbuffered_ports {, }]"
 }
 run_hook PRE_GLOBAL_ROUTE_TCL
 
