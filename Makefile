@@ -14,7 +14,7 @@ include flow/handoff.mk
 SIGNOFF ?= signoff
 LEVELS := evb_slice imola_evb
 
-.PHONY: all ci signoff test bench early early-slice early-top ci-flow ci-checks own-checks \
+.PHONY: all ci signoff release test bench early early-slice early-top ci-flow ci-checks own-checks \
     check-cells-final-slice check-cells-final-top check-floorplan-final-slice check-floorplan-final-top
 
 # Both levels to GDS, the top with the routed slice's views
@@ -51,12 +51,14 @@ ci: bench ci-flow ci-checks place-top check-floorplan-top early
 test: ci
 
 # The project's own checks on the routed design: cells off the list, utilization, scan shift,
-# control outputs in four states, flat timing and the channels between slices
+# control outputs in four states, reset edges, flat timing, the Liberty model, the channels between
+# slices, the allocation age proof and the LEF abstract
 own-checks:
 	@failed=0; \
 	for target in check-cells-final-slice check-cells-final-top check-floorplan-final-slice \
-	    check-floorplan-final-top scan-shift-slice scan-shift-top fourstate flat-timing check-channels \
-	    checks-refusal; do \
+	    check-floorplan-final-top scan-shift-slice scan-shift-top fourstate reset-edges flat-timing check-liberty \
+	    check-channels formal-alloc-age check-lef checks-refusal formal-alloc-age-refusal check-lef-refusal \
+	    check-netlist-refusal; do \
 	  echo "own-checks: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAILED"; failed=1; }; \
 	done; exit $$failed
@@ -64,9 +66,14 @@ own-checks:
 # Every level from the RTL to GDS, the sign-off command at each level, then the own checks
 signoff:
 	$(MAKE) all
-	$(SIGNOFF) run signoff/evb_slice.toml --out build/signoff/evb_slice
-	$(SIGNOFF) run signoff/imola_evb.toml --out build/signoff/imola_evb
+	$(SIGNOFF) run signoff/evb_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/evb_slice
+	$(SIGNOFF) run signoff/imola_evb.toml $(SIGNOFF_FLAGS) --out build/signoff/imola_evb
 	$(MAKE) own-checks
+
+# A release: sign-off at the release bars, the own checks, then the hand-off views
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff
 
 # Cells off the list in the routed layouts, fill, ties, tree and repair buffers included
 CELL_CHECK = $(PYTHON) scripts/check_cells.py --approved $(CELLS)/approved.txt --clock-cells $(CELLS)/clock_cells.txt \

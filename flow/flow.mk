@@ -4,7 +4,7 @@ PNR ?= openroad
 OPENROAD ?= openroad
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
