@@ -5,7 +5,7 @@ PNR := laypnr
 EQCHECK ?= eqcheck
 POPPY ?= poppy
 PYTHON ?= python3
-THREADS ?= 4
+THREADS ?= 8
 EQCHECK_WALL_S ?= 3600
 
 PDK_ROOT ?= /opt/pdk
