@@ -54,6 +54,54 @@ proc draw_pictures {} {
             gui::highlight_inst [$inst getName] 5
         }
     }
+    # Mark the signal pins of each edge with a ruler over their extent
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set bands {}
+    foreach port [$block getBTerms] {
+        if {[[$port getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach pin [$port getBPins] {
+            set box [$pin getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$y >= [$die yMax] - $micron} {
+                dict lappend bands north $x
+            } elseif {$y <= [$die yMin] + $micron} {
+                dict lappend bands south $x
+            } elseif {$x <= [$die xMin] + $micron} {
+                dict lappend bands west $y
+            } else {
+                dict lappend bands east $y
+            }
+        }
+    }
+    set inset [expr {[$die dy] / 40.0}]
+    dict for {edge places} $bands {
+        set low [expr {double([tcl::mathfunc::min {*}$places]) / $micron}]
+        set high [expr {double([tcl::mathfunc::max {*}$places]) / $micron}]
+        set count [llength $places]
+        switch $edge {
+            north {
+                set y [expr {([$die yMax] - $inset) / $micron}]
+                gui::add_ruler $low $y $high $y "$count pins"
+            }
+            south {
+                set y [expr {([$die yMin] + $inset) / $micron}]
+                gui::add_ruler $low $y $high $y "$count pins"
+            }
+            west {
+                set x [expr {([$die xMin] + $inset) / $micron}]
+                gui::add_ruler $x $low $x $high "$count pins"
+            }
+            east {
+                set x [expr {([$die xMax] - $inset) / $micron}]
+                gui::add_ruler $x $low $x $high "$count pins"
+            }
+        }
+    }
     save_image -width $picture_width $out/$stage.png
 }
 gui::show draw_pictures false
