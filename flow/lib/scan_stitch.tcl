@@ -231,7 +231,8 @@ foreach {domain ports} $scan_chains {
             set segment [dict get $segments $in_port]
 
             # Drop the buffers of the long wire, which now starts at the segment's end, and hand the scan
-            # output port to that end
+            # output port to that end. Where the block drives the port directly, its pins move to a net of
+            # their own first, because a net left with the port's name would be written as the port.
             if {[llength $segment]} {
                 set out_term [$db_block findBTerm $out_port]
                 set old_nets [list [$out_term getNet]]
@@ -239,7 +240,16 @@ foreach {domain ports} $scan_chains {
                     lappend old_nets [[$buffer findITerm X] getNet]
                     odb::dbInst_destroy $buffer
                 }
-                $out_term connect [stitch_from [$pin getNet] $segment]
+                set block_net [$pin getNet]
+                if {[llength [$block_net getBTerms]]} {
+                    set block_net [odb::dbNet_create $db_block \
+                        [string map {/ _ \[ _ \] _} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]]
+                    foreach other [[$pin getNet] getITerms] {
+                        $other disconnect
+                        $other connect $block_net
+                    }
+                }
+                $out_term connect [stitch_from $block_net $segment]
                 foreach old_net [lsort -unique $old_nets] {
                     if {![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} {
                         odb::dbNet_destroy $old_net
