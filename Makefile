@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk
+include tools/mutants.mk
 -include model/model.mk
 include scripts/checks.mk
 include flow/handoff.mk
