@@ -127,7 +127,7 @@ FLAT_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) constraints/imola_evb.
 
 check-liberty: $(addprefix check-liberty-,$(LIBERTY_CORNERS))
 
-$(addprefix check-liberty-,$(LIBERTY_CORNERS)): check-liberty-%:
+$(addprefix check-liberty-,$(LIBERTY_CORNERS)): check-liberty-%: build/imola_evb/views/imola_evb_%.lib
 	@mkdir -p $(LIBERTY_DIR)/$*
 	@flat=$(FLAT_DIR)/func/$*/ports.tsv; \
 	  if [ ! -f $$flat ] || [ -n "$$(find $(FLAT_INPUTS) -newer $$flat)" ]; then \
