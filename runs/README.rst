@@ -4,7 +4,7 @@ Runs
 One row for each run that reached a stage, newest last.
 WNS, TNS and hold are in ns at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps setup uncertainty; hold is at the slow corner unless a fast figure is given.
 At placement the clocks are ideal and the parasitics are estimated from placement.
-Overflow is the global router's count of tracks over capacity, from the placement report's trial route.
+Overflow is the global router's count of tracks over capacity, from the placement report's trial route, or, where the row says so, from the routing stage's global route after repair.
 Area is the standard-cell area in um2, macros excluded.
 The records beside this table give the cause and the fix of each run that decided something.
 
@@ -121,6 +121,66 @@ The records beside this table give the cause and the fix of each run that decide
      - 3
      - 0
      - 530,456
+   * - r09
+     - slice
+     - fee3fde
+     - sign-off (PASS), extra DRC rules
+     - 1.469
+     - 0.00
+     - 0.041 (fast)
+     - 2
+     - 0
+     - 459,219
+   * - r09
+     - top
+     - fee3fde
+     - sign-off (PASS), extra DRC rules
+     - 1.057
+     - 0.00
+     - 0.101 (fast)
+     - 3
+     - 0
+     - 530,456
+   * - r13
+     - slice
+     - 540bd50
+     - sign-off (PASS), extra DRC rules
+     - 1.216
+     - 0.00
+     - 0.062 (fast)
+     - 14 (global route)
+     - 0
+     - 458,345
+   * - r13
+     - top
+     - 6e5abeb
+     - sign-off (PASS), extra DRC rules
+     - 1.421
+     - 0.00
+     - 0.097 (fast)
+     - 5 (global route)
+     - 0
+     - 535,630
+   * - r14
+     - slice
+     - e2fb938
+     - release sign-off (PASS)
+     - 1.216
+     - 0.00
+     - 0.062 (fast)
+     - 14 (global route)
+     - 0
+     - 458,345
+   * - r14
+     - top
+     - e2fb938
+     - release sign-off (PASS)
+     - 1.421
+     - 0.00
+     - 0.097 (fast)
+     - 5 (global route)
+     - 0
+     - 535,630
 
 Records:
 
@@ -132,3 +192,9 @@ Records:
 * ``r06-slice-cluster-stores.rst``: the slice with the cluster stores of the second review, on an outline 9 rows lower.
 * ``r07-top-second-review.rst``: the top with the second review's fixes, and flat timing.
 * ``r08-clean-signoff.rst``: ``make signoff`` from a clean checkout, and both levels again on the bench with context pairs.
+* ``r09-outline-extra-rules.rst``: the outline goal, and DRC with the kit's extra rules on the r06 and r07 layouts.
+* ``r10-flat-timing.rst``: flat timing with every boundary net annotated, in both modes at three corners, and the block's Liberty model held to it.
+* ``r11-allocation-age.rst``: the unreached truncation at allocation proved unreachable and removed, and the slice's last surviving mutant caught.
+* ``r12-mutants.rst``: the top's surviving mutants, four caught by new scenarios, one proved equivalent and the rest open.
+* ``r13-release-layouts.rst``: both levels signed off again on the release layouts, with balanced scan chains and input port diodes, and the extra DRC rules on them.
+* ``r14-release.rst``: release 1.0, ``make release`` from a clean checkout.
