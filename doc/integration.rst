@@ -7,49 +7,105 @@ The block routes signals and its grid up to TopMetal1, and its supply pins are T
 TopMetal2 over the block belongs to the chip's grid.
 
 The outline was fixed at RTL freeze from the routed utilization of the frozen slice (the specification, section Floorplan), and lowered by 34.02 µm when the second design review's cluster stores made the slice smaller.
-It is the one signed off in r06 and r07, and it will not grow.
+It is the outline signed off in release 1.0 (r14), a goal of the locked limits at both levels, and it will not grow.
 
 Hand-off views
 --------------
 
 The set follows the views that a flat chip-level analysis reads (Digital on Top methodology for MAPS, sections How to handle timing in large chips? and Full flat timing verification): a netlist, one SPEF per corner and one SDC per analysis view.
-The Makefile builds both levels to GDS from a clean checkout (``make all``), with the slice's abstract and its timing view per corner written from the routed slice for the top.
-The final netlists of both levels come from the same run, and the SPEF of each level from the sign-off run's extraction.
-The views below are those of the layouts signed off in r06 and r07.
+``make handoff`` writes it to ``build/handoff/`` from the routed layouts of both levels, the same ones that sign-off judges, and from a clean checkout it runs the whole flow first.
+Every file in the table is built.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
-     - Status
    * - GDS
-     - the top's layout merged with the slice's layout and the kit's SRAM layouts, pins on their drawing and pin layers
-     - built
+     - ``imola_evb.gds``
+     - the top's layout merged with the slice's layout and the kit's SRAM layouts, pins on their drawing and pin layers, the same file that sign-off's DRC and LVS read
    * - LEF abstract
-     - outline 4,214.40 µm x 1,394.82 µm, signal pins on the edges, VDD and VSS pins on TopMetal1, obstructions on Metal1 to TopMetal1
-     - planned for the block. The slice's abstract is built from the routed slice.
-   * - SDC, ``func``
-     - ``core_clk`` 8.333 ns, ``axi_clk`` generated on the AXI clock gate (edges 1, 2 and 5 of ``core_clk``), a generated clock on ``axi_clk_out``, ``link_clk`` 12.5 ns asynchronous, the port budgets of the specification, the bounded link crossing
-     - written (the constraints of the flow)
-   * - SDC, ``shift``
-     - both clock ports at 40 ns, ``scan_en`` and ``test_mode`` held at 1, scan ports at 12 ns
-     - written (the constraints of the flow)
+     - ``imola_evb.lef``
+     - outline 4,214.40 µm x 1,394.82 µm, the 481 signal pins with the layer and shape that the floorplan gave them, VDD and VSS pins on the TopMetal1 straps, obstructions on Metal1 to TopMetal1 and none on TopMetal2
    * - Liberty timing model
+     - ``imola_evb_slow.lib``, ``imola_evb_typ.lib``, ``imola_evb_fast.lib``
      - one file per corner, each written with only that corner loaded: slow (1.08 V, 125 °C), typical (1.20 V, 25 °C), fast (1.32 V, -40 °C for cells, -55 °C for SRAMs)
-     - planned for the block. The slice's three are built from the routed slice.
    * - netlist
-     - gate-level Verilog of the top, with ``u_slice0`` to ``u_slice3`` as instances of the slice's netlist, scan chains stitched
-     - built, one file for each level
+     - ``imola_evb.v``
+     - gate-level Verilog of the top and of the module ``evb_slice``, which is placed as ``u_slice0`` to ``u_slice3``, scan chains stitched
    * - SPEF
-     - one per corner (slow with maximum RC, fast with minimum RC, typical) for the top and for the slice
-     - built by the sign-off run
+     - ``spef/imola_evb_CORNER.spef``, ``spef/evb_slice_CORNER.spef``
+     - one per corner (slow, typ, fast) for the top and for the slice
+   * - SDC, ``func``
+     - ``imola_evb.func.sdc``
+     - ``core_clk`` 8.333 ns, ``axi_clk`` generated on the AXI clock gate (edges 1, 2 and 5 of ``core_clk``), a generated clock on ``axi_clk_out``, ``link_clk`` 12.5 ns asynchronous, the port budgets of the specification, the bounded link crossing
+   * - SDC, ``shift``
+     - ``imola_evb.shift.sdc``
+     - both clock ports at 40 ns, ``scan_en`` and ``test_mode`` held at 1, scan ports at 12 ns
    * - pin order
-     - the table below, as the floorplan scripts place the pins
-     - placed by the floorplan scripts, not yet written out as a file
+     - ``imola_evb.pins``
+     - every signal pin with its direction, edge, order along the edge, layer, centre and size (see Pin order)
+   * - manifest
+     - ``MANIFEST``
+     - the commit and whether the working tree was clean, the source of each SPEF, and the SHA-256 of every other file
 
-The LEF abstract carries no antenna areas.
-Each input of the block is to get an antenna diode beside its port buffer, and you still check antennas on the merged GDS.
+The abstract is written from the routed top.
+Its supply pins are the whole TopMetal1 straps, including the slices' own straps and the short bridges that join them to the top's, so you can drop TopMetal2 vias anywhere along a strap.
+Three VDD straps lie in the channels just east of slices 0 to 2, and they are drawn only in the south strip and in the north gap.
+Each signal pin carries the antenna gate, diffusion and metal areas that the router computed from the routed top.
+Each input of the block has an antenna diode (sg13g2_antennanp) beside its port buffer, placed by the flow, 368 in all, and ``test_mode``, which has no port buffer, has one beside each of its 8 gates.
+You still check antennas on the merged GDS.
+
+The timing model is written from the routed top with propagated clocks, so every arc includes the clock tree's insertion delay from ``core_clk``.
+It is timed with the same parasitics as the hand-off SPEF of its corner, and the manifest names them.
+The constraints that it is written from leave out the ``set_driving_cell`` lines, because the model would otherwise count the port driver into every arc.
+It leaves out the paths inside the slices, which only a flat analysis times.
+Path exceptions that name points inside the block can't be kept at its pins, so the model can be tighter than the layout.
+
+``make check-liberty`` reads the model as you would: as a single instance in a wrapper netlist under the functional constraints, at each corner, and it holds every port's setup and hold slack to flat timing of the routed slices and top with both levels' sign-off parasitics.
+The tolerance is the flat skew of ``core_clk`` over all registers plus 30 ps for the interpolation of the model's tables.
+The skew bounds the difference because the model folds the clock tree into one insertion delay, while the flat run counts each port's budget from one register near the mean arrival and credits the clock path that launch and capture share.
+The reset inputs are listed and not compared, because their bound ignores the clock latency that the model holds in its arcs.
+
+.. list-table:: The Liberty model against flat timing (r14)
+   :header-rows: 1
+
+   * - Corner
+     - Ports compared
+     - Largest difference
+     - Tolerance
+   * - slow
+     - 469 (938 checks)
+     - +0.434 ns, ``scan_in[1]`` setup
+     - 0.440 ns
+   * - typical
+     - 469 (938 checks)
+     - -0.270 ns, ``scan_out[4]`` setup
+     - 0.311 ns
+   * - fast
+     - 469 (938 checks)
+     - -0.175 ns, ``scan_out[4]`` setup
+     - 0.258 ns
+
+At the slow corner most of the difference is the reference of the budgets: the flat run takes a slice register 2.809 ns after the clock pin, and the model counts from its own clock pin plus the middle of its insertion, 2.393 ns.
+``make check-liberty-refusal`` shows the check refusing a model without the arcs of ``trig_bx_reset`` and one whose ``link_valid`` comes 1 ns later.
+
+The netlist links on its own with the kit's standard cells and the two SRAMs, and ``make handoff`` checks that before it takes the file.
+Read the slice's SPEF once under each instance path (``read_spef -path u_slice0``, and so on).
+The SPEF comes from the sign-off run's extraction, in which the slow corner has maximum and the fast corner minimum capacitance.
+Where no sign-off run of the same layout exists, ``make handoff`` takes the flow's own extraction, which uses the kit's nominal rules at every corner, and the manifest says so for each file.
+
+The layout flow, sign-off and these views read the standard-cell Liberty of the OpenROAD flow's IHP SG13G2 platform (revision 0.1.3).
+The kit's own Liberty (revision 0.1.4) differs, among others, in its input pin capacitance ranges, and the top's slack read with it differs by a few tens of picoseconds.
+Use the platform's files when you compare figures with these views.
+
+The constraints count the port budgets from the mean clock arrival at the block's own registers.
+In the flow, a procedure of the sign-off command computes that arrival.
+The hand-off SDC files contain a standalone ``at_mean_arrival`` in its place, which needs only OpenSTA's own commands.
+Set ``::clock_tree_built`` to 1 before you read them on the routed block, so that the clocks are propagated.
+In a flat analysis it leaves out the slices' registers, so the budgets count from the same arrival as in sign-off, which reads the slices by their Liberty models.
+Where several registers lie equally near the mean, it may take another register than sign-off does, at the same arrival.
 
 Pin order
 ---------
@@ -77,33 +133,177 @@ Each hit pin stands straight above the slice pin that it feeds, so the top's rou
 The east edge has no pins.
 The west column runs from about 46 µm to 294 µm above the block's lower edge, and the link pins start at 3,940.32 µm from its west edge.
 
+``imola_evb.pins`` lists the pins as the routed top places them, one line for each signal pin.
+Lines that start with ``#`` are comments, and the first of them names the DEF that the file was written from.
+VDD and VSS are not listed, because their pins are the TopMetal1 straps of the abstract.
+The columns are separated by blanks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``pin``
+     - port name, a bus bit as ``name[bit]``
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``edge``
+     - ``north``, ``west`` or ``south``
+   * - ``order``
+     - place along the edge from 1, west to east on the north and south edges, south to north on the west edge
+   * - ``layer``
+     - metal layer of the pin
+   * - ``x``, ``y``
+     - centre of the pin shape in µm from the block's lower left corner
+   * - ``width``, ``height``
+     - size of the pin shape in µm
+
+The routed top has 264 pins on the north edge, 148 on the west edge and 69 on the south edge.
+
+Rebuilding the views
+--------------------
+
+``make handoff`` rebuilds whatever is older than the layout that it comes from, and ``make all`` runs first where a layout is missing.
+Run sign-off at both levels first (``make signoff``), so that the timing models and the SPEF come from sign-off's extraction.
+Keep ``FLOW_THREADS`` at the value that the layouts were built with, because the thread count is part of each stage's stamp, and another value rebuilds every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Made by
+     - From
+   * - GDS
+     - ``make final-top``, copied
+     - ``build/imola_evb/final/final.gds``
+   * - LEF abstract, Liberty timing models
+     - ``make views-top``, one router session for each corner, the abstract in the slow one
+     - the routed top, its SPEF as below, and ``constraints/imola_evb.func.sdc`` without its ``set_driving_cell`` lines
+   * - netlist
+     - ``make handoff``, joined and linked
+     - ``build/imola_evb/final/final.v`` and ``build/evb_slice/final/final.v``
+   * - SPEF
+     - ``make signoff`` at both levels, copied by ``make handoff``
+     - ``build/signoff/LEVEL/parasitics/CORNER.spef`` where the run's report gives the SHA-256 of the same final DEF, else ``build/LEVEL/views/LEVEL_CORNER.spef``
+   * - SDC
+     - ``make handoff``
+     - ``constraints/imola_evb.func.sdc`` and ``constraints/imola_evb.shift.sdc``, with ``scripts/mean_arrival.tcl`` in place of sign-off's procedure
+   * - pin order
+     - ``make handoff``, by ``scripts/pin_order.py``
+     - ``build/imola_evb/final/final.def``
+
+``make check-lef`` holds the abstract to the routed top: the outline, the pin names, directions, layers and shapes, the supply straps, and the edges of the floorplan, with the hit channels in matrix column order and no pin on the east edge.
+``make handoff`` runs the same check before it takes the abstract.
+``make check-lef-refusal`` shows the check refusing four damaged copies: a pin moved to the east edge, a pin moved to another layer, a pin left out and a supply strap moved off its metal.
+``make check-netlist-refusal`` shows the link check refusing the top's netlist without the slice's module.
+
 Clocks
 ------
 
 ``core_clk`` enters on the west edge, beside the strip.
-The block's clock latency from that pin to its registers is 2.56 ns in r07, and the block's Liberty model, once built, carries it in its arcs.
+The block's Liberty model carries the clock tree's insertion delay from that pin in its arcs, so you time the block with an ideal clock at its pin.
+Each slice has its own clock tree, and the top's tree reaches each slice's clock pin earlier than the top's own registers by the slice's insertion delay, so the slices' registers are clocked together with the top's.
+The table gives the flat arrival of ``core_clk`` at the clock pins of all registers of the four slices and the top, late and with the derates, from the release run r14.
 
-Each slice has its own clock tree.
-Its insertion delay (a clock latency of 1.31 ns in r06) is read from the slice's timing views, and the top's tree reaches each slice's clock pin earlier than the top's own registers by that delay.
-The slices' registers are then clocked together with the top's registers.
-Flat timing of the four slices and the top (r07) meets setup and hold at both corners, with the sign-off parasitics of both levels.
-Its thinnest margin is fast-corner hold, 10 ps from the ``trig_bx_reset`` port into its port register, so keep the port budgets' 0.0 ns minimum input delay at chip level.
+.. list-table:: ``core_clk`` insertion delay and skew, flat
+   :header-rows: 1
+
+   * - Corner
+     - Top's registers
+     - Slices' registers
+     - All registers
+     - Skew
+   * - slow
+     - 2.738 to 3.026 ns
+     - 2.616 to 2.900 ns
+     - 2.616 to 3.026 ns
+     - 0.410 ns
+   * - typical
+     - 1.784 to 1.987 ns
+     - 1.707 to 1.916 ns
+     - 1.707 to 1.987 ns
+     - 0.281 ns
+   * - fast
+     - 1.245 to 1.404 ns
+     - 1.177 to 1.343 ns
+     - 1.177 to 1.404 ns
+     - 0.228 ns
+
 Inside each level the SRAM clock pins are clocked about 0.6 ns (slow corner) ahead of the flops, for SRAM hold.
 You see none of this at the block's pins, but a flat analysis must keep the propagated clocks of both levels.
 
 ``axi_clk_out`` is a forwarded clock.
-Clock the AXI master from it, and time the ``s_axi_*`` ports against it (7.5 ns in and out of 16.667 ns).
+Clock the AXI master from it, and time the ``s_axi_*`` ports against it (7.5 ns in and out of 16.667 ns, with a minimum of 0.0 ns both ways).
+Inside the block its branch is balanced with the branch to the AXI registers, so hold at the AXI inputs depends only on the master's clock-to-output and on the wires between the master and the block.
+At chip level, the master's launch on ``axi_clk_out`` plus its wire to the block must be at least 0.0 ns after the block's capture edge, as the SDC states; check that with the master's own timing and the chip's wires.
+In the block's Liberty model the AXI registers are checked at every core clock edge, because the model cannot express the divided clock.
+Give those arcs a setup multicycle of 2 between ``axi_clk_out`` and ``core_clk``, as the model check does.
+The model then reads the AXI ports 0.22 to 0.24 ns pessimistic at the slow corner, since it cannot credit the clock path that the forwarded clock shares with the AXI registers.
+
 ``link_clk`` is asynchronous to ``core_clk``, and the link port is timed against it alone (5.0 ns of 12.5 ns).
+
+Resets
+------
+
+Each clock domain has its own active-low reset input, ``core_rst_n``, ``axi_rst_n`` and ``link_rst_n``.
+Each is asserted asynchronously, except the AXI reset, and released through a two-stage synchronizer on its own clock, so the logic leaves reset at the second edge after the input rises.
+A hit, trigger or AXI request presented in the first cycle after that is taken.
+Drive the inputs from the chip's reset controller with no timing relation to the clocks.
+The SDC bounds each reset port to one core period into its synchronizer and leaves its hold free.
+A reset of one domain alone leaves the other two running and consistent (interface chapter, section Resets of one domain).
+After a core reset the BX count runs unsynchronized until the next ``trig_bx_reset``, so send one after every core reset.
+At power-on, assert the core and link resets together, because only then are the write pointer and trailer count of the link crossing cleared.
+
+Scan
+----
+
+All flops are scan flops, and the chains are stitched in the layout.
+In the ``shift`` mode both clock ports run at 25 MHz (40 ns) and ``scan_en`` and ``test_mode`` are held at 1.
+``test_mode`` opens the AXI clock gate and holds the synchronized resets inactive, so chain 10 shifts on ``core_clk`` too.
+Scan data enters on ``scan_in[11:0]`` and leaves on ``scan_out[11:0]`` on the west edge, with 12 ns of input and output delay of the 40 ns period.
+Each chain holds the flops of one clock domain, because lockup latches are off the cell list.
+
+.. list-table:: Scan chains (release 1.0)
+   :header-rows: 1
+
+   * - Chains
+     - Clock in shift
+     - Flops in each chain
+     - What the chain holds
+   * - 0 to 2
+     - ``core_clk``
+     - 2,137
+     - one of a slice's two chains (2,019 flops), then 118 of the top's core flops
+   * - 3 to 7
+     - ``core_clk``
+     - 2,136
+     - one of a slice's two chains (2,019 flops), then 117 of the top's core flops
+   * - 8, 9
+     - ``core_clk``
+     - 2,136
+     - the top's other core flops
+   * - 10
+     - ``core_clk``, through the open AXI clock gate
+     - 106
+     - the AXI registers
+   * - 11
+     - ``link_clk``
+     - 107
+     - the link side of the link crossing
+
+The ten core chains differ by at most one flop, so a pattern takes 2,137 shift cycles, 85.5 µs at 25 MHz.
+``make scan-shift-top`` shifts a pattern through every chain of the routed netlist in simulation, and the integration must repeat that on the chip's netlist.
 
 Power
 -----
 
 The block's VDD and VSS pins are vertical TopMetal1 straps over the whole block, 2.2 µm wide at a pitch of 75.36 µm with VDD and VSS half a pitch apart, including the slices' own straps.
-Connect them with horizontal TopMetal2 stripes of the chip's grid.
+Connect them with horizontal TopMetal2 stripes of the chip's grid, with vias at every crossing.
 The block's IR-drop analysis feeds the top from the crossings of TopMetal2 with these straps, at the stripe pitch of the chip's grid, which is to be agreed with the hand-off.
 Within the block the static drop is budgeted at 2.0% in a slice and 1.0% in the top, 3% per rail together, counted from those crossings.
-Sign-off measures 0.101% in the slice from its own TopMetal1 pins (r06) and 0.061% in the top (r07).
+Sign-off measures 0.112% in the slice from its own TopMetal1 pins and 0.066% in the top (r14).
 Any drop in the chip's grid above the crossings comes on top of that.
+Three VDD straps in the channels just east of slices 0 to 2 are drawn only in the south strip and in the north gap, so TopMetal2 vias land on them only there.
 
 What you must check flat
 ------------------------
@@ -113,7 +313,7 @@ What you must check flat
 
    * - Check
      - Reason
-   * - setup and hold of the four slices and the top together, in both modes, at the slow and fast corners, with each level's netlist and SPEF (each slice's under its instance path)
+   * - setup and hold of the four slices and the top together, in both modes, at the slow and fast corners, with each level's netlist and SPEF (each slice's under its instance path, read after the top's)
      - the block's Liberty model leaves out the paths inside the slices, and only a flat run shows whether the slice latency is balanced
    * - clock arrival at ``core_clk`` against the chip's other consumers of the core clock
      - the block's insertion delay is in its Liberty arcs, not at the pin
@@ -124,10 +324,25 @@ What you must check flat
    * - static IR drop of the chip grid and the block together at the block's cells
      - the block's 3% assumes ideal TopMetal2 crossings
    * - antennas on every net that reaches a block pin
-     - the LEF abstract has no antenna areas
+     - the abstract's antenna areas are the router's figures, which sign-off does not check
    * - DRC and LVS of the merged chip GDS
      - the block is checked alone
    * - no cell off the approved list among the buffers and tie cells added at the block's ports
      - the cell list binds every signed-off netlist
    * - the 12 scan chains from ``scan_in`` to ``scan_out``
      - chains are stitched in the layout, one clock domain each
+
+The project's own flat run (``make flat-timing``) reads the hand-off netlists and SPEF this way, and in the release run r14 it meets setup and hold in both modes at the slow, typical and fast corners.
+Its thinnest margin is hold at the fast corner, 62 ps into a hit SRAM's data input inside a slice, which is the slice's own margin, and 88 ps from the ``trig_bx_reset`` port into its port register, so keep the port budgets' 0.0 ns minimum input delay at chip level.
+
+Known limits of this release
+----------------------------
+
+* Surviving mutants: at the top 2 of the configured draw's 30 mutants survive (sign-off's bar allows 4), and the draw with seed 2 catches 24 of 30, below the bar that a configured draw must meet. The specification's Verification section lists each survivor and why it is open.
+* The Liberty model gives each port's slack within the flat skew of ``core_clk`` plus 30 ps (0.440 ns at the slow corner, 0.258 ns at the fast one), and at the slow corner the largest difference, 0.434 ns at ``scan_in[1]``, comes close to it. Most of it is the reference of the port budgets, which the flat run takes at a slice register near the mean arrival over all registers and the model at its own clock pin. The reset inputs are not compared, and the model leaves out exceptions that name points inside the block.
+* The model checks the AXI registers at every core clock edge (see Clocks).
+* The slices' own timing views, which the top's sign-off reads, come from the flow's extraction with the kit's nominal rules, not from sign-off's. Flat timing with sign-off's parasitics of both levels covers the paths across the slice pins.
+* The layout flow, sign-off and the views read the standard-cell Liberty of the OpenROAD flow's IHP SG13G2 platform, which differs from the kit's own by a few tens of picoseconds (see Hand-off views).
+* DRC ran with the kit's extra rules on these layouts, in runs of their own, and without them in the release sign-off. The density rules were not run, because the block has no metal fill; fill is left to the chip.
+* The thinnest timing margin is fast-corner hold, 62 ps, inside the slices at the hit SRAMs' data inputs.
+* The order queue holds 8 triggers, one fewer than the slice's 9 thread contexts, which costs throughput only.

@@ -101,6 +101,9 @@ There are two modes.
 ``shift`` is scan shift at 25 MHz (40 ns) on both clock ports, with ``scan_en`` and ``test_mode`` held at 1.
 All flops are scan flops.
 Each chain holds flops of one clock domain only, because lockup latches are off the cell list.
+There are 12 chains, stitched in the layout by location.
+Chains 0 to 7 each run through one of a slice's two chains and then through part of the top's core flops, chains 8 and 9 hold the rest of the top's core flops, chain 10 the AXI registers and chain 11 the link side of the link crossing.
+The ten core chains differ by at most one flop, so a pattern shifts in the length of the longest (2,137 flops in release 1.0), and the integration notes give each chain's length.
 In shift mode ``test_mode`` opens the AXI clock gate and holds the synchronized resets inactive.
 Synthesis infers clock gates (sg13g2_slgcp_1) whose test enable is ``scan_en``.
 
@@ -556,6 +559,7 @@ The frozen slice took 282 rows (56.6% in r04), and the slice with the cluster st
 
 The row count was set by a trial with the routed cells of the slice (53.6% on 282 rows).
 The 273 rows are 4 µm higher than the height for exactly 56%, so the slice is at 55.7%, and it routed with no violation in r06.
+Without its allocation check (r11) the slice of release 1.0 has 458,345 µm² of routed cells, 55.6% (r14).
 Each 10,000 µm² of cells moves the utilization by 1.2 points on this outline.
 Counting the SRAMs with the cells, as the sign-off figure does, gives 65.7%.
 
@@ -685,11 +689,11 @@ The slices stand 14 strap periods apart, so the top's straps continue those of a
 A VSS strap in each channel between the slices feeds the rails of the north gap without passing through a slice.
 The Metal5 stripes over the SRAMs are 2 µm wide, in VDD and VSS pairs at a 40 µm pitch that starts 10 µm from the SRAM's lower edge.
 This puts a VDD stripe at 10 µm in an R0 SRAM and at 170 µm in an MX SRAM, both inside the VDD! span.
-The sign-off grid and macros checks pass on the routed slice (r06) and the routed top (r07).
+The sign-off grid and macros checks pass on the routed slice and the routed top (r14).
 
 The static drop of 3% per rail is split because the drops of the two levels add.
 A slice is judged from its TopMetal1 pins as ideal sources, and the top from feed points at the crossings of the chip grid's TopMetal2 with the block's TopMetal1.
-Sign-off measures 0.101% (1.2 mV) in the slice on the workload run (r06) and 0.061% (0.7 mV) in the top (r07).
+Sign-off measures 0.112% (1.3 mV) in the slice on the workload run and 0.066% (0.8 mV) in the top (r14).
 
 .. list-table:: IR-drop budget per rail
    :header-rows: 1
@@ -817,7 +821,7 @@ The address pins need 0.815 ns at the slow corner and 0.375 ns at the fast corne
 The SRAMs' hold requirement is 0.85 to 0.91 ns at the smallest slews and their setup on address and data is negative, so the SRAM clock pins are clocked about 0.6 ns ahead of the logic's flops at the slow corner.
 The early branch is built from clock buffers, whose delay at the fast corner is 0.46 times that at the slow corner, so it is about 0.28 ns early there.
 The fast-corner margin is small, so hold repair may add buffers at the SRAM inputs.
-Sign-off hold slack at the fast corner is +0.041 ns in the slice (r06) and +0.101 ns in the top (r07).
+Sign-off hold slack at the fast corner is +0.062 ns in the slice and +0.097 ns in the top (r14).
 The control pins (A_MEN, A_WEN, A_REN) have a positive setup of up to 0.46 ns, and with the early clock more than 6.6 ns remain for the logic in front of them.
 Bit masks that are not used are tied high and the BIST pins are tied off, so they have no timing.
 Hold buffers that remain are counted in the size.
@@ -826,10 +830,10 @@ The slice's clock insertion delay is read from its timing views at each corner.
 The top's tree clocks each slice's clock pin early by that delay, so that the slice's registers are clocked with the top's registers.
 Note that a skew check on the top's port registers that counts the slice clock pins will see them early by that delay.
 
-Flat timing of the four slices and the top (r07) meets setup and hold at both corners, and it has no miss at a slice port.
+Flat timing of the four slices and the top (r14) meets setup and hold in both modes at the slow, typical and fast corners, and it has no miss at a slice port.
 Flat, the port budgets count from the mean clock arrival over the slices' registers too, so an input with a 0.0 ns minimum delay has less hold margin than in the top's own sign-off.
-The thinnest margin is 10 ps at the fast corner, from the ``trig_bx_reset`` port into its port register.
-In r05 the same effect gave a miss of 18 ps into the trigger queue.
+The thinnest margin from a port is 88 ps at the fast corner, from the ``trig_bx_reset`` port into its port register.
+In r05 the same effect gave a miss of 18 ps into the trigger queue, and r07 read 10 ps before every net across a slice boundary was fully annotated (r10).
 
 Each timing exception has a written reason.
 
@@ -871,8 +875,7 @@ The slice is tested in place, through the top.
 The testbench sends ``trig_bx_reset`` after every core reset, except where a run tests the unsynchronized count.
 
 All twelve runs pass with seed 1 in the simulator.
-The results below are the runs' own summary lines from ``make sim`` with seed 1, on the RTL of commit 2d67406 and the bench of commit 7cebc6a, except the ``stall`` run, whose lap stall holds every slice since commit cab360e, and the ``close`` run, whose context pairs came in commit 6c71190.
-The sign-off runs r06 and r07 ran the bench of commit cab360e.
+The results below are the runs' own summary lines from ``make sim`` with seed 1, on the RTL and bench of the release commit 382478b, which the release run r14 judged.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -890,25 +893,25 @@ The sign-off runs r06 and r07 ran the bench of commit cab360e.
      - no truncated event, interleaved clusters merged into one word each
      - 120 events, all complete
    * - ``latency``
-     - isolated triggers whose only matching hits are in slice 3 in the last window BX, D = 7
-     - ``FIGURE first_word_latency_cycles`` from ``LATENCY_MAX``, at most 64
-     - 8 events, all complete, 46 cycles
+     - isolated triggers whose only matching hits are in slice 3 in the last window BX, D = 7, then one trigger with an open range in each of the nine contexts in turn, with ``LATENCY_MAX`` cleared before each
+     - ``FIGURE first_word_latency_cycles`` from ``LATENCY_MAX``, at most 64, and the same first-word latency for an open range in every context
+     - 17 events, all complete, 46 cycles, open ranges 58 cycles in all nine contexts
    * - ``burst``
-     - one hit per cycle on all eight channels for 30 BX, then in alternate cycles for 20 BX, then in each slice in turn 48 clusters open at once (three hits a BX on both channels for 8 BX, 42 of them joined by a second hit 7 BX later), with the link stalled in two of the four rounds
-     - no hit lost, events complete after the burst, ``HITS`` exact, a slice with full cluster stores still completes its events
-     - 23 events, all complete
+     - one hit per cycle on all eight channels for 30 BX, then in alternate cycles for 20 BX, then in each slice in turn 48 clusters open at once (three hits a BX on both channels for 8 BX, 42 of them joined by a second hit 7 BX later), with the link stalled in two of the four rounds, then two triggers 20 BX apart whose 24 clusters a channel have the same keys (column, row group and BX offset) and other rows
+     - no hit lost, events complete after the burst, ``HITS`` exact, a slice with full cluster stores still completes its events, a cluster entry that has been sent takes no later hit
+     - 25 events, all complete
    * - ``close``
-     - every ordered pair of a slice's contexts competing for index reads (a trigger 508 BX old against one 20 to 40 BX old whose words are all readable, fillers between), 36 groups of three triggers one BX apart in all three phases, 1-BX and 8-BX triggers aged 507 BX in each phase, isolated triggers aged 0 to 1,000 BX, triggers whose range is still open, young triggers waiting beside one 480 to 505 BX old, 1-BX windows in each phase, hits written during hit reads, triggers behind a stalled link, nine rounds of clusters whose hits arrive up to D BX apart with other keys between them, repeated rows, hits D + 1 BX late and hits before their timestamp (the last three rounds behind a stalled link)
-     - complete events up to the expiry age, expiry above it, the oldest context served first, one cluster word per column, BX and row group whatever the arrival order
-     - 1,033 events, 1,028 complete and 5 expired
+     - every ordered pair of a slice's contexts competing for index reads (a trigger 508 BX old against one 20 to 40 BX old whose words are all readable, fillers between), 36 groups of three triggers one BX apart in all three phases, 1-BX and 8-BX triggers aged 507 BX in each phase, isolated triggers aged 0 to 1,000 BX, triggers whose range is still open, young triggers waiting beside one 480 to 505 BX old, 1-BX windows in each phase, hits written during hit reads, triggers behind a stalled link, nine rounds of clusters whose hits arrive up to D BX apart with other keys between them, repeated rows, hits D + 1 BX late and hits before their timestamp (the last three rounds behind a stalled link), and at the end every ordered pair of contexts again with the older trigger 268 BX old and the other 25 BX old, fillers 2 BX old between them, and late hits at 1.6 a BX between the pairs and 0.45 a BX around them
+     - complete events up to the expiry age, expiry above it, the oldest context served first, the older of two contexts served before the younger one, so that its hits are not overwritten, one cluster word per column, BX and row group whatever the arrival order
+     - 1,289 events, 1,284 complete and 5 expired
    * - ``expiry``
      - trigger bursts mixing old and recent BXs, an expiry age of 60, a write above 509, queue overflow behind a stalled link, expired and current triggers behind a full event buffer
      - expired and dropped flags and counters
      - 83 events, 45 complete and 38 expired, 31 triggers dropped
    * - ``stall``
-     - link stalls of 600, 2,400 and 700 BX with triggers in flight and queued, contexts held by fragments of 90 cluster words, heavy hit traffic during the stall, a stall through more than a whole lap of the hit pointer and lap tag, with a range held in every slice and one hit a cycle on all eight channels until 16,629 hits have followed the first hit of the held range, a trigger 505 BX old held behind a stall of 40 BX
+     - link stalls of 600, 2,400 and 700 BX with triggers in flight and queued, contexts held by fragments of 90 cluster words, heavy hit traffic during the stall, a stall through more than a whole lap of the hit pointer and lap tag, with a range held in every slice and one hit a cycle on all eight channels until 16,629 hits have followed the first hit of the held range, a trigger 505 BX old held behind a stall of 40 BX, and at the end a second stall through a whole lap, started two contexts further on, so that every context holds a range whose hits are read after a lap in one of the two laps
      - no hit accepted across a count wrap or a lap wrap, stale queue entries expired, hits lost only with a flag
-     - 181 events, 136 complete, 21 overwritten and 24 expired, 11 triggers dropped
+     - 202 events, 144 complete, 29 overwritten and 29 expired, 11 triggers dropped
    * - ``core_reset``
      - core reset alone in mid-event, while events stream and while the link is idle, AXI reads and configuration writes during it, trigger and hits around its release, triggers for BXs from 40 below to 600 above the count since the reset, triggers before and after ``trig_bx_reset`` and for BXs before each restart, triggers whose range is still open, 15 more core resets with the link idle, in which ``core_rst_n`` falls from 36 ns before to 14 ns after the handshake of an AXI read of a counter, ``LATENCY_MAX`` or ``STATUS``
      - cut trailer, unsync flag, expiry of triggers for BXs before the reset, AXI clock running, first accepted cycle, each read across the reset giving the value before the clear or after it, no word on the link after a reset with the link idle
@@ -930,6 +933,12 @@ The sign-off runs r06 and r07 ran the bench of commit cab360e.
      - BX numbering, expiry of old triggers and of triggers for BXs before a restart, truncation of open ranges
      - 96 events, 51 complete, 19 expired and 26 truncated
 
+In the project's own simulations (``make sim``, the four-state runs and ``make sim-mutant``) a check bound to the issue unit of every slice asserts at every core clock edge out of reset that the index select is one-hot or zero.
+Two contexts selected at once read the OR of their ages, which is a hazard even where the words on the link stay right.
+The check fails on a copy of the RTL with a two-hot select (mutant 28 of the configured draw) in the ``close`` and ``bx_reset`` runs.
+Sign-off's bench may not reach inside the design, so the check is kept in a file of its own (``tb/evb_select_check.sv``) that sign-off's bench leaves out, and there the ``close`` run catches the same mutant by an event flagged overwritten.
+You can run the testbench on a mutated copy of the RTL with ``make sim-mutant MUTANT=NAME``, and compare a copy with the RTL from reset with ``make equiv-mutant MUTANT=NAME``; the survivors are listed in ``tests/mutants/survivors.tsv``, and ``scripts/mutant_copy.py`` writes each copy.
+
 ``make sim-cdc`` checks the resets of one domain alone against the order in which synchronized bits arrive.
 In the plain runs every synchronizer takes a new bit at the first edge, so the bits of a Gray pointer, the trailer count, the flush handshake and the core clear always cross together.
 For this target the top's file list takes a model of the synchronizer wrapper in which a bit that changed less than 4 ns before a clock edge keeps its old value for one more cycle, at random, seeded from the run's seed and the instance path.
@@ -946,6 +955,15 @@ It asserts that each of the ten registers that the AXI read selects from changes
 On the RTL of commit 2d67406 it passes with 5,307 register changes, none off an edge, and all 168 clears at the third edge.
 The clear at the fourth edge, which the interface chapter allows when the reset synchronizer resolves late, is never reached, because no synchronizer resolves late in this simulation.
 With ``RESET_EDGES_RTL`` pointing at the RTL of commit 74eb2d8, which cleared these registers with the core reset directly, it fails with 168 changes off an edge.
+
+Formal proof
+~~~~~~~~~~~~
+
+``make formal-alloc-age`` proves, by induction from a core reset at the top's ports, that no trigger takes a context while it is older than the index words written in its slice since the last core reset or BX reset (at most 512).
+The context credits, the merge's ready and ``EXPIRY_AGE`` are left free in every cycle, so the proof also holds for any timing of theirs.
+A cover shows a trigger allocated exactly as old as the written index.
+``make formal-alloc-age-refusal`` runs the check on a copy whose trigger queue takes a trigger for a BX above the count in the first half after a restart, and it fails there in 8 cycles.
+The slice therefore has no truncation at allocation (r11).
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -979,86 +997,125 @@ Those stated at slice level need a testbench of the slice alone, which does not 
 Sign-off
 ~~~~~~~~
 
-Sign-off is the ``signoff`` command, configured for the slice and for the top with the limits of this specification.
-Both levels pass the whole run on the RTL with the second review's fixes (r06, r07), as they did on the frozen RTL (r04, r05).
-``make signoff`` from a clean checkout of commit 2e272a3 passed at both levels with every own check (r08), and both levels passed again on the bench of commit 6c71190.
+Sign-off is the ``signoff`` command, configured for the slice and for the top with the limits of this specification, the outline among them as a goal.
+Release 1.0 is run r14: ``make release`` on a clean checkout of commit 382478b built both levels from the RTL to GDS, ran the command at the release bars at both levels, with the planted faults of the own checks, then the own checks and ``make handoff``.
+Earlier runs passed on the frozen RTL (r04, r05), on the RTL with the second review's fixes (r06 to r08) and on the layouts of this release with the recording of their figures (r13).
 
-.. list-table:: Sign-off runs
+.. list-table:: Sign-off runs of release 1.0 (r14)
    :header-rows: 1
 
    * - Level
-     - Run
      - Verdict
      - Figures
    * - slice
-     - r06
-     - ``SIGNOFF PASS``, 28 checks passed
-     - setup +1.469 ns (slow), hold +0.041 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.101%, 12.0 mW
+     - ``SIGNOFF PASS``, 31 checks passed
+     - setup +1.216 ns (slow), hold +0.062 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.112%, 12.4 mW, outline 1,080,747 µm²
    * - top
-     - r07
-     - ``SIGNOFF PASS``, 30 checks passed
-     - setup +1.057 ns (slow), hold +0.101 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.061%, 66.3 mW, 1,199.2 kHz, first word in 46 cycles
+     - ``SIGNOFF PASS``, 32 checks passed
+     - setup +1.421 ns (slow), hold +0.097 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.066%, 68.1 mW, 1,199.2 kHz, first word in 46 cycles, outline 5,878,329 µm²
 
-The DRC ran without the kit's extra rules, which the configuration leaves out over 10,000 cells, as at a release.
-The top's timing reads the slices through their Liberty views, not flat.
-At the top the equivalence of 16 of 17,397 compare points (the CRC registers, which synthesis restructured) rests on 20,000 random cycles, not on a proof.
+DRC in these runs leaves out the kit's extra rules, as a release over 10,000 cells does.
+The extra rules ran at each level in a run of their own on the same layouts and gave no marker (r13).
+The top's timing reads the slices through their Liberty views, and flat timing covers the paths across them.
+Sign-off's own check of the top's netlist against the RTL rests 16 of 17,397 compare points (the CRC registers, which synthesis restructured) on 20,000 random cycles, and the equivalence check of the project (``make equiv-top``) proves the whole synthesized top equal to the RTL, these registers included, with registers free.
 
-.. list-table:: Coverage and mutants, benches of commits cab360e and 6c71190
+.. list-table:: Coverage and mutants of release 1.0 (r14)
    :header-rows: 1
 
    * - Level
      - Coverage
-     - Mutants
-   * - slice (r06)
-     - lines 100% (386 of 386), branches 99.3% (147 of 148)
-     - 29 of 30 caught (96.7%), control 20 of 20
-   * - top (r07)
-     - lines 100% (983 of 983), branches 99.7% (396 of 397)
-     - 27 of 30 caught (90%, 2 more proved equivalent, 2 set aside by rule), control 20 of 20
+     - Mutants, configured draw
+   * - slice
+     - lines 100% (372 of 372), branches 100% (139 of 139)
+     - 30 of 30 caught (100%), control 20 of 20 (1 more proved equivalent)
+   * - top
+     - lines 100% (969 of 969), branches 100% (388 of 388)
+     - 28 of 30 caught (93.3%, 2 more proved equivalent, 2 set aside by rule), control 20 of 20
 
-The project's own checks ran on the same layouts.
+Each survivor of the configured draws, and of the draws with seeds 1 and 2 at the top, was written as a mutated copy of the RTL and either run on the testbench or compared with the RTL from reset (r11, r12).
 
-.. list-table:: Own checks on the signed-off layouts
+.. list-table:: Surviving mutants and their end
+   :header-rows: 1
+
+   * - Draw and number
+     - Mutant
+     - End
+   * - slice, configured, 24
+     - the written-word term of context 1's offer for the next index read held at 1
+     - caught by the ``latency`` run's open ranges (r11)
+   * - top, configured, 28, and seed 2, 16
+     - one pairwise age compare of slice 2's index select held at 1 in one context's term, a two-hot select
+     - caught by the ``close`` run (an older trigger's hits overwritten) and by the select check (r12)
+   * - top, seed 2, 101
+     - bit 10 of context 4's age held at 0 in slice 0
+     - caught by the ``stall`` run's second lap (r12)
+   * - top, seed 2, 104
+     - a cluster entry's valid left out of the join compare in slice 1
+     - caught by the ``burst`` run's repeated keys (r12)
+   * - top, seed 2, 13
+     - bit 6 of the trigger queue's write age held at 1
+     - proved equivalent at the top's ports from reset (``make equiv-mutant``, r12)
+   * - top, configured, 32
+     - the busy term of the oldest context's select held at 1 in slice 1
+     - open: no reachable state was found that shows it, and the equivalence proof gave no answer at the top's and the slice's ports
+   * - top, seed 1, 98, and seed 2, 4 and 9
+     - a context's word count cleared at allocation held off for its start address; the slice's end-word count bit 2; a restart offset constant
+     - open: judged invisible at the ports (the merge never reads the end word's count; a context never returns an index word while it is allocated or freed), with no proof finished
+   * - top, seed 1, 24, and seed 2, 15
+     - the take term of the index read request held at 1 in slice 0
+     - open: extra index reads that no context takes, which change only the index SRAM's pins, so a proof with the SRAMs compared at their pins cannot settle them
+   * - top, configured, 16, and seed 2, 10, 27 and 96
+     - the power-on reset of the link crossing changed (16, 96), the context credit of slice 3 inverted (10), the flush acknowledge's synchronizer in the link domain without reset (27)
+     - open: they change when the link crossing or the event buffer acts after a reset (the equivalence check finds a first difference at an event SRAM's enable), not what the link sends in any run, and this specification sets no bound on those times
+
+At the top the draw with seed 1 caught 29 of 30 on the bench before these scenarios and was not run again, and the draw with seed 2 catches 24 of 30 with one more proved equivalent by the project's equivalence check, under the bar of 26 that the configured draw must meet (r12).
+
+The project's own checks ran on the same layouts in r14.
+
+.. list-table:: Own checks of release 1.0 (r14)
    :header-rows: 1
 
    * - Check
      - Result
-     - Run
    * - cells off the list, routed DEFs with fill, ties and tree
      - 0 at both levels
-     - r07
    * - utilization of the slice
-     - 55.7%
-     - r06
+     - 55.6%
    * - channels between slices
      - 15.36 µm (at most 30 µm)
-     - r07
-   * - scan shift through all 12 chains, four-state outputs after reset
+   * - scan chains, balance within a domain
+     - 10 core chains of 2,136 or 2,137 flops, AXI 106, link 107
+   * - scan shift through all 12 chains, four-state outputs after reset, reset edges
      - pass
-     - r07
-   * - flat timing, slow corner
-     - setup +1.063 ns, hold +0.137 ns
-     - r07
-   * - flat timing, fast corner
-     - setup +2.942 ns, hold +0.010 ns
-     - r07
+   * - flat timing, ``func``, slow, typical and fast corners
+     - setup +1.421, +2.480, +2.976 ns; hold +0.190, +0.112, +0.062 ns
+   * - flat timing, ``shift``, slow and fast corners
+     - setup +3.309, +6.317 ns; hold +0.190, +0.062 ns
+   * - ``core_clk`` over all 21,469 registers, flat
+     - insertion 2.616 to 3.026 ns, skew 0.410 ns (slow); 1.177 to 1.404 ns, 0.228 ns (fast)
+   * - the Liberty model against flat timing
+     - within tolerance at all three corners (slow +0.434 ns against 0.440 ns)
+   * - the LEF abstract against the routed top
+     - pass
+   * - allocation age proof
+     - pass
 
-Every own check passes, and flat timing now meets hold at the fast corner too, by 10 ps from the ``trig_bx_reset`` port into its port register, where r05 missed it by 18 ps.
-The same checks passed inside ``make signoff`` from a clean checkout (r08), so the design is signed off as a whole.
+Each own check is also planted as a fault of the sign-off configuration (a damaged copy of the build and the line that the check prints), and sign-off sees each refused, flat timing's at a release.
 
 The following weaknesses are open.
 
-* Flat timing reports 732 drivers whose nets cross a slice boundary as partly annotated, so their wire inside the slice is estimated.
-* The equivalence of the top's CRC registers rests on random cycles, as above.
-* The slice's truncation at allocation of a trigger older than the index written since the last restart is reached by no run, because the trigger queue now expires every such trigger (S3). It stays as the slice's own guard.
-* Slice mutant that survives: the written-word term of a context's offer for the next index read, which wastes an index slot without changing a fragment.
-* Top mutants that survive: the core-reset term of the power-on reset of the link crossing (the initial state at power-on, which a two-state simulation cannot see), the busy term of the oldest context's select (reachable only with a final word in a context that is not busy), and one pairwise age compare of a slice's index select held at 1 in one context's term only, which makes the select two-hot. The close run's context pairs catch that compare stuck in both terms (r08), but not this form, and how a two-hot select resolves is not settled.
-* The mutant draws are those of the configured seed. Other draws were not run on this bench.
+* Ten mutants of the top's draws are open, as the table gives, and the draw with seed 2 stays under the bar of a configured draw.
+* The index-select check runs in the project's simulations only, not in sign-off's bench.
+* The ``latency`` run's open ranges compare the nine contexts with each other, so a fault that delayed every context alike would pass that part (its isolated triggers still check the 64-cycle bound).
+* The Liberty model is held to flat timing within the flat skew plus 30 ps, and at the slow corner the largest difference comes within 6 ps of that.
+* The slices' timing views, which the top's sign-off reads, come from the flow's nominal extraction, so the top's own run reads the slices at nominal RC; flat timing with sign-off's parasitics covers the paths across them.
 * The order queue holds 8 triggers, fewer than ``CONTEXTS`` (throughput only).
+* DRC density rules were not run, because the block has no metal fill.
+* The scan balance check of the floorplan script was seen to fail on the layouts before the balance, and it has no refusal target of its own.
 
 CI runs, on every landing, the lock, design, testbench and mutant checks of both levels, the slice flow through placement with the equivalence proof of its netlist and the floorplan checks, the off-list cell checks and the equivalence proofs of both synthesized netlists, the top's placement and floorplan check, and the early checks on both placed levels.
-The floorplan check script holds the placed design to the floorplan and scan targets (utilization by the definition above, keep-outs, pin sides, SRAM orientation, chains and routing layers), and it refuses a slice with a turned index SRAM and a flop without scan (r03).
-``make signoff`` rebuilds both levels from a clean checkout and runs the command together with the project's scripts: a scan shift simulation through all 12 chains, a short four-state simulation in which no control output is unknown after reset, and flat timing of the four slices and the top.
+The floorplan check script holds the placed design to the floorplan and scan targets (utilization by the definition above, keep-outs, pin sides, SRAM orientation, chains and their balance within a domain, and routing layers), and it refuses a slice with a turned index SRAM and a flop without scan (r03).
+``make signoff`` rebuilds both levels from a clean checkout and runs the command together with the project's scripts, and ``make release`` runs it at the release bars and builds the hand-off views.
 A figure of this specification that is not derived here is to be measured, and each run that decides something is recorded in runs/.
 
 References
