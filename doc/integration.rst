@@ -238,7 +238,7 @@ Inside the block its branch is balanced with the branch to the AXI registers, so
 At chip level, the master's launch on ``axi_clk_out`` plus its wire to the block must be at least 0.0 ns after the block's capture edge, as the SDC states; check that with the master's own timing and the chip's wires.
 In the block's Liberty model the AXI registers are checked at every core clock edge, because the model cannot express the divided clock.
 Give those arcs a setup multicycle of 2 between ``axi_clk_out`` and ``core_clk``, as the model check does.
-The model then reads the AXI ports 0.22 to 0.24 ns pessimistic at the slow corner, since it cannot credit the clock path that the forwarded clock shares with the AXI registers.
+In r10 the model read the AXI ports 0.22 to 0.24 ns pessimistic at the slow corner, since it cannot credit the clock path that the forwarded clock shares with the AXI registers.
 
 ``link_clk`` is asynchronous to ``core_clk``, and the link port is timed against it alone (5.0 ns of 12.5 ns).
 

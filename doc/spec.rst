@@ -875,7 +875,7 @@ The slice is tested in place, through the top.
 The testbench sends ``trig_bx_reset`` after every core reset, except where a run tests the unsynchronized count.
 
 All twelve runs pass with seed 1 in the simulator.
-The results below are the runs' own summary lines from ``make sim`` with seed 1, on the RTL and bench of the release commit 382478b, which the release run r14 judged.
+The results below are the runs' own summary lines from ``make sim`` with seed 1, on the RTL and bench of the release commit e2fb938, which the release run r14 judged.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -998,7 +998,7 @@ Sign-off
 ~~~~~~~~
 
 Sign-off is the ``signoff`` command, configured for the slice and for the top with the limits of this specification, the outline among them as a goal.
-Release 1.0 is run r14: ``make release`` on a clean checkout of commit 382478b built both levels from the RTL to GDS, ran the command at the release bars at both levels, with the planted faults of the own checks, then the own checks and ``make handoff``.
+Release 1.0 is run r14: ``make release`` on a clean checkout of commit e2fb938 built both levels from the RTL to GDS, ran the command at the release bars at both levels, with the planted faults of the own checks, then the own checks and ``make handoff``.
 Earlier runs passed on the frozen RTL (r04, r05), on the RTL with the second review's fixes (r06 to r08) and on the layouts of this release with the recording of their figures (r13).
 
 .. list-table:: Sign-off runs of release 1.0 (r14)
