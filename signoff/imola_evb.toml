@@ -1,5 +1,5 @@
 # imola_evb sign-off configuration
-include = ["signoff/imola_evb.limits.toml", "signoff/imola_evb.base.toml"]
+include = ["signoff/imola_evb.limits.toml", "signoff/imola_evb.base.toml", "signoff/imola_evb.common.toml"]
 
 # Over 10,000 cells the kit's extra DRC rules run as at a release: left out here, and run on
 # their own by signoff/imola_evb.extra_rules.toml.
