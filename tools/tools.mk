@@ -73,13 +73,14 @@ define run_eqcheck
 	    echo "eqcheck: $(2) exit $$status after $$(( $$(date +%s) - start )) s"; test $$status -eq 0
 endef
 
-# Synthesis of one level: name, file lists, black boxes, clocks, check options, resets
+# Synthesis of one level: name, file lists, black boxes, clocks, check options, resets, and the top
+# module where it differs from the name
 define synthesis_level
 $(1)_SYNTH := build/$(1)/synth
-$(1)_SDC := $$(call mode_sdc,$(1))
+$(1)_SDC := $$(call mode_sdc,$(or $(7),$(1)))
 $(1)_LISTS := $(2)
 $(1)_SOURCES = $$(foreach list,$(2),$$(call list_sources,$$(list)))
-$(1)_WORDS := top=$(1) $$(addprefix filelist=,$(2)) sdc=$$($(1)_SDC) out=$$($(1)_SYNTH) \
+$(1)_WORDS := top=$(or $(7),$(1)) $$(addprefix filelist=,$(2)) sdc=$$($(1)_SDC) out=$$($(1)_SYNTH) \
     dont_use=$(CELLS)/dont_use.txt lib=$(STDCELL_SLOW_LIB) $$(addprefix lib=,$(SRAM_SLOW_LIBS)) \
     lef=$(TECH_LEF) lef=$(STDCELL_LEF) $$(addprefix lef=,$(SRAM_LEFS)) threads=$(THREADS) \
     clock_gate=$(CLOCK_GATE_CELL) test_enable=$(TEST_ENABLE) $$(addprefix blackbox=,$(3)) $$(addprefix reset=,$(6))
@@ -107,7 +108,7 @@ $$($(1)_SYNTH)/eqcheck/pass: $$($(1)_SYNTH)/eqcheck/inputs.sha
 	mkdir -p $$($(1)_SYNTH)/eqcheck/in
 	cp $$($(1)_SYNTH)/synth.v $$($(1)_SYNTH)/ref.v $$($(1)_SYNTH)/ref.v.boxes $$($(1)_SYNTH)/eqcheck/in/
 	cp -r $$($(1)_SYNTH)/hints $$($(1)_SYNTH)/eqcheck/in/hints
-	sh tools/eqcheck/job.sh $(1) synth.v $$($(1)_SYNTH)/ref.findings $$($(1)_SYNTH)/hints/hints.lec \
+	sh tools/eqcheck/job.sh $(or $(7),$(1)) synth.v $$($(1)_SYNTH)/ref.findings $$($(1)_SYNTH)/hints/hints.lec \
 	    "$(4)" "$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" $(THREADS) $(EQCHECK_WALL_S) > $$($(1)_SYNTH)/eqcheck/job.yaml
 	$$(call run_eqcheck,$$($(1)_SYNTH)/eqcheck,$(1))
 	@touch $$@
@@ -124,13 +125,13 @@ $$($(1)_LAYOUT_EQ)/pass: $$($(1)_LAYOUT_EQ)/inputs.sha $(CELLS)/classes.tsv
 	@rm -f $$@
 	rm -rf $$($(1)_LAYOUT_EQ)/in
 	mkdir -p $$($(1)_LAYOUT_EQ)/in
-	$(GATESYN) ref --top $(1) $$(addprefix --lib ,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)) \
+	$(GATESYN) ref --top $(or $(7),$(1)) $$(addprefix --lib ,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)) \
 	    $$(addprefix --blackbox ,$(3)) $$(addprefix -f ,$$($(1)_LISTS)) --remove-port scan_out \
 	    --findings $$($(1)_LAYOUT_EQ)/ref.findings -o $$($(1)_LAYOUT_EQ)/in/ref.v > $$($(1)_LAYOUT_EQ)/ref.log 2>&1 \
 	    || { tail -20 $$($(1)_LAYOUT_EQ)/ref.log; exit 1; }
-	$(PYTHON) tools/eqcheck/drop_ports.py $$($(1)_LAYOUT_NETLIST) $(1) $$($(1)_LAYOUT_EQ)/in/layout.v scan_out
+	$(PYTHON) tools/eqcheck/drop_ports.py $$($(1)_LAYOUT_NETLIST) $(or $(7),$(1)) $$($(1)_LAYOUT_EQ)/in/layout.v scan_out
 	cp -r $$($(1)_SYNTH)/hints $$($(1)_LAYOUT_EQ)/in/hints
-	sh tools/eqcheck/job.sh $(1) layout.v $$($(1)_LAYOUT_EQ)/ref.findings $$($(1)_SYNTH)/hints/hints.lec \
+	sh tools/eqcheck/job.sh $(or $(7),$(1)) layout.v $$($(1)_LAYOUT_EQ)/ref.findings $$($(1)_SYNTH)/hints/hints.lec \
 	    "$(4)" "$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" $(THREADS) $(EQCHECK_WALL_S) \
 	    "$$$$(awk -F'\t' '$$$$2 == "physical" || $$$$2 == "antenna" {print $$$$1}' $(CELLS)/classes.tsv)" \
 	    > $$($(1)_LAYOUT_EQ)/job.yaml
@@ -139,7 +140,7 @@ $$($(1)_LAYOUT_EQ)/pass: $$($(1)_LAYOUT_EQ)/inputs.sha $(CELLS)/classes.tsv
 
 # Off-list cells in the synthesized netlist
 $$($(1)_SYNTH)/check_cells.log: $$($(1)_SYNTH)/synth.v $(CELLS)/approved.txt scripts/check_cells.py
-	$(PYTHON) scripts/check_cells.py $$($(1)_SYNTH)/synth.v --top $(1) --approved $(CELLS)/approved.txt \
+	$(PYTHON) scripts/check_cells.py $$($(1)_SYNTH)/synth.v --top $(or $(7),$(1)) --approved $(CELLS)/approved.txt \
 	    --clock-cells $(CELLS)/clock_cells.txt --classes $(CELLS)/classes.tsv \
 	    --lib $(STDCELL_SLOW_LIB) $(addprefix --lib ,$(SRAM_SLOW_LIBS)) $(5) > $$@.new; \
 	    status=$$$$?; grep -E '^check_cells: (count|clock|PASS|FAIL|ERROR|off)' $$@.new; \
@@ -149,12 +150,17 @@ endef
 $(eval $(call synthesis_level,evb_slice,rtl/evb_slice.f,,core_clk,,core_rst_n))
 $(eval $(call synthesis_level,imola_evb,rtl/imola_evb.f rtl/evb_slice.f,evb_slice,core_clk link_clk,--block evb_slice,core_rst_n axi_rst_n link_rst_n))
 
+# The top of release 1.1: the patched copy of the sources, with the release settings
+ECO_SRC := build/eco/src
+$(eval $(call synthesis_level,imola_evb_eco,$(ECO_SRC)/rtl/imola_evb.f $(ECO_SRC)/rtl/evb_slice.f,evb_slice,core_clk link_clk,--block evb_slice,core_rst_n axi_rst_n link_rst_n,imola_evb))
+
 synth-slice: $(evb_slice_SYNTH)/synth.v
 synth-top: $(imola_evb_SYNTH)/synth.v
 eqcheck-slice: $(evb_slice_SYNTH)/eqcheck/pass
 eqcheck-top: $(imola_evb_SYNTH)/eqcheck/pass
 eqcheck-slice-layout: $(evb_slice_LAYOUT_EQ)/pass
 eqcheck-top-layout: $(imola_evb_LAYOUT_EQ)/pass
+eqcheck-eco-layout: $(imola_evb_eco_LAYOUT_EQ)/pass
 check-cells-slice: $(evb_slice_SYNTH)/check_cells.log
 check-cells-top: $(imola_evb_SYNTH)/check_cells.log
 
@@ -168,8 +174,9 @@ check-cells-offlist: $(CELLS)/approved.txt
 	    else echo "check_cells: offlist.v gave exit $$status, expected 1"; exit 1; fi
 
 # Tool-neutral names for the equivalence targets
-.PHONY: equiv-slice equiv-top equiv-slice-layout equiv-top-layout
+.PHONY: equiv-slice equiv-top equiv-slice-layout equiv-top-layout equiv-eco-layout eqcheck-eco-layout
 equiv-slice: eqcheck-slice
 equiv-top: eqcheck-top
 equiv-slice-layout: eqcheck-slice-layout
 equiv-top-layout: eqcheck-top-layout
+equiv-eco-layout: eqcheck-eco-layout
