@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include tools/sim.mk
 include tools/mutants.mk
 -include model/model.mk
