@@ -7,7 +7,7 @@ import re
 import sys
 from collections import defaultdict
 
-WIDTH = 2048
+WIDTH = 10240
 MASK = (1 << WIDTH) - 1
 
 CLOCK_GATE = "sg13g2_slgcp_1"
@@ -269,9 +269,20 @@ class Signatures:
         self.functions = {}
         self.evaluate()
 
+    # A free signal is 1 with probability 1/2 in the first part of the patterns, and 1/16, 15/16, 1/4
+    # and 3/4 in the others, so that functions that differ only where many inputs agree still differ
     def free(self, name):
         generator = random.Random(f"{self.seed}:{name}")
-        return generator.getrandbits(WIDTH)
+        part = WIDTH // 5
+        words = [generator.getrandbits(part) for _ in range(4)]
+        rare = words[0] & words[1] & words[2] & words[3]
+        common = words[0] | words[1] | words[2] | words[3]
+        low = words[0] & words[1]
+        high = words[2] | words[3]
+        value = words[0]
+        for index, pattern in enumerate((rare, common, low, high), start=1):
+            value |= pattern << (index * part)
+        return value & MASK
 
     def compile(self, master, pin):
         key = (master, pin)
