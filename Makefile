@@ -44,10 +44,18 @@ ci-flow: place-slice check-floorplan-slice check-floorplan-refusal
 
 ci-checks: check-cells-offlist check-cells-slice check-cells-top equiv-slice equiv-top
 
-# What continuous integration runs on every landing
-ci: bench ci-flow ci-checks place-top check-floorplan-top early
+# What continuous integration runs on every landing, step by step, counted as they end
+CI_STEPS := bench ci-flow ci-checks place-top check-floorplan-top early
+
+ci:
 	@echo "ci: sign-off bench, slice flow, equivalence, cell, floorplan and early checks"
-	@echo "14 passed, 0 failed"
+	@passed=0; for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if ! $(MAKE) --no-print-directory $$step; then \
+	    echo "ci: $$step FAILED"; \
+	    echo "ci: $$passed passed, 1 failed, $$(( $(words $(CI_STEPS)) - passed - 1 )) not run"; exit 1; fi; \
+	  passed=$$(( passed + 1 )); \
+	done; echo "ci: $$passed passed, 0 failed"
 
 test: ci
 
