@@ -116,8 +116,9 @@ sim-fourstate:
 	  fi; \
 	done; exit $$failed
 
-# Control outputs in four states, on a short bench of their own
+# Control outputs in four states, on a short bench of their own, on the RTL in FOURSTATE_RTL
 FOURSTATE_DIR ?= build/checks/fourstate
+FOURSTATE_RTL ?= rtl
 FOURSTATE_SEED ?= 1
 FOURSTATE_BENCH := tests/fourstate_tb.sv
 FOURSTATE_MODELS := +define+FUNCTIONAL $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -142,7 +143,10 @@ endef
 .PHONY: sim-control-outputs sim-control-outputs-refusal
 
 sim-control-outputs:
-	$(call fourstate_run,$(FOURSTATE_DIR),rtl/evb_slice.f rtl/imola_evb.f)
+	@mkdir -p $(FOURSTATE_DIR)
+	@for list in evb_slice imola_evb; do \
+	  sed 's@^rtl/@$(FOURSTATE_RTL)/@' $(FOURSTATE_RTL)/$$list.f > $(FOURSTATE_DIR)/$$list.f || exit 1; done
+	$(call fourstate_run,$(FOURSTATE_DIR),$(FOURSTATE_DIR)/evb_slice.f $(FOURSTATE_DIR)/imola_evb.f)
 	@if [ "$$(cat $(FOURSTATE_DIR)/status)" = 0 ] && [ "$$(cat $(FOURSTATE_DIR)/last)" = "FOURSTATE PASS" ]; then \
 	  echo "fourstate: PASS, no control output unknown after the resets"; \
 	else echo "fourstate: FAIL ($(FOURSTATE_DIR)/sim.log)"; exit 1; fi
@@ -152,13 +156,14 @@ FOURSTATE_REFUSAL_DIR ?= build/checks/fourstate_refusal
 
 sim-control-outputs-refusal:
 	@rm -rf $(FOURSTATE_REFUSAL_DIR) && mkdir -p $(FOURSTATE_REFUSAL_DIR)
-	@cp -r rtl $(FOURSTATE_REFUSAL_DIR)/rtl
+	@cp -r $(FOURSTATE_RTL) $(FOURSTATE_REFUSAL_DIR)/rtl
 	@sed -i '/if (!link_rst_n) begin/{n;/^ *link_valid *<= *1.b0;/d}' $(FOURSTATE_REFUSAL_DIR)/rtl/evb_link_crossing.v
 	@for list in evb_slice imola_evb; do \
-	  sed 's@^rtl/@$(FOURSTATE_REFUSAL_DIR)/rtl/@' rtl/$$list.f > $(FOURSTATE_REFUSAL_DIR)/$$list.f; done
-	@if diff -q rtl/evb_link_crossing.v $(FOURSTATE_REFUSAL_DIR)/rtl/evb_link_crossing.v > /dev/null; then \
+	  sed -e 's@^rtl/@$(FOURSTATE_REFUSAL_DIR)/rtl/@' -e 's@^$(FOURSTATE_RTL)/@$(FOURSTATE_REFUSAL_DIR)/rtl/@' \
+	    $(FOURSTATE_RTL)/$$list.f > $(FOURSTATE_REFUSAL_DIR)/$$list.f; done
+	@if diff -q $(FOURSTATE_RTL)/evb_link_crossing.v $(FOURSTATE_REFUSAL_DIR)/rtl/evb_link_crossing.v > /dev/null; then \
 	  echo "fourstate: FAIL, the reset of link_valid was not found to remove"; exit 1; fi
-	@diff rtl/evb_link_crossing.v $(FOURSTATE_REFUSAL_DIR)/rtl/evb_link_crossing.v | sed -n 's/^< */fourstate: removed /p'
+	@diff $(FOURSTATE_RTL)/evb_link_crossing.v $(FOURSTATE_REFUSAL_DIR)/rtl/evb_link_crossing.v | sed -n 's/^< */fourstate: removed /p'
 	$(call fourstate_run,$(FOURSTATE_REFUSAL_DIR),$(FOURSTATE_REFUSAL_DIR)/evb_slice.f $(FOURSTATE_REFUSAL_DIR)/imola_evb.f)
 	@if [ "$$(cat $(FOURSTATE_REFUSAL_DIR)/status)" != 0 ] && [ "$$(cat $(FOURSTATE_REFUSAL_DIR)/last)" = "FOURSTATE FAIL" ] \
 	    && grep -q 'fourstate: .* link_valid x' $(FOURSTATE_REFUSAL_DIR)/sim.log; then \
