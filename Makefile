@@ -61,8 +61,9 @@ test: ci
 
 # The project's own checks on the routed design: cells off the list, utilization, scan shift,
 # control outputs in four states, reset edges, flat timing, the Liberty model, the channels between
-# slices, the allocation age proof and the LEF abstract
+# slices, the allocation age proof and the LEF abstract, on the top in TOP_DIR, TOP_SIGNOFF and TOP_RTL
 own-checks:
+	@echo "own-checks: top $(TOP_DIR), its sign-off $(TOP_SIGNOFF), its RTL $(TOP_RTL), results in $(CHECKS)"
 	@failed=0; \
 	for target in check-cells-final-slice check-cells-final-top check-floorplan-final-slice \
 	    check-floorplan-final-top scan-shift-slice scan-shift-top fourstate reset-edges flat-timing check-liberty \
@@ -92,8 +93,8 @@ CELL_CHECK = $(PYTHON) scripts/check_cells.py --approved $(CELLS)/approved.txt -
 check-cells-final-slice: build/evb_slice/final/final.def $(CELLS)/approved.txt
 	$(CELL_CHECK) build/evb_slice/final/final.def
 
-check-cells-final-top: build/imola_evb/final/final.def build/evb_slice/views/evb_slice.lef $(CELLS)/approved.txt
-	$(CELL_CHECK) --lef build/evb_slice/views/evb_slice.lef --block evb_slice build/imola_evb/final/final.def
+check-cells-final-top: $(TOP_DIR)/final/final.def build/evb_slice/views/evb_slice.lef $(CELLS)/approved.txt
+	$(CELL_CHECK) --lef build/evb_slice/views/evb_slice.lef --block evb_slice $(TOP_DIR)/final/final.def
 
 check-floorplan-final-slice: build/evb_slice/reports/check_floorplan_final.txt
-check-floorplan-final-top: build/imola_evb/reports/check_floorplan_final.txt
+check-floorplan-final-top: $(TOP_DIR)/reports/check_floorplan_final.txt

@@ -1,8 +1,17 @@
 # Hand-off views of the block
 
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
+# Top in TOP_DIR with its sign-off in TOP_SIGNOFF, the release's unless named, and another top's views
+# beside the release's
+TOP_DIR ?= build/imola_evb
+TOP_SIGNOFF ?= build/signoff/imola_evb
+HANDOFF_NAME := $(if $(filter build/imola_evb,$(TOP_DIR)),,_$(notdir $(TOP_DIR)))
+HANDOFF := build/handoff$(HANDOFF_NAME)
+HANDOFF_WORK := build/handoff_work$(HANDOFF_NAME)
 HANDOFF_SIGNOFF := build/signoff
+HANDOFF_BUILD_evb_slice := build/evb_slice
+HANDOFF_BUILD_imola_evb := $(TOP_DIR)
+HANDOFF_RUN_evb_slice := $(HANDOFF_SIGNOFF)/evb_slice
+HANDOFF_RUN_imola_evb := $(TOP_SIGNOFF)
 HANDOFF_OUTLINE := 4214.40x1394.82
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_LEVELS := evb_slice imola_evb
@@ -20,29 +29,29 @@ handoff: $(HANDOFF)/MANIFEST
 	@echo "handoff: $(words $(HANDOFF_FILES)) views and the manifest in $(HANDOFF)"
 
 # Layout, the file that sign-off's DRC and LVS read
-$(HANDOFF)/imola_evb.gds: build/imola_evb/final/final.gds
+$(HANDOFF)/imola_evb.gds: $(TOP_DIR)/final/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Abstract, held to the routed top before it is taken
-$(HANDOFF)/imola_evb.lef: build/imola_evb/views/imola_evb.lef build/imola_evb/final/final.def \
+$(HANDOFF)/imola_evb.lef: $(TOP_DIR)/views/imola_evb.lef $(TOP_DIR)/final/final.def \
     build/evb_slice/views/evb_slice.lef scripts/check_lef.py scripts/pin_order.py
 	@mkdir -p $(@D)
 	cp $< $@
-	$(PYTHON) scripts/check_lef.py --lef $@ --def build/imola_evb/final/final.def \
+	$(PYTHON) scripts/check_lef.py --lef $@ --def $(TOP_DIR)/final/final.def \
 	    --block-lef build/evb_slice/views/evb_slice.lef --outline $(HANDOFF_OUTLINE)
 
 # Timing models
-$(HANDOFF)/imola_evb_%.lib: build/imola_evb/views/imola_evb_%.lib
+$(HANDOFF)/imola_evb_%.lib: $(TOP_DIR)/views/imola_evb_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Netlist of the top with the slice's module, which must link with the kit's cells and SRAMs alone
-$(HANDOFF)/imola_evb.v: build/imola_evb/final/final.v build/evb_slice/final/final.v scripts/check_netlist.tcl
+$(HANDOFF)/imola_evb.v: $(TOP_DIR)/final/final.v build/evb_slice/final/final.v scripts/check_netlist.tcl
 	@mkdir -p $(@D)
 	{ echo "// imola_evb netlist with its evb_slice module, joined by flow/handoff.mk from the routed netlists"; \
-	  echo "// build/imola_evb/final/final.v and build/evb_slice/final/final.v, scan chains stitched"; \
-	  cat build/imola_evb/final/final.v build/evb_slice/final/final.v; } > $@.new
+	  echo "// $(TOP_DIR)/final/final.v and build/evb_slice/final/final.v, scan chains stitched"; \
+	  cat $(TOP_DIR)/final/final.v build/evb_slice/final/final.v; } > $@.new
 	@mkdir -p $(HANDOFF_WORK)
 	NETLIST=$@.new DESIGN=imola_evb LIBERTY="$(HANDOFF_LIBERTY)" \
 	    $(STA) -no_init -no_splash -exit scripts/check_netlist.tcl > $(HANDOFF_WORK)/check_netlist.log 2>&1 \
@@ -61,19 +70,20 @@ $(HANDOFF)/imola_evb.%.sdc: constraints/imola_evb.%.sdc scripts/mean_arrival.tcl
 	@mv $@.new $@
 
 # Pin order from the routed top
-$(HANDOFF)/imola_evb.pins: build/imola_evb/final/final.def scripts/pin_order.py
+$(HANDOFF)/imola_evb.pins: $(TOP_DIR)/final/final.def scripts/pin_order.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py --def $< --out $@
 
 # Parasitics of each level and corner: sign-off's extraction where its run read the same DEF, else the
 # flow's own of that corner, and the choice goes into the manifest
 define handoff_spef
-$(HANDOFF)/spef/$(1)_$(2).spef: build/$(1)/final/final.def build/$(1)/views/$(1)_$(2).lib scripts/signoff_spef.py \
-    flow-force
+$(HANDOFF)/spef/$(1)_$(2).spef: $(HANDOFF_BUILD_$(1))/final/final.def $(HANDOFF_BUILD_$(1))/views/$(1)_$(2).lib \
+    scripts/signoff_spef.py flow-force
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
-	@origin=$$$$($(PYTHON) scripts/signoff_spef.py --level $(1) --corner $(2) --signoff $(HANDOFF_SIGNOFF)); \
+	@origin=$$$$($(PYTHON) scripts/signoff_spef.py --level $(1) --corner $(2) --run $(HANDOFF_RUN_$(1)) \
+	    --layout $(HANDOFF_BUILD_$(1))/final/final.def); \
 	  kind="sign-off's extraction"; \
-	  if [ -z "$$$$origin" ]; then origin=build/$(1)/views/$(1)_$(2).spef; \
+	  if [ -z "$$$$origin" ]; then origin=$(HANDOFF_BUILD_$(1))/views/$(1)_$(2).spef; \
 	    kind="the flow's extraction with the kit's nominal rules"; fi; \
 	  test -s $$$$origin || { echo "handoff: $$$$origin is missing"; exit 1; }; \
 	  cmp -s $$$$origin $$@ || cp $$$$origin $$@; \
@@ -93,7 +103,8 @@ $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) flow-force
 	  for file in $(filter spef/%,$(HANDOFF_FILES)); do \
 	    echo "# $$file from $$(cat $(HANDOFF_WORK)/$$(basename $$file .spef).source)"; done; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    timed=$$(sed -n 's/^flow: parasitics from //p' build/imola_evb/logs/views_$$corner.log); \
+	    test -f $(TOP_DIR)/logs/views_$$corner.log || { echo "handoff: $(TOP_DIR)/logs/views_$$corner.log is missing" >&2; exit 1; }; \
+	    timed=$$(sed -n 's/^flow: parasitics from //p' $(TOP_DIR)/logs/views_$$corner.log); \
 	    echo "# imola_evb_$$corner.lib timed with $${timed:-the flow's extraction with the kit's nominal rules}"; done; \
 	  cd $(HANDOFF) && sha256sum $(HANDOFF_FILES); } > $@.new
 	@mv $@.new $@
@@ -101,12 +112,12 @@ $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) flow-force
 
 # Abstract against the routed top
 check-lef: $(HANDOFF)/imola_evb.lef
-	$(PYTHON) scripts/check_lef.py --lef $(HANDOFF)/imola_evb.lef --def build/imola_evb/final/final.def \
+	$(PYTHON) scripts/check_lef.py --lef $(HANDOFF)/imola_evb.lef --def $(TOP_DIR)/final/final.def \
 	    --block-lef build/evb_slice/views/evb_slice.lef --outline $(HANDOFF_OUTLINE)
 
 # The check must refuse a pin moved to the east edge, a pin moved to another layer, a dropped pin and
 # a supply strap moved off the metal
-LEF_REFUSAL := build/checks/lef_refusal
+LEF_REFUSAL := $(CHECKS)/lef_refusal
 LEF_MOVE_EAST = my ($$width) = /SIZE\s+(\S+)/; \
     s{(PIN trig_valid\n.*?RECT\s+)\S+(\s+\S+\s+)\S+}{$$1 . ($$width - 1) . $$2 . $$width}se
 LEF_MOVE_LAYER = s{(PIN hit3_valid\n.*?PORT\s+LAYER\s+)Metal\d}{$${1}Metal3}s
@@ -123,7 +134,7 @@ check-lef-refusal: $(HANDOFF)/imola_evb.lef
 	for fault in east:trig_valid layer:hit3_valid dropped:link_last strap:VDD; do \
 	  copy=$${fault%%:*}; pin=$${fault#*:}; \
 	  if cmp -s $< $(LEF_REFUSAL)/$$copy.lef; then echo "check_lef: the $$copy copy was not changed"; failed=1; continue; fi; \
-	  $(PYTHON) scripts/check_lef.py --lef $(LEF_REFUSAL)/$$copy.lef --def build/imola_evb/final/final.def \
+	  $(PYTHON) scripts/check_lef.py --lef $(LEF_REFUSAL)/$$copy.lef --def $(TOP_DIR)/final/final.def \
 	      --block-lef build/evb_slice/views/evb_slice.lef --outline $(HANDOFF_OUTLINE) > $(LEF_REFUSAL)/$$copy.log; \
 	  status=$$?; grep -E '^FAIL|: FAIL' $(LEF_REFUSAL)/$$copy.log; \
 	  if [ $$status -eq 1 ] && grep -q "^FAIL .*\b$$pin\b" $(LEF_REFUSAL)/$$copy.log; then \
@@ -132,11 +143,11 @@ check-lef-refusal: $(HANDOFF)/imola_evb.lef
 	done; exit $$failed
 
 # The link check must refuse the top's netlist without the slice's module
-check-netlist-refusal: build/imola_evb/final/final.v scripts/check_netlist.tcl
-	@mkdir -p build/checks
-	@NETLIST=build/imola_evb/final/final.v DESIGN=imola_evb LIBERTY="$(HANDOFF_LIBERTY)" \
-	    $(STA) -no_init -no_splash -exit scripts/check_netlist.tcl > build/checks/netlist_refusal.log 2>&1; \
-	  status=$$?; grep '^check_netlist:' build/checks/netlist_refusal.log; \
-	  if [ $$status -eq 1 ] && grep -q '^check_netlist: FAIL.*u_slice0 (evb_slice)' build/checks/netlist_refusal.log; \
+check-netlist-refusal: $(TOP_DIR)/final/final.v scripts/check_netlist.tcl
+	@mkdir -p $(CHECKS)
+	@NETLIST=$(TOP_DIR)/final/final.v DESIGN=imola_evb LIBERTY="$(HANDOFF_LIBERTY)" \
+	    $(STA) -no_init -no_splash -exit scripts/check_netlist.tcl > $(CHECKS)/netlist_refusal.log 2>&1; \
+	  status=$$?; grep '^check_netlist:' $(CHECKS)/netlist_refusal.log; \
+	  if [ $$status -eq 1 ] && grep -q '^check_netlist: FAIL.*u_slice0 (evb_slice)' $(CHECKS)/netlist_refusal.log; \
 	  then echo "check_netlist: the top without the slice's module was refused as expected"; \
 	  else echo "check_netlist: exit $$status, expected 1 with the slices named"; exit 1; fi

@@ -1,6 +1,15 @@
 # Project checks beyond sign-off
 
-CHECKS := build/checks
+# Top under check, the release's unless named
+TOP_DIR ?= build/imola_evb
+TOP_SIGNOFF ?= build/signoff/imola_evb
+TOP_RTL ?= rtl
+TOP_STITCH_LOG ?= $(TOP_DIR)/logs/global.log
+
+# Another top's results go under its folder's name, because the Liberty check reuses a flat run that is
+# not older than its inputs and would otherwise take the release's
+TOP_NAME := $(if $(filter build/imola_evb,$(TOP_DIR)),,$(notdir $(TOP_DIR)))
+CHECKS := build/checks$(if $(TOP_NAME),/$(TOP_NAME))
 CHECK_STAGE ?= final
 CHECK_THREADS ?= 4
 PYTHON ?= python3
@@ -11,12 +20,12 @@ LIBERTY_CORNERS := slow typ fast
 # Netlists and DEF of the stage under check
 ifeq ($(CHECK_STAGE),placed)
 CHECK_SLICE_NETLIST ?= build/evb_slice/placed.v
-CHECK_TOP_NETLIST ?= build/imola_evb/placed.v
-CHECK_TOP_DEF ?= build/imola_evb/placed.def
+CHECK_TOP_NETLIST ?= $(TOP_DIR)/placed.v
+CHECK_TOP_DEF ?= $(TOP_DIR)/placed.def
 else
 CHECK_SLICE_NETLIST ?= build/evb_slice/final/final.v
-CHECK_TOP_NETLIST ?= build/imola_evb/final/final.v
-CHECK_TOP_DEF ?= build/imola_evb/final/final.def
+CHECK_TOP_NETLIST ?= $(TOP_DIR)/final/final.v
+CHECK_TOP_DEF ?= $(TOP_DIR)/final/final.def
 endif
 
 .PHONY: checks checks-refusal scan-shift-slice scan-shift-top scan-shift-refusal fourstate fourstate-refusal \
@@ -34,7 +43,7 @@ scan-shift-slice:
 
 scan-shift-top:
 	$(PYTHON) scripts/scan_shift.py --top imola_evb --netlist $(CHECK_TOP_NETLIST) \
-	    --block evb_slice=$(CHECK_SLICE_NETLIST) --stitch-log build/imola_evb/logs/global.log \
+	    --block evb_slice=$(CHECK_SLICE_NETLIST) --stitch-log $(TOP_STITCH_LOG) \
 	    --out $(CHECKS)/$(CHECK_STAGE)/scan_top --jobs $(CHECK_THREADS)
 
 # The shift must fail on a slice netlist whose 1000th scan flop takes its scan data from its own D input
@@ -60,19 +69,26 @@ scan-shift-refusal:
 	  else echo "scan_shift: FAIL, exit $$status, expected 1 with the chain refused by the trace and the shift"; \
 	    exit 1; fi
 
-# Control outputs in four states
+# Control outputs in four states, and reset edges, on the top's RTL
+fourstate: FOURSTATE_RTL = $(TOP_RTL)
+fourstate: FOURSTATE_DIR = $(CHECKS)/fourstate
 fourstate: sim-control-outputs
+fourstate-refusal: FOURSTATE_RTL = $(TOP_RTL)
+fourstate-refusal: FOURSTATE_REFUSAL_DIR = $(CHECKS)/fourstate_refusal
 fourstate-refusal: sim-control-outputs-refusal
+reset-edges: RESET_EDGES_RTL = $(TOP_RTL)
+reset-edges: RESET_EDGES_DIR = $(CHECKS)/reset_edges
 
 # Flat timing of the four slices and the top, one mode and corner a session
 FLAT_DIR = $(CHECKS)/flat_timing/$(CHECK_STAGE)
+FLAT_TOP = FLAT_TOP_DIR=$(TOP_DIR) FLAT_TOP_SIGNOFF=$(TOP_SIGNOFF)
 
 flat-timing: flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
 
 $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	@mkdir -p $(FLAT_DIR)/$(subst -,/,$*)
 	@start=$$(date +%s); \
-	  FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_STAGE=$(CHECK_STAGE) \
+	  FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_STAGE=$(CHECK_STAGE) $(FLAT_TOP) \
 	    FLAT_OUT=$(FLAT_DIR)/$(subst -,/,$*) \
 	    $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
 	    > $(FLAT_DIR)/$(subst -,/,$*)/flat_timing.log 2>&1; \
@@ -94,7 +110,7 @@ flat-timing-refusal:
 	    > $(FLAT_REFUSAL)/imola_evb.func.sdc
 	@if ! grep -q '^create_clock -name core_clk -period 4.000 ' $(FLAT_REFUSAL)/imola_evb.func.sdc; then \
 	  echo "flat_timing: FAIL, the core clock period was not found to cut"; exit 1; fi
-	@FLAT_CORNER=slow FLAT_STAGE=$(CHECK_STAGE) FLAT_SDC=$(FLAT_REFUSAL)/imola_evb.func.sdc \
+	@FLAT_CORNER=slow FLAT_STAGE=$(CHECK_STAGE) $(FLAT_TOP) FLAT_SDC=$(FLAT_REFUSAL)/imola_evb.func.sdc \
 	    FLAT_OUT=$(FLAT_REFUSAL)/period \
 	    $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
 	    > $(FLAT_REFUSAL)/period/flat_timing.log 2>&1; \
@@ -108,7 +124,7 @@ flat-timing-refusal:
 	    !skip { print } $$1 == "*END" { skip = 0 } END { exit !cut }' $(FLAT_SLICE_SPEF) \
 	    > $(FLAT_REFUSAL)/annotation/cut.spef \
 	    || { echo "flat_timing: FAIL, the slice's frag_credit net was not found to cut"; exit 1; }
-	@FLAT_CORNER=slow FLAT_STAGE=$(CHECK_STAGE) FLAT_SLICE_SPEF=$(FLAT_REFUSAL)/annotation/cut.spef \
+	@FLAT_CORNER=slow FLAT_STAGE=$(CHECK_STAGE) $(FLAT_TOP) FLAT_SLICE_SPEF=$(FLAT_REFUSAL)/annotation/cut.spef \
 	    FLAT_OUT=$(FLAT_REFUSAL)/annotation \
 	    $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
 	    > $(FLAT_REFUSAL)/annotation/flat_timing.log 2>&1; \
@@ -121,13 +137,13 @@ flat-timing-refusal:
 # The top's Liberty model, alone in a wrapper under the functional constraints, against the flat
 # timing of the same corner, which runs first where its port slack is missing or older than its inputs
 LIBERTY_DIR := $(CHECKS)/liberty
-LIBERTY_MODEL = build/imola_evb/views/imola_evb_$(1).lib
+LIBERTY_MODEL = $(TOP_DIR)/views/imola_evb_$(1).lib
 FLAT_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) constraints/imola_evb.func.sdc scripts/flat_timing.tcl \
-    $(wildcard build/signoff/imola_evb/parasitics/*.spef build/signoff/evb_slice/parasitics/*.spef)
+    $(wildcard $(TOP_SIGNOFF)/parasitics/*.spef build/signoff/evb_slice/parasitics/*.spef)
 
 check-liberty: $(addprefix check-liberty-,$(LIBERTY_CORNERS))
 
-$(addprefix check-liberty-,$(LIBERTY_CORNERS)): check-liberty-%: build/imola_evb/views/imola_evb_%.lib
+$(addprefix check-liberty-,$(LIBERTY_CORNERS)): check-liberty-%: $(TOP_DIR)/views/imola_evb_%.lib
 	@mkdir -p $(LIBERTY_DIR)/$*
 	@flat=$(FLAT_DIR)/func/$*/ports.tsv; \
 	  if [ ! -f $$flat ] || [ -n "$$(find $(FLAT_INPUTS) -newer $$flat)" ]; then \
@@ -170,6 +186,18 @@ check-liberty-refusal:
 	  else echo "check_liberty: FAIL, exit $$status, expected 1 with $$port named"; exit 1; fi; \
 	done
 
+# Floorplan of another routed top, which the layout flow's rule for the release's top does not reach
+ifneq ($(TOP_NAME),)
+$(TOP_DIR)/reports/check_floorplan_final.txt: $(TOP_DIR)/final/final.def scripts/check_floorplan.py \
+    flow/imola_evb/setup.tcl build/evb_slice/final/final.def
+	@mkdir -p $(@D)
+	@echo "check_floorplan: the routed top in $(TOP_DIR)"
+	@$(PYTHON) scripts/check_floorplan.py --block imola_evb --def $(TOP_DIR)/final/final.def --stage final \
+	    --block-def build/evb_slice/final/final.def > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+endif
+
 # Channels between the slices in the top's DEF
 check-channels:
 	$(PYTHON) scripts/check_channels.py --def $(CHECK_TOP_DEF)
@@ -193,16 +221,26 @@ check-channels-refusal:
 # Trigger age at allocation: no trigger that reaches a slice is older than the index words
 # written there since the last core reset or BX reset, proved by induction from a core reset
 # at the top's ports, and one trigger exactly as old is reached
-FORMAL := build/formal
+FORMAL := build/formal$(if $(TOP_NAME),/$(TOP_NAME))
 SBY ?= sby
+
+# The proof reads the lists under rtl/ from where it starts, so another top's RTL is copied there first
+ALLOC_SOURCE := $(if $(filter rtl,$(TOP_RTL)),.,$(FORMAL)/alloc_age_source)
 
 .PHONY: formal-alloc-age formal-alloc-age-refusal
 
 formal-alloc-age:
 	@mkdir -p $(FORMAL)
+ifneq ($(TOP_RTL),rtl)
+	@rm -rf $(ALLOC_SOURCE) && mkdir -p $(ALLOC_SOURCE)
+	@cp -r $(TOP_RTL) $(ALLOC_SOURCE)/rtl && cp -r formal $(ALLOC_SOURCE)/
+	@sed -i 's@^$(TOP_RTL)/@rtl/@' $(ALLOC_SOURCE)/rtl/evb_slice.f $(ALLOC_SOURCE)/rtl/imola_evb.f
+	@echo "alloc_age: RTL of $(TOP_RTL) in $(ALLOC_SOURCE)"
+endif
 	@for task in prove cover; do \
 	  echo "alloc_age: $$task"; \
-	  $(SBY) -f formal/alloc_age.sby -d $(FORMAL)/alloc_age_$$task $$task > $(FORMAL)/alloc_age_$$task.log 2>&1; \
+	  (cd $(ALLOC_SOURCE) && $(SBY) -f formal/alloc_age.sby -d $(CURDIR)/$(FORMAL)/alloc_age_$$task $$task) \
+	    > $(FORMAL)/alloc_age_$$task.log 2>&1; \
 	  status=$$?; grep -E 'summary: (successful|reached|engine_0)|DONE' $(FORMAL)/alloc_age_$$task.log; \
 	  if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' $(FORMAL)/alloc_age_$$task.log; then \
 	    echo "alloc_age: FAIL, $$task ended with exit $$status"; exit 1; fi; \
@@ -214,7 +252,8 @@ ALLOC_REFUSAL := $(FORMAL)/alloc_age_refusal
 
 formal-alloc-age-refusal:
 	@rm -rf $(ALLOC_REFUSAL) && mkdir -p $(ALLOC_REFUSAL)
-	@cp -r rtl formal $(ALLOC_REFUSAL)/
+	@cp -r $(TOP_RTL) $(ALLOC_REFUSAL)/rtl && cp -r formal $(ALLOC_REFUSAL)/
+	@sed -i 's@^$(TOP_RTL)/@rtl/@' $(ALLOC_REFUSAL)/rtl/evb_slice.f $(ALLOC_REFUSAL)/rtl/imola_evb.f
 	@sed -i -E 's/^(  assign write_before_restart = ).*;$$/\11'"'"'b0;/' $(ALLOC_REFUSAL)/rtl/evb_trigger_queue.v
 	@if ! grep -q "^  assign write_before_restart = 1'b0;" $(ALLOC_REFUSAL)/rtl/evb_trigger_queue.v; then \
 	  echo "alloc_age: FAIL, the first-half rule was not found to cut"; exit 1; fi

@@ -44,20 +44,22 @@ set libraries [list $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib \
 # Find each level's netlist and parasitics
 # Sign-off's extraction is taken where its layout is the one that the netlist was written from, and the
 # flow's own extraction where it is not older than the netlist.
-proc level_files {level} {
+set top_dir [setting FLAT_TOP_DIR build/imola_evb]
+set top_signoff [setting FLAT_TOP_SIGNOFF build/signoff/imola_evb]
+proc level_files {level build signoff} {
     global stage corner cell_corner
     if {$stage eq "placed"} {
-        return [list build/$level/placed.v ""]
+        return [list $build/placed.v ""]
     }
-    set netlist build/$level/final/final.v
-    set signoff_spef build/signoff/$level/parasitics/$cell_corner($corner).spef
-    set signoff_def build/signoff/$level/layout/final.def
-    set flow_spef build/$level/final/final.spef
+    set netlist $build/final/final.v
+    set signoff_spef $signoff/parasitics/$cell_corner($corner).spef
+    set signoff_def $signoff/layout/final.def
+    set flow_spef $build/final/final.spef
     if {![file exists $netlist]} {
         fail "$netlist is missing"
     }
-    if {[file exists $signoff_spef] && [file exists $signoff_def] && [file exists build/$level/final/final.def]
-        && ![catch {exec cmp -s $signoff_def build/$level/final/final.def}]} {
+    if {[file exists $signoff_spef] && [file exists $signoff_def] && [file exists $build/final/final.def]
+        && ![catch {exec cmp -s $signoff_def $build/final/final.def}]} {
         return [list $netlist $signoff_spef]
     }
     if {[file exists $flow_spef] && [file mtime $flow_spef] >= [file mtime $netlist]} {
@@ -65,8 +67,8 @@ proc level_files {level} {
     }
     fail "no $corner parasitics of $level match $netlist"
 }
-lassign [level_files evb_slice] slice_netlist slice_spef
-lassign [level_files imola_evb] top_netlist top_spef
+lassign [level_files evb_slice build/evb_slice build/signoff/evb_slice] slice_netlist slice_spef
+lassign [level_files imola_evb $top_dir $top_signoff] top_netlist top_spef
 if {$slice_spef_override ne ""} {
     set slice_spef $slice_spef_override
 }

@@ -15,12 +15,15 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--corner", required=True, choices=sorted(CORNERS))
     parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--run", help="the level's sign-off folder, SIGNOFF/LEVEL unless given")
+    parser.add_argument("--layout", help="the routed DEF, build/LEVEL/final/final.def unless given")
     args = parser.parse_args()
 
     # Print the SPEF only where the run's report gives the final DEF's own SHA-256
-    layout = "build/%s/final/final.def" % args.level
-    report = os.path.join(args.signoff, args.level, "report.json")
-    spef = os.path.join(args.signoff, args.level, "parasitics", CORNERS[args.corner] + ".spef")
+    layout = args.layout or "build/%s/final/final.def" % args.level
+    run = args.run or os.path.join(args.signoff, args.level)
+    report = os.path.join(run, "report.json")
+    spef = os.path.join(run, "parasitics", CORNERS[args.corner] + ".spef")
     if not (os.path.isfile(report) and os.path.isfile(spef) and os.path.isfile(layout)):
         return 0
     with open(report) as handle:
