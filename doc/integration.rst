@@ -333,6 +333,7 @@ What you must check flat
      - chains are stitched in the layout, one clock domain each
 
 The project's own flat run (``make flat-timing``) reads the hand-off netlists and SPEF this way, and in the release run r14 it meets setup and hold in both modes at the slow, typical and fast corners.
+It fails on any endpoint that no check reaches, except ``axi_clk_out``, where the forwarded clock is generated and which launches no data of its own.
 Its thinnest margin is hold at the fast corner, 62 ps into a hit SRAM's data input inside a slice, which is the slice's own margin, and 88 ps from the ``trig_bx_reset`` port into its port register, so keep the port budgets' 0.0 ns minimum input delay at chip level.
 
 Known limits of this release

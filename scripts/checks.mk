@@ -99,8 +99,9 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	    [ "$${last#flat_timing: FAIL}" != "$$last" ] || tail -n 5 $(FLAT_DIR)/$(subst -,/,$*)/flat_timing.log; \
 	    exit 1; fi
 
-# Flat timing must fail with the core clock period cut to 4 ns in a copy of the constraints, and with
-# the slice's parasitics of its frag_credit port left out of a copy of its SPEF
+# Flat timing must fail with the core clock period cut to 4 ns in a copy of the constraints, with
+# the slice's parasitics of its frag_credit port left out of a copy of its SPEF, and with the output
+# delays of scan_out[11] left out of a copy of the constraints
 FLAT_REFUSAL := $(CHECKS)/flat_timing_refusal
 FLAT_SLICE_SPEF := build/signoff/evb_slice/parasitics/slow_1p08V_125C.spef
 
@@ -133,6 +134,19 @@ flat-timing-refusal:
 	      $(FLAT_REFUSAL)/annotation/flat_timing.log; then \
 	    echo "flat_timing: PASS, the slice's missing frag_credit parasitics were refused"; \
 	  else echo "flat_timing: FAIL, exit $$status, expected 1 with partly annotated drivers"; exit 1; fi
+	@mkdir -p $(FLAT_REFUSAL)/unconstrained
+	@awk '/^set_output_delay .*\[get_ports \{scan_out\[11\]\}\]$$/ { cut++; next } { print } END { exit cut != 2 }' \
+	    constraints/imola_evb.func.sdc > $(FLAT_REFUSAL)/unconstrained/imola_evb.func.sdc \
+	    || { echo "flat_timing: FAIL, the two output delays of scan_out[11] were not found to cut"; exit 1; }
+	@FLAT_CORNER=slow FLAT_STAGE=$(CHECK_STAGE) $(FLAT_TOP) FLAT_SDC=$(FLAT_REFUSAL)/unconstrained/imola_evb.func.sdc \
+	    FLAT_OUT=$(FLAT_REFUSAL)/unconstrained \
+	    $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
+	    > $(FLAT_REFUSAL)/unconstrained/flat_timing.log 2>&1; \
+	  status=$$?; grep -E '^flat_timing: (FAIL|PASS|[0-9]+ unconstrained)' $(FLAT_REFUSAL)/unconstrained/flat_timing.log; \
+	  if [ $$status -eq 1 ] && grep -qF 'flat_timing: FAIL unconstrained endpoint scan_out[11], not named' \
+	      $(FLAT_REFUSAL)/unconstrained/flat_timing.log; then \
+	    echo "flat_timing: PASS, scan_out[11] without output delays was refused"; \
+	  else echo "flat_timing: FAIL, exit $$status, expected 1 with scan_out[11] unconstrained"; exit 1; fi
 
 # The top's Liberty model, alone in a wrapper under the functional constraints, against the flat
 # timing of the same corner, which runs first where its port slack is missing or older than its inputs

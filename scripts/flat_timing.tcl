@@ -294,14 +294,37 @@ if {$stage eq "final"} {
         $mode $corner $low $high [expr {$high - $low}] $least]
 }
 
-# Count the endpoints left without a check
+# Endpoints without a check, each named with its reason
+set unchecked_reasons {
+    axi_clk_out "the forwarded AXI clock is generated on this port and carries no data, and its timing enters every AXI path as the latency of the clock that the AXI port delays count from"
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 check_setup -verbose -unconstrained_endpoints > $out/check_setup.rpt
 set channel [open $out/check_setup.rpt]
-set unchecked [lsearch -all -inline -regexp [split [read $channel] \n] {unconstrained endpoint}]
+set lines [split [string trim [read $channel]] \n]
 close $channel
-if {[llength $unchecked]} {
-    puts "flat_timing: [regsub {^Warning: There (is|are) } [string trim [lindex $unchecked 0]] {}]"
+set expected 0
+set unchecked {}
+foreach line $lines {
+    if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+        incr expected $count
+    } elseif {$expected && [regexp {^\s+(\S+)$} $line -> name]} {
+        lappend unchecked $name
+    } elseif {[string trim $line] ne ""} {
+        fail "$out/check_setup.rpt has a line that does not read: $line"
+    }
+}
+if {[llength $unchecked] != $expected} {
+    fail "$out/check_setup.rpt counts $expected unconstrained endpoints and lists [llength $unchecked]"
+}
+puts "flat_timing: [llength $unchecked] unconstrained [expr {[llength $unchecked] == 1 ? "endpoint" : "endpoints"}]"
+foreach name $unchecked {
+    if {[dict exists $unchecked_reasons $name]} {
+        puts "flat_timing:   $name unconstrained, named: [dict get $unchecked_reasons $name]"
+    } else {
+        puts "flat_timing: FAIL unconstrained endpoint $name, not named"
+        incr failed
+    }
 }
 puts "flat_timing: reports in $out"
 
