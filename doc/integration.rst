@@ -64,32 +64,112 @@ It leaves out the paths inside the slices, which only a flat analysis times.
 Path exceptions that name points inside the block can't be kept at its pins, so the model can be tighter than the layout.
 
 ``make check-liberty`` reads the model as you would: as a single instance in a wrapper netlist under the functional constraints, at each corner, and it holds every port's setup and hold slack to flat timing of the routed slices and top with both levels' sign-off parasitics.
-The tolerance is the flat skew of ``core_clk`` over all registers plus 30 ps for the interpolation of the model's tables.
-The skew bounds the difference because the model folds the clock tree into one insertion delay, while the flat run counts each port's budget from one register near the mean arrival and credits the clock path that launch and capture share.
+Both sides count the port budgets from the same arrival, that of the flat run's register nearest the mean clock arrival (late for setup, early for hold), so the difference between the two slacks is only what the model folds into its arcs.
+A positive difference, model slack above flat slack, means that the model is optimistic at that port.
+The model may be optimistic by 30 ps at most, for the interpolation of its tables.
+It may be pessimistic by the late-early spread of the clock at the AXI registers plus those 30 ps, because it can't credit the clock path that ``axi_clk_out`` shares with the AXI registers.
 The reset inputs are listed and not compared, because their bound ignores the clock latency that the model holds in its arcs.
+The check writes the figures of every port to ``build/checks/liberty/CORNER/ports.tsv`` and the extremes of the corner to ``summary.tsv`` beside it.
 
-.. list-table:: The Liberty model against flat timing (r14)
+The figures below are those of the release 1.0 layouts (run r14), read by this check, as model slack minus flat slack.
+Each corner compares 469 ports in 938 setup and hold checks.
+
+.. list-table:: The Liberty model against flat timing, release 1.0 (r14 layouts)
    :header-rows: 1
 
    * - Corner
-     - Ports compared
-     - Largest difference
-     - Tolerance
+     - Setup
+     - Hold
+     - Limits
+     - Checks outside them
    * - slow
-     - 469 (938 checks)
-     - +0.434 ns, ``scan_in[1]`` setup
-     - 0.440 ns
+     - -0.261 ns (``s_axi_wdata[14]``) to +0.018 ns (``scan_in[1]``)
+     - -0.254 ns (``s_axi_wdata[28]``) to +0.113 ns (``scan_in[6]``)
+     - -0.304 ns, +0.030 ns
+     - 268, all optimistic hold
    * - typical
-     - 469 (938 checks)
-     - -0.270 ns, ``scan_out[4]`` setup
-     - 0.311 ns
+     - -0.173 ns (``s_axi_wdata[14]``) to +0.005 ns (``link_ready``)
+     - -0.168 ns (``s_axi_wdata[28]``) to +0.081 ns (``scan_in[6]``)
+     - -0.211 ns, +0.030 ns
+     - 272, all optimistic hold
    * - fast
-     - 469 (938 checks)
-     - -0.175 ns, ``scan_out[4]`` setup
-     - 0.258 ns
+     - -0.123 ns (``s_axi_wdata[10]``) to +0.005 ns (``link_ready``)
+     - -0.120 ns (``s_axi_wdata[8]``) to +0.063 ns (``scan_in[6]``)
+     - -0.158 ns, +0.030 ns
+     - 272, all optimistic hold
 
-At the slow corner most of the difference is the reference of the budgets: the flat run takes a slice register 2.809 ns after the clock pin, and the model counts from its own clock pin plus the middle of its insertion, 2.393 ns.
-``make check-liberty-refusal`` shows the check refusing a model without the arcs of ``trig_bx_reset`` and one whose ``link_valid`` comes 1 ns later.
+The model errs on the pessimistic side at the AXI ports and is optimistic only in hold at the ports that enter the slices.
+Every other port is within 10 ps of flat timing at every corner.
+
+.. list-table:: Model slack minus flat slack by port, release 1.0 (r14 layouts)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - slow
+     - typical
+     - fast
+   * - ``hit*_data``, ``hit*_valid``
+     - hold
+     - +0.062 to +0.089 ns
+     - +0.057 to +0.064 ns
+     - +0.040 to +0.049 ns
+   * - ``scan_in[0]`` to ``scan_in[7]``
+     - hold
+     - +0.002 to +0.113 ns
+     - +0.041 to +0.081 ns
+     - +0.048 to +0.063 ns
+   * - ``hit*_data``, ``hit*_valid``, ``scan_in[0]`` to ``scan_in[7]``
+     - setup
+     - -0.105 to +0.018 ns
+     - -0.076 to -0.033 ns
+     - -0.059 to -0.036 ns
+   * - ``s_axi_*``
+     - setup and hold
+     - -0.261 to -0.177 ns
+     - -0.173 to -0.130 ns
+     - -0.123 to -0.105 ns
+   * - all other ports
+     - setup and hold
+     - -0.009 to +0.007 ns
+     - -0.007 to +0.006 ns
+     - -0.006 to +0.005 ns
+
+The check fails at every corner on those hold checks, and the model is not fit to close hold at the slices' inputs on its own.
+The cause is the slices' own timing views, which the top's model folds into its arcs.
+The flow wrote them from its own extraction with the kit's nominal rules, while flat timing reads sign-off's extraction, in which the slices' clock trees arrive later (by 0.078 to 0.087 ns at the slow corner), so the slices' registers capture later than the model assumes.
+In flat runs of the same layouts with the slices' own extraction in place of sign-off's, the model came within 11 ps of flat timing at every port but the AXI ports at the slow corner and within 8 ps at the fast one, where the check then passed.
+Until the slice's views are written from sign-off's parasitics and the top's model after them, keep at least 0.113 ns (slow), 0.081 ns (typical) and 0.063 ns (fast) of hold slack on the model at ``hit*_data``, ``hit*_valid`` and ``scan_in[0]`` to ``scan_in[7]``.
+Elsewhere the model is at most 18 ps optimistic in setup and 7 ps in hold, within the interpolation of its tables, so those checks need no margin.
+
+In run r14 the check still counted the model's budgets from its clock pin plus the middle of its insertion, and allowed the flat skew of ``core_clk`` plus 30 ps.
+That reference lies ahead of the flat run's, so each difference it gave held the distance between the two references besides the model's own error.
+
+.. list-table:: Largest difference with the budgets counted from the model's clock pin, release 1.0 (r14 layouts)
+   :header-rows: 1
+
+   * - Corner
+     - Difference
+     - Reference ahead, late and early
+     - Share of the reference
+     - Share of the model
+   * - slow
+     - +0.434 ns, ``scan_in[1]`` setup
+     - 0.416 ns, 0.152 ns
+     - +0.416 ns
+     - +0.018 ns
+   * - typical
+     - -0.270 ns, ``scan_out[4]`` setup
+     - 0.265 ns, 0.091 ns
+     - -0.265 ns
+     - -0.005 ns
+   * - fast
+     - -0.175 ns, ``scan_out[4]`` setup
+     - 0.170 ns, 0.050 ns
+     - -0.170 ns
+     - -0.004 ns
+
+``make check-liberty-refusal`` shows the check refusing a model without the arcs of ``trig_bx_reset``, one whose ``link_valid`` comes 1 ns later, and one whose ``link_valid`` comes 0.1 ns earlier, which the old tolerance passed.
 
 The netlist links on its own with the kit's standard cells and the two SRAMs, and ``make handoff`` checks that before it takes the file.
 Read the slice's SPEF once under each instance path (``read_spef -path u_slice0``, and so on).
@@ -340,7 +420,7 @@ Known limits of this release
 ----------------------------
 
 * Surviving mutants: at the top 2 of the configured draw's 30 mutants survive (sign-off's bar allows 4), and the draw with seed 2 catches 24 of 30, below the bar that a configured draw must meet. The specification's Verification section lists each survivor and why it is open.
-* The Liberty model gives each port's slack within the flat skew of ``core_clk`` plus 30 ps (0.440 ns at the slow corner, 0.258 ns at the fast one), and at the slow corner the largest difference, 0.434 ns at ``scan_in[1]``, comes close to it. Most of it is the reference of the port budgets, which the flat run takes at a slice register near the mean arrival over all registers and the model at its own clock pin. The reset inputs are not compared, and the model leaves out exceptions that name points inside the block.
+* The Liberty model is optimistic in hold at ``hit*_data``, ``hit*_valid`` and ``scan_in[0]`` to ``scan_in[7]`` by up to 0.113 ns at the slow corner, 0.081 ns at the typical and 0.063 ns at the fast one, because the slices' timing views come from the flow's extraction, and ``make check-liberty`` fails on it at every corner (see Hand-off views). It is pessimistic at the AXI ports by up to 0.261 ns. The reset inputs are not compared, and the model leaves out exceptions that name points inside the block.
 * The model checks the AXI registers at every core clock edge (see Clocks).
 * The slices' own timing views, which the top's sign-off reads, come from the flow's extraction with the kit's nominal rules, not from sign-off's. Flat timing with sign-off's parasitics of both levels covers the paths across the slice pins.
 * The layout flow, sign-off and the views read the standard-cell Liberty of the OpenROAD flow's IHP SG13G2 platform, which differs from the kit's own by a few tens of picoseconds (see Hand-off views).

@@ -33,6 +33,40 @@ foreach file [list $model $sdc_file $cells $flat/ports.tsv $flat/reference.tsv $
 file mkdir $out
 puts "check_liberty: $corner corner, model $model against the flat run in $flat"
 
+# Read the flat run's port slack, its reference of the port budgets and its clock arrivals
+proc table {file} {
+    set channel [open $file]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    set header [split [lindex $lines 0] \t]
+    return [lmap line [lrange $lines 1 end] {
+        set row {}
+        foreach key $header value [split $line \t] {
+            dict set row $key $value
+        }
+        set row
+    }]
+}
+set flat_ports [table $flat/ports.tsv]
+set flat_reference {}
+foreach row [table $flat/reference.tsv] {
+    foreach side {max min} key {late_ns early_ns} {
+        if {![string is double -strict [dict get $row $key]]} {
+            fail "$flat/reference.tsv has no $key for [dict get $row clock]"
+        }
+        dict set flat_reference [dict get $row clock] $side [dict get $row $key]
+    }
+    dict set flat_reference [dict get $row clock] pin [dict get $row pin]
+}
+foreach clock {core_clk link_clk} {
+    if {![dict exists $flat_reference $clock]} {
+        fail "$flat/reference.tsv has no reference for $clock"
+    }
+}
+if {![llength $flat_ports]} {
+    fail "$flat/ports.tsv holds no port"
+}
+
 # Read the cells for the port drivers, and the model
 read_liberty $cells
 read_liberty $model
@@ -113,27 +147,29 @@ proc insertion {file pin type slew} {
     return [expr {$y0 + ($slew - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
 }
 
-# Count the budgets from the model's insertion
+# Take the model's own reference of the budgets
 # The model folds each register's clock arrival into its arcs, and gives the range of those arrivals
-# as its clock tree paths. A budget that counts from the mean arrival at the registers counts here
-# from the arrival at the model's clock pin plus the middle of that range.
-proc reference {clock side} {
-    global model reference_cache clock_range
-    if {![info exists reference_cache($clock,$side)]} {
+# as its clock tree paths. Alone, a budget that counts from the mean arrival at the registers would
+# count from the arrival at the model's clock pin plus the middle of that range. That reference is
+# only reported, because it differs from the flat run's by how the registers' arrivals spread.
+proc model_reference {clock side} {
+    global model clock_range
+    set pin [get_pins u_block/$clock]
+    set arrival [get_property $pin arrival_${side}_rise]
+    set slew [get_property $pin slew_${side}_rise]
+    set low [insertion $model $clock min_clock_tree_path $slew]
+    set high [insertion $model $clock max_clock_tree_path $slew]
+    set clock_range($clock) [list $low $high]
+    return [expr {$arrival + ($low + $high) / 2}]
+}
 
-        # Report the clocks before the first arrival is read, which crashes this sta otherwise
-        if {![array exists reference_cache]} {
-            report_clock_properties > $::out/clocks.rpt
-        }
-        set pin [get_pins u_block/$clock]
-        set arrival [get_property $pin arrival_${side}_rise]
-        set slew [get_property $pin slew_${side}_rise]
-        set low [insertion $model $clock min_clock_tree_path $slew]
-        set high [insertion $model $clock max_clock_tree_path $slew]
-        set reference_cache($clock,$side) [expr {$arrival + ($low + $high) / 2}]
-        set clock_range($clock) [list $low $high]
+# Count the budgets from the flat run's reference, its late arrival for setup and early for hold
+proc reference {clock side} {
+    global flat_reference
+    if {![dict exists $flat_reference $clock $side]} {
+        fail "the flat run gives no reference for the budgets of $clock"
     }
-    return $reference_cache($clock,$side)
+    return [dict get $flat_reference $clock $side]
 }
 
 # Stand in for the sign-off helper, whose registers are inside the model, once the SDC has read it
@@ -148,9 +184,9 @@ proc ::source {args} {
     return $result
 }
 
-# Shift the delays that count from the mean arrival by the model's reference
+# Shift the delays that count from the mean arrival by the flat run's reference
 # The timer takes a reference pin's late arrival for the delays of setup paths and its early arrival
-# for those of hold paths, at inputs and outputs alike.
+# for those of hold paths, at inputs and outputs alike, so the wrapper gives each side its own delay.
 foreach command {set_input_delay set_output_delay} {
     rename ::$command ::model_$command
     proc ::$command {args} [format {
@@ -249,71 +285,84 @@ set_multicycle_path -hold -end 1 -from [get_clocks axi_clk_out] -to [get_clocks 
 set_multicycle_path -setup -start 2 -from [get_clocks core_clk] -to [get_clocks axi_clk_out]
 set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to [get_clocks axi_clk_out]
 
-# Read the flat run's slack of every port, and the spread of the core clock's arrivals
-proc table {file} {
-    set channel [open $file]
-    set lines [split [string trim [read $channel]] \n]
-    close $channel
-    set header [split [lindex $lines 0] \t]
-    return [lmap line [lrange $lines 1 end] {
-        set row {}
-        foreach key $header value [split $line \t] {
-            dict set row $key $value
-        }
-        set row
-    }]
+# Take the model's own reference beside the flat run's
+# Report the clocks before the first arrival is read, which crashes this sta otherwise.
+report_clock_properties > $out/clocks.rpt
+set shares {}
+foreach clock {core_clk link_clk} {
+    foreach side {max min} {
+        set own($side) [model_reference $clock $side]
+        dict set shares $clock $side [expr {[reference $clock $side] - $own($side)}]
+    }
+    lassign $clock_range($clock) low high
+    puts [format "check_liberty: budgets of %s count from the flat run's %s, %.3f ns late and %.3f ns early" \
+        $clock [dict get $flat_reference $clock pin] [reference $clock max] [reference $clock min]]
+    puts [format "check_liberty:   the model's own reference, its clock pin plus the middle of its insertion %.3f to %.3f ns, is %.3f ns late and %.3f ns early, %+.3f and %+.3f ns from the flat run's" \
+        $low $high $own(max) $own(min) [expr {-[dict get $shares $clock max]}] [expr {-[dict get $shares $clock min]}]]
 }
-set flat_ports [table $flat/ports.tsv]
-set skew ""
+
+# Take the limits
+# With the budgets counted from the same arrival on both sides, the difference is what the model folds.
+# It folds each register's clock arrival into its arcs, so it can't credit the clock path that the
+# forwarded AXI clock shares with the AXI registers, which the flat run credits up to the late-early
+# spread of that path. That makes the model pessimistic only. The tables' interpolation between their
+# slew and load points can go either way. Slices' views timed with other parasitics than the flat run's
+# are left outside the limits on purpose, because an integrator would have to add that margin.
+set spread ""
 foreach row [table $flat/clock_arrival.tsv] {
-    if {[dict get $row registers] eq "all"} {
-        set skew [dict get $row skew_ns]
+    if {[dict get $row registers] eq "axi_clk"} {
+        set spread [dict get $row spread_max_ns]
     }
 }
-if {![llength $flat_ports] || ![string is double -strict $skew]} {
-    fail "$flat holds no port slack or no clock spread"
+if {![string is double -strict $spread]} {
+    fail "$flat/clock_arrival.tsv gives no late-early spread at the AXI registers"
 }
+set optimistic_limit $interpolation
+set pessimistic_limit [expr {$spread + $interpolation}]
+puts [format "check_liberty: limits: model slack at most %.3f ns above the flat slack, for the tables, and at most %.3f ns below it, the late-early spread %.3f ns at the AXI registers and %.3f ns for the tables" \
+    $optimistic_limit $pessimistic_limit $spread $interpolation]
 
-# Take the tolerance
-# The budgets count from one arrival in the model, where the flat run counts them from the register
-# nearest the mean, and the registers' arrivals spread by the flat skew. The model can't credit the
-# clock path that the forwarded AXI clock shares with the AXI registers either, which the derates
-# charge a tenth of that path's latency, less than the skew. The tables' interpolation between their
-# slew and load points adds the rest.
-set tolerance [expr {$skew + $interpolation}]
-puts [format "check_liberty: tolerance %.3f ns, the flat skew of core_clk %.3f ns and %.3f ns for the tables" \
-    $tolerance $skew $interpolation]
-foreach clock {core_clk link_clk} {
-    lassign $clock_range($clock) low high
-    puts [format "check_liberty: budgets of %s count from %.3f ns late and %.3f ns early, the model's insertion %.3f to %.3f ns" \
-        $clock [reference $clock max] [reference $clock min] $low $high]
-}
-foreach row [table $flat/reference.tsv] {
-    puts [format "check_liberty: the flat run counts them from %s at %.3f ns late and %.3f ns early" \
-        [dict get $row pin] [dict get $row late_ns] [dict get $row early_ns]]
-}
-
-# Worst slack of the paths from or to a port of the wrapper
+# Worst slack of the paths from or to a port of the wrapper, and the clock of its delay
 proc port_slack {port direction delay} {
     set side [expr {$direction eq "input" ? "-from" : "-to"}]
     set paths [find_timing_paths $side [get_ports $port] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
     set worst ""
+    set clock ""
     foreach path $paths {
         set slack [get_property $path slack]
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
+            set object [get_property $path [expr {$direction eq "input" ? "startpoint_clock" : "endpoint_clock"}]]
+            set clock [expr {$object eq "" ? "" : [get_name $object]}]
         }
     }
-    return [expr {$worst eq "" || abs($worst) > 1e6 ? "none" : [format %.4f $worst]}]
+    if {$worst eq "" || abs($worst) > 1e6} {
+        return [list none ""]
+    }
+    return [list [format %.4f $worst] $clock]
+}
+
+# Share of the model's own reference in a port's difference
+# A later reference gives an input less setup slack and more hold slack, and an output the reverse.
+proc share {clock direction check} {
+    global shares
+    if {![dict exists $shares $clock]} {
+        return 0.0
+    }
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+    set sign [expr {($direction eq "input") == ($check eq "setup") ? 1 : -1}]
+    return [expr {$sign * [dict get $shares $clock $side]}]
 }
 
 # Compare the setup and hold slack of every port
 set channel [open $out/ports.tsv w]
-puts $channel "port\tdirection\tcheck\tflat_ns\tmodel_ns\tdifference_ns"
+puts $channel [join {port direction check clock flat_ns model_ns difference_ns result reference_share_ns
+    difference_from_model_reference_ns} \t]
 set compared 0
 set compared_ports {}
 set failed 0
-set worst {0 ""}
+set kinds {}
+set extremes {}
 set flat_names {}
 set pathless {}
 foreach row $flat_ports {
@@ -328,32 +377,66 @@ foreach row $flat_ports {
     }
     foreach check {setup hold} delay {max min} {
         set flat_slack [dict get $row ${check}_ns]
-        set model_slack [port_slack $port $direction $delay]
+        lassign [port_slack $port $direction $delay] model_slack clock
         set difference [expr {"none" in [list $flat_slack $model_slack] ? "" : $model_slack - $flat_slack}]
-        puts $channel [join [list $port $direction $check $flat_slack $model_slack \
-            [expr {$difference eq "" ? "" : [format %.4f $difference]}]] \t]
+        set share [share $clock $direction $check]
         if {$port in $latency_free} {
+            set result "not compared"
+        } elseif {$flat_slack eq "none" && $model_slack eq "none"} {
+            set result "no path"
+        } elseif {$difference eq ""} {
+            set result "FAIL path"
+        } elseif {$difference > $optimistic_limit} {
+            set result "FAIL optimistic"
+        } elseif {$difference < -$pessimistic_limit} {
+            set result "FAIL pessimistic"
+        } else {
+            set result "within"
+        }
+        set numbers [lmap value [list $difference $share [expr {$difference eq "" ? "" : $difference + $share}]] {
+            expr {$value eq "" ? "" : [format %.4f $value]}
+        }]
+        puts $channel [join [list $port $direction $check $clock $flat_slack $model_slack [lindex $numbers 0] $result \
+            {*}[lrange $numbers 1 2]] \t]
+        if {$result eq "not compared"} {
             continue
         }
-        if {$flat_slack eq "none" && $model_slack eq "none"} {
+        if {$result eq "no path"} {
             dict incr pathless $port
             continue
         }
         incr compared
         dict set compared_ports $port 1
-        if {$difference eq ""} {
+        if {$result eq "FAIL path"} {
             set texts [lmap value [list $flat_slack $model_slack] {
                 expr {$value eq "none" ? "no path" : "slack $value ns"}
             }]
             puts "check_liberty: FAIL $port $check: flat [lindex $texts 0], model [lindex $texts 1]"
             incr failed
-        } elseif {abs($difference) > $tolerance} {
-            puts [format "check_liberty: FAIL %s %s: flat slack %.3f ns, model slack %.3f ns, %+.3f ns apart" \
-                $port $check $flat_slack $model_slack $difference]
-            incr failed
+            dict incr kinds "without a path on one side"
+            continue
         }
-        if {$difference ne "" && abs($difference) > abs([lindex $worst 0])} {
-            set worst [list $difference "$port $check"]
+        if {$result ne "within"} {
+            puts [format "check_liberty: FAIL %s %s: flat slack %.3f ns, model slack %.3f ns, %+.3f ns apart, %s" \
+                $port $check $flat_slack $model_slack $difference [lindex $result 1]]
+            incr failed
+            dict incr kinds [lindex $result 1]
+        }
+
+        # Keep the most optimistic and the most pessimistic port of each check, and the worst counted
+        # from the model's own reference
+        foreach {key value} [list $check,high $difference $check,low $difference own [expr {$difference + $share}]] {
+            set text [list $value "$port $check" $share]
+            if {![dict exists $extremes $key]} {
+                dict set extremes $key $text
+                continue
+            }
+            set kept [lindex [dict get $extremes $key] 0]
+            if {($key ne "own" && [string match *high $key] && $value > $kept)
+                || ($key ne "own" && [string match *low $key] && $value < $kept)
+                || ($key eq "own" && abs($value) > abs($kept))} {
+                dict set extremes $key $text
+            }
         }
     }
 }
@@ -376,7 +459,7 @@ foreach row $flat_ports {
     set port [dict get $row port]
     if {$port in $latency_free} {
         puts [format "check_liberty: %s not compared: its bound ignores the clock latency that the model's arcs hold (setup flat %s ns, model %s ns)" \
-            $port [dict get $row setup_ns] [port_slack $port input max]]
+            $port [dict get $row setup_ns] [lindex [port_slack $port input max] 0]]
     }
 }
 set names [dict keys [dict filter $pathless value 2]]
@@ -384,11 +467,37 @@ puts "check_liberty: ports with no path in the flat run nor in the model: [join 
 puts "check_liberty: comparison in $out/ports.tsv"
 
 # Report the corner
-puts [format "check_liberty: %s corner: %d ports compared in %d setup and hold checks, worst difference %+.3f ns (%s), tolerance %.3f ns" \
-    $corner [dict size $compared_ports] $compared [lindex $worst 0] [lindex $worst 1] $tolerance]
+if {![dict size $extremes]} {
+    fail "no port was compared"
+}
+set channel [open $out/summary.tsv w]
+puts $channel [join {corner check side difference_ns port} \t]
+foreach check {setup hold} {
+    set texts {}
+    foreach end {high low} side {optimistic pessimistic} {
+        lassign [dict get $extremes $check,$end] value name
+        lappend texts [format "%+.3f ns (%s)" $value [lindex $name 0]]
+        puts $channel [join [list $corner $check [expr {$value > 0 ? "optimistic" : "pessimistic"}] \
+            [format %.4f $value] [lindex $name 0]] \t]
+    }
+    puts "check_liberty: $corner $check, model slack minus flat slack from [lindex $texts 1] to [lindex $texts 0]"
+}
+lassign [dict get $extremes own] value name share
+puts $channel [join [list $corner own_reference total [format %.4f $value] $name] \t]
+puts $channel [join [list $corner own_reference reference_share [format %.4f $share] $name] \t]
+close $channel
+puts [format "check_liberty: counted from the model's own reference, the worst difference would be %+.3f ns (%s), %+.3f ns of it the reference and %+.3f ns the model" \
+    $value $name $share [expr {$value - $share}]]
+puts [format "check_liberty: %s corner: %d ports compared in %d setup and hold checks, model slack %+.3f to %+.3f ns from the flat slack, limits %+.3f and %+.3f ns" \
+    $corner [dict size $compared_ports] $compared \
+    [tcl::mathfunc::min [lindex [dict get $extremes setup,low] 0] [lindex [dict get $extremes hold,low] 0]] \
+    [tcl::mathfunc::max [lindex [dict get $extremes setup,high] 0] [lindex [dict get $extremes hold,high] 0]] \
+    -$pessimistic_limit $optimistic_limit]
 if {$failed} {
-    puts "check_liberty: FAIL $corner corner, $failed of $compared port checks differ"
+    set counts [join [lmap {kind count} $kinds {string cat "$count $kind"}] {, }]
+    puts "check_liberty: FAIL $corner corner, $failed of $compared port checks differ ($counts)"
     exit 1
 }
-puts [format "check_liberty: PASS %s corner, the model gives the flat slack of every port within %.3f ns" $corner $tolerance]
+puts [format "check_liberty: PASS %s corner, the model gives the flat slack of every port within %+.3f and %+.3f ns" \
+    $corner -$pessimistic_limit $optimistic_limit]
 exit 0

@@ -149,13 +149,17 @@ flat-timing-refusal:
 	  else echo "flat_timing: FAIL, exit $$status, expected 1 with scan_out[11] unconstrained"; exit 1; fi
 
 # The top's Liberty model, alone in a wrapper under the functional constraints, against the flat
-# timing of the same corner, which runs first where its port slack is missing or older than its inputs
+# timing of the same corner, which runs first where its port slack is missing or older than its inputs.
+# Both count the port budgets from the flat run's reference register.
 LIBERTY_DIR := $(CHECKS)/liberty
 LIBERTY_MODEL = $(TOP_DIR)/views/imola_evb_$(1).lib
 FLAT_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) constraints/imola_evb.func.sdc scripts/flat_timing.tcl \
     $(wildcard $(TOP_SIGNOFF)/parasitics/*.spef build/signoff/evb_slice/parasitics/*.spef)
 
-check-liberty: $(addprefix check-liberty-,$(LIBERTY_CORNERS))
+# Every corner runs, so that each gives its figures, and the check fails after the last
+check-liberty:
+	@failed=0; for corner in $(LIBERTY_CORNERS); do \
+	  $(MAKE) --no-print-directory check-liberty-$$corner || failed=1; done; exit $$failed
 
 $(addprefix check-liberty-,$(LIBERTY_CORNERS)): check-liberty-%: $(TOP_DIR)/views/imola_evb_%.lib
 	@mkdir -p $(LIBERTY_DIR)/$*
@@ -167,34 +171,42 @@ $(addprefix check-liberty-,$(LIBERTY_CORNERS)): check-liberty-%: $(TOP_DIR)/view
 	    LIBERTY_OUT=$(LIBERTY_DIR)/$* \
 	    $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_liberty.tcl \
 	    > $(LIBERTY_DIR)/$*/check_liberty.log 2>&1; \
-	  status=$$?; grep '^check_liberty:' $(LIBERTY_DIR)/$*/check_liberty.log; \
+	  status=$$?; grep '^check_liberty:' $(LIBERTY_DIR)/$*/check_liberty.log \
+	    | awk '/^check_liberty: FAIL [^ ]+ (setup|hold):/ && ++count > 10 { if (count == 11) \
+	      print "check_liberty:   more failing ports in $(LIBERTY_DIR)/$*/check_liberty.log"; next } { print }'; \
 	  last=$$(grep '^check_liberty:' $(LIBERTY_DIR)/$*/check_liberty.log | tail -n 1); \
 	  if [ $$status -ne 0 ] || [ "$${last#check_liberty: PASS}" = "$$last" ]; then \
 	    [ "$${last#check_liberty: FAIL}" != "$$last" ] || tail -n 5 $(LIBERTY_DIR)/$*/check_liberty.log; \
 	    exit 1; fi
 
-# The check must fail on a copy of the slow model without the arcs of trig_bx_reset, and on one
-# whose clock-to-output of link_valid is 1 ns longer
+# The check must fail on a copy of the slow model without the arcs of trig_bx_reset, on one whose
+# clock-to-output of link_valid is 1 ns longer, and on one where it is 0.1 ns shorter, which the limit
+# on an optimistic model refuses
 LIBERTY_REFUSAL := $(CHECKS)/liberty_refusal
 LIBERTY_DROP = s{(\n    pin\("trig_bx_reset"\) \{.*?)\n      timing\(\) \{.*?(\n    \}\n)}{$$1$$2}s \
     or die "check_liberty: FAIL, trig_bx_reset was not found in the model\n"
 LIBERTY_SLOW = s{(\n    pin\("link_valid"\) \{.*?timing_type : rising_edge;.*?cell_rise\(\w+\) \{\s*values\()([^;]*)} \
     {my ($$head, $$table) = ($$1, $$2); $$table =~ s/(\d+\.\d+)/$$1 + 1.0/ge; $$head . $$table}se \
     or die "check_liberty: FAIL, the clock-to-output of link_valid was not found in the model\n"
+LIBERTY_FAST = s{(\n    pin\("link_valid"\) \x7b.*?)(?=\n    pin\(|\n  \x7d\n)}{my $$block = $$1; \
+    $$block =~ s{(cell_(?:rise|fall)\(\w+\) \x7b\s*values\()([^;]*)}{my ($$head, $$table) = ($$1, $$2); \
+    $$table =~ s/(\d+\.\d+)/sprintf("%.5f", $$1 - 0.1)/ge; $$head . $$table}ge; $$block}se \
+    or die "check_liberty: FAIL, the clock-to-output of link_valid was not found in the model\n"
 
 check-liberty-refusal:
-	@mkdir -p $(LIBERTY_REFUSAL)/dropped $(LIBERTY_REFUSAL)/slower
+	@mkdir -p $(LIBERTY_REFUSAL)/dropped $(LIBERTY_REFUSAL)/slower $(LIBERTY_REFUSAL)/faster
 	@test -f $(call LIBERTY_MODEL,slow) || { echo "check_liberty: FAIL, $(call LIBERTY_MODEL,slow) is missing"; exit 1; }
 	@test -f $(FLAT_DIR)/func/slow/ports.tsv || $(MAKE) --no-print-directory flat-timing-func-slow
 	@perl -0777 -pe '$(LIBERTY_DROP)' $(call LIBERTY_MODEL,slow) > $(LIBERTY_REFUSAL)/dropped/imola_evb_slow.lib
 	@perl -0777 -pe '$(LIBERTY_SLOW)' $(call LIBERTY_MODEL,slow) > $(LIBERTY_REFUSAL)/slower/imola_evb_slow.lib
-	@for case in dropped:trig_bx_reset slower:link_valid; do \
+	@perl -0777 -pe '$(LIBERTY_FAST)' $(call LIBERTY_MODEL,slow) > $(LIBERTY_REFUSAL)/faster/imola_evb_slow.lib
+	@for case in dropped:trig_bx_reset slower:link_valid faster:link_valid; do \
 	  name=$${case%%:*}; port=$${case#*:}; \
 	  LIBERTY_CORNER=slow LIBERTY_MODEL=$(LIBERTY_REFUSAL)/$$name/imola_evb_slow.lib \
 	    LIBERTY_FLAT=$(FLAT_DIR)/func/slow LIBERTY_OUT=$(LIBERTY_REFUSAL)/$$name \
 	    $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_liberty.tcl \
 	    > $(LIBERTY_REFUSAL)/$$name/check_liberty.log 2>&1; \
-	  status=$$?; grep -E '^check_liberty: (FAIL|PASS|ERROR)' $(LIBERTY_REFUSAL)/$$name/check_liberty.log; \
+	  status=$$?; grep -E "^check_liberty: (FAIL $$port |FAIL slow corner|PASS|ERROR)" $(LIBERTY_REFUSAL)/$$name/check_liberty.log; \
 	  if [ $$status -eq 1 ] && grep -q "^check_liberty: FAIL $$port " $(LIBERTY_REFUSAL)/$$name/check_liberty.log; then \
 	    echo "check_liberty: PASS, the $$name model was refused at $$port"; \
 	  else echo "check_liberty: FAIL, exit $$status, expected 1 with $$port named"; exit 1; fi; \

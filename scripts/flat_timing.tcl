@@ -249,49 +249,57 @@ foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]]
 }
 close $channel
 
-# Measure the arrival of core_clk at the clock pins of the registers of each level
+# Measure the arrival of core_clk at the clock pins of the registers of each level, and of the AXI clock
 # report_clock_skew reads far more than the arrivals spread on this kit, so the spread is taken from
 # the arrivals themselves. Late arrivals give the insertion and the skew, early ones the least insertion.
+# The largest late-early spread at the AXI registers bounds the clock reconvergence credit of the AXI ports.
 if {$stage eq "final"} {
     set arrivals {}
-    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-        set name [get_full_name $pin]
-        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            continue
+    foreach clock {core_clk axi_clk} {
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set name [get_full_name $pin]
+            if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                continue
+            }
+            set group [expr {$clock eq "axi_clk" ? "axi_clk" : [regexp {^(u_slice\d)/} $name -> slice] ? $slice : "top"}]
+            set late [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            if {![string is double -strict $late] || ![string is double -strict $early]} {
+                puts "flat_timing: FAIL $clock has no arrival at $name"
+                incr failed
+                continue
+            }
+            dict lappend arrivals $group [list $late $early]
+            if {$clock eq "core_clk"} {
+                dict lappend arrivals all [list $late $early]
+            }
         }
-        set group [expr {[regexp {^(u_slice\d)/} $name -> slice] ? $slice : "top"}]
-        set late [get_property $pin arrival_max_rise]
-        set early [get_property $pin arrival_min_rise]
-        if {![string is double -strict $late] || ![string is double -strict $early]} {
-            puts "flat_timing: FAIL core_clk has no arrival at $name"
-            incr failed
-            continue
-        }
-        dict lappend arrivals $group [list $late $early]
-        dict lappend arrivals all [list $late $early]
-    }
-    if {![dict exists $arrivals all]} {
-        fail "core_clk reaches no register"
     }
     set channel [open $out/clock_arrival.tsv w]
-    puts $channel "registers\tcount\tlate_min_ns\tlate_max_ns\tskew_ns\tearly_min_ns"
-    foreach group [concat top $slices all] {
+    puts $channel "registers\tcount\tlate_min_ns\tlate_max_ns\tskew_ns\tearly_min_ns\tspread_max_ns"
+    foreach group [concat top $slices all axi_clk] {
         if {![dict exists $arrivals $group]} {
-            fail "core_clk reaches no register of $group"
+            fail "no clock reaches a register of $group"
         }
         set lates [lmap pair [dict get $arrivals $group] {lindex $pair 0}]
         set earlies [lmap pair [dict get $arrivals $group] {lindex $pair 1}]
         set low [tcl::mathfunc::min {*}$lates]
         set high [tcl::mathfunc::max {*}$lates]
         set least [tcl::mathfunc::min {*}$earlies]
-        puts $channel [format "%s\t%d\t%.4f\t%.4f\t%.4f\t%.4f" $group [llength $lates] $low $high \
-            [expr {$high - $low}] $least]
-        puts [format "flat_timing:   core_clk at %d registers of %s: late arrival %.3f to %.3f ns, skew %.3f ns, early from %.3f ns" \
-            [llength $lates] $group $low $high [expr {$high - $low}] $least]
+        set spread [tcl::mathfunc::max {*}[lmap pair [dict get $arrivals $group] {expr [join $pair -]}]]
+        puts $channel [format "%s\t%d\t%.4f\t%.4f\t%.4f\t%.4f\t%.4f" $group [llength $lates] $low $high \
+            [expr {$high - $low}] $least $spread]
+        set registers [expr {$group eq "axi_clk" ? "axi_clk at [llength $lates] registers" \
+            : "core_clk at [llength $lates] registers of $group"}]
+        puts [format "flat_timing:   %s: late arrival %.3f to %.3f ns, skew %.3f ns, early from %.3f ns, late-early spread up to %.3f ns" \
+            $registers $low $high [expr {$high - $low}] $least $spread]
+        if {$group eq "all"} {
+            set figures [list $low $high [expr {$high - $low}] $least]
+        }
     }
     close $channel
     puts [format "flat_timing: figures %s %s core_clk_insertion_min_ns=%.3f core_clk_insertion_max_ns=%.3f core_clk_skew_ns=%.3f core_clk_early_min_ns=%.3f" \
-        $mode $corner $low $high [expr {$high - $low}] $least]
+        $mode $corner {*}$figures]
 }
 
 # Endpoints without a check, each named with its reason
