@@ -44,20 +44,22 @@ set libraries [list $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib \
 # Find each level's netlist and parasitics
 # Sign-off's extraction is taken where its layout is the one that the netlist was written from, and the
 # flow's own extraction where it is not older than the netlist.
-proc level_files {level} {
+set top_dir [setting FLAT_TOP_DIR build/imola_evb]
+set top_signoff [setting FLAT_TOP_SIGNOFF build/signoff/imola_evb]
+proc level_files {level build signoff} {
     global stage corner cell_corner
     if {$stage eq "placed"} {
-        return [list build/$level/placed.v ""]
+        return [list $build/placed.v ""]
     }
-    set netlist build/$level/final/final.v
-    set signoff_spef build/signoff/$level/parasitics/$cell_corner($corner).spef
-    set signoff_def build/signoff/$level/layout/final.def
-    set flow_spef build/$level/final/final.spef
+    set netlist $build/final/final.v
+    set signoff_spef $signoff/parasitics/$cell_corner($corner).spef
+    set signoff_def $signoff/layout/final.def
+    set flow_spef $build/final/final.spef
     if {![file exists $netlist]} {
         fail "$netlist is missing"
     }
-    if {[file exists $signoff_spef] && [file exists $signoff_def] && [file exists build/$level/final/final.def]
-        && ![catch {exec cmp -s $signoff_def build/$level/final/final.def}]} {
+    if {[file exists $signoff_spef] && [file exists $signoff_def] && [file exists $build/final/final.def]
+        && ![catch {exec cmp -s $signoff_def $build/final/final.def}]} {
         return [list $netlist $signoff_spef]
     }
     if {[file exists $flow_spef] && [file mtime $flow_spef] >= [file mtime $netlist]} {
@@ -65,8 +67,8 @@ proc level_files {level} {
     }
     fail "no $corner parasitics of $level match $netlist"
 }
-lassign [level_files evb_slice] slice_netlist slice_spef
-lassign [level_files imola_evb] top_netlist top_spef
+lassign [level_files evb_slice build/evb_slice build/signoff/evb_slice] slice_netlist slice_spef
+lassign [level_files imola_evb $top_dir $top_signoff] top_netlist top_spef
 if {$slice_spef_override ne ""} {
     set slice_spef $slice_spef_override
 }
@@ -247,59 +249,90 @@ foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]]
 }
 close $channel
 
-# Measure the arrival of core_clk at the clock pins of the registers of each level
+# Measure the arrival of core_clk at the clock pins of the registers of each level, and of the AXI clock
 # report_clock_skew reads far more than the arrivals spread on this kit, so the spread is taken from
 # the arrivals themselves. Late arrivals give the insertion and the skew, early ones the least insertion.
+# The largest late-early spread at the AXI registers bounds the clock reconvergence credit of the AXI ports.
 if {$stage eq "final"} {
     set arrivals {}
-    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-        set name [get_full_name $pin]
-        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            continue
+    foreach clock {core_clk axi_clk} {
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set name [get_full_name $pin]
+            if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                continue
+            }
+            set group [expr {$clock eq "axi_clk" ? "axi_clk" : [regexp {^(u_slice\d)/} $name -> slice] ? $slice : "top"}]
+            set late [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            if {![string is double -strict $late] || ![string is double -strict $early]} {
+                puts "flat_timing: FAIL $clock has no arrival at $name"
+                incr failed
+                continue
+            }
+            dict lappend arrivals $group [list $late $early]
+            if {$clock eq "core_clk"} {
+                dict lappend arrivals all [list $late $early]
+            }
         }
-        set group [expr {[regexp {^(u_slice\d)/} $name -> slice] ? $slice : "top"}]
-        set late [get_property $pin arrival_max_rise]
-        set early [get_property $pin arrival_min_rise]
-        if {![string is double -strict $late] || ![string is double -strict $early]} {
-            puts "flat_timing: FAIL core_clk has no arrival at $name"
-            incr failed
-            continue
-        }
-        dict lappend arrivals $group [list $late $early]
-        dict lappend arrivals all [list $late $early]
-    }
-    if {![dict exists $arrivals all]} {
-        fail "core_clk reaches no register"
     }
     set channel [open $out/clock_arrival.tsv w]
-    puts $channel "registers\tcount\tlate_min_ns\tlate_max_ns\tskew_ns\tearly_min_ns"
-    foreach group [concat top $slices all] {
+    puts $channel "registers\tcount\tlate_min_ns\tlate_max_ns\tskew_ns\tearly_min_ns\tspread_max_ns"
+    foreach group [concat top $slices all axi_clk] {
         if {![dict exists $arrivals $group]} {
-            fail "core_clk reaches no register of $group"
+            fail "no clock reaches a register of $group"
         }
         set lates [lmap pair [dict get $arrivals $group] {lindex $pair 0}]
         set earlies [lmap pair [dict get $arrivals $group] {lindex $pair 1}]
         set low [tcl::mathfunc::min {*}$lates]
         set high [tcl::mathfunc::max {*}$lates]
         set least [tcl::mathfunc::min {*}$earlies]
-        puts $channel [format "%s\t%d\t%.4f\t%.4f\t%.4f\t%.4f" $group [llength $lates] $low $high \
-            [expr {$high - $low}] $least]
-        puts [format "flat_timing:   core_clk at %d registers of %s: late arrival %.3f to %.3f ns, skew %.3f ns, early from %.3f ns" \
-            [llength $lates] $group $low $high [expr {$high - $low}] $least]
+        set spread [tcl::mathfunc::max {*}[lmap pair [dict get $arrivals $group] {expr [join $pair -]}]]
+        puts $channel [format "%s\t%d\t%.4f\t%.4f\t%.4f\t%.4f\t%.4f" $group [llength $lates] $low $high \
+            [expr {$high - $low}] $least $spread]
+        set registers [expr {$group eq "axi_clk" ? "axi_clk at [llength $lates] registers" \
+            : "core_clk at [llength $lates] registers of $group"}]
+        puts [format "flat_timing:   %s: late arrival %.3f to %.3f ns, skew %.3f ns, early from %.3f ns, late-early spread up to %.3f ns" \
+            $registers $low $high [expr {$high - $low}] $least $spread]
+        if {$group eq "all"} {
+            set figures [list $low $high [expr {$high - $low}] $least]
+        }
     }
     close $channel
     puts [format "flat_timing: figures %s %s core_clk_insertion_min_ns=%.3f core_clk_insertion_max_ns=%.3f core_clk_skew_ns=%.3f core_clk_early_min_ns=%.3f" \
-        $mode $corner $low $high [expr {$high - $low}] $least]
+        $mode $corner {*}$figures]
 }
 
-# Count the endpoints left without a check
+# Endpoints without a check, each named with its reason
+set unchecked_reasons {
+    axi_clk_out "the forwarded AXI clock is generated on this port and carries no data, and its timing enters every AXI path as the latency of the clock that the AXI port delays count from"
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 check_setup -verbose -unconstrained_endpoints > $out/check_setup.rpt
 set channel [open $out/check_setup.rpt]
-set unchecked [lsearch -all -inline -regexp [split [read $channel] \n] {unconstrained endpoint}]
+set lines [split [string trim [read $channel]] \n]
 close $channel
-if {[llength $unchecked]} {
-    puts "flat_timing: [regsub {^Warning: There (is|are) } [string trim [lindex $unchecked 0]] {}]"
+set expected 0
+set unchecked {}
+foreach line $lines {
+    if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+        incr expected $count
+    } elseif {$expected && [regexp {^\s+(\S+)$} $line -> name]} {
+        lappend unchecked $name
+    } elseif {[string trim $line] ne ""} {
+        fail "$out/check_setup.rpt has a line that does not read: $line"
+    }
+}
+if {[llength $unchecked] != $expected} {
+    fail "$out/check_setup.rpt counts $expected unconstrained endpoints and lists [llength $unchecked]"
+}
+puts "flat_timing: [llength $unchecked] unconstrained [expr {[llength $unchecked] == 1 ? "endpoint" : "endpoints"}]"
+foreach name $unchecked {
+    if {[dict exists $unchecked_reasons $name]} {
+        puts "flat_timing:   $name unconstrained, named: [dict get $unchecked_reasons $name]"
+    } else {
+        puts "flat_timing: FAIL unconstrained endpoint $name, not named"
+        incr failed
+    }
 }
 puts "flat_timing: reports in $out"
 
