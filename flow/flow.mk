@@ -169,6 +169,25 @@ build/evb_slice/views/evb_slice_%.lib: build/evb_slice/stamps/views_%.sha
 
 build/evb_slice/views/evb_slice.lef: build/evb_slice/views/evb_slice_slow.lib
 
+# Slice views timed by sign-off's parasitics of the same layout, for the top's timing models: the flow's
+# nominal extraction times the slices' clocks up to 90 ps early, which made the top's model optimistic
+# in hold at the slices' inputs. The top's layout keeps the flow views that it was made with.
+SLICE_SIGNOFF_VIEWS := $(foreach corner,slow typ fast,build/evb_slice/views_signoff/evb_slice_$(corner).lib)
+slice_views_spef = $(shell $(PYTHON) scripts/signoff_spef.py --level evb_slice --corner $(1))
+
+build/evb_slice/stamps/views_signoff_%.sha: flow-force build/evb_slice/route.odb build/evb_slice/final/final.def \
+    scripts/signoff_spef.py
+	$(call flow_stamp,build/evb_slice/route.odb flow/lib/views.tcl constraints/evb_slice.func.sdc \
+	    $(FLOW_COMMON) flow/evb_slice/setup.tcl $(call slice_views_spef,$*))
+
+build/evb_slice/views_signoff/evb_slice_%.lib: build/evb_slice/stamps/views_signoff_%.sha
+	@test -n "$(call slice_views_spef,$*)" \
+	    || { echo "flow: no sign-off parasitics of the routed slice at the $* corner"; exit 1; }
+	$(call flow_run,evb_slice,views,views_signoff_$*,CORNER=$* VIEWS_SPEF=$(call slice_views_spef,$*) \
+	    VIEWS_DIR=build/evb_slice/views_signoff)
+
+.PRECIOUS: build/evb_slice/stamps/views_signoff_%.sha
+
 # Top views for chip integration from the routed top, one corner a session
 TOP_VIEWS := build/imola_evb/views/imola_evb.lef \
     $(foreach corner,slow typ fast,build/imola_evb/views/imola_evb_$(corner).lib)
@@ -177,12 +196,14 @@ TOP_VIEWS := build/imola_evb/views/imola_evb.lef \
 # agree with the hand-off SPEF
 top_views_spef = $(shell $(PYTHON) scripts/signoff_spef.py --level imola_evb --corner $(1))
 
-build/imola_evb/stamps/views_%.sha: flow-force build/imola_evb/final/final.def $(SLICE_VIEWS) scripts/signoff_spef.py
+build/imola_evb/stamps/views_%.sha: flow-force build/imola_evb/final/final.def $(SLICE_SIGNOFF_VIEWS) \
+    scripts/signoff_spef.py
 	$(call flow_stamp,build/imola_evb/route.odb flow/lib/views.tcl constraints/imola_evb.func.sdc \
-	    $(SLICE_VIEWS) $(FLOW_COMMON) flow/imola_evb/setup.tcl $(call top_views_spef,$*))
+	    $(SLICE_SIGNOFF_VIEWS) $(FLOW_COMMON) flow/imola_evb/setup.tcl $(call top_views_spef,$*))
 
 build/imola_evb/views/imola_evb_%.lib: build/imola_evb/stamps/views_%.sha
-	$(call flow_run,imola_evb,views,views_$*,CORNER=$* VIEWS_SPEF=$(call top_views_spef,$*))
+	$(call flow_run,imola_evb,views,views_$*,CORNER=$* VIEWS_SPEF=$(call top_views_spef,$*) \
+	    VIEWS_BLOCKS=build/evb_slice/views_signoff/evb_slice)
 
 .PRECIOUS: build/imola_evb/stamps/views_%.sha
 

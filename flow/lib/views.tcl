@@ -3,7 +3,21 @@
 set stage_input route
 set views_without_drivers 1
 puts "flow: views of $::env(BLOCK) at the $::env(CORNER) corner"
+
+# Time the held blocks by other views where the make include names them. The level's settings name the
+# blocks' flow views, which the layout was made with, so the name is replaced as the settings set it.
+if {[info exists ::env(VIEWS_BLOCKS)] && $::env(VIEWS_BLOCKS) ne ""} {
+    trace add variable ::block_views write [list apply {{args} {
+        set ::block_views $::env(VIEWS_BLOCKS)
+    }}]
+}
 source flow/lib/open.tcl
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$out/views"}]
+file mkdir $views_dir
+puts "flow: views into $views_dir"
+if {[llength $block_views]} {
+    puts "flow: held blocks timed by [join $block_views {, }]"
+}
 
 # Time the routed wires as extracted, by sign-off's extraction of this corner where the make include
 # names one for the same layout
@@ -12,18 +26,18 @@ if {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""} {
     read_spef $::env(VIEWS_SPEF)
 } else {
     extract_parasitics -ext_model_file $extraction_rules
-    write_spef $out/views/${design}_$corner.spef
-    read_spef $out/views/${design}_$corner.spef
+    write_spef $views_dir/${design}_$corner.spef
+    read_spef $views_dir/${design}_$corner.spef
 }
 report_parasitic_annotation
 
 # Write the timing model of this corner, with the tree's insertion delay on the clock pin
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
 
 # Write the abstract once, from the slow session, with every layer that the block uses closed over
 # its whole area, because the top routes over none of the block
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 }
 
 # Stretch the supply pins of a block that holds blocks over whole straps. The abstract takes only the
@@ -34,7 +48,7 @@ if {$corner eq "slow" && [llength $block_views]} {
     set top_metal [[ord::get_db_tech] findLayer TopMetal1]
     set micron [$db_block getDbUnitsPerMicron]
     set held [lmap view $block_views {file tail $view}]
-    set channel [open $out/views/$design.lef]
+    set channel [open $views_dir/$design.lef]
     set lef [read $channel]
     close $channel
 
@@ -101,7 +115,7 @@ if {$corner eq "slow" && [llength $block_views]} {
         puts "flow: $net_name pin on [llength $rects] TopMetal1 straps"
     }
 
-    set channel [open $out/views/$design.lef w]
+    set channel [open $views_dir/$design.lef w]
     puts -nonewline $channel "# supply pins stretched over whole straps by flow/lib/views.tcl\n$lef"
     close $channel
 }
