@@ -5,7 +5,7 @@ ECO_DIR := build/imola_evb_eco
 ECO_SOURCES = $(sort $(wildcard rtl/*.v rtl/*.f tb/*.sv tb/*.v tb/*.f))
 ECO_STITCH_LOG := build/imola_evb/logs/global.log
 
-.PHONY: eco-src eco-patch eco-route eco eco-except check-eco-except
+.PHONY: eco-src eco-patch eco-route eco eco-views eco-except check-eco-except
 
 # Patched copy of the RTL and the bench, with file lists that name the copy
 $(ECO_SRC)/inputs.sha: stamp-force
@@ -42,11 +42,11 @@ $(ECO_DIR)/release.odb: build/imola_evb/final/final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Run one stage of the ECO in the router: script, log
+# Run one stage of the ECO in the router: script, log, environment
 define eco_run
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "flow: imola_evb ECO $(2)"
-	@BLOCK=imola_evb FLOW_OUT=$(ECO_DIR) ECO_PATCH=$(ECO_DIR)/patch/patch.tcl ECO_STITCH_LOG=$(ECO_STITCH_LOG) \
+	@BLOCK=imola_evb FLOW_OUT=$(ECO_DIR) ECO_PATCH=$(ECO_DIR)/patch/patch.tcl ECO_STITCH_LOG=$(ECO_STITCH_LOG) $(3) \
 	    $(PNR) -threads $(FLOW_THREADS) -no_init -exit flow/lib/$(1).tcl > $(ECO_DIR)/logs/$(2).log 2>&1 \
 	    || { tail -30 $(ECO_DIR)/logs/$(2).log; exit 1; }
 	@grep -E '^flow:|^scan stitch:' $(ECO_DIR)/logs/$(2).log || true
@@ -57,14 +57,14 @@ $(ECO_DIR)/stamps/eco.sha: flow-force $(ECO_DIR)/release.odb $(ECO_DIR)/patch/pa
 	    constraints/imola_evb.func.sdc $(SLICE_VIEWS) $(FLOW_COMMON) flow/imola_evb/setup.tcl)
 
 $(ECO_DIR)/route.odb: $(ECO_DIR)/stamps/eco.sha
-	$(call eco_run,eco_patch,eco)
+	$(call eco_run,eco_patch,eco,)
 
 $(ECO_DIR)/stamps/final.sha: flow-force $(ECO_DIR)/route.odb
 	$(call flow_stamp,$(ECO_DIR)/route.odb flow/lib/final.tcl constraints/imola_evb.func.sdc $(SLICE_VIEWS) \
 	    $(FLOW_COMMON) flow/imola_evb/setup.tcl)
 
 $(ECO_DIR)/final/final.def: $(ECO_DIR)/stamps/final.sha
-	$(call eco_run,final,final)
+	$(call eco_run,final,final,)
 
 $(ECO_DIR)/final/final.odb $(ECO_DIR)/final/final.v: $(ECO_DIR)/final/final.def
 
@@ -91,6 +91,25 @@ $(ECO_DIR)/reports/check_floorplan_final.txt: $(ECO_DIR)/final/final.def scripts
 	@mv $@.new $@
 	@tail -1 $@
 
+# Views of the ECO's top for chip integration, one corner a session, with sign-off's parasitics of the
+# ECO's layout and the slices timed by theirs
+ECO_VIEWS := $(ECO_DIR)/views/imola_evb.lef $(foreach corner,slow typ fast,$(ECO_DIR)/views/imola_evb_$(corner).lib)
+eco_views_spef = $(shell $(PYTHON) scripts/signoff_spef.py --level imola_evb --corner $(1) \
+    --run build/signoff/imola_evb-eco --layout $(ECO_DIR)/final/final.def)
+
+$(ECO_DIR)/stamps/views_%.sha: flow-force $(ECO_DIR)/final/final.def $(SLICE_SIGNOFF_VIEWS) scripts/signoff_spef.py
+	$(call flow_stamp,$(ECO_DIR)/route.odb flow/lib/views.tcl constraints/imola_evb.func.sdc \
+	    $(SLICE_SIGNOFF_VIEWS) $(FLOW_COMMON) flow/imola_evb/setup.tcl $(call eco_views_spef,$*))
+
+$(ECO_DIR)/views/imola_evb_%.lib: $(ECO_DIR)/stamps/views_%.sha
+	$(call eco_run,views,views_$*,CORNER=$* VIEWS_SPEF=$(call eco_views_spef,$*) \
+	    VIEWS_BLOCKS=build/evb_slice/views_signoff/evb_slice)
+
+.PRECIOUS: $(ECO_DIR)/stamps/views_%.sha
+
+$(ECO_DIR)/views/imola_evb.lef: $(ECO_DIR)/views/imola_evb_slow.lib
+
+eco-views: $(ECO_VIEWS)
 eco-route: $(ECO_DIR)/route.odb
 eco: $(addprefix $(ECO_DIR)/,final/final.def final/final.odb final/final.v final/final.gds final/final.png \
     reports/check_floorplan_final.txt) check-eco-except

@@ -212,18 +212,6 @@ check-liberty-refusal:
 	  else echo "check_liberty: FAIL, exit $$status, expected 1 with $$port named"; exit 1; fi; \
 	done
 
-# Floorplan of another routed top, which the layout flow's rule for the release's top does not reach
-ifneq ($(TOP_NAME),)
-$(TOP_DIR)/reports/check_floorplan_final.txt: $(TOP_DIR)/final/final.def scripts/check_floorplan.py \
-    flow/imola_evb/setup.tcl build/evb_slice/final/final.def
-	@mkdir -p $(@D)
-	@echo "check_floorplan: the routed top in $(TOP_DIR)"
-	@$(PYTHON) scripts/check_floorplan.py --block imola_evb --def $(TOP_DIR)/final/final.def --stage final \
-	    --block-def build/evb_slice/final/final.def > $@.new || { cat $@.new; exit 1; }
-	@mv $@.new $@
-	@tail -1 $@
-endif
-
 # Channels between the slices in the top's DEF
 check-channels:
 	$(PYTHON) scripts/check_channels.py --def $(CHECK_TOP_DEF)

@@ -12,6 +12,20 @@ synth = "build/imola_evb_eco/synth/synth.v"
 def = "build/imola_evb_eco/final/final.def"
 gds = "build/imola_evb_eco/final/final.gds"
 
+# The ECO's own targets
+# Triggers sent during a link stall of more than 509 BX, with fragments longer than an ingress FIFO, that
+# come out neither expired nor dropped: every context of a slice, where release 1.0 keeps 8
+[[goal]]
+figure = "bench_stall_triggers_kept"
+min = 9
+
+# Cells added to the release's top: the netlist patch's 1,752, two leaf buffers for each of the 64 new
+# clock gates and 8 feed buffers, and at most 30% of the patch again in repair, hold and antenna cells
+# (the release's own layout added 50% to its 15,722 synthesized cells, over nets of all lengths)
+[[goal]]
+figure = "cells_added"
+max = 2450
+
 # The ECO's layout against the release 1.0 top
 [frozen]
 start = "build/imola_evb/final/final.def"

@@ -610,14 +610,17 @@ dict for {domain totals} $counts {
 # Repair slew, load and fanout on the new and touched nets, with the release's cells left as they are
 set_dont_touch [dict keys $released]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 30 -cap_margin 30
 foreach name $stage_corners {
     puts [format "flow: patched and placed, %s corner setup %.3f ns, hold %.3f ns" $name \
         [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
 }
-if {[worst_slack -max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-}
+# Setup is repaired up to the release's slack of about 1.4 ns, and slew and load with a margin of 30%,
+# because the patch's drive-1 cells come from a synthesis that saw them close together, and sign-off's
+# extraction at the slow corner, with 12% more capacitance, timed their long wires 0.55 ns slower than
+# this stage's nominal one. Only new cells can be sized, and the release's nets only buffered.
+set eco_setup_margin 1.40
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 unset_dont_touch [dict keys $released]
@@ -672,6 +675,31 @@ read_spef $out/route.spef
 foreach name $stage_corners {
     puts [format "flow: ECO routed, %s corner setup %.3f ns, hold %.3f ns" $name \
         [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
+}
+
+# Repair once more on the extracted wires where the patch's paths fall short of the margin
+if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < 0} {
+    set_dont_touch [dict keys $released]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    unset_dont_touch [dict keys $released]
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $out/reports/eco_route_drc.rpt -verbose 1
+    for {set round 1} {$round <= 3 && [check_antennas -report_file $out/reports/eco_antennas.rpt]} {incr round} {
+        repair_antennas $antenna_cell -ratio_margin 30
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -output_drc $out/reports/eco_route_drc.rpt -verbose 1
+    }
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $out/route.spef
+    read_spef $out/route.spef
+    foreach name $stage_corners {
+        puts [format "flow: ECO routed and repaired, %s corner setup %.3f ns, hold %.3f ns" $name \
+            [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
+    }
 }
 
 # Fill the rows without decap cells and join the supplies
