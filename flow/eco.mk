@@ -80,7 +80,8 @@ $(ECO_DIR)/final/final.gds: $(ECO_DIR)/final/final.def flow/lib/gds.py build/evb
 
 $(ECO_DIR)/final/final.png: $(ECO_DIR)/final/final.def flow/lib/picture.tcl
 	@echo "flow: picture of the imola_evb ECO"
-	@BLOCK=imola_evb FLOW_OUT=$(ECO_DIR) STAGE=final/final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit \
+	@BLOCK=imola_evb FLOW_OUT=$(ECO_DIR) STAGE=final/final PICTURE_HIGHLIGHT=$(ECO_DIR)/reports/eco_added.txt \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit \
 	    flow/lib/picture.tcl > $(ECO_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture_final.log; exit 1; }
 
 $(ECO_DIR)/reports/check_floorplan_final.txt: $(ECO_DIR)/final/final.def scripts/check_floorplan.py \

@@ -717,3 +717,12 @@ foreach inst [$db_block getInsts] {
 }
 write_db $out/route.odb
 write_def $out/route.def
+
+# List the cells that the ECO added, fill aside, for the picture
+set channel [open $out/reports/eco_added.txt w]
+foreach inst [$db_block getInsts] {
+    if {![dict exists $released [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        puts $channel [$inst getName]
+    }
+}
+close $channel

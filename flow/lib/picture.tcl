@@ -43,10 +43,20 @@ proc draw_pictures {} {
     gui::set_display_controls Layers/TopMetal1 color "#4080c0a0"
     gui::set_display_controls Layers/Metal5 color "#c04080a0"
 
-    # Fill the SRAMs, the hardened blocks and the placed cells, fillers aside
+    # Fill the SRAMs, the hardened blocks and the placed cells, fillers aside, and the cells named in the
+    # file of PICTURE_HIGHLIGHT in a colour of their own
+    set marked {}
+    if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+        foreach name [split [string trim [read [set channel [open $::env(PICTURE_HIGHLIGHT)]]]] \n] {
+            dict set marked $name 1
+        }
+        close $channel
+    }
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
-        if {$master in $sram_masters} {
+        if {[dict exists $marked [$inst getName]]} {
+            gui::highlight_inst [$inst getName] 2
+        } elseif {$master in $sram_masters} {
             gui::highlight_inst [$inst getName] 1
         } elseif {[[$inst getMaster] isBlock]} {
             gui::highlight_inst [$inst getName] 7
