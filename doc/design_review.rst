@@ -208,3 +208,41 @@ The testbench runs are those of commit 7cebc6a with seeds 1 to 3 on the RTL of c
      - serious, fixed
      - The counters, ``LATENCY_MAX`` and the unsynchronized flag are reset only at power-on and cleared by a core clear that is asserted and released on ``core_clk``, and their events pass a register stage outside the core reset. They change only at clock edges, on the third or fourth edge after the fall.
      - Reset-edge check (``make reset-edges``), 24 core resets across one AXI cycle: 168 changes off a clock edge on the design before the change, none after. ``core_reset`` run, 15 AXI reads from 36 ns before to 14 ns after the fall.
+
+Release 1.1 changes the top by an ECO (the specification's section Release 1.1), and the plan of that change had the same kind of review, by one reviewer who had the requirements and the plan only.
+The reviewer recomputed the plan's main claim and found it holds: with the ready rule count + push < 8 the order queue pops at most 8 triggers between dispatch and the trailer, a trigger's entry is queued two cycles after dispatch while the slice takes its context, and a context is free one cycle after its end word leaves while that end word reaches the merge two cycles later at the earliest, so no slice of release 1.0 ever has 9 busy contexts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The patch copied only the fan-in cones of the registers whose RTL changed. The ready compare feeds only the trigger queue's registers, and the head select and ``order_valid`` feed only the merge's, so both stayed as in release 1.0. T0 to T7 each merged before the next arrives, T8 written to slot 8, the old 8-to-1 select reads slot 0, and T8's header and trailer carry T0's ID. If T0 expired and T8 did not, T8's fragments stay in the ingress FIFOs and every later event is one trigger out of step.
+     - serious
+     - The changed logic is found by comparing the release's routed netlist with the patched synthesis register by register, clock-gate enables included (928 registers changed or new, 94 clock-gate enables rewired), and the patch is cut where the patched logic meets nets that the release already has. The merge's and the trigger queue's registers keep their cells and places.
+     - Equivalence of the ECO's layout netlist with the patched RTL (``make equiv-eco-layout``), which refused a first patch with one wrong cut (r15), and sign-off's ``equiv`` and ``rtl`` checks of ``imola_evb-eco``.
+   * - E2
+     - With the ready rule count + push < 16 the count reaches 16, which a 4-bit ``order_count`` reads as 0. The merge stops, and the 17th push overwrites the head.
+     - serious
+     - ``order_count`` is 5 bits wide in the merge as in the FIFO.
+     - ``stall`` run, the order queue filled to 16 entries with 9 dispatched and 7 expired triggers, every event in trigger order.
+   * - E3
+     - The planned bench scenario reads the busy contexts inside the slices, but the sign-off bench has its twelve runs already and may not reach inside the design.
+     - moderate
+     - The ``stall`` run counts at the ports the triggers sent during a hold of more than 509 BX, with fragments longer than 8 words, that come out neither expired nor dropped (``FIGURE stall_triggers_kept``, a goal of ``imola_evb-eco``). The busy-context monitor stays in the project's own simulations.
+     - ``stall`` run: 9 with the ECO, 8 when the patched bench runs on the release 1.0 RTL (r16). Busy-context monitor in ``make sim``.
+   * - E4
+     - Each new clock gate drives new flops, and the fanout limit of 8 binds clock nets too. The release's tree has no inverters.
+     - moderate
+     - Each of the 64 new gates drives its 5 or 6 flops through two leaf buffers of drive 4, and the gates hang in eights on 8 feed buffers of drive 8 that tap the tree one level above the release's gate feeds of the order queue, as its own gated branches do. Buffers only.
+     - Sign-off's ``clocks`` and ``electrical`` checks of ``imola_evb-eco``, and the own cell check of the ECO's DEF (clock tree of clock cells only).
+   * - E5
+     - The plan said that dispatch waits on the order queue only when the link or the event buffer holds the merge. A burst of triggers one BX apart with no hits finishes empty fragments every 3 cycles while an empty event takes the merge 5, and expired entries can fill the queue, so dispatch can wait without either.
+     - minor
+     - The specification states both cases, which cost throughput only.
+     - ``burst`` and ``expiry`` runs, every event complete or flagged as the model gives it.
