@@ -75,6 +75,24 @@ begin
   return ordered < ORDER_DEPTH;
 end;
 
+function live_ordered(): 0..ORDER_DEPTH;
+var
+  count: 0..ORDER_DEPTH;
+begin
+  count := 0;
+  for j: 0..ORDER_DEPTH-1 do
+    if j < ordered & !order[j].expired then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function in_order_queue(id: id_t): boolean;
+begin
+  return exists j: 0..ORDER_DEPTH-1 do j < ordered & order[j].id = id end;
+end;
+
 function held_by_slice(id: id_t): boolean;
 begin
   return exists s: slice_t do
@@ -97,9 +115,11 @@ begin
   ordered := ordered + 1;
 end;
 
+-- Shifts run up to the last index so that a depth of 1 compiles. The count guard keeps
+-- i + 1 in range.
 procedure pop_queue();
 begin
-  for i: 0..QUEUE_DEPTH-2 do
+  for i: 0..QUEUE_DEPTH-1 do
     if i + 1 < queued then
       queue[i] := queue[i+1];
     end;
@@ -110,7 +130,7 @@ end;
 
 procedure pop_order();
 begin
-  for i: 0..ORDER_DEPTH-2 do
+  for i: 0..ORDER_DEPTH-1 do
     if i + 1 < ordered then
       order[i] := order[i+1];
     end;
@@ -235,7 +255,7 @@ ruleset s: slice_t do
     end;
     slice[s].contexts[slice[s].busy] := dispatch_link[s][0];
     slice[s].busy := slice[s].busy + 1;
-    for i: 0..CONTEXTS-2 do
+    for i: 0..CONTEXTS-1 do
       if i + 1 < dispatch_count[s] then
         dispatch_link[s][i] := dispatch_link[s][i+1];
       end;
@@ -259,7 +279,7 @@ ruleset s: slice_t do
   begin
     send_word(s, true);
     slice[s].sent := 0;
-    for i: 0..CONTEXTS-2 do
+    for i: 0..CONTEXTS-1 do
       if i + 1 < slice[s].busy then
         slice[s].contexts[i] := slice[s].contexts[i+1];
       end;
@@ -310,7 +330,7 @@ ruleset s: slice_t do
     end;
     ingress[s][ingress_count[s]] := fragment_link[s][0];
     ingress_count[s] := ingress_count[s] + 1;
-    for i: 0..FIFO_DEPTH-2 do
+    for i: 0..FIFO_DEPTH-1 do
       if i + 1 < fragment_count[s] then
         fragment_link[s][i] := fragment_link[s][i+1];
       end;
@@ -348,7 +368,7 @@ var
   word: word_t;
 begin
   word := ingress[merge_slice][0];
-  for i: 0..FIFO_DEPTH-2 do
+  for i: 0..FIFO_DEPTH-1 do
     if i + 1 < ingress_count[merge_slice] then
       ingress[merge_slice][i] := ingress[merge_slice][i+1];
     end;
@@ -410,6 +430,27 @@ invariant "accepted triggers held once and in order"
      i < queued -> queue[i].id = expected_id + ordered + i end) &
   expected_id + ordered + queued = next_id;
 
+invariant "every trigger a slice holds is in the order queue"
+  forall s: slice_t do
+    forall i: 0..CONTEXTS-1 do
+      (i < slice[s].busy -> in_order_queue(slice[s].contexts[i])) &
+      (i < dispatch_count[s] -> in_order_queue(dispatch_link[s][i]))
+    end
+  end;
+
+-- A live trigger that no slice holds any more still has the end word of the last slice
+-- at the top, and the credits bound those words by the FIFO depth.
+invariant "live ordered triggers fit the slowest slice and one ingress FIFO"
+  exists s: slice_t do
+    live_ordered() <= slice[s].busy + dispatch_count[s] + FIFO_DEPTH
+  end;
+
+invariant "dispatch never waits on CONTEXTS + FIFO_DEPTH live triggers"
+  ORDER_DEPTH < CONTEXTS + FIFO_DEPTH |
+  !(queued > 0 & !queue[0].stale & !order_room() &
+    forall s: slice_t do context_credits[s] > 0 end) |
+  live_ordered() < ordered;
+
 liveness "every accepted trigger completes"
   queued = 0 & ordered = 0;
 
@@ -435,6 +476,9 @@ cover "fragment longer than the ingress FIFO waits for credit"
 cover "dispatch waits for a context credit"
   queued > 0 & !queue[0].stale & ordered < ORDER_DEPTH &
   exists s: slice_t do context_credits[s] = 0 end;
+
+cover "every context of a slice busy"
+  exists s: slice_t do slice[s].busy = CONTEXTS end;
 
 cover "dispatch and expiry wait for the merge order queue"
   queued > 0 & ordered = ORDER_DEPTH;
