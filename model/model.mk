@@ -4,23 +4,35 @@ MODEL_BUILD := build/model
 MODEL_THREADS := 4
 MODEL_TIME_LIMIT := 300
 MODEL_CC := cc -std=gnu11 -O2 -mcx16
-MODELS := credit_merge issue_pipeline
+MODELS := credit_merge credit_merge_wide credit_merge_short_fifo issue_pipeline
 
 MODEL_SOURCE_credit_merge := model/credit_merge.m
 MODEL_SOURCE_issue_pipeline := model/issue_pipeline.m
 
+# Other sizes of the merge model, each a copy with its constants replaced
+MERGE_SIZES := credit_merge_wide credit_merge_short_fifo
+MODEL_CONSTANTS_credit_merge_wide := ORDER_DEPTH=3
+MODEL_CONSTANTS_credit_merge_short_fifo := FIFO_DEPTH=1 ORDER_DEPTH=3 TRIGGERS=5
+$(foreach m,$(MERGE_SIZES),$(eval MODEL_SOURCE_$(m) := $(MODEL_BUILD)/$(m).m))
+
 # The merge model checks deadlock through its liveness property. The verifier's own
 # deadlock check stays off there, because every run ends idle once its triggers are done.
 MODEL_FLAGS_credit_merge := --pack-state off --deadlock-detection off
+$(foreach m,$(MERGE_SIZES),$(eval MODEL_FLAGS_$(m) := $(MODEL_FLAGS_credit_merge)))
 MODEL_FLAGS_issue_pipeline := --pack-state off
 
 .PHONY: model model-faults $(MODELS:%=model-%)
 
 model: $(MODELS:%=model-%)
 
+# Write the merge model at its other sizes; each constant must be set exactly once
+$(MERGE_SIZES:%=$(MODEL_BUILD)/%.m): $(MODEL_BUILD)/%.m: $(MODEL_SOURCE_credit_merge) model/model.mk
+	@mkdir -p $(@D)
+	@echo "model $*: $(MODEL_CONSTANTS_$*)"
+	@CONSTANTS='$(MODEL_CONSTANTS_$*)' perl -0777 -pe 'for $$setting (split " ", $$ENV{CONSTANTS}) { ($$name, $$value) = split /=/, $$setting; $$n = s/^(\s*$$name:\s*)\d+;/$${1}$$value;/mg || 0; die "model $*: $$name set $$n times\n" unless $$n == 1 }' $< > $@
+
 # Generate and compile each verifier
-$(MODEL_BUILD)/credit_merge: $(MODEL_SOURCE_credit_merge)
-$(MODEL_BUILD)/issue_pipeline: $(MODEL_SOURCE_issue_pipeline)
+$(foreach m,$(MODELS),$(eval $(MODEL_BUILD)/$(m): $(MODEL_SOURCE_$(m))))
 $(MODELS:%=$(MODEL_BUILD)/%): $(MODEL_BUILD)/%: model/model.mk
 	@mkdir -p $(@D)
 	@echo "model $*: generating verifier"
@@ -48,7 +60,7 @@ $(MODELS:%=model-%): model-%: $(MODEL_BUILD)/%
 # replaces one line fragment, which must occur exactly once in the model. The copies
 # run on one thread, because several threads can meet different errors first.
 FAULT_THREADS := 1
-MODEL_FAULTS := order-room credit-on-arrival merge-expires wrong-context merge-waits \
+MODEL_FAULTS := order-room order-short early-close-event credit-on-arrival merge-expires wrong-context merge-waits \
   index-phase unwritten-word age-limit unshared-read early-close close-on-issue \
   read-twice port-register hit-collision store-room store-size release-early \
   release-bypass release-at-end stale-frontier empty-bx adjacent-only keep-joinable
@@ -57,6 +69,16 @@ FAULT_order-room_MODEL := credit_merge
 FAULT_order-room_FROM := return ordered < ORDER_DEPTH;
 FAULT_order-room_TO := return true;
 FAULT_order-room_EXPECT := merge order queue written while full
+
+FAULT_order-short_MODEL := credit_merge_short_fifo
+FAULT_order-short_FROM := return ordered < ORDER_DEPTH;
+FAULT_order-short_TO := return ordered + 1 < ORDER_DEPTH;
+FAULT_order-short_EXPECT := dispatch never waits on CONTEXTS + FIFO_DEPTH live triggers
+
+FAULT_early-close-event_MODEL := credit_merge
+FAULT_early-close-event_FROM := if merge_slice = SLICES-1 then
+FAULT_early-close-event_TO := if merge_slice = 0 then
+FAULT_early-close-event_EXPECT := every trigger a slice holds is in the order queue
 
 FAULT_credit-on-arrival_MODEL := credit_merge
 FAULT_credit-on-arrival_FROM := ingress_count[s] := ingress_count[s] + 1;
