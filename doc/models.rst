@@ -15,7 +15,8 @@ Running the models
 ------------------
 
 Run ``make model`` from the top of the repository.
-For each model, Rumur generates a verifier in C with 4 threads, ``cc -O2 -mcx16`` compiles it, and the verifier explores every reachable state.
+For each model, Rumur generates a verifier in C with ``MODEL_THREADS`` threads (4 unless you set it on the command line), ``cc -O2 -mcx16`` compiles it, and the verifier explores every reachable state.
+The credit model runs at three sizes (see `Order queue depth`_). ``make`` writes the two other sizes as copies into ``build/model`` with their constants replaced, and it stops if a constant is not found exactly once.
 The run prints the scenarios that each model must reach (its ``cover`` properties, with their hit counts), the number of states and the time, and then PASS or FAIL.
 A model fails on any error, on a cover that is never reached, on a crash, on a missing summary line and on a time-out of 300 s.
 The verifiers and their logs are in ``build/model``, and the log of a failing run ends with a trace to the error.
@@ -25,7 +26,7 @@ It puts each fault of the table in `Faults put back`_ into a copy of its model a
 The copies run on one thread, so that each finds the same error first in every run.
 The copies and their traces are in ``build/model/faults``.
 
-.. list-table:: Results of ``make model`` (Rumur 2025.02.02, 4 threads)
+.. list-table:: Results of ``make model MODEL_THREADS=2`` (Rumur 2025.02.02, 2 threads on two pinned cores)
    :header-rows: 1
 
    * - Model
@@ -36,15 +37,26 @@ The copies and their traces are in ``build/model/faults``.
    * - ``credit_merge``
      - 4,286,196
      - 27,567,180
-     - 66 s
+     - 118 s
+     - pass, with liveness
+   * - ``credit_merge_wide``
+     - 6,250,068
+     - 40,220,676
+     - 191 s
+     - pass, with liveness
+   * - ``credit_merge_short_fifo``
+     - 992,522
+     - 5,505,993
+     - 25 s
      - pass, with liveness
    * - ``issue_pipeline``
      - 2,057,052
      - 14,090,328
-     - 104 s
+     - 222 s
      - pass
 
-The times depend on the load of the machine, which was heavy during these runs. The state counts do not.
+The times depend on the load of the machine and on the threads. The state counts do not.
+``credit_merge_wide`` uses about two thirds of the time limit on two threads, so a loaded machine can push it over.
 
 Credit links and merge
 ----------------------
@@ -74,20 +86,94 @@ A core reset clears every unit and link in the same step, after which each grant
      - No slice or link holds an expired trigger when its event is placed.
    * - No credit is lost or created
      - Per slice, the credits at both ends, the credits owed, the credits on the link and the contexts or FIFO words in use add up to ``CONTEXTS`` and to the FIFO depth (invariants).
+   * - A slice holds only ordered triggers
+     - Every trigger in a slice's contexts or on its dispatch link is in the order queue (invariant).
+   * - The order queue's live entries are bounded
+     - The live entries are at most the triggers held by the slowest slice plus the FIFO depth (invariant). With ``CONTEXTS`` plus the FIFO depth entries, a live head that has a context credit from every slice never finds the queue full without an expired entry in it (invariant, checked at the sizes that have that many entries).
    * - Unexpected messages
      - A dispatch to a slice with no free context, a word for a full ingress FIFO, a credit above the count, an end word of another trigger and a write into a full order queue are errors.
    * - No deadlock
      - From every reachable state, a run exists in which every accepted trigger completes (liveness).
 
-The model has 2 slices, 2 contexts, ingress FIFOs of 2 words, a trigger queue of 2 entries, an order queue of 2 entries, fragments of up to 2 cluster words and 4 triggers, with one core reset at any point of the run.
+At its first size (``credit_merge``), the model has 2 slices, 2 contexts, ingress FIFOs of 2 words, a trigger queue of 2 entries, an order queue of 2 entries, fragments of up to 2 cluster words and 4 triggers, with one core reset at any point of the run.
 At this size two slices can be a whole fragment apart, a fragment is longer than the ingress FIFO, an expired event waits behind a dispatched one, and dispatch waits both for a context credit and for the order queue.
 The order queue is smaller than the design's, so that the wait for it is explored.
+Every context of a slice is busy at once in some state, at each of the three sizes.
 
 The model leaves out the words' contents, the event flags and the CRC, the event buffer and the link crossing, and any link timing other than order.
 Trigger IDs are unique in the model.
 A trigger that meets a full queue is simply not accepted, as it leaves no trace other than the dropped flag and counter.
 A core reset in mid-traffic brings the model back to its power-up state, so it explores no new state.
 This holds only because every register of the four links is cleared in the same cycle as the counters at both ends.
+
+Order queue depth
+~~~~~~~~~~~~~~~~~
+
+A trigger is written into the order queue when it leaves the trigger queue and leaves the order queue with its event's trailer, while a slice frees its context as soon as the end word leaves.
+A slice therefore never holds more triggers than the order queue has entries.
+With fewer entries than ``CONTEXTS``, a slice never has every context busy, as in release 1.0, where at most 8 of the 9 contexts are busy at once.
+
+A live entry is either held by the slowest slice or has finished in every slice, and then the end word of the last slice still waits at the top, on the fragment link or in the ingress FIFO.
+The fragment credits bound those words by the FIFO depth, and an expired entry holds nothing.
+While every slice has a context credit at the top, its slowest slice holds at most ``CONTEXTS`` - 1 triggers, so the queue holds at most ``CONTEXTS`` + FIFO depth - 1 live triggers.
+A queue of ``CONTEXTS`` + FIFO depth entries thus never keeps a live head waiting behind live triggers alone.
+
+``make model`` runs the credit model at the three sizes in the table below, with 2 slices, a trigger queue of 2 entries and fragments of up to 2 cluster words in each.
+
+.. list-table:: Sizes of the credit model
+   :header-rows: 1
+
+   * - Model
+     - ``CONTEXTS``
+     - FIFO depth
+     - Order queue
+     - Triggers
+     - What the order queue explores
+   * - ``credit_merge``
+     - 2
+     - 2
+     - 2
+     - 4
+     - ``CONTEXTS`` entries. Every context of a slice is busy once the queue is full.
+   * - ``credit_merge_wide``
+     - 2
+     - 2
+     - 3
+     - 4
+     - ``CONTEXTS`` + 1 entries. Every context of a slice is busy with an entry to spare, which an expired trigger or a fragment that waits at the top takes.
+   * - ``credit_merge_short_fifo``
+     - 2
+     - 1
+     - 3
+     - 5
+     - ``CONTEXTS`` + FIFO depth entries. Dispatch waits for the order queue only behind an expired trigger.
+
+Order, credits and liveness hold at all three sizes, and every cover is reached at each (see `Running the models`_ for states and times).
+All contexts busy needs no more than ``CONTEXTS`` entries, because a slice can fill its contexts while the merge has taken every earlier event.
+A copy of ``credit_merge_wide`` with two more covers reached every context busy with the spare entry held by an expired trigger (213,192 hits) and by a finished trigger (68,328 hits), in the same 6,250,068 states.
+A copy with a single entry (``ORDER_DEPTH`` = 1, the ratio of release 1.0) explored 1,549,044 states in 38 s on 2 threads and never reached every context busy, and nor did it reach an expired event behind a dispatched one, which needs two entries.
+That copy is not part of ``make model``, because its covers fail.
+
+Each new check was seen to fail on a copy of the model that states it wrongly, and then kept in its correct form:
+
+- With the cover of every context busy written as an invariant that no slice has every context busy, ``credit_merge`` fails after 47,102 states (1 thread). Triggers 0 and 1 arrive, both slices return their credits, and both triggers are dispatched and reach slice 0, which then has both contexts busy while the order queue holds the two.
+- With the bound of live entries made one smaller, ``credit_merge`` fails after 1,271,779 states (1 thread, 39 s). Triggers 0 and 1 are dispatched, and both slices send their empty fragments, so that no slice holds a trigger while both are still ordered and their end words wait on the links.
+- With the invariant of ``CONTEXTS`` + FIFO depth entries checked at ``CONTEXTS`` + 1 (its size guard removed), ``credit_merge_wide`` fails after 4,572,405 states (1 thread, 179 s). Triggers 0 to 2 are dispatched, both slices send the empty fragments of 0 and 1 and return their contexts, and trigger 3, with a context credit from each slice, finds the queue full of two finished triggers and one held.
+
+The last trace shows that ``CONTEXTS`` + 1 entries do not keep dispatch from waiting, because finished fragments also hold entries.
+The faults ``early-close-event`` and ``order-short`` in `Faults put back`_ break the design, and ``make model-faults`` sees the first and the last of the new invariants catch them.
+The bound between the two rests on the credits, and every fault in the table is caught by another check before the bound fails, so only the copy above shows it failing.
+
+For the design's ingress FIFO of 8 words, the bound gives ``CONTEXTS`` + 7 live triggers while every slice has a credit.
+A queue of 16 entries lets every context be busy for each ``CONTEXTS`` from 6 to 12, and it keeps dispatch from waiting behind live triggers only up to ``CONTEXTS`` = 8.
+Above that, dispatch can wait for the order queue while a credit is free, which costs throughput only.
+
+The depth checks leave out the following:
+
+- The design's sizes. The relation is checked with 2 contexts and ingress FIFOs of 1 and 2 words.
+- A passing run of ``CONTEXTS`` + FIFO depth entries with a FIFO of 2 words. It needs an order queue of 4 entries and 5 triggers, and that run was cut by the limit of 300 s after about 13.6 million states on 2 threads. The passing check therefore has a FIFO of 1 word, where ``CONTEXTS`` + 1 and ``CONTEXTS`` + FIFO depth are both 3, and only the failing copy above tells them apart.
+- Cycle timing. The model has no clock, so it does not measure the throughput that a wait for the order queue costs.
+- The order queue's own pointers. The model writes an entry in the same step as the pop from the trigger queue, so the RTL's ready term, which counts the entry on its way, is not modelled.
 
 Issue pipeline
 --------------
@@ -201,7 +287,7 @@ Credit links and merge:
 
 1. The merge keeps an order queue. Every trigger that leaves the trigger queue, dispatched or expired, is written into it with its expired flag, and the merge takes fragments, or places an empty event, for its head. The order of the events comes from this queue, never from the fragments.
 2. The trigger queue dispatches or expires its head only while the order queue has a free entry. Without this, expired triggers pile up without bound while the merge is stopped by a full event buffer.
-3. The order queue needs more than ``CONTEXTS`` entries for dispatch not to wait on it, because a slice frees a context when its end word leaves, before the merge has taken the fragment. ``CONTEXTS`` plus the ingress FIFO depth covers the fragments that can wait at the top.
+3. A slice never holds more triggers than the order queue has entries, so every context can be used only with at least ``CONTEXTS`` entries. For dispatch never to wait on the queue behind live triggers, it needs ``CONTEXTS`` plus the ingress FIFO depth, because a slice frees a context when its end word leaves, before the merge has taken the fragment, and up to the FIFO depth of finished triggers can wait at the top. The model reaches both bounds (see `Order queue depth`_).
 4. Expiry is judged when the head leaves the queue, so a head that ages while it waits for a context expires. The merge never judges expiry.
 5. Each grantor keeps one count of credits owed per link. The reset loads it with the full count (``CONTEXTS`` or the FIFO depth), every freed context or FIFO word adds one, and one pulse is sent per cycle while it is not zero. The credits after reset and the credits returned then never meet in one cycle.
 6. The top returns a fragment credit when the merge takes a word from the ingress FIFO, not when the word arrives.
@@ -260,6 +346,8 @@ The other faults in the table below break rules that were written into the model
 - ``empty-bx`` (rule 12). The latency run, with its only hits in the window's last BX, covers it.
 - ``hit-collision`` (rule 13). The burst of the ``port-register`` test, started in the cycle of a hit read, covers it.
 - ``wrong-context`` and ``merge-expires`` (rules 1 and 4). The expiry run, with expired triggers between dispatched ones, checks the order and the flags of every event.
+- ``early-close-event`` (rule 1). The testbench compares every word at the link port with the reference model, so a fragment of a later slice placed in the next event fails any run in which the slices finish at different times.
+- ``order-short`` (rule 3). It costs throughput only, and no testbench run tells it apart from the correct depth. The RTL's ready term counts the entries and the entry on its way, and nothing more.
 - ``credit-on-arrival`` (rule 6). A link stall of 600 BX with fragments waiting in every ingress FIFO ends with every event complete.
 
 The faults of the cluster store came with it, and the ``close`` and ``burst`` runs of the testbench hold their scenarios:
@@ -297,6 +385,14 @@ Faults put back
      - credit
      - dispatch and expiry ignore the order queue's room
      - merge order queue written while full
+   * - ``order-short``
+     - credit, ``short_fifo``
+     - the order queue is ready only while two entries are free
+     - dispatch never waits on ``CONTEXTS`` + FIFO depth live triggers
+   * - ``early-close-event``
+     - credit
+     - the merge closes the event at the end word of slice 0
+     - every trigger a slice holds is in the order queue
    * - ``credit-on-arrival``
      - credit
      - the top also returns a fragment credit when a word arrives
