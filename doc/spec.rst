@@ -289,7 +289,7 @@ Top
    * - trigger queue
      - port register, 16 entries with a sticky stale bit each, a head register with the expiry check on the way into it, a context credit count per slice, one dispatch register per slice
    * - fragment merge
-     - per slice a link register and an ingress FIFO of 8 words of 65 bits with credit return, an order queue of 8 triggers, the walk through the slices in trigger order, an output register
+     - per slice a link register and an ingress FIFO of 8 words of 65 bits with credit return, an order queue of 16 triggers (8 in release 1.0), the walk through the slices in trigger order, an output register
    * - framer
      - CRC-16 over the header and cluster words, word count, trailer, write register, counter events and the first-word latency
    * - event buffer
@@ -311,8 +311,36 @@ The head register is idle for one cycle after each pop.
 An expired trigger gives an empty event with the expired flag and takes no context.
 Expiry is decided once, in the queue, and the merge never expires a dispatched trigger.
 
-The order queue holds 8 triggers, one fewer than ``CONTEXTS``.
-With every context busy and the merge held up, dispatch can therefore wait for the order queue as well as for the credits, which costs throughput only.
+The order queue holds 16 triggers, with a 5-bit count, and it is ready while its count and the entry on its way stay below 16.
+A trigger in the order queue either holds a context in the slowest slice (at most ``CONTEXTS``), has its fragments finished and waiting at the top (at most 8, the ingress FIFO's depth, because credits bound the words in flight), or has expired and holds no context.
+The credit-merge model's rule 3 (Protocol models) gives the two depths that follow from it.
+Every context of a slice can be busy once the queue holds more entries than ``CONTEXTS``, and dispatch never waits on the queue behind dispatched triggers with ``CONTEXTS`` + 8 entries.
+The FIFO keeps power-of-two pointers, so it has 16 entries.
+
+.. list-table:: Order queue depth for the accepted sizes
+   :header-rows: 1
+
+   * - ``CONTEXTS``
+     - every context usable, needs
+     - no wait behind dispatched triggers, needs
+     - 16 entries give
+   * - 6 to 8
+     - 7 to 9
+     - 14 to 16
+     - both
+   * - 9 (as built)
+     - 10
+     - 17
+     - every context usable
+   * - 10 to 12
+     - 11 to 13
+     - 18 to 20
+     - every context usable
+
+Dispatch therefore still waits on the order queue when every context of the slowest slice is busy and 8 finished triggers wait at the top.
+It also waits when the merge is slower than the slices, as when a burst of triggers one BX apart with no hits finishes an empty fragment every 3 cycles while an empty event takes the merge 5, or when expired entries fill the queue.
+Each of these costs throughput only.
+Release 1.0 had 8 entries and a 4-bit count, so its ninth context was never used: every trigger that holds a context is still in the order queue, which pops it with the trailer, after the slice has freed the context.
 
 The merge takes the trigger at the head of the order queue.
 It writes the header, then the cluster words of slices 0, 1, 2 and 3, one word a cycle from the ingress FIFO of the slice in turn.
@@ -988,7 +1016,7 @@ The models forced the following rules, which the chapter numbers and which the R
 
 Two points differ.
 
-* The order queue holds 8 triggers, while the chapter asks for more than ``CONTEXTS`` so that dispatch never waits for it (see Top). It costs throughput only.
+* The order queue holds 16 triggers, fewer than the ``CONTEXTS`` + 8 with which the chapter's rule 3 keeps dispatch from waiting behind dispatched triggers (see Top). It costs throughput only. In release 1.0 it held 8, fewer than ``CONTEXTS``.
 * The issue-pipeline model has one channel, up to 2 hits per BX, a hit delay of 0 or 1 and a store of 4 words, and does not model hit addresses, so a reader's start address is left to the testbench.
 
 The protocol models chapter turns each counterexample into a testbench scenario.
