@@ -4,3 +4,11 @@ bind evb_issue_s2_16 evb_select_check #(.CONTEXTS(CONTEXTS)) u_select_check (
   .rst_n        (rst_n),
   .index_select (index_select)
 );
+bind evb_slice_s2_16 evb_oldest_check #(.CONTEXTS(CONTEXTS)) u_oldest_check (
+  .clk           (core_clk),
+  .rst_n         (core_rst_n),
+  .context_busy  (u_context_table.context_busy),
+  .oldest        (oldest),
+  .hit_read      (hit_read),
+  .cluster_empty (cluster_empty)
+);
