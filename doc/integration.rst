@@ -7,13 +7,17 @@ The block routes signals and its grid up to TopMetal1, and its supply pins are T
 TopMetal2 over the block belongs to the chip's grid.
 
 The outline was fixed at RTL freeze from the routed utilization of the frozen slice (the specification, section Floorplan), and lowered by 34.02 µm when the second design review's cluster stores made the slice smaller.
-It is the outline signed off in release 1.0 (r14), a goal of the locked limits at both levels, and it will not grow.
+It is the outline signed off in release 1.0 (r14) and kept by the order-queue ECO of release 1.1 (r17), a goal of the locked limits at both levels, and it will not grow.
+
+Release 1.1 is an ECO of release 1.0's top: the merge's order queue holds 16 triggers instead of 8, so that every one of a slice's 9 contexts can be used (the specification, section Release 1.1).
+The slices, the pins, the pin order, the outline and the place of every unchanged cell of the top are those of release 1.0.
 
 Hand-off views
 --------------
 
 The set follows the views that a flat chip-level analysis reads (Digital on Top methodology for MAPS, sections How to handle timing in large chips? and Full flat timing verification): a netlist, one SPEF per corner and one SDC per analysis view.
-``make handoff`` writes it to ``build/handoff/`` from the routed layouts of both levels, the same ones that sign-off judges, and from a clean checkout it runs the whole flow first.
+``make release`` writes it to ``build/handoff_imola_evb_eco/`` from the routed slice and the ECO's top, the same layouts that sign-off judges, and from a clean checkout it runs the whole flow first.
+``make handoff`` alone writes release 1.0's set from the released top to ``build/handoff/``.
 Every file in the table is built.
 
 .. list-table::
@@ -71,37 +75,34 @@ It may be pessimistic by the late-early spread of the clock at the AXI registers
 The reset inputs are listed and not compared, because their bound ignores the clock latency that the model holds in its arcs.
 The check writes the figures of every port to ``build/checks/liberty/CORNER/ports.tsv`` and the extremes of the corner to ``summary.tsv`` beside it.
 
-The figures below are those of the release 1.0 layouts (run r14), read by this check, as model slack minus flat slack.
-Each corner compares 469 ports in 938 setup and hold checks.
+The top's model folds the slices' own timing models into its arcs, and these are written from sign-off's parasitics of the routed slice, the same extraction that flat timing reads.
+The slices' flow views, which the top's layout and its own sign-off read, come from the flow's extraction with the kit's nominal rules, in which the slices' clocks arrive up to 90 ps earlier, and a top model built on them was optimistic in hold at the slices' inputs by up to 0.113 ns (release 1.0 layouts, r15).
 
-.. list-table:: The Liberty model against flat timing, release 1.0 (r14 layouts)
+The figures below are those of the release 1.1 layouts, read by this check as model slack minus flat slack (r17).
+Each corner compares 469 ports in 938 setup and hold checks, and all 938 are within the limits at every corner.
+Six reset and test inputs are listed and not compared, and 12 checks have no path on either side.
+
+.. list-table:: The Liberty model against flat timing, release 1.1 (r17)
    :header-rows: 1
 
    * - Corner
      - Setup
      - Hold
      - Limits
-     - Checks outside them
    * - slow
-     - -0.261 ns (``s_axi_wdata[14]``) to +0.018 ns (``scan_in[1]``)
-     - -0.254 ns (``s_axi_wdata[28]``) to +0.113 ns (``scan_in[6]``)
-     - -0.304 ns, +0.030 ns
-     - 268, all optimistic hold
+     - -0.262 ns (``s_axi_wdata[14]``) to +0.006 ns (``hit2_data[0]``)
+     - -0.256 ns (``s_axi_wdata[28]``) to +0.007 ns (``link_data[49]``)
+     - -0.306 ns, +0.030 ns
    * - typical
-     - -0.173 ns (``s_axi_wdata[14]``) to +0.005 ns (``link_ready``)
-     - -0.168 ns (``s_axi_wdata[28]``) to +0.081 ns (``scan_in[6]``)
-     - -0.211 ns, +0.030 ns
-     - 272, all optimistic hold
+     - -0.175 ns (``s_axi_wdata[14]``) to +0.005 ns (``hit2_data[2]``)
+     - -0.170 ns (``s_axi_wdata[28]``) to +0.006 ns (``link_data[57]``)
+     - -0.212 ns, +0.030 ns
    * - fast
-     - -0.123 ns (``s_axi_wdata[10]``) to +0.005 ns (``link_ready``)
-     - -0.120 ns (``s_axi_wdata[8]``) to +0.063 ns (``scan_in[6]``)
-     - -0.158 ns, +0.030 ns
-     - 272, all optimistic hold
+     - -0.123 ns (``s_axi_wdata[9]``) to +0.005 ns (``link_ready``)
+     - -0.121 ns (``s_axi_wdata[8]``) to +0.005 ns (``scan_out[11]``)
+     - -0.159 ns, +0.030 ns
 
-The model errs on the pessimistic side at the AXI ports and is optimistic only in hold at the ports that enter the slices.
-Every other port is within 10 ps of flat timing at every corner.
-
-.. list-table:: Model slack minus flat slack by port, release 1.0 (r14 layouts)
+.. list-table:: Model slack minus flat slack by port, release 1.1 (r17)
    :header-rows: 1
 
    * - Ports
@@ -109,38 +110,29 @@ Every other port is within 10 ps of flat timing at every corner.
      - slow
      - typical
      - fast
-   * - ``hit*_data``, ``hit*_valid``
-     - hold
-     - +0.062 to +0.089 ns
-     - +0.057 to +0.064 ns
-     - +0.040 to +0.049 ns
-   * - ``scan_in[0]`` to ``scan_in[7]``
-     - hold
-     - +0.002 to +0.113 ns
-     - +0.041 to +0.081 ns
-     - +0.048 to +0.063 ns
-   * - ``hit*_data``, ``hit*_valid``, ``scan_in[0]`` to ``scan_in[7]``
-     - setup
-     - -0.105 to +0.018 ns
-     - -0.076 to -0.033 ns
-     - -0.059 to -0.036 ns
    * - ``s_axi_*``
      - setup and hold
-     - -0.261 to -0.177 ns
-     - -0.173 to -0.130 ns
+     - -0.262 to -0.176 ns
+     - -0.174 to -0.130 ns
      - -0.123 to -0.105 ns
+   * - ``hit*_data``, ``hit*_valid``
+     - setup
+     - +0.005 to +0.006 ns
+     - +0.004 to +0.005 ns
+     - +0.003 to +0.004 ns
+   * - ``hit*_data``, ``hit*_valid``
+     - hold
+     - -0.007 to -0.006 ns
+     - -0.006 to -0.004 ns
+     - -0.004 to -0.003 ns
    * - all other ports
      - setup and hold
-     - -0.009 to +0.007 ns
+     - -0.010 to +0.007 ns
      - -0.007 to +0.006 ns
      - -0.006 to +0.005 ns
 
-The check fails at every corner on those hold checks, and the model is not fit to close hold at the slices' inputs on its own.
-The cause is the slices' own timing views, which the top's model folds into its arcs.
-The flow wrote them from its own extraction with the kit's nominal rules, while flat timing reads sign-off's extraction, in which the slices' clock trees arrive later (by 0.078 to 0.087 ns at the slow corner), so the slices' registers capture later than the model assumes.
-In flat runs of the same layouts with the slices' own extraction in place of sign-off's, the model came within 11 ps of flat timing at every port but the AXI ports at the slow corner and within 8 ps at the fast one, where the check then passed.
-Until the slice's views are written from sign-off's parasitics and the top's model after them, keep at least 0.113 ns (slow), 0.081 ns (typical) and 0.063 ns (fast) of hold slack on the model at ``hit*_data``, ``hit*_valid`` and ``scan_in[0]`` to ``scan_in[7]``.
-Elsewhere the model is at most 18 ps optimistic in setup and 7 ps in hold, within the interpolation of its tables, so those checks need no margin.
+The model errs on the pessimistic side at the AXI ports, by the part of the AXI registers' clock path that ``axi_clk_out`` shares, and it is within 10 ps of flat timing at every other port, optimistic by 7 ps at most.
+You can close timing on the model as it is, without margin of your own, and the AXI ports then keep 0.105 to 0.262 ns more slack than the layout has.
 
 In run r14 the check still counted the model's budgets from its clock pin plus the middle of its insertion, and allowed the flat skew of ``core_clk`` plus 30 ps.
 That reference lies ahead of the flat run's, so each difference it gave held the distance between the two references besides the model's own error.
@@ -283,7 +275,8 @@ Clocks
 ``core_clk`` enters on the west edge, beside the strip.
 The block's Liberty model carries the clock tree's insertion delay from that pin in its arcs, so you time the block with an ideal clock at its pin.
 Each slice has its own clock tree, and the top's tree reaches each slice's clock pin earlier than the top's own registers by the slice's insertion delay, so the slices' registers are clocked together with the top's.
-The table gives the flat arrival of ``core_clk`` at the clock pins of all registers of the four slices and the top, late and with the derates, from the release run r14.
+The table gives the flat arrival of ``core_clk`` at the clock pins of all registers of the four slices and the top, late and with the derates, from the release run r17.
+The ECO's 347 new flops hang on their own gated branches, which tap the tree beside the order queue's, and they arrive up to 69 ps later than the latest register of release 1.0 at the slow corner.
 
 .. list-table:: ``core_clk`` insertion delay and skew, flat
    :header-rows: 1
@@ -294,20 +287,20 @@ The table gives the flat arrival of ``core_clk`` at the clock pins of all regist
      - All registers
      - Skew
    * - slow
-     - 2.738 to 3.026 ns
-     - 2.616 to 2.900 ns
-     - 2.616 to 3.026 ns
-     - 0.410 ns
+     - 2.761 to 3.095 ns
+     - 2.612 to 2.905 ns
+     - 2.612 to 3.095 ns
+     - 0.483 ns
    * - typical
-     - 1.784 to 1.987 ns
-     - 1.707 to 1.916 ns
-     - 1.707 to 1.987 ns
-     - 0.281 ns
+     - 1.800 to 2.000 ns
+     - 1.704 to 1.920 ns
+     - 1.704 to 2.000 ns
+     - 0.296 ns
    * - fast
-     - 1.245 to 1.404 ns
-     - 1.177 to 1.343 ns
-     - 1.177 to 1.404 ns
-     - 0.228 ns
+     - 1.255 to 1.408 ns
+     - 1.177 to 1.345 ns
+     - 1.177 to 1.408 ns
+     - 0.231 ns
 
 Inside each level the SRAM clock pins are clocked about 0.6 ns (slow corner) ahead of the flops, for SRAM hold.
 You see none of this at the block's pins, but a flat analysis must keep the propagated clocks of both levels.
@@ -318,7 +311,7 @@ Inside the block its branch is balanced with the branch to the AXI registers, so
 At chip level, the master's launch on ``axi_clk_out`` plus its wire to the block must be at least 0.0 ns after the block's capture edge, as the SDC states; check that with the master's own timing and the chip's wires.
 In the block's Liberty model the AXI registers are checked at every core clock edge, because the model cannot express the divided clock.
 Give those arcs a setup multicycle of 2 between ``axi_clk_out`` and ``core_clk``, as the model check does.
-In r10 the model read the AXI ports 0.22 to 0.24 ns pessimistic at the slow corner, since it cannot credit the clock path that the forwarded clock shares with the AXI registers.
+The model reads the AXI ports 0.18 to 0.26 ns pessimistic at the slow corner (r17), since it cannot credit the clock path that the forwarded clock shares with the AXI registers.
 
 ``link_clk`` is asynchronous to ``core_clk``, and the link port is timed against it alone (5.0 ns of 12.5 ns).
 
@@ -343,24 +336,32 @@ In the ``shift`` mode both clock ports run at 25 MHz (40 ns) and ``scan_en`` and
 Scan data enters on ``scan_in[11:0]`` and leaves on ``scan_out[11:0]`` on the west edge, with 12 ns of input and output delay of the 40 ns period.
 Each chain holds the flops of one clock domain, because lockup latches are off the cell list.
 
-.. list-table:: Scan chains (release 1.0)
+.. list-table:: Scan chains (release 1.1)
    :header-rows: 1
 
    * - Chains
      - Clock in shift
      - Flops in each chain
      - What the chain holds
-   * - 0 to 2
+   * - 0, 1
      - ``core_clk``
-     - 2,137
-     - one of a slice's two chains (2,019 flops), then 118 of the top's core flops
-   * - 3 to 7
+     - 2,172
+     - one of slice 0's two chains (2,019 flops), then 153 of the top's core flops
+   * - 2, 4 to 7
      - ``core_clk``
-     - 2,136
-     - one of a slice's two chains (2,019 flops), then 117 of the top's core flops
-   * - 8, 9
+     - 2,171
+     - one of a slice's two chains (2,019 flops), then 152 of the top's core flops
+   * - 3
      - ``core_clk``
-     - 2,136
+     - 2,170
+     - one of slice 1's two chains (2,019 flops), then 151 of the top's core flops
+   * - 8
+     - ``core_clk``
+     - 2,171
+     - the top's other core flops
+   * - 9
+     - ``core_clk``
+     - 2,170
      - the top's other core flops
    * - 10
      - ``core_clk``, through the open AXI clock gate
@@ -371,7 +372,8 @@ Each chain holds the flops of one clock domain, because lockup latches are off t
      - 107
      - the link side of the link crossing
 
-The ten core chains differ by at most one flop, so a pattern takes 2,137 shift cycles, 85.5 µs at 25 MHz.
+The ECO spliced its 347 new flops into the top's segments of the ten core chains, 34 or 35 into each, so the core chains differ by at most two flops, and a pattern takes 2,172 shift cycles, 86.9 µs at 25 MHz.
+In release 1.0 they held 2,136 or 2,137 flops.
 ``make scan-shift-top`` shifts a pattern through every chain of the routed netlist in simulation, and the integration must repeat that on the chip's netlist.
 
 Power
@@ -381,7 +383,7 @@ The block's VDD and VSS pins are vertical TopMetal1 straps over the whole block,
 Connect them with horizontal TopMetal2 stripes of the chip's grid, with vias at every crossing.
 The block's IR-drop analysis feeds the top from the crossings of TopMetal2 with these straps, at the stripe pitch of the chip's grid, which is to be agreed with the hand-off.
 Within the block the static drop is budgeted at 2.0% in a slice and 1.0% in the top, 3% per rail together, counted from those crossings.
-Sign-off measures 0.112% in the slice from its own TopMetal1 pins and 0.066% in the top (r14).
+Sign-off measures 0.112% in the slice from its own TopMetal1 pins (r14) and 0.066% in the ECO's top (r17).
 Any drop in the chip's grid above the crossings comes on top of that.
 Three VDD straps in the channels just east of slices 0 to 2 are drawn only in the south strip and in the north gap, so TopMetal2 vias land on them only there.
 
@@ -412,18 +414,17 @@ What you must check flat
    * - the 12 scan chains from ``scan_in`` to ``scan_out``
      - chains are stitched in the layout, one clock domain each
 
-The project's own flat run (``make flat-timing``) reads the hand-off netlists and SPEF this way, and in the release run r14 it meets setup and hold in both modes at the slow, typical and fast corners.
+The project's own flat run (``make flat-timing``) reads the hand-off netlists and SPEF this way, and in the release run r17 it meets setup and hold in both modes at the slow, typical and fast corners, on the ECO's top.
 It fails on any endpoint that no check reaches, except ``axi_clk_out``, where the forwarded clock is generated and which launches no data of its own.
 Its thinnest margin is hold at the fast corner, 62 ps into a hit SRAM's data input inside a slice, which is the slice's own margin, and 88 ps from the ``trig_bx_reset`` port into its port register, so keep the port budgets' 0.0 ns minimum input delay at chip level.
 
 Known limits of this release
 ----------------------------
 
-* Surviving mutants: at the top 2 of the configured draw's 30 mutants survive (sign-off's bar allows 4), and the draw with seed 2 catches 24 of 30, below the bar that a configured draw must meet. The specification's Verification section lists each survivor and why it is open.
-* The Liberty model is optimistic in hold at ``hit*_data``, ``hit*_valid`` and ``scan_in[0]`` to ``scan_in[7]`` by up to 0.113 ns at the slow corner, 0.081 ns at the typical and 0.063 ns at the fast one, because the slices' timing views come from the flow's extraction, and ``make check-liberty`` fails on it at every corner (see Hand-off views). It is pessimistic at the AXI ports by up to 0.261 ns. The reset inputs are not compared, and the model leaves out exceptions that name points inside the block.
-* The model checks the AXI registers at every core clock edge (see Clocks).
-* The slices' own timing views, which the top's sign-off reads, come from the flow's extraction with the kit's nominal rules, not from sign-off's. Flat timing with sign-off's parasitics of both levels covers the paths across the slice pins.
+* Surviving mutants: the survivors of the top's draws that release 1.0 listed are still open, each with its cause in the specification's Verification section, and the draw with seed 2 catches 24 of 30, below the bar that a configured draw must meet.
+* The Liberty model is pessimistic at the AXI ports by up to 0.262 ns and checks the AXI registers at every core clock edge (see Clocks). The reset inputs are not compared, and the model leaves out exceptions that name points inside the block.
+* The slices' flow views, which the top's layout and its own sign-off read, come from the flow's extraction with the kit's nominal rules, not from sign-off's. The top's Liberty model is built on slice views from sign-off's parasitics, and flat timing with sign-off's parasitics of both levels covers the paths across the slice pins.
 * The layout flow, sign-off and the views read the standard-cell Liberty of the OpenROAD flow's IHP SG13G2 platform, which differs from the kit's own by a few tens of picoseconds (see Hand-off views).
-* DRC ran with the kit's extra rules on these layouts, in runs of their own, and without them in the release sign-off. The density rules were not run, because the block has no metal fill; fill is left to the chip.
-* The thinnest timing margin is fast-corner hold, 62 ps, inside the slices at the hit SRAMs' data inputs.
-* The order queue holds 8 triggers, one fewer than the slice's 9 thread contexts, which costs throughput only.
+* DRC ran with the kit's extra rules on release 1.0's layouts, in runs of their own (r13), and without them in the release sign-off of both releases. The ECO's top was not run with the extra rules. The density rules were not run, because the block has no metal fill; fill is left to the chip.
+* The thinnest timing margin is fast-corner hold, 62 ps, inside the slices at the hit SRAMs' data inputs. The top's setup margin is +0.916 ns at the slow corner, on a path through the ECO's patch, where release 1.0 had +1.421 ns.
+* The order queue holds 16 triggers, so dispatch can still wait on it when every context of the slowest slice is busy and 8 finished triggers wait at the top, which costs throughput only.

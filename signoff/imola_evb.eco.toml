@@ -1,16 +1,9 @@
 # imola_evb release 1.1: the order-queue ECO of the release 1.0 top, under the top's locked limits
-include = ["signoff/imola_evb.limits.toml", "signoff/imola_evb.common.toml"]
-name = "imola_evb-eco"
-design = "designs/imola_evb.eco.json"
+include = ["signoff/imola_evb.limits.toml", "signoff/imola_evb.eco.base.toml", "signoff/imola_evb.common.toml"]
 
 # Over 10,000 cells the kit's extra DRC rules run as at a release: left out here, as for the top
 [decks]
 extra_rules = false
-
-[files]
-synth = "build/imola_evb_eco/synth/synth.v"
-def = "build/imola_evb_eco/final/final.def"
-gds = "build/imola_evb_eco/final/final.gds"
 
 # The ECO's own targets
 # Triggers sent during a link stall of more than 509 BX, with fragments longer than an ingress FIFO, that
