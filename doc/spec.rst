@@ -103,7 +103,7 @@ All flops are scan flops.
 Each chain holds flops of one clock domain only, because lockup latches are off the cell list.
 There are 12 chains, stitched in the layout by location.
 Chains 0 to 7 each run through one of a slice's two chains and then through part of the top's core flops, chains 8 and 9 hold the rest of the top's core flops, chain 10 the AXI registers and chain 11 the link side of the link crossing.
-The ten core chains differ by at most one flop, so a pattern shifts in the length of the longest (2,137 flops in release 1.0), and the integration notes give each chain's length.
+The ten core chains differ by at most two flops, so a pattern shifts in the length of the longest (2,172 flops in release 1.1, 2,137 in release 1.0), and the integration notes give each chain's length.
 In shift mode ``test_mode`` opens the AXI clock gate and holds the synchronized resets inactive.
 Synthesis infers clock gates (sg13g2_slgcp_1) whose test enable is ``scan_en``.
 
@@ -888,6 +888,46 @@ Known risks and the answer as built
      - the trigger's age is compared with the full count once, at allocation. Each context then steps a saturating age at each BX start, and the timestamp match uses the trigger BX of the one context in the read pipeline.
    * - context select without drive-1 compound cells at 56% utilization
      - both selects registered one cycle ahead and built from one-hot AND-OR trees, pairwise age compares for the index select and the oldest pointer for the hit select. In r03 the issue select from a context's age is the worst logic path of the slice, at +1.57 ns (24 cells, RTL of r01).
+
+Release 1.1: the order-queue ECO
+--------------------------------
+
+Release 1.1 widens the merge's order queue from 8 to 16 entries, as the section Top derives, by an ECO of release 1.0's routed top.
+Release 1.0's RTL, scripts and databases are frozen, and make rebuilds them unchanged.
+The RTL and testbench change is ``eco/order_queue.patch``: the FIFO gets 4-bit pointers and a 5-bit count, ``order_count`` and the ready compare are widened in the merge, and the testbench gets the stall scenario and the monitors below.
+The slices, their layout and their views are not touched.
+
+The ECO runs in these steps, each a make target on the one before.
+
+1. ``make eco-src`` applies the patch to a copy of the RTL and the testbench in ``build/eco/src/``, and synthesis runs on the copy with release 1.0's settings (16,718 cells against 15,722).
+2. ``scripts/eco_netlist.py`` compares release 1.0's routed netlist with the patched one register by register: each register's next state, with the enable of its clock gates, its reset and its clock root, and each output and each input of an SRAM or slice, by the signatures of 10,240 random patterns in which ports, register outputs and SRAM and slice outputs are free inputs named alike in both netlists, with ``scan_en`` and ``test_mode`` at 0.
+   928 registers change or are new: the 344 new words of slots 8 to 15 and the new pointer and count bits, the words of slots 0 to 7 through their clock gates, the merge's state and output registers that read the head, and the trigger queue's registers whose enable reads the ready compare.
+3. The patch copies from the patched netlist the logic in front of each changed register and clock gate, back to the nets whose signature a net of the release already has, which become the cut, and it rewires the changed pins to the copy.
+   The registers keep their cells and places, 94 clock-gate enables are rewired, and the 780 release cells that then drive nothing are removed.
+   The new flops are the scan twins of the synthesized ones, and each constant input gets a tie cell of its own for 8 loads.
+4. The stage ``flow/lib/eco_patch.tcl`` opens release 1.0's routed top, frees the fill, and applies the patch with every release cell locked.
+   It places each new cell at the mean of the cells that it connects to, then legalizes.
+   Each of the 64 new clock gates drives its 5 or 6 flops through two leaf buffers of drive 4, and the gates hang in eights on 8 feed buffers of drive 8 that tap the clock tree one level above the release's feeds of the order queue's gates, as those branches do, so the tree keeps buffers only and no net passes 8 loads.
+   The 347 new flops are spliced into the top's segments of the ten core chains, 34 or 35 into each, ahead of the nearest flop of the chain, in the order of a walk from flop to nearest flop.
+5. Repair follows on the new cells and nets alone, with the release cells held as they are: slew and load with a margin of 30%, setup up to 1.4 ns and hold with the flow's margin, because the patch's drive-1 cells come from a synthesis that saw them close together.
+   The changed nets are routed again incrementally, antennas are repaired, and fill and the supply connection close the stage.
+6. ``make equiv-eco-layout`` proves the ECO's layout netlist equal to the patched RTL, and sign-off runs on ``signoff/imola_evb.eco.toml`` (``imola_evb-eco``, under the top's locked limits) with a frozen table against release 1.0's top (ports, pins, pin order, outline, and the place of every release cell, with the 780 removed cells listed) and two goals of its own.
+
+.. list-table:: The ECO's own goals
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Reason
+   * - ``bench_stall_triggers_kept``
+     - at least 9
+     - every context of a slice holds a trigger through a long stall, where release 1.0 keeps 8
+   * - ``cells_added``
+     - at most 2,450
+     - the netlist patch's 1,752 cells, 136 clock buffers (two leaf buffers for each of the 64 new gates and 8 feeds), and up to 30% of the patch in repair, hold and antenna cells, where release 1.0's own layout added 50% to its synthesized cells over nets of all lengths
+
+The ECO adds its cells beside the order queue, under slices 0 and 1, and its worst path at the slow corner runs through them, at +0.916 ns against release 1.0's +1.421 ns.
+The new flops' branches arrive up to 69 ps after release 1.0's latest register at the slow corner.
 
 Verification
 ------------
