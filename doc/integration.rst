@@ -425,6 +425,6 @@ Known limits of this release
 * The Liberty model is pessimistic at the AXI ports by up to 0.262 ns and checks the AXI registers at every core clock edge (see Clocks). The reset inputs are not compared, and the model leaves out exceptions that name points inside the block.
 * The slices' flow views, which the top's layout and its own sign-off read, come from the flow's extraction with the kit's nominal rules, not from sign-off's. The top's Liberty model is built on slice views from sign-off's parasitics, and flat timing with sign-off's parasitics of both levels covers the paths across the slice pins.
 * The layout flow, sign-off and the views read the standard-cell Liberty of the OpenROAD flow's IHP SG13G2 platform, which differs from the kit's own by a few tens of picoseconds (see Hand-off views).
-* DRC ran with the kit's extra rules on release 1.0's layouts, in runs of their own (r13), and without them in the release sign-off of both releases. The ECO's top was not run with the extra rules. The density rules were not run, because the block has no metal fill; fill is left to the chip.
+* DRC ran with the kit's extra rules in runs of their own, on release 1.0's layouts (r13) and on the ECO's top (r17), and without them in the release sign-off of both releases. The density rules were not run, because the block has no metal fill; fill is left to the chip.
 * The thinnest timing margin is fast-corner hold, 62 ps, inside the slices at the hit SRAMs' data inputs. The top's setup margin is +0.916 ns at the slow corner, on a path through the ECO's patch, where release 1.0 had +1.421 ns.
 * The order queue holds 16 triggers, so dispatch can still wait on it when every context of the slowest slice is busy and 8 finished triggers wait at the top, which costs throughput only.

@@ -498,11 +498,18 @@ Core reset alone
    The BX count is unsynchronized until ``trig_bx_reset``.
 Link reset alone
    ``link_valid`` is 0 during the reset.
-   The event whose transfer was cut short is sent again from its header once the reset ends. No event is lost.
+   The event whose transfer was cut short is sent again from its header once the reset ends. No event is lost, and no cut trailer follows a link reset alone.
    An event whose trailer was transferred before the reset is never sent again, even when the reset follows the trailer within the same cycle.
+   After the reset ends the link side runs a flush handshake with the core side and offers no word before it is done.
+   With E the first ``link_clk`` edge that samples ``link_rst_n`` at 1, ``link_valid`` stays 0 through edge E+10.
+   With an event waiting and ``link_ready`` at 1, the header of the event cut short is transferred at edge E+11 when every synchronizer on the way resolves at its first edge, and no later than E+15 when each of the four crossings of the handshake resolves one cycle late.
 AXI reset alone
    The configuration registers return to their defaults. Triggers already accepted keep the window and delay they were sampled with. Counters are not cleared.
 
 Each synchronized reset ends at the second edge of its clock after the reset input rises.
 For the core, with E the first ``core_clk`` edge that samples ``core_rst_n`` at 1, the logic leaves reset after edge E+1, and a hit or trigger sampled at edge E+2 is taken.
-A port behaves in that first cycle as in any other: an AXI request, a trigger or a hit presented then is taken, and ``link_valid`` may rise.
+A port behaves in that first cycle as in any other: an AXI request, a trigger or a hit presented then is taken, and ``link_valid`` may rise, except after a link reset, where the flush holds it at 0 until edge E+11 of ``link_clk``.
+
+At power-on the three resets may be released in any order.
+``link_valid`` stays 0 until the core has built an event after its own reset, and no word of an event that was open when the resets fell, and no cut trailer, is sent.
+A power-on in mid-traffic behaves the same.

@@ -717,11 +717,11 @@ The slices stand 14 strap periods apart, so the top's straps continue those of a
 A VSS strap in each channel between the slices feeds the rails of the north gap without passing through a slice.
 The Metal5 stripes over the SRAMs are 2 µm wide, in VDD and VSS pairs at a 40 µm pitch that starts 10 µm from the SRAM's lower edge.
 This puts a VDD stripe at 10 µm in an R0 SRAM and at 170 µm in an MX SRAM, both inside the VDD! span.
-The sign-off grid and macros checks pass on the routed slice and the routed top (r14).
+The sign-off grid and macros checks pass on the routed slice and the routed top (r14), and on the ECO's top (r17).
 
 The static drop of 3% per rail is split because the drops of the two levels add.
 A slice is judged from its TopMetal1 pins as ideal sources, and the top from feed points at the crossings of the chip grid's TopMetal2 with the block's TopMetal1.
-Sign-off measures 0.112% (1.3 mV) in the slice on the workload run and 0.066% (0.8 mV) in the top (r14).
+Sign-off measures 0.112% (1.3 mV) in the slice on the workload run and 0.066% (0.8 mV) in the top (r14), and 0.066% (0.8 mV) in the ECO's top (r17).
 
 .. list-table:: IR-drop budget per rail
    :header-rows: 1
@@ -849,7 +849,7 @@ The address pins need 0.815 ns at the slow corner and 0.375 ns at the fast corne
 The SRAMs' hold requirement is 0.85 to 0.91 ns at the smallest slews and their setup on address and data is negative, so the SRAM clock pins are clocked about 0.6 ns ahead of the logic's flops at the slow corner.
 The early branch is built from clock buffers, whose delay at the fast corner is 0.46 times that at the slow corner, so it is about 0.28 ns early there.
 The fast-corner margin is small, so hold repair may add buffers at the SRAM inputs.
-Sign-off hold slack at the fast corner is +0.062 ns in the slice and +0.097 ns in the top (r14).
+Sign-off hold slack at the fast corner is +0.062 ns in the slice and +0.097 ns in the top (r14), and +0.096 ns in the ECO's top (r17).
 The control pins (A_MEN, A_WEN, A_REN) have a positive setup of up to 0.46 ns, and with the early clock more than 6.6 ns remain for the logic in front of them.
 Bit masks that are not used are tied high and the BIST pins are tied off, so they have no timing.
 Hold buffers that remain are counted in the size.
@@ -858,7 +858,7 @@ The slice's clock insertion delay is read from its timing views at each corner.
 The top's tree clocks each slice's clock pin early by that delay, so that the slice's registers are clocked with the top's registers.
 Note that a skew check on the top's port registers that counts the slice clock pins will see them early by that delay.
 
-Flat timing of the four slices and the top (r14) meets setup and hold in both modes at the slow, typical and fast corners, and it has no miss at a slice port.
+Flat timing of the four slices and the top (r14), and of the four slices and the ECO's top (r17), meets setup and hold in both modes at the slow, typical and fast corners, and it has no miss at a slice port.
 Flat, the port budgets count from the mean clock arrival over the slices' registers too, so an input with a 0.0 ns minimum delay has less hold margin than in the top's own sign-off.
 The thinnest margin from a port is 88 ps at the fast corner, from the ``trig_bx_reset`` port into its port register.
 In r05 the same effect gave a miss of 18 ps into the trigger queue, and r07 read 10 ps before every net across a slice boundary was fully annotated (r10).
@@ -943,7 +943,8 @@ The slice is tested in place, through the top.
 The testbench sends ``trig_bx_reset`` after every core reset, except where a run tests the unsynchronized count.
 
 All twelve runs pass with seed 1 in the simulator.
-The results below are the runs' own summary lines from ``make sim`` with seed 1, on the RTL and bench of the release commit e2fb938, which the release run r14 judged.
+The results below are the runs' own summary lines with seed 1 on release 1.1's RTL and testbench, the copy that ``eco/order_queue.patch`` makes (``make sim SIM_FILES=build/eco/src/tb/tb.f``, r16).
+The same runs on release 1.0's RTL and testbench pass as well, and the patched testbench fails there in the ``stall`` run, as r16 records.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -975,19 +976,19 @@ The results below are the runs' own summary lines from ``make sim`` with seed 1,
    * - ``expiry``
      - trigger bursts mixing old and recent BXs, an expiry age of 60, a write above 509, queue overflow behind a stalled link, expired and current triggers behind a full event buffer
      - expired and dropped flags and counters
-     - 83 events, 45 complete and 38 expired, 31 triggers dropped
+     - 91 events, 50 complete and 41 expired, 23 triggers dropped
    * - ``stall``
      - link stalls of 600, 2,400 and 700 BX with triggers in flight and queued, contexts held by fragments of 90 cluster words, heavy hit traffic during the stall, a stall through more than a whole lap of the hit pointer and lap tag, with a range held in every slice and one hit a cycle on all eight channels until 16,629 hits have followed the first hit of the held range, a trigger 505 BX old held behind a stall of 40 BX, and at the end a second stall through a whole lap, started two contexts further on, so that every context holds a range whose hits are read after a lap in one of the two laps
-     - no hit accepted across a count wrap or a lap wrap, stale queue entries expired, hits lost only with a flag
-     - 202 events, 144 complete, 29 overwritten and 29 expired, 11 triggers dropped
+     - no hit accepted across a count wrap or a lap wrap, stale queue entries expired, hits lost only with a flag; then, behind a full event buffer and a link held for 519 BX, 27 triggers with fragments of 90 words a slice and a second wave of 10 stale triggers: every context of every slice holds a trigger, the order queue fills to 16 entries, and the triggers of the hold that keep their event are printed as ``FIGURE stall_triggers_kept``, which must be at least the slice's 9 contexts
+     - 238 events, 156 complete, 33 overwritten and 49 expired, 15 triggers dropped; 9 triggers kept
    * - ``core_reset``
-     - core reset alone in mid-event, while events stream and while the link is idle, AXI reads and configuration writes during it, trigger and hits around its release, triggers for BXs from 40 below to 600 above the count since the reset, triggers before and after ``trig_bx_reset`` and for BXs before each restart, triggers whose range is still open, 15 more core resets with the link idle, in which ``core_rst_n`` falls from 36 ns before to 14 ns after the handshake of an AXI read of a counter, ``LATENCY_MAX`` or ``STATUS``
-     - cut trailer, unsync flag, expiry of triggers for BXs before the reset, AXI clock running, first accepted cycle, each read across the reset giving the value before the clear or after it, no word on the link after a reset with the link idle
-     - 136 events, 69 complete and 67 expired, 2 events cut
+     - core reset alone in mid-event, while events stream and while the link is idle, AXI reads and configuration writes during it, trigger and hits around its release, triggers for BXs from 40 below to 600 above the count since the reset, triggers before and after ``trig_bx_reset`` and for BXs before each restart, triggers whose range is still open, 15 more core resets with the link idle, in which ``core_rst_n`` falls from 36 ns before to 14 ns after the handshake of an AXI read of a counter, ``LATENCY_MAX`` or ``STATUS``, and a core reset while six contexts take index words of open ranges with hits on every channel, followed by a trigger and a hit on every channel at edge E+2
+     - cut trailer, unsync flag, expiry of triggers for BXs before the reset, AXI clock running, first accepted cycle, each read across the reset giving the value before the clear or after it, no word on the link after a reset with the link idle, no hit taken at edge E+1 and the trigger and hits of edge E+2 in their event and counts
+     - 150 events, 83 complete and 67 expired, 2 events cut
    * - ``link_reset``
-     - link reset alone in mid-event, with a word waiting for ready and between events, ready in the first cycle after it, 12 link resets 0.05 to 12.45 ns after the link edge that transfers a trailer
-     - event sent again from its header, no event lost, an event whose trailer was transferred never sent again
-     - 55 events, all complete, 2 sent again
+     - link reset alone in mid-event, with a word waiting for ready and between events, ready in the first cycle after it, 12 link resets 0.05 to 12.45 ns after the link edge that transfers a trailer, a link reset released at 12 points across the 25 ns in which the two clocks return to the same phase, and a power-on in mid-event with the link reset released first and an AXI read, a trigger and hits in the first cycle after each reset
+     - event sent again from its header, its first word at link edge E+11 to E+15, no event lost, an event whose trailer was transferred never sent again, after power-on no word of a lost event and no cut trailer, defaults and counters restarted
+     - 68 events, all complete, 14 sent again
    * - ``axi_reset``
      - AXI reset alone with triggers in flight, a read in the first cycle after it
      - defaults restored, dispatched triggers keep their configuration
@@ -1005,6 +1006,9 @@ In the project's own simulations (``make sim``, the four-state runs and ``make s
 Two contexts selected at once read the OR of their ages, which is a hazard even where the words on the link stay right.
 The check fails on a copy of the RTL with a two-hot select (mutant 28 of the configured draw) in the ``close`` and ``bx_reset`` runs.
 Sign-off's bench may not reach inside the design, so the check is kept in a file of its own (``tb/evb_select_check.sv``) that sign-off's bench leaves out, and there the ``close`` run catches the same mutant by an event flagged overwritten.
+The same file binds three more checks into the project's own simulations.
+A check of the oldest context asserts that, while it is free, no hit read is issued and both cluster stores are empty; it fails on a copy whose contexts keep their word count when freed.
+In release 1.1 monitors keep the largest number of busy contexts in each slice and the largest fill of the order queue, the testbench reports them at the end of every run, and the ``stall`` run requires 9 and 16 (8 and 8 on release 1.0's RTL).
 You can run the testbench on a mutated copy of the RTL with ``make sim-mutant MUTANT=NAME``, and compare a copy with the RTL from reset with ``make equiv-mutant MUTANT=NAME``; the survivors are listed in ``tests/mutants/survivors.tsv``, and ``scripts/mutant_copy.py`` writes each copy.
 
 ``make sim-cdc`` checks the resets of one domain alone against the order in which synchronized bits arrive.
@@ -1065,11 +1069,11 @@ Those stated at slice level need a testbench of the slice alone, which does not 
 Sign-off
 ~~~~~~~~
 
-Sign-off is the ``signoff`` command, configured for the slice and for the top with the limits of this specification, the outline among them as a goal.
-Release 1.0 is run r14: ``make release`` on a clean checkout of commit e2fb938 built both levels from the RTL to GDS, ran the command at the release bars at both levels, with the planted faults of the own checks, then the own checks and ``make handoff``.
-Earlier runs passed on the frozen RTL (r04, r05), on the RTL with the second review's fixes (r06 to r08) and on the layouts of this release with the recording of their figures (r13).
+Sign-off is the ``signoff`` command, configured for the slice, for the top and for the ECO of the top (``imola_evb-eco``) with the limits of this specification, the outline among them as a goal.
+Release 1.1 is run r17: ``make release`` on a clean checkout of commit d89b024 built release 1.0's slice and top from the RTL to GDS and the ECO on that top, ran the command at the release bars on all three, with the planted faults of the own checks at the top, then the own checks on the slice and the ECO's top, and built the hand-off views from the ECO's top.
+Release 1.0 is run r14 on commit e2fb938, and r17 rebuilt its slice and top byte for byte.
 
-.. list-table:: Sign-off runs of release 1.0 (r14)
+.. list-table:: Sign-off runs of release 1.1 (r17)
    :header-rows: 1
 
    * - Level
@@ -1078,16 +1082,19 @@ Earlier runs passed on the frozen RTL (r04, r05), on the RTL with the second rev
    * - slice
      - ``SIGNOFF PASS``, 31 checks passed
      - setup +1.216 ns (slow), hold +0.062 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.112%, 12.4 mW, outline 1,080,747 µm²
-   * - top
+   * - top (release 1.0)
      - ``SIGNOFF PASS``, 32 checks passed
-     - setup +1.421 ns (slow), hold +0.097 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.066%, 68.1 mW, 1,199.2 kHz, first word in 46 cycles, outline 5,878,329 µm²
+     - setup +1.421 ns (slow), hold +0.097 ns (fast), the figures of r14
+   * - ECO of the top
+     - ``SIGNOFF PASS``, 31 checks passed
+     - setup +0.916 ns (slow), hold +0.096 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.066%, 68.4 mW, 1,199.2 kHz, first word in 46 cycles, 9 triggers kept through the stall, 2,259 cells added and 780 removed with no release cell moved, outline 5,878,329 µm²
 
 DRC in these runs leaves out the kit's extra rules, as a release over 10,000 cells does.
-The extra rules ran at each level in a run of their own on the same layouts and gave no marker (r13).
+The extra rules ran in runs of their own and gave no marker, on release 1.0's layouts (r13) and on the ECO's top (r17).
 The top's timing reads the slices through their Liberty views, and flat timing covers the paths across them.
-Sign-off's own check of the top's netlist against the RTL rests 16 of 17,397 compare points (the CRC registers, which synthesis restructured) on 20,000 random cycles, and the equivalence check of the project (``make equiv-top``) proves the whole synthesized top equal to the RTL, these registers included, with registers free.
+Sign-off's own check of the top's netlist against the RTL rests the CRC registers, which synthesis restructured, on 20,000 random cycles, and the equivalence checks of the project prove the whole synthesized top equal to the RTL (``make equiv-top``) and the ECO's layout netlist equal to the patched RTL (``make equiv-eco-layout``), with registers free.
 
-.. list-table:: Coverage and mutants of release 1.0 (r14)
+.. list-table:: Coverage and mutants (r17)
    :header-rows: 1
 
    * - Level
@@ -1095,12 +1102,12 @@ Sign-off's own check of the top's netlist against the RTL rests 16 of 17,397 com
      - Mutants, configured draw
    * - slice
      - lines 100% (372 of 372), branches 100% (139 of 139)
-     - 30 of 30 caught (100%), control 20 of 20 (1 more proved equivalent)
-   * - top
+     - 30 of 30 caught (100%), control 20 of 20, mutant 103 proved equivalent
+   * - ECO of the top
      - lines 100% (969 of 969), branches 100% (388 of 388)
-     - 28 of 30 caught (93.3%, 2 more proved equivalent, 2 set aside by rule), control 20 of 20
+     - 28 of 30 caught (93.3%, 2 more proved equivalent or set aside by rule), control 20 of 20
 
-Each survivor of the configured draws, and of the draws with seeds 1 and 2 at the top, was written as a mutated copy of the RTL and either run on the testbench or compared with the RTL from reset (r11, r12).
+Each survivor of the configured draws, and of the draws with seeds 1 and 2 at the top, was written as a mutated copy of the RTL and either run on the testbench or compared with the RTL from reset (r11, r12, r16).
 
 .. list-table:: Surviving mutants and their end
    :header-rows: 1
@@ -1111,6 +1118,9 @@ Each survivor of the configured draws, and of the draws with seeds 1 and 2 at th
    * - slice, configured, 24
      - the written-word term of context 1's offer for the next index read held at 1
      - caught by the ``latency`` run's open ranges (r11)
+   * - slice, control, 103
+     - ``u_issue.index_valid`` without its reset
+     - equivalent: it differs only before the first core edge of the power-on reset, when no context can take a read. Sign-off proves it within 12 to 17 s of its 20 s processor limit, and a release run of e2fb938 under load counted it as a survivor because the proof was cut off (r16)
    * - top, configured, 28, and seed 2, 16
      - one pairwise age compare of slice 2's index select held at 1 in one context's term, a two-hot select
      - caught by the ``close`` run (an older trigger's hits overwritten) and by the select check (r12)
@@ -1125,65 +1135,70 @@ Each survivor of the configured draws, and of the draws with seeds 1 and 2 at th
      - proved equivalent at the top's ports from reset (``make equiv-mutant``, r12)
    * - top, configured, 32
      - the busy term of the oldest context's select held at 1 in slice 1
-     - open: no reachable state was found that shows it, and the equivalence proof gave no answer at the top's and the slice's ports
+     - open: it matters only while the oldest context is free, and the oldest-context check shows that this state never holds a stored word or a hit read in any run. k-induction to depth 12 gave a counterexample from an unreachable state, and PDR ran out of 25 minutes (r16)
+   * - top, configured, 16
+     - the core-reset term of the link crossing's power-on reset
+     - open: during a link reset alone it also clears the crossing's core side, so the first word after the reset comes at link edge E+12 or E+13 instead of E+11, within the E+11 to E+15 that the interface chapter allows for synchronizers that resolve late, which a correct crossing also reaches (r16)
    * - top, seed 1, 98, and seed 2, 4 and 9
      - a context's word count cleared at allocation held off for its start address; the slice's end-word count bit 2; a restart offset constant
      - open: judged invisible at the ports (the merge never reads the end word's count; a context never returns an index word while it is allocated or freed), with no proof finished
    * - top, seed 1, 24, and seed 2, 15
      - the take term of the index read request held at 1 in slice 0
      - open: extra index reads that no context takes, which change only the index SRAM's pins, so a proof with the SRAMs compared at their pins cannot settle them
-   * - top, configured, 16, and seed 2, 10, 27 and 96
-     - the power-on reset of the link crossing changed (16, 96), the context credit of slice 3 inverted (10), the flush acknowledge's synchronizer in the link domain without reset (27)
-     - open: they change when the link crossing or the event buffer acts after a reset (the equivalence check finds a first difference at an event SRAM's enable), not what the link sends in any run, and this specification sets no bound on those times
+   * - top, seed 2, 10, 27 and 96
+     - the power-on reset of the link crossing changed (96), the context credit of slice 3 inverted (10), the flush acknowledge's synchronizer in the link domain without reset (27)
+     - open: they change when the link crossing or the event buffer acts after a reset (the equivalence check finds a first difference at an event SRAM's enable), not what the link sends in any run
 
 At the top the draw with seed 1 caught 29 of 30 on the bench before these scenarios and was not run again, and the draw with seed 2 catches 24 of 30 with one more proved equivalent by the project's equivalence check, under the bar of 26 that the configured draw must meet (r12).
 
-The project's own checks ran on the same layouts in r14.
+The project's own checks ran on the slice and the ECO's top in r17.
 
-.. list-table:: Own checks of release 1.0 (r14)
+.. list-table:: Own checks of release 1.1 (r17)
    :header-rows: 1
 
    * - Check
      - Result
    * - cells off the list, routed DEFs with fill, ties and tree
-     - 0 at both levels
+     - 0 in the slice and in the ECO's top
    * - utilization of the slice
      - 55.6%
    * - channels between slices
      - 15.36 µm (at most 30 µm)
    * - scan chains, balance within a domain
-     - 10 core chains of 2,136 or 2,137 flops, AXI 106, link 107
+     - 10 core chains of 2,170 to 2,172 flops, AXI 106, link 107
    * - scan shift through all 12 chains, four-state outputs after reset, reset edges
      - pass
    * - flat timing, ``func``, slow, typical and fast corners
-     - setup +1.421, +2.480, +2.976 ns; hold +0.190, +0.112, +0.062 ns
+     - setup +0.916, +2.381, +2.895 ns; hold +0.190, +0.112, +0.062 ns
    * - flat timing, ``shift``, slow and fast corners
-     - setup +3.309, +6.317 ns; hold +0.190, +0.062 ns
-   * - ``core_clk`` over all 21,469 registers, flat
-     - insertion 2.616 to 3.026 ns, skew 0.410 ns (slow); 1.177 to 1.404 ns, 0.228 ns (fast)
-   * - the Liberty model against flat timing
-     - within tolerance at all three corners (slow +0.434 ns against 0.440 ns)
-   * - the LEF abstract against the routed top
+     - setup +3.293, +6.311 ns; hold +0.190, +0.062 ns
+   * - ``core_clk`` over all 21,816 registers, flat
+     - insertion 2.612 to 3.095 ns, skew 0.483 ns (slow); 1.177 to 1.408 ns, 0.231 ns (fast)
+   * - the Liberty model against flat timing, port budgets counted from the same register
+     - within -0.306 and +0.030 ns at every port and corner, at most +0.007 ns optimistic
+   * - the LEF abstract against the routed ECO's top
      - pass
-   * - allocation age proof
+   * - allocation age proof on the patched RTL
      - pass
 
-Each own check is also planted as a fault of the sign-off configuration (a damaged copy of the build and the line that the check prints), and sign-off sees each refused, flat timing's at a release.
+Each own check is also planted as a fault of the top's sign-off configuration (a damaged copy of the build and the line that the check prints), and sign-off sees each refused, flat timing's at a release.
 
 The following weaknesses are open.
 
-* Ten mutants of the top's draws are open, as the table gives, and the draw with seed 2 stays under the bar of a configured draw.
-* The index-select check runs in the project's simulations only, not in sign-off's bench.
+* The top's surviving mutants above are open, and the draw with seed 2 stays under the bar of a configured draw.
+* The index-select, oldest-context, busy-context and order-queue checks run in the project's simulations only, not in sign-off's bench.
 * The ``latency`` run's open ranges compare the nine contexts with each other, so a fault that delayed every context alike would pass that part (its isolated triggers still check the 64-cycle bound).
-* The Liberty model is held to flat timing within the flat skew plus 30 ps, and at the slow corner the largest difference comes within 6 ps of that.
-* The slices' timing views, which the top's sign-off reads, come from the flow's nominal extraction, so the top's own run reads the slices at nominal RC; flat timing with sign-off's parasitics covers the paths across them.
-* The order queue holds 8 triggers, fewer than ``CONTEXTS`` (throughput only).
+* The link-reset bound of E+15 is derived by reasoning, and the latest first word seen is at E+12; a copy with a slower crossing (E+17) was refused, and no copy faster than E+11 was tried.
+* The 16-entry scenario of the ``stall`` run depends on the merge's stop at 1,021 reserved words, and a 4-bit count shows there as events that never come out, not as a wrong order.
+* The slices' flow views, which the top's layout and its own sign-off read, come from the flow's nominal extraction; the top's Liberty model takes slice views from sign-off's parasitics, and flat timing with sign-off's parasitics covers the paths across the slices.
+* The ECO's worst path runs through the patch's cells, at +0.916 ns against release 1.0's +1.421 ns, and its new clock branches arrive up to 69 ps after release 1.0's latest register.
+* Dispatch can still wait on the order queue when every context of the slowest slice is busy and 8 finished triggers wait at the top (throughput only).
 * DRC density rules were not run, because the block has no metal fill.
 * The scan balance check of the floorplan script was seen to fail on the layouts before the balance, and it has no refusal target of its own.
 
-CI runs, on every landing, the lock, design, testbench and mutant checks of both levels, the slice flow through placement with the equivalence proof of its netlist and the floorplan checks, the off-list cell checks and the equivalence proofs of both synthesized netlists, the top's placement and floorplan check, and the early checks on both placed levels.
+CI runs, on every landing, the lock, design, testbench and mutant checks of both levels and the ECO's testbench, the slice flow through placement with the equivalence proof of its netlist and the floorplan checks, the off-list cell checks and the equivalence proofs of both synthesized netlists, the top's placement and floorplan check, and the early checks on both placed levels, and it prints how many of its steps passed.
 The floorplan check script holds the placed design to the floorplan and scan targets (utilization by the definition above, keep-outs, pin sides, SRAM orientation, chains and their balance within a domain, and routing layers), and it refuses a slice with a turned index SRAM and a flop without scan (r03).
-``make signoff`` rebuilds both levels from a clean checkout and runs the command together with the project's scripts, and ``make release`` runs it at the release bars and builds the hand-off views.
+``make signoff`` rebuilds both levels and the ECO from a clean checkout and runs the command together with the project's scripts, and ``make release`` runs it at the release bars and builds the hand-off views.
 A figure of this specification that is not derived here is to be measured, and each run that decides something is recorded in runs/.
 
 References
