@@ -181,6 +181,56 @@ The records beside this table give the cause and the fix of each run that decide
      - 5 (global route)
      - 0
      - 535,630
+   * - r15
+     - ECO top
+     - b97a955
+     - sign-off (all but record)
+     - 0.456
+     - 0.00
+     - 0.095 (fast)
+     - not recorded
+     - 0
+     - 568,570
+   * - r15
+     - ECO top
+     - 96d3794
+     - sign-off (PASS but record)
+     - 0.916
+     - 0.00
+     - 0.096 (fast)
+     - 12 (ECO global route)
+     - 0
+     - 569,751
+   * - r17
+     - slice
+     - d89b024
+     - release sign-off (PASS)
+     - 1.216
+     - 0.00
+     - 0.062 (fast)
+     - 14 (global route)
+     - 0
+     - 458,345
+   * - r17
+     - top
+     - d89b024
+     - release sign-off (PASS)
+     - 1.421
+     - 0.00
+     - 0.097 (fast)
+     - 5 (global route)
+     - 0
+     - 535,630
+   * - r17
+     - ECO top
+     - d89b024
+     - release sign-off (PASS)
+     - 0.916
+     - 0.00
+     - 0.096 (fast)
+     - 12 (ECO global route)
+     - 0
+     - 569,751
 
 Records:
 
@@ -198,3 +248,6 @@ Records:
 * ``r12-mutants.rst``: the top's surviving mutants, four caught by new scenarios, one proved equivalent and the rest open.
 * ``r13-release-layouts.rst``: both levels signed off again on the release layouts, with balanced scan chains and input port diodes, and the extra DRC rules on them.
 * ``r14-release.rst``: release 1.0, ``make release`` from a clean checkout.
+* ``r15-eco-patch.rst``: the order-queue ECO on the released top, the cut that its equivalence refused, the locked release cells and the repair margins.
+* ``r16-stall-figure.rst``: the testbench of release 1.1, the stall figure on both RTLs and the mutants that the review named.
+* ``r17-release.rst``: release 1.1, ``make release`` from a clean checkout.
