@@ -3,7 +3,7 @@ r16: the testbench of release 1.1 and the stall figure
 
 The testbench changed in two steps.
 Commit 9cd5fe0 adds, for both releases, resets of each domain in mid-traffic with an access in the first cycle after each, and a check of the oldest context in the project's own simulations.
-Commit 8058864, which is the testbench part of ``eco/order_queue.patch``, fills every context and the 16-entry order queue in the ``stall`` run and prints ``FIGURE stall_triggers_kept``.
+The testbench part of ``eco/order_queue.patch`` (commit c7486f6) fills every context and the 16-entry order queue in the ``stall`` run and prints ``FIGURE stall_triggers_kept``.
 
 The stall scenario
 ------------------
