@@ -42,6 +42,50 @@ module evb_oldest_check #(
 
 endmodule
 
+// The largest number of busy contexts, which the bench reports at the end
+// of the run and requires to reach every context in the stall run
+module evb_busy_check #(
+  parameter CONTEXTS = 9
+) (
+  input wire                clk,
+  input wire                rst_n,
+  input wire [CONTEXTS-1:0] context_busy
+);
+
+  string path;
+
+  initial begin
+    $sformat(path, "%m");
+    evb_model::busy_peaks[path] = 0;
+  end
+
+  always @(posedge clk)
+    if (rst_n && $countones(context_busy) > evb_model::busy_peaks[path])
+      evb_model::busy_peaks[path] = $countones(context_busy);
+
+endmodule
+
+// The largest fill of the merge's order queue, which the bench reports and
+// requires to reach every entry in the stall run
+module evb_order_check (
+  input wire       clk,
+  input wire       rst_n,
+  input wire [4:0] order_count
+);
+
+  string path;
+
+  initial begin
+    $sformat(path, "%m");
+    evb_model::order_peaks[path] = 0;
+  end
+
+  always @(posedge clk)
+    if (rst_n && int'(order_count) > evb_model::order_peaks[path])
+      evb_model::order_peaks[path] = int'(order_count);
+
+endmodule
+
 bind evb_issue evb_select_check #(.CONTEXTS(CONTEXTS)) u_select_check (
   .clk          (clk),
   .rst_n        (rst_n),
@@ -55,4 +99,16 @@ bind evb_slice evb_oldest_check #(.CONTEXTS(CONTEXTS)) u_oldest_check (
   .oldest        (oldest),
   .hit_read      (hit_read),
   .cluster_empty (cluster_empty)
+);
+
+bind evb_context_table evb_busy_check #(.CONTEXTS(CONTEXTS)) u_busy_check (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .context_busy (context_busy)
+);
+
+bind evb_frag_merge evb_order_check u_order_check (
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .order_count (order_count)
 );
