@@ -123,7 +123,3 @@ eco-except: $(ECO_DIR)/patch/patch.tcl
 
 check-eco-except: $(ECO_DIR)/patch/patch.tcl
 	$(PYTHON) scripts/eco_except.py --removed $(ECO_DIR)/patch/removed.txt --config $(ECO_CONFIG) --check
-
-# The README's picture of the top is the ECO's, with the added cells marked
-doc/images/imola_evb.png: $(ECO_DIR)/final/final.png
-	cp $< $@
