@@ -4,6 +4,13 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
+# An ECO, named on the command line, patches a released level with eco/NAME.patch (flow/eco.mk)
+ECO ?=
+ECO_LEVEL ?= imola_evb
+ECO_NAME := $(ECO_LEVEL)_eco_$(ECO)
+ECO_DIR := build/$(ECO_NAME)
+ECO_SRC := $(ECO_DIR)/src
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
