@@ -147,12 +147,23 @@ $$($(1)_SYNTH)/check_cells.log: $$($(1)_SYNTH)/synth.v $(CELLS)/approved.txt scr
 	    test $$$$status -eq 0 && mv $$@.new $$@
 endef
 
-$(eval $(call synthesis_level,evb_slice,rtl/evb_slice.f,,core_clk,,core_rst_n))
-$(eval $(call synthesis_level,imola_evb,rtl/imola_evb.f rtl/evb_slice.f,evb_slice,core_clk link_clk,--block evb_slice,core_rst_n axi_rst_n link_rst_n))
+# Settings of each level, for a name, a prefix of its file lists and a top module
+synthesis_evb_slice = $(call synthesis_level,$(1),$(2)rtl/evb_slice.f,,core_clk,,core_rst_n,$(3))
+synthesis_imola_evb = $(call synthesis_level,$(1),$(2)rtl/imola_evb.f $(2)rtl/evb_slice.f,evb_slice,core_clk link_clk,--block evb_slice,\
+    core_rst_n axi_rst_n link_rst_n,$(3))
 
-# The top of release 1.1: the patched copy of the sources, with the release settings
-ECO_SRC := build/eco/src
-$(eval $(call synthesis_level,imola_evb_eco,$(ECO_SRC)/rtl/imola_evb.f $(ECO_SRC)/rtl/evb_slice.f,evb_slice,core_clk link_clk,--block evb_slice,core_rst_n axi_rst_n link_rst_n,imola_evb))
+$(eval $(call synthesis_evb_slice,evb_slice))
+$(eval $(call synthesis_imola_evb,imola_evb))
+
+# An ECO's patched copy of the sources, with the settings of the level that it patches
+ifneq ($(ECO),)
+$(eval $(call synthesis_$(ECO_LEVEL),$(ECO_NAME),$(ECO_SRC)/,$(ECO_LEVEL)))
+eqcheck-eco-layout: $($(ECO_NAME)_LAYOUT_EQ)/pass
+equiv-eco-layout: eqcheck-eco-layout
+else
+eqcheck-eco-layout:
+	$(error no ECO is named: make $@ ECO=NAME proves the layout of eco/NAME.patch)
+endif
 
 synth-slice: $(evb_slice_SYNTH)/synth.v
 synth-top: $(imola_evb_SYNTH)/synth.v
@@ -160,7 +171,6 @@ eqcheck-slice: $(evb_slice_SYNTH)/eqcheck/pass
 eqcheck-top: $(imola_evb_SYNTH)/eqcheck/pass
 eqcheck-slice-layout: $(evb_slice_LAYOUT_EQ)/pass
 eqcheck-top-layout: $(imola_evb_LAYOUT_EQ)/pass
-eqcheck-eco-layout: $(imola_evb_eco_LAYOUT_EQ)/pass
 check-cells-slice: $(evb_slice_SYNTH)/check_cells.log
 check-cells-top: $(imola_evb_SYNTH)/check_cells.log
 
@@ -179,4 +189,3 @@ equiv-slice: eqcheck-slice
 equiv-top: eqcheck-top
 equiv-slice-layout: eqcheck-slice-layout
 equiv-top-layout: eqcheck-top-layout
-equiv-eco-layout: eqcheck-eco-layout
