@@ -38,12 +38,13 @@ def read_liberty(paths):
                 index += 1
             body = text[start:index]
             cell = {"inputs": [], "outputs": {}, "next_state": None, "clear": None, "gate": False,
-                    "state": None}
+                    "state": None, "state_inverted": None}
             if "clock_gating_integrated_cell" in body:
                 cell["gate"] = True
             flop = re.search(r'\bff\s*\(\s*"?(\w+)"?\s*,\s*"?(\w+)"?\s*\)\s*\{([^}]*)\}', body)
             if flop:
                 cell["state"] = flop.group(1)
+                cell["state_inverted"] = flop.group(2)
                 fields = dict(re.findall(r'(\w+)\s*:\s*"([^"]*)"', flop.group(3)))
                 cell["next_state"] = fields.get("next_state")
                 cell["clear"] = fields.get("clear")
@@ -259,15 +260,30 @@ def register_key(name):
     return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
 
 
-# Random signatures: ports, register states and macro outputs are free and named alike in both netlists
+# Random signatures: ports, register states and macro outputs are free and named alike in both netlists.
+# Each net also keeps its support, the free signals that its function reads, because random patterns
+# can miss a change that shows only where many inputs agree (an address decode, for one).
 class Signatures:
-    def __init__(self, netlist, held, seed):
+    def __init__(self, netlist, held, seed, variables):
         self.netlist = netlist
         self.value = {}
+        self.support = {}
         self.held = held
         self.seed = seed
+        self.variables = variables
         self.functions = {}
+        self.dependence = {}
         self.evaluate()
+
+    def variable(self, name):
+        if name not in self.variables:
+            self.variables[name] = 1 << len(self.variables)
+        return self.variables[name]
+
+    def set_free(self, net, name, inverted=False):
+        value = self.free(name)
+        self.value[net] = (~value & MASK) if inverted else value
+        self.support[net] = self.variable(name)
 
     # A free signal is 1 with probability 1/2 in the first part of the patterns, and 1/16, 15/16, 1/4
     # and 3/4 in the others, so that functions that differ only where many inputs agree still differ
@@ -297,8 +313,11 @@ class Signatures:
     def evaluate(self):
         netlist = self.netlist
         for name in netlist.inputs:
-            self.value[name] = 0 if name in self.held and not self.held[name] else (
-                MASK if name in self.held else self.free(name))
+            if name in self.held:
+                self.value[name] = MASK if self.held[name] else 0
+                self.support[name] = 0
+            else:
+                self.set_free(name, name)
         pending = []
         for name, (master, pins) in netlist.instances.items():
             if master in netlist.cells:
@@ -306,12 +325,16 @@ class Signatures:
                 if cell["state"] is not None:
                     for pin, net in pins.items():
                         if pin in cell["outputs"]:
-                            self.value[net] = self.free("reg:" + register_key(name))
+                            function = cell["outputs"][pin]
+                            if function not in (cell["state"], cell["state_inverted"]):
+                                raise SystemExit(f"eco_netlist: ERROR output {pin} of {master} is neither its "
+                                                 "state nor its inverse")
+                            self.set_free(net, "reg:" + register_key(name), function == cell["state_inverted"])
                     continue
                 if cell["gate"]:
                     for pin, net in pins.items():
                         if pin in cell["outputs"]:
-                            self.value[net] = self.free("clock:" + name)
+                            self.set_free(net, "clock:" + name)
                     continue
                 if not cell["outputs"]:
                     continue
@@ -319,7 +342,7 @@ class Signatures:
             else:
                 for pin, net in pins.items():
                     if netlist.pin_direction(master, pin) == "output":
-                        self.value[net] = self.free(f"macro:{name}/{pin}")
+                        self.set_free(net, f"macro:{name}/{pin}")
         # Evaluate the gates in order of their inputs
         waiting = {}
         ready = []
@@ -349,6 +372,8 @@ class Signatures:
                     code = self.compile(master, pin)
                     result = 0 if code is None else eval(code, scope) & MASK
                     self.value[net] = result
+                    self.support[net] = 0 if code is None else \
+                        self.read_support((master, pin), [code], cell["inputs"], pins, scope)
                     for user in users.pop(net, []):
                         waiting[user] -= 1
                         if waiting[user] == 0:
@@ -358,10 +383,49 @@ class Signatures:
             raise SystemExit(f"eco_netlist: ERROR {len(pending) - done} gates of {netlist.path} not evaluated "
                              f"(a loop or an undriven net), first: {stuck}")
 
+    # Support of a function of some pins: every pin where no input is constant, else the pins on which
+    # the function depends with the constant ones held, found from its truth table, so that a scan input
+    # behind a held scan enable drops out. A pin is constant only where its net reads no free signal,
+    # because a rare function looks constant in the patterns too.
+    def read_support(self, cache_key, codes, pins_read, pins, scope):
+        constant = [pin for pin in pins_read if not self.support.get(pins.get(pin), 0)]
+        if not constant:
+            return self.union(pins.get(pin) for pin in pins_read)
+        constants = tuple((pin, int(scope[pin] == MASK)) for pin in constant)
+        key = (cache_key, constants)
+        if key not in self.dependence:
+            free = [pin for pin in pins_read if pin not in constant]
+            depends = []
+            for pin in free:
+                others = [other for other in free if other != pin]
+                for bits in range(1 << len(others)):
+                    local = dict(constants, MASK=1)
+                    local.update((other, bits >> index & 1) for index, other in enumerate(others))
+                    results = []
+                    for level in (0, 1):
+                        local[pin] = level
+                        results.append([eval(code, local) & 1 for code in codes])
+                    if results[0] != results[1]:
+                        depends.append(pin)
+                        break
+            self.dependence[key] = depends
+        return self.union(pins.get(pin) for pin in self.dependence[key])
+
+    def union(self, nets):
+        support = 0
+        for net in nets:
+            if net is not None:
+                support |= self.support.get(net, 0)
+        return support
+
     def of(self, net):
         if net not in self.value:
             raise SystemExit(f"eco_netlist: ERROR net {net} of {self.netlist.path} has no driver")
         return self.value[net]
+
+    # Signature and support together, which two nets must share to be taken as equal
+    def key(self, net):
+        return self.of(net), self.support[net]
 
 
 # Clock path of a register: its gates and root, through buffers of the tree
@@ -396,17 +460,23 @@ def register_table(netlist, signatures):
         scope = {"MASK": MASK}
         for pin in cell["inputs"]:
             scope[pin] = signatures.of(pins[pin]) if pin in pins else 0
-        data = eval(compile(python_function(cell["next_state"]), "next", "eval"), scope) & MASK
-        clear = eval(compile(python_function(cell["clear"]), "clear", "eval"), scope) & MASK if cell["clear"] else 0
+        codes = [compile(python_function(cell["next_state"]), "next", "eval")]
+        if cell["clear"]:
+            codes.append(compile(python_function(cell["clear"]), "clear", "eval"))
+        data = eval(codes[0], scope) & MASK
+        clear = eval(codes[1], scope) & MASK if cell["clear"] else 0
+        support = signatures.read_support((master, "next"), codes, [pin for pin in cell["inputs"] if pin != "CLK"],
+                                          pins, scope)
         root, gates = clock_path(netlist, signatures, name)
         enable = MASK
         for gate in gates:
             gate_pins = netlist.instances[gate][1]
             enable &= signatures.of(gate_pins["GATE"]) | signatures.of(gate_pins["SCE"])
+            support |= signatures.support[gate_pins["GATE"]] | signatures.support[gate_pins["SCE"]]
         state = signatures.free("reg:" + register_key(name))
         table[register_key(name)] = {
             "instance": name, "data": data, "enable": enable, "clear": clear, "root": root, "gates": gates,
-            "next": (enable & data) | (~enable & state & MASK),
+            "next": (enable & data) | (~enable & state & MASK), "support": support,
         }
     return table
 
@@ -435,16 +505,17 @@ class Patch:
         self.new_gates = []
         self.rewired = []
         self.cut = set()
-        # Index the release nets by signature, preferring the net that a buffer tree starts from
+        # Index the release nets by signature and support, preferring the net that a buffer tree starts from
         self.index = {}
         for net, value in release_signatures.value.items():
             if value in (0, MASK) or net not in release.driver:
                 continue
             kind, name, _ = release.driver[net]
             rank = 1 if kind == "cell" and is_buffer(release.instances[name][0]) else 0
-            best = self.index.get(value)
+            key = release_signatures.key(net)
+            best = self.index.get(key)
             if best is None or (rank, net) < best[0]:
-                self.index[value] = ((rank, net), net)
+                self.index[key] = ((rank, net), net)
 
     def new_name(self, kind):
         return f"eco_{kind}_{len(self.cells) + len(self.nets) + 1}"
@@ -467,8 +538,7 @@ class Patch:
     def map_net(self, net):
         if net in self.mapped:
             return self.mapped[net]
-        value = self.patched_signatures.of(net)
-        match = self.index.get(value)
+        match = self.index.get(self.patched_signatures.key(net))
         if match is not None:
             self.mapped[net] = match[1]
             self.cut.add(match[1])
@@ -521,8 +591,9 @@ def main():
     log(f"reading {arguments.patched}")
     patched = Netlist(arguments.patched, cells, macro_pins)
     log(f"{len(release.instances)} release instances, {len(patched.instances)} patched instances")
-    release_signatures = Signatures(release, held, arguments.seed)
-    patched_signatures = Signatures(patched, held, arguments.seed)
+    variables = {}
+    release_signatures = Signatures(release, held, arguments.seed, variables)
+    patched_signatures = Signatures(patched, held, arguments.seed, variables)
     release_registers = register_table(release, release_signatures)
     patched_registers = register_table(patched, patched_signatures)
 
@@ -543,6 +614,8 @@ def main():
                 what.append("data")
         if entry["clear"] != old["clear"]:
             what.append("reset")
+        if not what and entry["support"] != old["support"]:
+            what.append("support")
         if what:
             changed.append((key, ",".join(what)))
     removed = sorted(set(release_registers) - set(patched_registers))
@@ -575,7 +648,8 @@ def main():
 
     def gate_enable(netlist, signatures, gate):
         pins = netlist.instances[gate][1]
-        return signatures.of(pins["GATE"]) | signatures.of(pins["SCE"])
+        return (signatures.of(pins["GATE"]) | signatures.of(pins["SCE"]),
+                signatures.support[pins["GATE"]] | signatures.support[pins["SCE"]])
 
     # Create the new registers first, so that logic behind them can read their outputs
     new_registers = [key for key, what in changed if what == "new"]
@@ -625,6 +699,17 @@ def main():
         for key in sorted(keys):
             clock_actions.append(("gate", patched_registers[key]["instance"], new_gate))
 
+        # Name the tree that the new gate hangs on: the clock port, or the released gate above it
+        sources = set()
+        for key in keys:
+            entry = patched_registers[key]
+            sources.add(entry["gates"][1] if len(entry["gates"]) > 1 else entry["root"])
+        source = next(iter(sources))
+        if len(sources) != 1 or (source not in patched.inputs and source not in release.instances):
+            raise SystemExit(f"eco_netlist: ERROR gate {gate} of the patched netlist hangs on no one port or "
+                             f"released gate: {sorted(map(str, sources))}")
+        clock_actions.append(("tree", new_gate, source))
+
     ungated = [key for key in new_registers if not patched_registers[key]["gates"]]
     for key in ungated:
         clock_actions.append(("root", patched_registers[key]["instance"], patched_registers[key]["root"]))
@@ -657,7 +742,7 @@ def main():
         for pin in ("D", "RESET_B"):
             if pin not in pins:
                 continue
-            if release_signatures.of(old_pins[pin]) != patched_signatures.of(pins[pin]):
+            if release_signatures.key(old_pins[pin]) != patched_signatures.key(pins[pin]):
                 patch.rewired.append((old["instance"], pin, patch.map_net(pins[pin])))
 
     # Outputs, and the inputs of SRAMs and slices
@@ -671,7 +756,7 @@ def main():
         if ignored(net):
             continue
         endpoints += 1
-        if patched_signatures.of(net) != release_signatures.of(net):
+        if patched_signatures.key(net) != release_signatures.key(net):
             raise SystemExit(f"eco_netlist: ERROR output {net} changes, which this script does not patch")
     for name, (master, pins) in patched.instances.items():
         if master in cells:
@@ -685,7 +770,7 @@ def main():
             endpoints += 1
             if pin not in release_pins:
                 continue
-            if patched_signatures.of(net) != release_signatures.of(release_pins[pin]):
+            if patched_signatures.key(net) != release_signatures.key(release_pins[pin]):
                 patch.rewired.append((name, pin, patch.map_net(net)))
     log(f"{endpoints} outputs and block or SRAM inputs compared")
 
@@ -754,6 +839,10 @@ def main():
     with open(f"{arguments.out}/cut.txt", "w") as handle:
         for net in sorted(patch.cut):
             handle.write(net + "\n")
+    with open(f"{arguments.out}/registers.tsv", "w") as handle:
+        handle.write("register\tchange\n")
+        for key, what in changed:
+            handle.write(f"{key}\t{what}\n")
     with open(f"{arguments.out}/removed.txt", "w") as handle:
         for name in sorted(removed_cells):
             handle.write(f"{name}\t{release.instances[name][0]}\n")
