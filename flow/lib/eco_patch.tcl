@@ -14,6 +14,13 @@ set units [$db_block getDbUnitsPerMicron]
 set patch_file $::env(ECO_PATCH)
 set release_stitch_log $::env(ECO_STITCH_LOG)
 
+# Take the release's own worst setup slack, routed and placed, as the bound of the repair below
+read_spef $::env(ECO_RELEASE_SPEF)
+set release_routed [worst_slack -max]
+estimate_parasitics -placement
+set release_placed [worst_slack -max]
+puts [format "flow: release's worst setup slack %.3f ns routed, %.3f ns placed" $release_routed $release_placed]
+
 # Keep the release's cells where they stand
 set released {}
 foreach inst [$db_block getInsts] {
@@ -153,7 +160,7 @@ proc set_centre {inst x y} {
 
 # Place each new logic cell at the mean of the cells that share its signal nets, repeated so that
 # cells joined only to new cells settle between their neighbours. Nets of many pins are left out,
-# because they would pull every cell to the middle of the strip.
+# because they would pull every cell to the middle of the block.
 set estimate {}
 foreach inst $new_cells {
     dict set estimate [$inst getName] {}
@@ -210,9 +217,8 @@ foreach inst $new_cells {
 }
 
 # Clock tree of the new registers
-# Each new clock gate drives its registers through leaf buffers of three flops or fewer, and gates hang
-# in eights on feed buffers, as the release's gated branches beside the merge do. The feed buffers tap
-# the tree one level above the release's gate feeds, on nets with room under the fanout limit.
+# Each new clock gate drives its registers through leaf buffers of three flops or fewer, and the gates
+# hang in eights on feed buffers of their own, so that no clock net passes the fanout limit of 8.
 set clock_fanout 8
 set leaf_master [$db findMaster sg13g2_buf_4]
 set feed_master [$db findMaster sg13g2_buf_8]
@@ -249,22 +255,53 @@ proc mean_centre {insts} {
     list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
 }
 
+# Return the input port that a clock net comes from and the gates on the way, through buffers
+proc clock_origin {net} {
+    set gates {}
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                return [list [$port getName] $gates]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            lappend gates [$inst getName]
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return {}
+}
+
 set gate_registers {}
+set gate_trees {}
 foreach action $clock_actions {
     lassign $action kind register target
     switch -- $kind {
         gate {
             dict lappend gate_registers $target [find_inst $register]
         }
+        tree {
+            dict set gate_trees $register $target
+        }
         join {
-            # Hang the register on the gate's leaf with the most room
+            # Hang the register on the gate's leaf with the most room, or on the gate where it drives flops
             set best NULL
             set gate_net [[[find_inst $target] findITerm GCLK] getNet]
             foreach term [$gate_net getITerms] {
                 if {![$term isInputSignal]} {
                     continue
                 }
-                set leaf [[[$term getInst] findITerm X] getNet]
+                set leaf [[$term getInst] findITerm X]
+                set leaf [expr {$leaf eq "NULL" ? $gate_net : [$leaf getNet]}]
                 if {$best eq "NULL" || [clock_net_loads $leaf] < [clock_net_loads $best]} {
                     set best $leaf
                 }
@@ -276,7 +313,7 @@ foreach action $clock_actions {
             dict set touched [$best getName] 1
         }
         root {
-            # Take the leaf net of the nearest ungated register of the same clock that has room
+            # Take the leaf net of the nearest ungated register of the same clock port that has room
             set inst [find_inst $register]
             lassign [centre $inst] x y
             set best NULL
@@ -286,23 +323,21 @@ foreach action $clock_actions {
                 if {$term eq "NULL" || [$other findITerm SCD] eq "NULL" || $other eq $inst} {
                     continue
                 }
+                lassign [centre $other] other_x other_y
+                set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
                 set leaf [$term getNet]
-                if {$leaf eq "NULL" || [clock_net_loads $leaf] >= $clock_fanout} {
+                if {$distance >= $best_distance || $leaf eq "NULL" || [clock_net_loads $leaf] >= $clock_fanout} {
                     continue
                 }
                 set driver [driver_of $leaf]
                 if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
                     continue
                 }
-                if {![string match *_${target} [$leaf getName]]} {
+                if {[clock_origin $leaf] ne [list $target {}]} {
                     continue
                 }
-                lassign [centre $other] other_x other_y
-                set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-                if {$distance < $best_distance} {
-                    set best $leaf
-                    set best_distance $distance
-                }
+                set best $leaf
+                set best_distance $distance
             }
             if {$best eq "NULL"} {
                 error "eco: no leaf of $target has room for $register"
@@ -359,82 +394,181 @@ dict for {gate_name registers} $gate_registers {
 }
 puts "flow: [llength $new_gates] new clock gates with $leaf_count leaf buffers"
 
-# Feed buffers: find the nets that feed the release's gates of the same registers' neighbours, one
-# level up the tree, and the room that each has
-set taps {}
-foreach gate $new_gates {
-    set registers [dict get $gate_registers [$gate getName]]
-    set pattern [regsub {\\?\[\d+\\?\]\\?\[\d+\\?\].*$} [[lindex $registers 0] getName] {*}]
-    foreach other [$db_block getInsts] {
-        if {[[$other getMaster] getName] ne "sg13g2_slgcp_1" || ![dict exists $released [$other getName]]} {
+# Return the clock and the late arrival of its rising edge at a pin at the slow corner, or nothing
+proc rise_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+    if {[regexp {\((\S+) \^\) r -?[0-9.]+:(-?[0-9.]+)} $text -> clock late]} {
+        return [list $clock $late]
+    }
+    return {}
+}
+
+# Mean arrival of each clock at the release's flops, clock gates and macros left out
+proc release_flop_means {} {
+    global released
+    set sums {}
+    foreach pin [all_registers -clock_pins] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {![dict exists $released [$inst getName]] || [[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} {
             continue
         }
-        set gate_net [[$other findITerm GCLK] getNet]
-        set sample ""
-        foreach term [$gate_net getITerms] {
-            if {[$term isInputSignal]} {
-                set leaf [[[$term getInst] findITerm X] getNet]
-                foreach sink [$leaf getITerms] {
-                    if {[$sink isInputSignal]} {
-                        set sample [[$sink getInst] getName]
-                        break
-                    }
-                }
-                break
+        set arrival [rise_arrival $pin]
+        if {[llength $arrival]} {
+            lassign $arrival clock late
+            dict update sums $clock entry {
+                lassign [expr {[info exists entry] ? $entry : {0.0 0}}] sum count
+                set entry [list [expr {$sum + $late}] [expr {$count + 1}]]
             }
         }
-        if {![string match $pattern $sample]} {
-            continue
-        }
-        set feed [driver_of [[$other findITerm CLK] getNet]]
-        set tap [[[$feed getInst] findITerm A] getNet]
-        dict set taps [$tap getName] $tap
     }
-    break
+    set means {}
+    dict for {clock entry} $sums {
+        dict set means $clock [expr {[lindex $entry 0] / [lindex $entry 1]}]
+    }
+    return $means
 }
-if {![dict size $taps]} {
-    error "eco: no released gate feed found for the new gates"
+
+# List the released nets of the tree below a root net that carry the clock upright and have room, with
+# their driver's place. The walk passes buffers, not gates.
+proc tree_nets_with_room {root} {
+    global clock_fanout released
+    set found {}
+    set queue [list $root]
+    set seen [dict create [$root getName] 1]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set driver [driver_of $net]
+        if {$driver ne "NULL"} {
+            lassign [$driver getAvgXY] ok x y
+        } else {
+            lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] ok x y
+        }
+        if {[clock_net_loads $net] < $clock_fanout} {
+            lappend found [list $net $driver $x $y]
+        }
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![$term isInputSignal] || ![dict exists $released [$inst getName]] ||
+                    ![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set next [[$inst findITerm X] getNet]
+            if {$next ne "NULL" && ![dict exists $seen [$next getName]]} {
+                dict set seen [$next getName] 1
+                lappend queue $next
+            }
+        }
+    }
+    return $found
 }
-set room {}
-dict for {name tap} $taps {
-    lappend room [list [expr {$clock_fanout - [clock_net_loads $tap]}] $name]
+
+# Feed buffers: the new gates in eights by place, each feed tapping the tree net within reach that
+# brings the clock edge to the first flop of its gates nearest to the release flops' mean arrival.
+# Candidates are ranked by the arrival at the tap plus an estimate for the branch and the wire, and the
+# best few are timed in place, as the clock tree stage taps its early pins. A second round ranks them
+# again with the delay that the first round saw behind the tap.
+set gates_of_tree {}
+foreach gate $new_gates {
+    if {![dict exists $gate_trees [$gate getName]]} {
+        error "eco: the patch names no tree for [$gate getName]"
+    }
+    dict lappend gates_of_tree [dict get $gate_trees [$gate getName]] $gate
 }
-puts "flow: feed taps with room: [join [lmap item $room {format {%s (%d)} [lindex $item 1] [lindex $item 0]}] {, }]"
-set feeds [expr {int(ceil([llength $new_gates] / double($clock_fanout)))}]
-set sorted_gates [lmap item [lsort -real -index 0 [lmap gate $new_gates {list [lindex [centre $gate] 0] $gate}]] \
-    {lindex $item 1}]
-set per_feed [expr {int(ceil([llength $new_gates] / double($feeds)))}]
+if {[llength $new_gates]} {
+    estimate_parasitics -placement
+    set flop_means [release_flop_means]
+}
 set feed_count 0
-for {set start 0} {$start < [llength $sorted_gates]} {incr start $per_feed} {
-    set group [lrange $sorted_gates $start [expr {$start + $per_feed - 1}]]
-    set feed [clock_cell $feed_master eco_clkbuf_feed_[incr feed_count]]
-    set feed_net [odb::dbNet_create $db_block eco_clknet_feed_$feed_count]
-    $feed_net setSigType CLOCK
-    [$feed findITerm X] connect $feed_net
-    foreach gate $group {
-        [$gate findITerm CLK] connect $feed_net
+dict for {source gates} $gates_of_tree {
+    if {[$db_block findBTerm $source] ne "NULL"} {
+        set root [[$db_block findBTerm $source] getNet]
+    } else {
+        set root [[[find_inst $source] findITerm GCLK] getNet]
     }
-    set_centre $feed {*}[mean_centre $group]
-    # Tap the nearest net with room
-    lassign [centre $feed] x y
-    set best ""
-    set best_distance 1e12
-    dict for {name tap} $taps {
-        if {[clock_net_loads $tap] >= $clock_fanout} {
-            continue
+    set tree [tree_nets_with_room $root]
+    set feeds [expr {int(ceil([llength $gates] / double($clock_fanout)))}]
+    set per_feed [expr {int(ceil([llength $gates] / double($feeds)))}]
+    set sorted [lmap item [lsort -real -index 0 [lmap gate $gates {list [lindex [centre $gate] 0] $gate}]] \
+        {lindex $item 1}]
+    for {set start 0} {$start < [llength $sorted]} {incr start $per_feed} {
+        set group [lrange $sorted $start [expr {$start + $per_feed - 1}]]
+        set feed [clock_cell $feed_master eco_clkbuf_feed_[incr feed_count]]
+        set feed_net [odb::dbNet_create $db_block eco_clknet_feed_$feed_count]
+        $feed_net setSigType CLOCK
+        [$feed findITerm X] connect $feed_net
+        foreach gate $group {
+            [$gate findITerm CLK] connect $feed_net
         }
-        lassign [centre [[driver_of $tap] getInst]] tap_x tap_y
-        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $name
-            set best_distance $distance
+        set_centre $feed {*}[mean_centre $group]
+        set input [$feed findITerm A]
+        set measured [get_pins [[lindex [dict get $gate_registers [[lindex $group 0] getName]] 0] getName]/CLK]
+
+        # Tree nets within reach that still have room, with their clock and arrival
+        lassign [centre $feed] feed_x feed_y
+        set candidates {}
+        foreach entry $tree {
+            lassign $entry net driver x y
+            set distance [expr {abs($x / $units - $feed_x) + abs($y / $units - $feed_y)}]
+            if {$driver eq "NULL" || $distance > $tap_reach || [clock_net_loads $net] >= $clock_fanout} {
+                continue
+            }
+            set arrival [rise_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+            if {[llength $arrival]} {
+                lappend candidates [list $net {*}$arrival $distance]
+            }
         }
+        if {![llength $candidates]} {
+            error "eco: no tree net below $source within $tap_reach um has room for feed buffer $feed_count"
+        }
+        set clock [lindex $candidates 0 1]
+        if {![dict exists $flop_means $clock]} {
+            error "eco: no released flop is clocked by $clock"
+        }
+        set target [dict get $flop_means $clock]
+
+        # Time the best candidates in place
+        set behind 0.45
+        set best {}
+        set timed {}
+        for {set round 0} {$round < 2} {incr round} {
+            set ranked {}
+            foreach candidate $candidates {
+                lassign $candidate net clock arrival distance
+                if {![dict exists $timed [$net getName]]} {
+                    set guess [expr {$arrival + $behind + 0.0006 * $distance}]
+                    lappend ranked [list [expr {abs($guess - $target)}] {*}$candidate]
+                }
+            }
+            set seen {}
+            foreach entry [lrange [lsort -real -index 0 $ranked] 0 5] {
+                lassign $entry miss net clock arrival distance
+                $input connect $net
+                estimate_parasitics -placement
+                set reached [lindex [rise_arrival $measured] 1]
+                $input disconnect
+                dict set timed [$net getName] 1
+                if {$reached eq ""} {
+                    continue
+                }
+                lappend seen [expr {$reached - $arrival - 0.0006 * $distance}]
+                if {![llength $best] || abs($reached - $target) < abs([lindex $best 0] - $target)} {
+                    set best [list $reached $net]
+                }
+            }
+            if {[llength $seen]} {
+                set behind [expr {[tcl::mathop::+ {*}$seen] / [llength $seen]}]
+            }
+        }
+        if {![llength $best]} {
+            error "eco: no tree net below $source brings the clock to feed buffer $feed_count"
+        }
+        lassign $best reached net
+        $input connect $net
+        dict set touched [$net getName] 1
+        puts [format "flow: feed buffer %d of %d gates on %s, first flop clocked at %.3f ns for %.3f ns" \
+            $feed_count [llength $group] [$net getName] $reached $target]
     }
-    if {$best eq ""} {
-        error "eco: no feed tap has room for feed buffer $feed_count"
-    }
-    [$feed findITerm A] connect [dict get $taps $best]
-    dict set touched $best 1
 }
 puts "flow: $feed_count feed buffers for the new gates"
 
@@ -444,7 +578,7 @@ if {[llength $unplaced]} {
     puts "flow: [llength $unplaced] new cells had no placed neighbour: [lrange $unplaced 0 9]"
 }
 
-# Scan: trace the top's segment of each core chain back from its scan output
+# Scan: trace this level's segment of a chain back from its scan output
 proc chain_segment {port_name} {
     global db_block
     set net [[$db_block findBTerm $port_name] getNet]
@@ -471,93 +605,124 @@ proc chain_segment {port_name} {
     error "eco: scan path to $port_name does not end"
 }
 
-# Sort the new flops along rows that turn at the ends, and cut them into one run a chain
-set chains {}
-foreach {input output} [dict get $scan_chains core] {
-    lappend chains [list $input $output [chain_segment $output]]
+# Name the scan domain of a flop by the gates and the port that its clock comes through, as the
+# stitching does
+proc flop_domain {inst} {
+    global scan_domains scan_gate_domains
+    lassign [clock_origin [[$inst findITerm CLK] getNet]] port gates
+    foreach gate $gates {
+        foreach {pattern domain} $scan_gate_domains {
+            if {[string match $pattern $gate]} {
+                return $domain
+            }
+        }
+    }
+    if {[dict exists $scan_domains $port]} {
+        return [dict get $scan_domains $port]
+    }
+    error "eco: [$inst getName] is clocked from no port that has scan chains"
 }
-set band 20.0
-set ordered {}
+
+set flops_of_domain {}
 foreach name $scan_flops {
     set inst [find_inst $name]
-    lassign [centre $inst] x y
-    set row [expr {int($y / $band)}]
-    lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    dict lappend flops_of_domain [flop_domain $inst] $inst
 }
-set ordered [lmap item [lsort -integer -index 0 [lsort -real -index 1 $ordered]] {lindex $item 2}]
-set chain_count [llength $chains]
-set runs {}
-set start 0
-for {set index 0} {$index < $chain_count} {incr index} {
-    set size [expr {[llength $ordered] / $chain_count + ($index < [llength $ordered] % $chain_count)}]
-    lappend runs [lrange $ordered $start [expr {$start + $size - 1}]]
-    incr start $size
-}
-
-# Give each run the chain whose top segment comes nearest to it, closest pairs first
-set pairs {}
-for {set run 0} {$run < $chain_count} {incr run} {
-    lassign [mean_centre [lindex $runs $run]] x y
-    for {set chain 0} {$chain < $chain_count} {incr chain} {
-        set nearest 1e12
-        set nearest_flop ""
-        foreach flop [lindex $chains $chain 2] {
-            lassign [centre $flop] flop_x flop_y
-            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-            if {$distance < $nearest} {
-                set nearest $distance
-                set nearest_flop $flop
-            }
-        }
-        lappend pairs [list $nearest $run $chain $nearest_flop]
-    }
-}
-set run_chain {}
-set chain_run {}
-foreach pair [lsort -real -index 0 $pairs] {
-    lassign $pair distance run chain flop
-    if {[dict exists $run_chain $run] || [dict exists $chain_run $chain]} {
-        continue
-    }
-    dict set run_chain $run [list $chain $flop]
-    dict set chain_run $chain $run
-}
-
-# Splice each run into its chain ahead of the chosen flop, in the order of a nearest-neighbour walk
+set band 20.0
 set added_per_chain {}
-dict for {run choice} $run_chain {
-    lassign $choice chain next_flop
-    set scan_in_net [[$next_flop findITerm SCD] getNet]
-    set previous [$scan_in_net getName]
-    set left [lindex $runs $run]
-    lassign [centre [[driver_of $scan_in_net] getInst]] x y
-    set walk {}
-    while {[llength $left]} {
-        set best 0
-        set best_distance 1e12
-        for {set index 0} {$index < [llength $left]} {incr index} {
-            lassign [centre [lindex $left $index]] flop_x flop_y
-            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-            if {$distance < $best_distance} {
-                set best $index
-                set best_distance $distance
-            }
+dict for {domain flops} $flops_of_domain {
+    # Take the chains of the domain that have flops of this level to splice ahead of
+    set chains {}
+    foreach {input output} [dict get $scan_chains $domain] {
+        set segment [chain_segment $output]
+        if {[llength $segment]} {
+            lappend chains [list $input $output $segment]
         }
-        set flop [lindex $left $best]
-        set left [lreplace $left $best $best]
-        lappend walk $flop
-        lassign [centre $flop] x y
     }
-    set net $scan_in_net
-    foreach flop $walk {
-        [$flop findITerm SCD] connect $net
+    if {![llength $chains]} {
+        error "eco: no chain of the $domain domain has a flop of $block to splice the new flops ahead of"
+    }
+
+    # Sort the new flops along rows that turn at the ends, and cut them into one run a chain
+    set ordered {}
+    foreach inst $flops {
+        lassign [centre $inst] x y
+        set row [expr {int($y / $band)}]
+        lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    set ordered [lmap item [lsort -integer -index 0 [lsort -real -index 1 $ordered]] {lindex $item 2}]
+    set run_count [expr {min([llength $chains], [llength $ordered])}]
+    set runs {}
+    set start 0
+    for {set index 0} {$index < $run_count} {incr index} {
+        set size [expr {[llength $ordered] / $run_count + ($index < [llength $ordered] % $run_count)}]
+        lappend runs [lrange $ordered $start [expr {$start + $size - 1}]]
+        incr start $size
+    }
+
+    # Give each run the chain whose segment comes nearest to it, closest pairs first
+    set pairs {}
+    for {set run 0} {$run < $run_count} {incr run} {
+        lassign [mean_centre [lindex $runs $run]] x y
+        for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+            set nearest 1e12
+            set nearest_flop ""
+            foreach flop [lindex $chains $chain 2] {
+                lassign [centre $flop] flop_x flop_y
+                set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set nearest_flop $flop
+                }
+            }
+            lappend pairs [list $nearest $run $chain $nearest_flop]
+        }
+    }
+    set run_chain {}
+    set chain_run {}
+    foreach pair [lsort -real -index 0 $pairs] {
+        lassign $pair distance run chain flop
+        if {[dict exists $run_chain $run] || [dict exists $chain_run $chain]} {
+            continue
+        }
+        dict set run_chain $run [list $chain $flop]
+        dict set chain_run $chain $run
+    }
+
+    # Splice each run into its chain ahead of the chosen flop, in the order of a nearest-neighbour walk
+    dict for {run choice} $run_chain {
+        lassign $choice chain next_flop
+        set scan_in_net [[$next_flop findITerm SCD] getNet]
+        set left [lindex $runs $run]
+        lassign [centre [[driver_of $scan_in_net] getInst]] x y
+        set walk {}
+        while {[llength $left]} {
+            set best 0
+            set best_distance 1e12
+            for {set index 0} {$index < [llength $left]} {incr index} {
+                lassign [centre [lindex $left $index]] flop_x flop_y
+                set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            set flop [lindex $left $best]
+            set left [lreplace $left $best $best]
+            lappend walk $flop
+            lassign [centre $flop] x y
+        }
+        set net $scan_in_net
+        foreach flop $walk {
+            [$flop findITerm SCD] connect $net
+            dict set touched [$net getName] 1
+            set net [[$flop findITerm Q] getNet]
+        }
+        [$next_flop findITerm SCD] disconnect
+        [$next_flop findITerm SCD] connect $net
         dict set touched [$net getName] 1
-        set net [[$flop findITerm Q] getNet]
+        dict set added_per_chain [lindex $chains $chain 1] [llength $walk]
     }
-    [$next_flop findITerm SCD] disconnect
-    [$next_flop findITerm SCD] connect $net
-    dict set touched [$net getName] 1
-    dict set added_per_chain [lindex $chains $chain 1] [llength $walk]
 }
 
 # Scan enable of each new flop from the nearest released scan flop
@@ -615,11 +780,14 @@ foreach name $stage_corners {
     puts [format "flow: patched and placed, %s corner setup %.3f ns, hold %.3f ns" $name \
         [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
 }
-# Setup is repaired up to the release's slack of about 1.4 ns, and slew and load with a margin of 30%,
-# because the patch's drive-1 cells come from a synthesis that saw them close together, and sign-off's
-# extraction at the slow corner, with 12% more capacitance, timed their long wires 0.55 ns slower than
-# this stage's nominal one. Only new cells can be sized, and the release's nets only buffered.
-set eco_setup_margin 1.40
+# Setup is repaired up to 1.4 ns, and slew and load with a margin of 30%, because the patch's drive-1
+# cells come from a synthesis that saw them close together, and sign-off's extraction at the slow
+# corner, with 12% more capacitance, timed their long wires 0.55 ns slower than this stage's nominal
+# one. Where the release's own slack is less, the margin stops there, so that repair does not work on
+# the release's paths. Only new cells can be sized, and the release's nets only buffered.
+set eco_setup_margin [expr {max(0.0, min(1.40, $release_placed))}]
+set eco_routed_margin [expr {max(0.0, min(1.40, $release_routed))}]
+puts [format "flow: setup repaired up to %.3f ns placed, %.3f ns routed" $eco_setup_margin $eco_routed_margin]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -678,10 +846,10 @@ foreach name $stage_corners {
 }
 
 # Repair once more on the extracted wires where the patch's paths fall short of the margin
-if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < 0} {
+if {[worst_slack -max] < $eco_routed_margin || [worst_slack -min] < 0} {
     set_dont_touch [dict keys $released]
     global_route -start_incremental
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $eco_routed_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     unset_dont_touch [dict keys $released]
