@@ -28,8 +28,14 @@ def main():
     text = open(arguments.config).read()
     pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END), re.S)
     if not pattern.search(text):
-        print(f"eco_except: FAIL {arguments.config} has no list of removed cells")
-        return 1
+        # Write a first list at the end of the frozen table
+        table = re.search(r"^\[frozen\][ \t]*\n(.*?)(?=^\[|\Z)", text, re.S | re.M)
+        if arguments.check or not table or re.search(r"^except\s*=", table.group(1), re.M):
+            print(f"eco_except: FAIL {arguments.config} has no list of removed cells between the markers")
+            return 1
+        body = table.group(1).rstrip("\n")
+        end = table.start(1) + len(body)
+        text = text[:end] + ("\n" + block if body else block + "\n") + text[end:]
     if arguments.check:
         if pattern.search(text).group(0) != block:
             print(f"eco_except: FAIL the removed cells in {arguments.config} differ from the patch's "
