@@ -16,8 +16,10 @@ Hand-off views
 --------------
 
 The set follows the views that a flat chip-level analysis reads (Digital on Top methodology for MAPS, sections How to handle timing in large chips? and Full flat timing verification): a netlist, one SPEF per corner and one SDC per analysis view.
-``make release`` writes it to ``build/handoff_imola_evb_eco/`` from the routed slice and the ECO's top, the same layouts that sign-off judges, and from a clean checkout it runs the whole flow first.
-``make handoff`` alone writes release 1.0's set from the released top to ``build/handoff/``.
+``make release`` writes it to ``build/handoff/`` from the routed slice and top, the same layouts that sign-off judges, and from a clean checkout it runs the whole flow first.
+``make handoff`` alone writes the same set from the layouts as they are built.
+Release 1.1's set was written from the order-queue ECO's top (r17).
+For a later ECO of the top, ``make eco-handoff ECO=NAME`` writes the set of the ECO's top to ``build/handoff_imola_evb_eco_NAME/``, with the routed slice.
 Every file in the table is built.
 
 .. list-table::

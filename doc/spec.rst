@@ -894,24 +894,33 @@ Release 1.1: the order-queue ECO
 
 Release 1.1 widens the merge's order queue from 8 to 16 entries, as the section Top derives, by an ECO of release 1.0's routed top.
 Release 1.0's RTL, scripts and databases are frozen, and make rebuilds them unchanged.
-The RTL and testbench change is ``eco/order_queue.patch``: the FIFO gets 4-bit pointers and a 5-bit count, ``order_count`` and the ready compare are widened in the merge, and the testbench gets the stall scenario and the monitors below.
+The RTL and testbench change was ``eco/order_queue.patch``: the FIFO gets 4-bit pointers and a 5-bit count, ``order_count`` and the ready compare are widened in the merge, and the testbench gets the stall scenario and the monitors below.
+The sources hold the patch since commit 7fe52ce.
 The slices, their layout and their views are not touched.
 
-The ECO runs in these steps, each a make target on the one before.
+The ECO ran in the steps below, which every later ECO of a released level takes too.
+An ECO is named by ``ECO=NAME``, its patch is ``eco/NAME.patch``, ``ECO_LEVEL`` names the level that it patches (``imola_evb`` or ``evb_slice``), and its outputs go to ``build/LEVEL_eco_NAME/``.
+Each step is a make target on the one before, and ``make eco ECO=NAME`` runs them to the routed, checked layout.
+The figures are those of the order-queue ECO in r17, at commit d89b024.
 
-1. ``make eco-src`` applies the patch to a copy of the RTL and the testbench in ``build/eco/src/``, and synthesis runs on the copy with release 1.0's settings (16,718 cells against 15,722).
-2. ``scripts/eco_netlist.py`` compares release 1.0's routed netlist with the patched one register by register: each register's next state, with the enable of its clock gates, its reset and its clock root, and each output and each input of an SRAM or slice, by the signatures of 10,240 random patterns in which ports, register outputs and SRAM and slice outputs are free inputs named alike in both netlists, with ``scan_en`` and ``test_mode`` at 0.
+1. ``make eco-src ECO=NAME`` applies the patch to a copy of the RTL and the testbench in ``src/``, and synthesis runs on the copy with the level's release settings (16,718 cells against 15,722).
+2. ``make eco-patch ECO=NAME`` compares the release's routed netlist with the patched one register by register (``scripts/eco_netlist.py``): each register's next state, with the enable of its clock gates, its reset and its clock root, and each output and each input of an SRAM or slice, by the signatures of 10,240 random patterns in which ports, register outputs and SRAM and slice outputs are free inputs named alike in both netlists, with ``scan_en`` and ``test_mode`` at 0.
+   After r17 the comparison also takes a net or register as equal only where its support, the free signals that its function reads with the held inputs as constants, is the same, because random patterns can miss a change behind a rare condition such as an address decode.
    928 registers change or are new: the 344 new words of slots 8 to 15 and the new pointer and count bits, the words of slots 0 to 7 through their clock gates, the merge's state and output registers that read the head, and the trigger queue's registers whose enable reads the ready compare.
 3. The patch copies from the patched netlist the logic in front of each changed register and clock gate, back to the nets whose signature a net of the release already has, which become the cut, and it rewires the changed pins to the copy.
    The registers keep their cells and places, 94 clock-gate enables are rewired, and the 780 release cells that then drive nothing are removed.
    The new flops are the scan twins of the synthesized ones, and each constant input gets a tie cell of its own for 8 loads.
-4. The stage ``flow/lib/eco_patch.tcl`` opens release 1.0's routed top, frees the fill, and applies the patch with every release cell locked.
+4. The stage ``flow/lib/eco_patch.tcl`` (``make eco-route ECO=NAME``) opens the release's routed database, frees the fill, and applies the patch with every release cell locked.
    It places each new cell at the mean of the cells that it connects to, then legalizes.
-   Each of the 64 new clock gates drives its 5 or 6 flops through two leaf buffers of drive 4, and the gates hang in eights on 8 feed buffers of drive 8 that tap the clock tree one level above the release's feeds of the order queue's gates, as those branches do, so the tree keeps buffers only and no net passes 8 loads.
-   The 347 new flops are spliced into the top's segments of the ten core chains, 34 or 35 into each, ahead of the nearest flop of the chain, in the order of a walk from flop to nearest flop.
-5. Repair follows on the new cells and nets alone, with the release cells held as they are: slew and load with a margin of 30%, setup up to 1.4 ns and hold with the flow's margin, because the patch's drive-1 cells come from a synthesis that saw them close together.
+   Each new clock gate drives its flops through leaf buffers of drive 4 with 3 flops or fewer, and the gates hang in eights on feed buffers of drive 8, so the tree keeps buffers only and no net passes 8 loads.
+   Each feed buffer taps the released tree below the gates' own clock source, on the net within the tap reach that brings their first flop nearest to the release flops' mean arrival, timed in place.
+   The 64 gates of the order queue had 5 or 6 flops and two leaf buffers each, and their 8 feeds tapped the tree one level above the release's feeds of the order queue's gates, which was the rule of r17.
+   The new flops are spliced into this level's segments of the chains of their own scan domain, one run a chain, ahead of the nearest flop of the chain, in the order of a walk from flop to nearest flop.
+   The order queue's 347 new flops went into the ten core chains, 34 or 35 into each.
+5. Repair follows on the new cells and nets alone, with the release cells held as they are: slew and load with a margin of 30%, setup up to 1.4 ns, or up to the release's own worst slack where that is less, and hold with the flow's margin, because the patch's drive-1 cells come from a synthesis that saw them close together.
    The changed nets are routed again incrementally, antennas are repaired, and fill and the supply connection close the stage.
-6. ``make equiv-eco-layout`` proves the ECO's layout netlist equal to the patched RTL, and sign-off runs on ``signoff/imola_evb.eco.toml`` (``imola_evb-eco``, under the top's locked limits) with a frozen table against release 1.0's top (ports, pins, pin order, outline, and the place of every release cell, with the 780 removed cells listed) and two goals of its own.
+6. ``make equiv-eco-layout ECO=NAME`` proves the ECO's layout netlist equal to the patched RTL, and sign-off runs on the ECO's own configuration under the level's locked limits, with a frozen table against the release (ports, pins, pin order, outline, and the place of every release cell, with the removed cells listed by ``make eco-except``) and goals of its own.
+   For the order queue that was ``imola_evb-eco``, with 780 removed cells and the two goals below.
 
 .. list-table:: The ECO's own goals
    :header-rows: 1
@@ -943,7 +952,7 @@ The slice is tested in place, through the top.
 The testbench sends ``trig_bx_reset`` after every core reset, except where a run tests the unsynchronized count.
 
 All twelve runs pass with seed 1 in the simulator.
-The results below are the runs' own summary lines with seed 1 on release 1.1's RTL and testbench, the copy that ``eco/order_queue.patch`` makes (``make sim SIM_FILES=build/eco/src/tb/tb.f``, r16).
+The results below are the runs' own summary lines with seed 1 on release 1.1's RTL and testbench, which r16 ran on the copy that the order-queue patch made and which the sources hold since commit 7fe52ce (``make sim``).
 The same runs on release 1.0's RTL and testbench pass as well, and the patched testbench fails there in the ``stall`` run, as r16 records.
 
 .. list-table:: Testbench runs
@@ -1196,9 +1205,9 @@ The following weaknesses are open.
 * DRC density rules were not run, because the block has no metal fill.
 * The scan balance check of the floorplan script was seen to fail on the layouts before the balance, and it has no refusal target of its own.
 
-CI runs, on every landing, the lock, design, testbench and mutant checks of both levels and the ECO's testbench, the slice flow through placement with the equivalence proof of its netlist and the floorplan checks, the off-list cell checks and the equivalence proofs of both synthesized netlists, the top's placement and floorplan check, and the early checks on both placed levels, and it prints how many of its steps passed.
+CI runs, on every landing, the lock, design, testbench and mutant checks of both levels, the slice flow through placement with the equivalence proof of its netlist and the floorplan checks, the off-list cell checks and the equivalence proofs of both synthesized netlists, the top's placement and floorplan check, and the early checks on both placed levels, and it prints how many of its steps passed.
 The floorplan check script holds the placed design to the floorplan and scan targets (utilization by the definition above, keep-outs, pin sides, SRAM orientation, chains and their balance within a domain, and routing layers), and it refuses a slice with a turned index SRAM and a flop without scan (r03).
-``make signoff`` rebuilds both levels and the ECO from a clean checkout and runs the command together with the project's scripts, and ``make release`` runs it at the release bars and builds the hand-off views.
+``make signoff`` rebuilds both levels from a clean checkout and runs the command together with the project's scripts, and ``make release`` runs it at the release bars and builds the hand-off views.
 A figure of this specification that is not derived here is to be measured, and each run that decides something is recorded in runs/.
 
 References
