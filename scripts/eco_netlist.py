@@ -633,23 +633,34 @@ def main():
     patch = Patch(release, patched, release_signatures, patched_signatures, release_registers, patched_registers)
     changed_keys = {key for key, _ in changed}
 
-    # Clock gates of each level, by the registers that they clock
-    def gate_sets(table):
-        sets = defaultdict(set)
-        for key, entry in table.items():
-            if entry["gates"]:
-                sets[entry["gates"][0]].add(key)
-        return sets
-
-    release_gates = gate_sets(release_registers)
-    patched_gates = gate_sets(patched_registers)
-    release_by_set = {frozenset(keys): gate for gate, keys in release_gates.items()}
-    release_gate_of = {key: entry["gates"][0] for key, entry in release_registers.items() if entry["gates"]}
-
     def gate_enable(netlist, signatures, gate):
         pins = netlist.instances[gate][1]
         return (signatures.of(pins["GATE"]) | signatures.of(pins["SCE"]),
                 signatures.support[pins["GATE"]] | signatures.support[pins["SCE"]])
+
+    # Clock gates of each level in groups of one enable and one clock source, since the layout may join
+    # the gates that synthesis split, each group with the registers that it clocks
+    def gate_groups(netlist, signatures, table):
+        groups = {}
+        for key, entry in table.items():
+            if not entry["gates"]:
+                continue
+            gate = entry["gates"][0]
+            source = entry["gates"][1] if len(entry["gates"]) > 1 else entry["root"]
+            group = groups.setdefault((gate_enable(netlist, signatures, gate), source),
+                                      {"gates": set(), "keys": set(), "source": source})
+            group["gates"].add(gate)
+            group["keys"].add(key)
+        return sorted(groups.values(), key=lambda group: sorted(group["gates"]))
+
+    release_groups = gate_groups(release, release_signatures, release_registers)
+    patched_groups = gate_groups(patched, patched_signatures, patched_registers)
+    release_by_set = {frozenset(group["keys"]): group for group in release_groups}
+    release_group_of = {key: index for index, group in enumerate(release_groups) for key in group["keys"]}
+    gate_loads = defaultdict(int)
+    for entry in release_registers.values():
+        if entry["gates"]:
+            gate_loads[entry["gates"][0]] += 1
 
     # Create the new registers first, so that logic behind them can read their outputs
     new_registers = [key for key, what in changed if what == "new"]
@@ -666,49 +677,51 @@ def main():
         patch.mapped[output] = output
         patch.connections.append((entry["instance"], "Q", output))
 
-    # Gates: an equal gate gets the new enable, a gate whose registers grew takes the new ones too,
-    # and a gate of new registers alone is added with a leaf buffer of its own
+    # Gate groups: an equal group gets the new enable, a group whose registers grew takes the new ones
+    # on its least loaded gate, and a group of new registers alone gets a new gate for each gate of the
+    # patched netlist
     clock_actions = []
-    for gate, keys in sorted(patched_gates.items()):
-        enable_net = patched.instances[gate][1]["GATE"]
-        enable = gate_enable(patched, patched_signatures, gate)
+    for group in patched_groups:
+        keys = group["keys"]
+        gates = sorted(group["gates"])
+        enable = gate_enable(patched, patched_signatures, gates[0])
         old = release_by_set.get(frozenset(keys))
         grown = None
         if old is None:
-            holders = {release_gate_of.get(key) for key in keys if key in release_registers}
+            holders = {release_group_of.get(key) for key in keys if key in release_registers}
             extra = {key for key in keys if key not in release_registers}
             if len(holders) == 1 and None not in holders:
-                holder = holders.pop()
-                if release_gates[holder] | extra == keys:
+                holder = release_groups[holders.pop()]
+                if holder["keys"] | extra == keys:
                     grown = holder
         if old is not None or grown is not None:
             target = old if old is not None else grown
-            if gate_enable(release, release_signatures, target) != enable:
-                patch.rewired.append((target, "GATE", patch.map_net(enable_net)))
+            for gate in sorted(target["gates"]):
+                if gate_enable(release, release_signatures, gate) != enable:
+                    patch.rewired.append((gate, "GATE", patch.map_net(patched.instances[gates[0]][1]["GATE"])))
             if grown is not None:
-                for key in sorted(keys - release_gates[grown]):
-                    clock_actions.append(("join", patched_registers[key]["instance"], target))
+                joined = min(sorted(grown["gates"]), key=lambda gate: gate_loads[gate])
+                for key in sorted(keys - grown["keys"]):
+                    clock_actions.append(("join", patched_registers[key]["instance"], joined))
             continue
         if any(key in release_registers for key in keys):
-            raise SystemExit(f"eco_netlist: ERROR gate {gate} of the patched netlist mixes released and new "
+            raise SystemExit(f"eco_netlist: ERROR gates {gates[:3]} of the patched netlist mix released and new "
                              "registers in a way that this script does not take")
-        new_gate = f"eco_clockgate_{len(patch.new_gates) + 1}"
-        patch.new_gates.append(new_gate)
-        patch.cells.append((new_gate, CLOCK_GATE))
-        patch.connections.append((new_gate, "GATE", patch.map_net(enable_net)))
-        for key in sorted(keys):
-            clock_actions.append(("gate", patched_registers[key]["instance"], new_gate))
 
-        # Name the tree that the new gate hangs on: the clock port, or the released gate above it
-        sources = set()
-        for key in keys:
-            entry = patched_registers[key]
-            sources.add(entry["gates"][1] if len(entry["gates"]) > 1 else entry["root"])
-        source = next(iter(sources))
-        if len(sources) != 1 or (source not in patched.inputs and source not in release.instances):
-            raise SystemExit(f"eco_netlist: ERROR gate {gate} of the patched netlist hangs on no one port or "
-                             f"released gate: {sorted(map(str, sources))}")
-        clock_actions.append(("tree", new_gate, source))
+        # Name the tree that the new gates hang on: the clock port, or the released gate above them
+        source = group["source"]
+        if source not in patched.inputs and source not in release.instances:
+            raise SystemExit(f"eco_netlist: ERROR gates {gates[:3]} of the patched netlist hang on {source}, "
+                             "which is neither a port nor a released gate")
+        for gate in gates:
+            new_gate = f"eco_clockgate_{len(patch.new_gates) + 1}"
+            patch.new_gates.append(new_gate)
+            patch.cells.append((new_gate, CLOCK_GATE))
+            patch.connections.append((new_gate, "GATE", patch.map_net(patched.instances[gate][1]["GATE"])))
+            for key in sorted(keys):
+                if patched_registers[key]["gates"][0] == gate:
+                    clock_actions.append(("gate", patched_registers[key]["instance"], new_gate))
+            clock_actions.append(("tree", new_gate, source))
 
     ungated = [key for key in new_registers if not patched_registers[key]["gates"]]
     for key in ungated:
