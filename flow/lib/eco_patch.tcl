@@ -281,6 +281,43 @@ proc clock_origin {net} {
     return {}
 }
 
+# List the released nets of the tree below a root net, with their driver, its place, and whether they
+# drive anything but buffers. The walk passes buffers, not gates.
+proc tree_nets {root} {
+    global released
+    set found {}
+    set queue [list $root]
+    set seen [dict create [$root getName] 1]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set driver [driver_of $net]
+        if {$driver ne "NULL"} {
+            lassign [$driver getAvgXY] ok x y
+        } else {
+            lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] ok x y
+        }
+        set leaf 0
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![$term isInputSignal]} {
+                continue
+            }
+            if {![dict exists $released [$inst getName]] || ![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+                set leaf 1
+                continue
+            }
+            set next [[$inst findITerm X] getNet]
+            if {$next ne "NULL" && ![dict exists $seen [$next getName]]} {
+                dict set seen [$next getName] 1
+                lappend queue $next
+            }
+        }
+        lappend found [list $net $driver $x $y $leaf]
+    }
+    return $found
+}
+
 set gate_registers {}
 set gate_trees {}
 foreach action $clock_actions {
@@ -293,24 +330,25 @@ foreach action $clock_actions {
             dict set gate_trees $register $target
         }
         join {
-            # Hang the register on the gate's leaf with the most room, or on the gate where it drives flops
+            # Hang the register on the nearest leaf below the gate that has room
+            set inst [find_inst $register]
+            lassign [centre $inst] x y
             set best NULL
-            set gate_net [[[find_inst $target] findITerm GCLK] getNet]
-            foreach term [$gate_net getITerms] {
-                if {![$term isInputSignal]} {
-                    continue
-                }
-                set leaf [[$term getInst] findITerm X]
-                set leaf [expr {$leaf eq "NULL" ? $gate_net : [$leaf getNet]}]
-                if {$best eq "NULL" || [clock_net_loads $leaf] < [clock_net_loads $best]} {
-                    set best $leaf
+            set best_distance 1e12
+            foreach entry [tree_nets [[[find_inst $target] findITerm GCLK] getNet]] {
+                lassign $entry net driver net_x net_y leaf
+                set distance [expr {abs($net_x / $units - $x) + abs($net_y / $units - $y)}]
+                if {$leaf && $distance < $best_distance && [clock_net_loads $net] < $clock_fanout} {
+                    set best $net
+                    set best_distance $distance
                 }
             }
-            if {$best eq "NULL" || [clock_net_loads $best] >= $clock_fanout} {
+            if {$best eq "NULL"} {
                 error "eco: no leaf of $target has room for $register"
             }
-            [[find_inst $register] findITerm CLK] connect $best
+            [$inst findITerm CLK] connect $best
             dict set touched [$best getName] 1
+            puts [format "flow: %s on %s below %s, %.0f um away" $register [$best getName] $target $best_distance]
         }
         root {
             # Take the leaf net of the nearest ungated register of the same clock port that has room
@@ -428,41 +466,6 @@ proc release_flop_means {} {
     return $means
 }
 
-# List the released nets of the tree below a root net that carry the clock upright and have room, with
-# their driver's place. The walk passes buffers, not gates.
-proc tree_nets_with_room {root} {
-    global clock_fanout released
-    set found {}
-    set queue [list $root]
-    set seen [dict create [$root getName] 1]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        set driver [driver_of $net]
-        if {$driver ne "NULL"} {
-            lassign [$driver getAvgXY] ok x y
-        } else {
-            lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] ok x y
-        }
-        if {[clock_net_loads $net] < $clock_fanout} {
-            lappend found [list $net $driver $x $y]
-        }
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            if {![$term isInputSignal] || ![dict exists $released [$inst getName]] ||
-                    ![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
-                continue
-            }
-            set next [[$inst findITerm X] getNet]
-            if {$next ne "NULL" && ![dict exists $seen [$next getName]]} {
-                dict set seen [$next getName] 1
-                lappend queue $next
-            }
-        }
-    }
-    return $found
-}
-
 # Feed buffers: the new gates in eights by place, each feed tapping the tree net within reach that
 # brings the clock edge to the first flop of its gates nearest to the release flops' mean arrival.
 # Candidates are ranked by the arrival at the tap plus an estimate for the branch and the wire, and the
@@ -486,7 +489,7 @@ dict for {source gates} $gates_of_tree {
     } else {
         set root [[[find_inst $source] findITerm GCLK] getNet]
     }
-    set tree [tree_nets_with_room $root]
+    set tree [tree_nets $root]
     set feeds [expr {int(ceil([llength $gates] / double($clock_fanout)))}]
     set per_feed [expr {int(ceil([llength $gates] / double($feeds)))}]
     set sorted [lmap item [lsort -real -index 0 [lmap gate $gates {list [lindex [centre $gate] 0] $gate}]] \
@@ -508,7 +511,7 @@ dict for {source gates} $gates_of_tree {
         lassign [centre $feed] feed_x feed_y
         set candidates {}
         foreach entry $tree {
-            lassign $entry net driver x y
+            lassign $entry net driver x y leaf
             set distance [expr {abs($x / $units - $feed_x) + abs($y / $units - $feed_y)}]
             if {$driver eq "NULL" || $distance > $tap_reach || [clock_net_loads $net] >= $clock_fanout} {
                 continue
