@@ -19,12 +19,8 @@ LEVELS := evb_slice imola_evb
 .PHONY: all ci signoff release test bench early early-slice early-top ci-flow ci-checks own-checks \
     check-cells-final-slice check-cells-final-top check-floorplan-final-slice check-floorplan-final-top
 
-# Both levels to GDS, the top with the routed slice's views, and the order-queue ECO of the top
-all: final-slice views-slice final-top eco
-
-# The own checks and the hand-off views on the ECO's top, which release 1.1 hands off
-ECO_TOP := TOP_DIR=build/imola_evb_eco TOP_SIGNOFF=build/signoff/imola_evb-eco TOP_RTL=$(ECO_SRC)/rtl \
-    TOP_STITCH_LOG=build/imola_evb_eco/logs/eco.log
+# Both levels to GDS, the top with the routed slice's views
+all: final-slice views-slice final-top
 
 # Sign-off checks on the sources alone: lock, design, bench, coverage and mutants
 bench:
@@ -33,9 +29,6 @@ bench:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 	    --out build/signoff_bench/$$level || exit 1; \
 	done
-	@$(MAKE) --no-print-directory eco-src
-	@echo "bench: imola_evb-eco"
-	$(SIGNOFF) run signoff/imola_evb.eco.toml --only lock,design,bench --out build/signoff_bench/imola_evb-eco
 
 # Constraints and taps before routing, on each level's placed design
 early: early-slice early-top
@@ -81,19 +74,17 @@ own-checks:
 	  $(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAILED"; failed=1; }; \
 	done; exit $$failed
 
-# Every level from the RTL to GDS, the ECO included, the sign-off command at each level and on the ECO,
-# then the own checks on the slice and the ECO's top
+# Every level from the RTL to GDS, the sign-off command at each level, then the own checks
 signoff:
 	$(MAKE) all
 	$(SIGNOFF) run signoff/evb_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/evb_slice
 	$(SIGNOFF) run signoff/imola_evb.toml $(SIGNOFF_FLAGS) --out build/signoff/imola_evb
-	$(SIGNOFF) run signoff/imola_evb.eco.toml $(SIGNOFF_FLAGS) --out build/signoff/imola_evb-eco
-	$(MAKE) own-checks $(ECO_TOP)
+	$(MAKE) own-checks
 
-# A release: sign-off at the release bars, the own checks, then the hand-off views of the ECO's top
+# A release: sign-off at the release bars, the own checks, then the hand-off views
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) handoff $(ECO_TOP)
+	$(MAKE) handoff
 
 # Cells off the list in the routed layouts, fill, ties, tree and repair buffers included
 CELL_CHECK = $(PYTHON) scripts/check_cells.py --approved $(CELLS)/approved.txt --clock-cells $(CELLS)/clock_cells.txt \
