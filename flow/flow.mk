@@ -59,7 +59,7 @@ build/$(1)/floorplan.odb: build/$(1)/stamps/floorplan.sha
 	$$(call flow_run,$(1),floorplan,floorplan)
 
 build/$(1)/stamps/scan.sha: flow-force build/$(1)/floorplan.odb
-	$$(call flow_stamp,build/$(1)/floorplan.odb scripts/scan_swap.tcl flow/lib/scan.tcl $(3) $(4) $(FLOW_COMMON) \
+	$$(call flow_stamp,build/$(1)/floorplan.odb scripts/scan_swap.tcl flow/lib/scan.tcl flow/lib/clock_gates.tcl $(3) $(4) $(FLOW_COMMON) \
 	    flow/$(1)/setup.tcl)
 
 build/$(1)/scan.odb: build/$(1)/stamps/scan.sha

@@ -17,9 +17,11 @@ set forward_buffer [[lindex [[[$db_block findBTerm axi_clk_out] getNet] getITerm
 set axi_root [[$forward_buffer findITerm A] getNet]
 [$forward_buffer findITerm A] disconnect
 
-# Keep every leaf within the fanout limit of 8, which binds clock nets too
-clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clustering_enable \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -balance_levels {*}$cts_extra_args
+# Keep every leaf within the fanout limit of 8, which binds clock nets too. Roots of drive 8 start each
+# gate's branch with one leaf buffer of drive 8, and sinks up to 100 um apart share a leaf, so that a
+# gate of a few flops drives a single buffer.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_8 -sink_clustering_enable \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 100 -sink_clustering_buffer {sg13g2_buf_4 sg13g2_buf_8} -balance_levels {*}$cts_extra_args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set flop_mean [flop_mean_arrival core_clk]

@@ -176,6 +176,36 @@ set micron [[ord::get_db_block] getDbUnitsPerMicron]
 # Take the router's own tree options from the make include, as the kit flow's CTS_ARGS
 set cts_extra_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 
+# Place each clock gate at the centre of the flops that it clocks, so that its branch of the tree is
+# short and balanced, then legalize
+set gates_moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [$inst isFixed]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach pin [[$output getNet] getITerms] {
+        if {[$pin getInst] ne $inst} {
+            lassign [$pin getAvgXY] ok x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr sinks
+        }
+    }
+    if {$sinks} {
+        set master [$inst getMaster]
+        $inst setLocation [expr {round($sum_x / $sinks - [$master getWidth] / 2.0)}] \
+            [expr {round($sum_y / $sinks - [$master getHeight] / 2.0)}]
+        $inst setPlacementStatus PLACED
+        incr gates_moved
+    }
+}
+detailed_placement
+puts "flow: $gates_moved clock gates placed at the centre of their flops"
+
 # Build the tree and clock the early pins as the block's own script says
 source flow/$block/clock.tcl
 
