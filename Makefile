@@ -11,6 +11,7 @@ include tools/sim.mk
 include tools/mutants.mk
 -include model/model.mk
 include scripts/checks.mk
+include scripts/power.mk
 include flow/handoff.mk
 
 SIGNOFF ?= signoff
