@@ -169,3 +169,18 @@ sim-control-outputs-refusal:
 	    && grep -q 'fourstate: .* link_valid x' $(FOURSTATE_REFUSAL_DIR)/sim.log; then \
 	  echo "fourstate: PASS, the RTL without the link_valid reset was refused"; \
 	else echo "fourstate: FAIL, the RTL without the link_valid reset was not refused as expected"; exit 1; fi
+
+# The workload run in four states with every signal and memory dumped, for the power estimate
+POWER_VCD := $(SIM_DIR)/workload/workload.vcd
+
+$(POWER_VCD): $(SIM_SOURCES)
+	@mkdir -p $(@D)
+	@echo "sim: workload run, seed $(SIM_SEED), every signal dumped to $@"
+	@$(POPPY) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) --threads 1 --build-threads $(THREADS) \
+	    --timescale 1ns/1ps -vcd $@.new +vcd_arrays +test=workload +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) \
+	    > $(@D)/workload.log 2>&1; \
+	  code=$$?; \
+	  last=$$(grep -v '^- \|^poppy: ' $(@D)/workload.log | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(@D)/workload.log; then \
+	    mv $@.new $@; echo "sim: workload pass, $$(du -m $@ | cut -f1) MB of VCD"; \
+	  else echo "sim: workload FAIL, exit $$code, last line: $$last ($(@D)/workload.log)"; rm -f $@.new; exit 1; fi
