@@ -48,3 +48,43 @@ power-groups-refusal:
 	      $(POWER_REFUSAL)/cut/power_groups.log; then \
 	    echo "power_groups: FAIL, exit $$status on the table with a line cut short, expected 1 with line 1000 named"; exit 1; fi
 	@echo "power_groups: PASS, the table without a flop's row and the table with a line cut short were refused"
+
+# Power estimate at the clock tree stage, with the workload's register activity mapped to the layout by
+# synthesis' register record: level, its instance in the testbench, SRAM masters, block views, block tables
+POWER_ESTIMATE_SOURCE := the router's estimate at the typical corner, with placement parasitics and the \
+    workload's register activity from the RTL simulation, not sign-off's figure
+
+define power_estimate
+build/$(1)/reports/power_activity.tsv: $(POWER_VCD) build/$(1)/clock.odb build/$(1)/synth/synth.v \
+    scripts/power_activity.py scripts/power_groups.py $(4)
+	@mkdir -p build/$(1)/logs
+	@echo "power: workload activity of $(1) from $(POWER_VCD)"
+	@$(PYTHON) scripts/power_activity.py --vcd $(POWER_VCD) --scope $(2) --registers build/$(1)/synth/registers.tsv \
+	    --netlist build/$(1)/clock.v $$(addprefix --lib ,$(POWER_STDCELL_LIB) $$(call power_sram_libs,$(3)) $(4)) \
+	    --out $$@.new > build/$(1)/logs/power_activity.log || { cat build/$(1)/logs/power_activity.log; exit 1; }
+	@cat build/$(1)/logs/power_activity.log
+	@mv $$@.new $$@
+
+build/$(1)/reports/power_clock_instances.tsv: build/$(1)/reports/power_activity.tsv build/$(1)/clock.odb \
+    flow/lib/power.tcl $(FLOW_COMMON)
+	$$(call flow_run,$(1),power,power_clock,CORNER=typ POWER_ACTIVITY=build/$(1)/reports/power_activity.tsv)
+
+build/$(1)/reports/power_clock.txt: build/$(1)/reports/power_clock_instances.tsv scripts/power_groups.py $(5)
+	@$(PYTHON) scripts/power_groups.py --level $(1) --table $$< --netlist build/$(1)/clock.v \
+	    $$(addprefix --lib ,$(POWER_STDCELL_LIB) $$(call power_sram_libs,$(3)) $(4)) \
+	    $(if $(5),--block evb_slice=$(strip $(5))) --title "Power estimate of $(1) at the clock tree stage" \
+	    --source "$(POWER_ESTIMATE_SOURCE)" --out build/$(1)/reports/power_clock_groups
+	@{ cat build/$(1)/reports/power_clock_groups.txt; echo; echo "The router's own report::"; echo; \
+	    sed 's/^/   /' build/$(1)/reports/power_clock_tool.txt; } > $$@
+	@echo "power: written to $$@"
+endef
+
+power_sram_libs = $(foreach sram,$(1),$(KIT_SRAM)/lib/$(sram)_typ_1p20V_25C.lib)
+
+$(eval $(call power_estimate,evb_slice,tb_imola_evb.dut.u_slice0,$(SLICE_SRAM),,))
+$(eval $(call power_estimate,imola_evb,tb_imola_evb.dut,$(TOP_SRAM),build/evb_slice/views/evb_slice_typ.lib,\
+    build/evb_slice/reports/power_clock_instances.tsv))
+
+.PHONY: power-estimate-slice power-estimate-top
+power-estimate-slice: build/evb_slice/reports/power_clock.txt
+power-estimate-top: build/imola_evb/reports/power_clock.txt

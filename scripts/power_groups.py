@@ -18,6 +18,7 @@ GROUPS = [
     ("flops_unclocked", "flops on no clock tree"),
     ("srams", "SRAMs"),
     ("logic", "logic, ties, buffers and fill"),
+    ("block_nets", "nets driven by the blocks' outputs"),
 ]
 CLOCK_TREE_UNIT = "clock tree"
 PHYSICAL_UNIT = "fill and taps"
@@ -534,6 +535,7 @@ def main():
     parser.add_argument("--block", action="append", default=[], metavar="CELL=TABLE",
                         help="a hardened block's own power table")
     parser.add_argument("--source", default="", help="what the table comes from, for the report")
+    parser.add_argument("--title", help="the report's title")
     parser.add_argument("--out", required=True, help="the report's path without .txt or .json")
     parser.add_argument("--over-uw", type=float, default=1.0, help="power of a busy tree buffer or flop")
     args = parser.parse_args()
@@ -588,9 +590,12 @@ def main():
             if cell not in block_tables:
                 raise Refusal("block %s (%s) has no table of its own run (--block %s=TABLE)" % (
                     instance, cell, cell))
-            if table[instance][1][3] != 0.0:
-                raise Refusal("block %s has %.3g W in the table, which its own run would count twice" % (
-                    instance, table[instance][1][3]))
+            # The switching power of a block's row is that of the nets its outputs drive, which belong to
+            # the level. Internal or leakage power in the row would be counted again by the block's own table.
+            internal, switching, leakage, total = table[instance][1]
+            if internal != 0.0 or leakage != 0.0:
+                raise Refusal("block %s has %.3g W of internal and leakage power in the table, which its own run "
+                              "would count twice" % (instance, internal + leakage))
 
         # Trace the clock trees
         traced = trace(netlist, library)
@@ -615,6 +620,9 @@ def main():
         unit = units[instance]
         leakage += values[2]
         if group == "blocks":
+            add(groups["block_nets"], values)
+            unit_groups[unit]["logic"] += values[3]
+            unit_groups[unit]["total"] += values[3]
             block = block_tables[cell]
             values = [sum(row[1][index] for row in block.values()) for index in range(4)]
             blocks.append((instance, cell, values))
@@ -652,6 +660,7 @@ def main():
         "table": args.table,
         "netlist": args.netlist,
         "source": args.source,
+        "title": args.title or "Power of %s by group and unit" % args.level,
         "leakage_included_in_groups": True,
         "own_mw": milliwatts(own),
         "whole_mw": milliwatts(whole),
@@ -670,7 +679,7 @@ def main():
         "flops_over_uw": {"limit_uw": args.over_uw, "count": busy[0], "mw": busy[1] * 1e3},
     }
     for group, label in GROUPS + [("blocks", "hardened blocks, each from its own run")]:
-        if group in groups or group not in ("blocks", "flops_unclocked"):
+        if group in groups or group not in ("blocks", "flops_unclocked", "block_nets"):
             report["groups"].append({"group": group, "label": label, "cells": counts[group],
                                      "mw": milliwatts(groups[group])})
     unit_columns = [group for group, label in GROUPS] + ["blocks"]
@@ -704,7 +713,7 @@ def simple_table(header, rows):
 
 
 def render(report):
-    title = "Power of %s by group and unit" % report["level"]
+    title = report["title"]
     text = [title, "=" * len(title), ""]
     text.append("The table %s was read with the netlist %s." % (report["table"], report["netlist"]))
     if report["source"]:
