@@ -251,4 +251,4 @@ Records:
 * ``r15-eco-patch.rst``: the order-queue ECO on the released top, the cut that its equivalence refused, the locked release cells and the repair margins.
 * ``r16-stall-figure.rst``: the testbench of release 1.1, the stall figure on both RTLs and the mutants that the review named.
 * ``r17-release.rst``: release 1.1, ``make release`` from a clean checkout.
-* ``r18-power-baseline.rst``: release 1.1's sign-off power of r17 by clock-tree group and by unit, the baseline of release 2.0.
+* ``r18-power-baseline.rst``: release 1.1's sign-off power of r17 by clock-tree group and by unit, the baseline of release 2.0, and the router's estimate at the clock tree stage against it.

@@ -1,8 +1,8 @@
 r18: power of release 1.1 by group and unit
 ===========================================
 
-Release 1.1 takes 68.4 mW on the workload run, and this record splits that figure by clock-tree group and by unit, as the baseline for release 2.0's clock power work.
-Nothing was rebuilt and sign-off was not run again.
+Release 1.1 takes 68.4 mW on the workload run, and this record splits that figure by clock-tree group and by unit, as the baseline for release 2.0's clock power work, and compares it with the router's estimate at the clock tree stage.
+Sign-off was not run again.
 ``scripts/power_groups.py`` (commit edb08be) read the outputs of sign-off run r17 on commit d89b024 (release 1.1), which were left in that run's build folder:
 
 * ``build/signoff/evb_slice`` and ``build/signoff/imola_evb-eco`` (the ECO's top is release 1.1's top).
@@ -23,7 +23,7 @@ Nothing was rebuilt and sign-off was not run again.
    power_groups: FAIL, build/checks/power_refusal/cut/power/instances.tsv:1000: unparsed line 'FILLER_105_1460	sg13g2_fill_2	0.0'
    power_groups: PASS, the table without a flop's row and the table with a line cut short were refused
 
-The same figures came out when the script read ``layout/final.def`` in place of ``final.v``.
+The same figures came out when the script read ``layout/final.def`` in place of ``final.v``, and again with the script of commit 0cc94c3, whose top table adds a row of 0 W for the nets that the slices' outputs drive.
 
 How the groups are formed
 -------------------------
@@ -334,9 +334,110 @@ The other figures differ by definition:
 
 For release 2.0 the busy gated groups matter as well as the ungated ones, because a gate that is open nearly every cycle saves almost nothing.
 
+The estimate at the clock tree stage
+------------------------------------
+
+``make power-estimate-slice`` and ``make power-estimate-top`` (commit 0cc94c3, with ``FLOW_THREADS=4 THREADS=4``) estimate the power in the router from the clock stage's database, before routing.
+The workload run of the project's own simulation (``build/sim/workload/workload.vcd``, seed 1, 148,466 ns, ``BENCH PASS``) gives the activity.
+Each register bit is found in it by the name in synthesis' register record, the SRAMs' pins and the slices' outputs by their instance names, and the data inputs by port name.
+The logic between them, the clock gates' enables included, takes the router's propagated activity.
+For the slice the register activity is exactly sign-off's (``u_cluster_store0.claims[0]`` toggles 9.23 million times a second and is high 11.0% of the time in both).
+
+The slice was built again in this worktree from commit 7fe52ce with 4 threads (``make final-slice``, 58 s), and its final DEF is byte for byte that of r17, so the slice's estimate and sign-off's figure describe the same layout.
+The top was built from the same commit up to its clock stage; its RTL is release 1.1's, but its layout is a fresh one and not the ECO's that sign-off judged.
+
+.. code-block:: text
+
+   power_activity: 4038 register bits, 558 pins of SRAMs and outputs of blocks, 111 input ports, 1 clock ports left to the clock definitions, 0 records not kept
+   flow: workload activity set on 111 input ports and 4596 pins
+   power_groups: evb_slice 11.71 mW in all, its own cells 11.71 mW, leakage 0.007 mW
+   power_activity: 5771 register bits, 976 pins of SRAMs and outputs of blocks, 359 input ports, 2 clock ports left to the clock definitions, 0 records not kept
+   flow: workload activity set on 359 input ports and 6747 pins
+   power_groups: imola_evb 62.66 mW in all, its own cells 15.80 mW, leakage 0.008 mW
+
+.. list-table:: The estimate at the clock tree stage against sign-off (r17), in mW, typical corner, workload run
+   :header-rows: 1
+
+   * - Group
+     - Slice estimate
+     - Slice sign-off
+     - Slice, sign-off's power engine on the clock stage
+     - Top estimate
+     - Top sign-off (ECO layout)
+   * - Tree buffers, ungated
+     - 4.892
+     - 4.724
+     - 5.022
+     - 6.724
+     - 6.994
+   * - Tree buffers behind clock gates
+     - 0.565
+     - 0.361
+     - 0.566
+     - 0.544
+     - 0.431
+   * - Clock gates
+     - 1.532
+     - 1.503
+     - 1.582
+     - 1.516
+     - 1.531
+   * - Flops on the ungated clock
+     - 1.675
+     - 2.674
+     - 2.699
+     - 3.606
+     - 6.123
+   * - Flops on gated clocks
+     - 0.928
+     - 1.180
+     - 1.548
+     - 1.385
+     - 2.105
+   * - SRAMs
+     - 1.293
+     - 1.293
+     - 1.292
+     - 0.711
+     - 0.711
+   * - Logic
+     - 0.829
+     - 0.624
+     - 0.854
+     - 1.319
+     - 1.107
+   * - Own cells
+     - 11.713
+     - 12.358
+     - 13.563
+     - 15.804
+     - 19.002
+   * - Whole block, slices each from their own table
+     -
+     -
+     -
+     - 62.657
+     - 68.435
+
+The estimate is 0.65 mW (5.2%) under sign-off in the slice, and 5.78 mW (8.4%) under it for the whole block, of which 2.58 mW are the four slices.
+The causes were separated with one more run, which is not part of the flow: OpenROAD, whose power engine sign-off uses, read the slice's clock-stage DEF with the same activity and gave 13.56 mW.
+
+* The router counts a flop's clock-pin energy once per edge, and sign-off's engine about twice.
+  For ``u_fragment_out.frag_last`` with every pin given sign-off's activity, the router gives 2.64 uW and OpenROAD 5.25 uW (sign-off 5.27 uW), while the kit's Liberty gives about 10.8 fJ for each clock edge at that slew, which at 240 million edges a second is 2.6 uW.
+  The clock pin of ``sg13g2_sdfrbpq_1`` has state-dependent internal power groups beside one without a condition, and sign-off's engine seems to add the latter to the former.
+  This takes 1.02 mW off the slice's ungated flops and 0.62 mW off its gated ones, and most of the top's 3.24 mW.
+* Propagated enables open the clock gates more often than the simulation does.
+  With sign-off's engine, the gated flops take 1.55 mW against sign-off's 1.18 mW and the trees behind the gates 0.57 against 0.36 mW.
+* Placement parasitics give the ungated tree 0.17 to 0.30 mW more than sign-off's extraction, and logic with propagated activity takes about 0.2 mW more.
+
+The SRAMs agree to the microwatt once their enables and addresses come from the simulation; with propagated enables the top's event SRAMs came out at 3.91 mW against 0.71 mW.
+An idea should therefore be judged by the change in each group of the estimate, and the flops' part of a saving must be roughly doubled to read as sign-off will see it.
+
 What was not checked
 --------------------
 
 The grouping reads sign-off's table as it is and does not check how sign-off computed it.
 Sign-off's activity comes from a simulation without cell delays, so glitch power is not in any figure.
 Whether a gate is mostly open is judged here from the power of the buffers and flops behind it, not from the gate's enable activity.
+The estimate's own scripts have no planted-fault target of their own; the activity mapping stops with an error on a signal that it cannot find in the simulation, which was seen once on the top's one-bit synchronizer stages before their naming was handled.
+The top's estimate was not compared on the ECO's layout, which has no clock-stage database.
