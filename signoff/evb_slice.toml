@@ -33,3 +33,16 @@ build = "sh tests/faults/join_scan_data.sh"
 command = "make scan-shift-slice"
 says = "scan_shift: FAIL trace of chain"
 needs = ["build/evb_slice/final/final.v"]
+
+# Release 2.0: the slice's power on the workload run, and the timing margins that the power work keeps
+[[goal]]
+figure = "power_mw"
+max = 8.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.5
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.03

@@ -35,3 +35,17 @@ says = "flat_timing: FAIL func slow setup"
 release = true
 needs = ["build/evb_slice/final/final.v", "build/evb_slice/final/final.spef", "build/imola_evb/final/final.v",
     "build/imola_evb/final/final.spef"]
+
+# Release 2.0: the whole block's power on the workload run, the four slices included, and the timing
+# margins that the power work keeps
+[[goal]]
+figure = "power_mw"
+max = 46.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.5
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.03
