@@ -18,6 +18,7 @@ include tools/sim.mk
 include tools/mutants.mk
 -include model/model.mk
 include scripts/checks.mk
+include scripts/power.mk
 include flow/handoff.mk
 
 SIGNOFF ?= signoff
