@@ -11,6 +11,7 @@ WIDTH = 10240
 MASK = (1 << WIDTH) - 1
 
 CLOCK_GATE = "sg13g2_slgcp_1"
+GATE_REGISTERS = 24
 TIE_LOW = "sg13g2_tielo"
 TIE_HIGH = "sg13g2_tiehi"
 
@@ -678,8 +679,8 @@ def main():
         patch.connections.append((entry["instance"], "Q", output))
 
     # Gate groups: an equal group gets the new enable, a group whose registers grew takes the new ones
-    # on its least loaded gate, and a group of new registers alone gets a new gate for each gate of the
-    # patched netlist
+    # on its least loaded gate, and a group of new registers alone gets one new gate for each 24 of them,
+    # which the layout stage fans out through 8 leaf buffers of 3 flops
     clock_actions = []
     for group in patched_groups:
         keys = group["keys"]
@@ -713,14 +714,15 @@ def main():
         if source not in patched.inputs and source not in release.instances:
             raise SystemExit(f"eco_netlist: ERROR gates {gates[:3]} of the patched netlist hang on {source}, "
                              "which is neither a port nor a released gate")
-        for gate in gates:
+        enable_net = patch.map_net(patched.instances[gates[0]][1]["GATE"])
+        ordered = sorted(keys)
+        for start in range(0, len(ordered), GATE_REGISTERS):
             new_gate = f"eco_clockgate_{len(patch.new_gates) + 1}"
             patch.new_gates.append(new_gate)
             patch.cells.append((new_gate, CLOCK_GATE))
-            patch.connections.append((new_gate, "GATE", patch.map_net(patched.instances[gate][1]["GATE"])))
-            for key in sorted(keys):
-                if patched_registers[key]["gates"][0] == gate:
-                    clock_actions.append(("gate", patched_registers[key]["instance"], new_gate))
+            patch.connections.append((new_gate, "GATE", enable_net))
+            for key in ordered[start:start + GATE_REGISTERS]:
+                clock_actions.append(("gate", patched_registers[key]["instance"], new_gate))
             clock_actions.append(("tree", new_gate, source))
 
     ungated = [key for key in new_registers if not patched_registers[key]["gates"]]
