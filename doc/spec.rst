@@ -905,6 +905,7 @@ The figures are those of the order-queue ECO in r17, at commit d89b024.
 
 1. ``make eco-src ECO=NAME`` applies the patch to a copy of the RTL and the testbench in ``src/``, and synthesis runs on the copy with the level's release settings (16,718 cells against 15,722).
 2. ``make eco-patch ECO=NAME`` compares the release's routed netlist with the patched one register by register (``scripts/eco_netlist.py``): each register's next state, with the enable of its clock gates, its reset and its clock root, and each output and each input of an SRAM or slice, by the signatures of 10,240 random patterns in which ports, register outputs and SRAM and slice outputs are free inputs named alike in both netlists, with ``scan_en`` and ``test_mode`` at 0.
+   Clock gates are compared as groups of one enable and one clock source, because the layout may join the gates that synthesis split.
    After r17 the comparison also takes a net or register as equal only where its support, the free signals that its function reads with the held inputs as constants, is the same, because random patterns can miss a change behind a rare condition such as an address decode.
    928 registers change or are new: the 344 new words of slots 8 to 15 and the new pointer and count bits, the words of slots 0 to 7 through their clock gates, the merge's state and output registers that read the head, and the trigger queue's registers whose enable reads the ready compare.
 3. The patch copies from the patched netlist the logic in front of each changed register and clock gate, back to the nets whose signature a net of the release already has, which become the cut, and it rewires the changed pins to the copy.
@@ -912,9 +913,10 @@ The figures are those of the order-queue ECO in r17, at commit d89b024.
    The new flops are the scan twins of the synthesized ones, and each constant input gets a tie cell of its own for 8 loads.
 4. The stage ``flow/lib/eco_patch.tcl`` (``make eco-route ECO=NAME``) opens the release's routed database, frees the fill, and applies the patch with every release cell locked.
    It places each new cell at the mean of the cells that it connects to, then legalizes.
-   Each new clock gate drives its flops through leaf buffers of drive 4 with 3 flops or fewer, and the gates hang in eights on feed buffers of drive 8, so the tree keeps buffers only and no net passes 8 loads.
+   New registers of one enable get a new clock gate for each 24 of them, which drives them through leaf buffers of drive 4 with 3 flops or fewer, and the gates hang in eights on feed buffers of drive 8, so the tree keeps buffers only and no net passes 8 loads.
+   A new register of a released enable hangs on the nearest leaf below that group's gate.
    Each feed buffer taps the released tree below the gates' own clock source, on the net within the tap reach that brings their first flop nearest to the release flops' mean arrival, timed in place.
-   The 64 gates of the order queue had 5 or 6 flops and two leaf buffers each, and their 8 feeds tapped the tree one level above the release's feeds of the order queue's gates, which was the rule of r17.
+   In r17 each of the order queue's 64 new gates took the 5 or 6 flops of a synthesized gate, with two leaf buffers, and their 8 feeds tapped the tree one level above the release's feeds of the order queue's gates.
    The new flops are spliced into this level's segments of the chains of their own scan domain, one run a chain, ahead of the nearest flop of the chain, in the order of a walk from flop to nearest flop.
    The order queue's 347 new flops went into the ten core chains, 34 or 35 into each.
 5. Repair follows on the new cells and nets alone, with the release cells held as they are: slew and load with a margin of 30%, setup up to 1.4 ns, or up to the release's own worst slack where that is less, and hold with the flow's margin, because the patch's drive-1 cells come from a synthesis that saw them close together.
