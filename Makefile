@@ -70,14 +70,15 @@ test: ci
 
 # The project's own checks on the routed design: cells off the list, utilization, scan shift,
 # control outputs in four states, reset edges, flat timing, the Liberty model, the channels between
-# slices, the allocation age proof and the LEF abstract, on the top in TOP_DIR, TOP_SIGNOFF and TOP_RTL
+# slices, the allocation age proof, the LEF abstract and the clock insertion report, on the top in TOP_DIR,
+# TOP_SIGNOFF and TOP_RTL
 own-checks:
 	@echo "own-checks: top $(TOP_DIR), its sign-off $(TOP_SIGNOFF), its RTL $(TOP_RTL), results in $(CHECKS)"
 	@failed=0; \
 	for target in check-cells-final-slice check-cells-final-top check-floorplan-final-slice \
 	    check-floorplan-final-top scan-shift-slice scan-shift-top fourstate reset-edges flat-timing check-liberty \
 	    check-channels formal-alloc-age check-lef checks-refusal formal-alloc-age-refusal check-lef-refusal \
-	    check-netlist-refusal; do \
+	    check-netlist-refusal clock-insertion clock-insertion-refusal; do \
 	  echo "own-checks: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAILED"; failed=1; }; \
 	done; exit $$failed

@@ -276,3 +276,28 @@ formal-alloc-age-refusal:
 	  if [ $$status -eq 2 ] && grep -q 'DONE (FAIL, rc=2)' refusal.log; then \
 	    echo "alloc_age: PASS, the cut first-half rule was refused"; \
 	  else echo "alloc_age: FAIL, exit $$status, expected 2 with a counterexample"; exit 1; fi
+
+# Clock insertion of each level, from its sign-off run and its timing models, for the integration notes
+.PHONY: clock-insertion clock-insertion-refusal
+
+clock-insertion: build/evb_slice/views_signoff/evb_slice_slow.lib build/evb_slice/views_signoff/evb_slice_fast.lib \
+    $(TOP_DIR)/views/imola_evb_slow.lib $(TOP_DIR)/views/imola_evb_fast.lib scripts/clock_insertion.py
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/clock_insertion.py --level evb_slice --report build/signoff/evb_slice/report.json \
+	    --lib slow=build/evb_slice/views_signoff/evb_slice_slow.lib \
+	    --lib fast=build/evb_slice/views_signoff/evb_slice_fast.lib --clock core_clk \
+	    --out $(CHECKS)/clock_insertion_evb_slice.txt
+	$(PYTHON) scripts/clock_insertion.py --level imola_evb --report $(TOP_SIGNOFF)/report.json \
+	    --lib slow=$(TOP_DIR)/views/imola_evb_slow.lib --lib fast=$(TOP_DIR)/views/imola_evb_fast.lib \
+	    --clock core_clk --clock link_clk --forwarded axi_clk_out --out $(CHECKS)/clock_insertion_imola_evb.txt
+
+# The report must refuse a timing model without the tree's insertion on its clock pin
+clock-insertion-refusal: build/evb_slice/views_signoff/evb_slice_slow.lib scripts/clock_insertion.py
+	@mkdir -p $(CHECKS)/clock_insertion_refusal
+	@sed -e 's/max_clock_tree_path/combinational/' build/evb_slice/views_signoff/evb_slice_slow.lib \
+	    > $(CHECKS)/clock_insertion_refusal/evb_slice_slow.lib
+	@if $(PYTHON) scripts/clock_insertion.py --level evb_slice --report build/signoff/evb_slice/report.json \
+	    --lib slow=$(CHECKS)/clock_insertion_refusal/evb_slice_slow.lib --clock core_clk \
+	    --out $(CHECKS)/clock_insertion_refusal/out.txt; then \
+	  echo "clock_insertion: FAIL, a model without its late insertion was taken"; exit 1; \
+	else echo "clock_insertion: PASS, the model without its late insertion was refused"; fi
