@@ -69,7 +69,8 @@ set anchored_cells {}
 # covers the rest of their 0.85 to 0.91 ns hold on address and data.
 set sram_clock_lead 0.60
 set tap_reach 600
-set setup_margin 0.05
+# Repair setup to 0.6 ns, so that the specification's margin of +0.5 ns at the slow corner survives routing
+set setup_margin 0.60
 set hold_margin 0.10
 
 # Routing
