@@ -189,3 +189,104 @@ equiv-slice: eqcheck-slice
 equiv-top: eqcheck-top
 equiv-slice-layout: eqcheck-slice-layout
 equiv-top-layout: eqcheck-top-layout
+
+# Release 1.1's RTL, taken from git, for the proof that release 2.0 equals it
+RELEASE_1_1_RTL_COMMIT ?= 7fe52ce
+RELEASE_1_1 := build/release_1_1
+RELEASE_REFUSAL := build/release_refusal
+YOSYS ?= yosys
+
+$(RELEASE_1_1)/commit: stamp-force
+	@mkdir -p $(@D)
+	@git rev-parse --verify --quiet '$(RELEASE_1_1_RTL_COMMIT)^{commit}' > $@.new \
+	    || { rm -f $@.new; echo "release 1.1: commit $(RELEASE_1_1_RTL_COMMIT) is not in git"; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "release 1.1: RTL of commit $$(cat $@)"; fi
+
+$(RELEASE_1_1)/rtl/ready: $(RELEASE_1_1)/commit
+	rm -rf $(RELEASE_1_1)/rtl
+	git archive --format=tar $$(cat $<) rtl | tar -x -C $(RELEASE_1_1)
+	sed -i 's@^rtl/@$(RELEASE_1_1)/rtl/@' $(RELEASE_1_1)/rtl/*.f
+	@touch $@
+
+$(eval $(call synthesis_evb_slice,release_1_1_evb_slice,$(RELEASE_1_1)/,evb_slice))
+$(eval $(call synthesis_imola_evb,release_1_1_imola_evb,$(RELEASE_1_1)/,imola_evb))
+$(release_1_1_evb_slice_SYNTH)/inputs.sha $(release_1_1_imola_evb_SYNTH)/inputs.sha: $(RELEASE_1_1)/rtl/ready
+
+# Release 1.1's RTL with the BX hit count's upper bit kept at the start of a BX, as an enable on the
+# carry alone that misses the load would leave it
+$(RELEASE_REFUSAL)/rtl/ready: $(RELEASE_1_1)/rtl/ready tools/tools.mk
+	rm -rf $(RELEASE_REFUSAL)/rtl
+	mkdir -p $(RELEASE_REFUSAL)
+	cp -r $(RELEASE_1_1)/rtl $(RELEASE_REFUSAL)/
+	sed -i 's@^$(RELEASE_1_1)/rtl/@$(RELEASE_REFUSAL)/rtl/@' $(RELEASE_REFUSAL)/rtl/*.f
+	sed -i "s@bx_hit_count     <= {1'b0, accept};@bx_hit_count[0]  <= accept;@" $(RELEASE_REFUSAL)/rtl/evb_hit_write.v
+	@test $$(diff $(RELEASE_1_1)/rtl/evb_hit_write.v $(RELEASE_REFUSAL)/rtl/evb_hit_write.v | grep -c '^>') -eq 1 \
+	    || { echo "release refusal: the BX hit count's load was not found exactly once"; exit 1; }
+	@echo "release refusal: $(RELEASE_REFUSAL)/rtl/evb_hit_write.v keeps bx_hit_count[1] at the start of a BX"
+	@touch $@
+
+$(eval $(call synthesis_evb_slice,release_refusal_evb_slice,$(RELEASE_REFUSAL)/,evb_slice))
+$(release_refusal_evb_slice_SYNTH)/inputs.sha: $(RELEASE_REFUSAL)/rtl/ready
+
+# Equivalence of a release 2.0 netlist and release 1.1's RTL: name, top, clocks, candidate synthesis
+# folder. The registers of formal/<top>.held.tsv are don't-care in release 1.1 while their valid is low.
+define release_equivalence
+$(1)_RELEASE_EQ := build/$(1)/release_eqcheck
+$(1)_RELEASE_GOLDEN := $$(release_1_1_$(2)_SYNTH)
+
+$$($(1)_RELEASE_EQ)/inputs.sha: stamp-force $$($(1)_RELEASE_GOLDEN)/synth.v $(4)/synth.v
+	$$(call update_stamp,$$($(1)_RELEASE_GOLDEN)/ref.v $$($(1)_RELEASE_GOLDEN)/ref.v.boxes \
+	    $$($(1)_RELEASE_GOLDEN)/registers.tsv $(4)/synth.v $(4)/ref.v $(4)/ref.v.boxes formal/$(2).held.tsv \
+	    scripts/relax_held.py tools/eqcheck/release.yaml.in tools/eqcheck/release_job.sh,$(EQCHECK) --version; \
+	    $(YOSYS) -V; cat $(RELEASE_1_1)/commit)
+
+$$($(1)_RELEASE_EQ)/result.txt: $$($(1)_RELEASE_EQ)/inputs.sha
+	@rm -f $$@
+	rm -rf $$($(1)_RELEASE_EQ)/in
+	mkdir -p $$($(1)_RELEASE_EQ)/in
+	@echo "release equivalence: $(1), release 1.1 ($$$$(cat $(RELEASE_1_1)/commit)) against $(4)/synth.v"
+	RELAX_ARGS="--reference $$($(1)_RELEASE_GOLDEN)/ref.v --record $$($(1)_RELEASE_GOLDEN)/registers.tsv \
+	    --other $(4)/ref.v --boxes $$($(1)_RELEASE_GOLDEN)/ref.v.boxes $$(addprefix --lib ,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)) \
+	    --held formal/$(2).held.tsv --top $(2) --out $$($(1)_RELEASE_EQ)/in/golden.v \
+	    --touched $$($(1)_RELEASE_EQ)/touched.tsv" $(YOSYS) -Q -y scripts/relax_held.py \
+	    > $$($(1)_RELEASE_EQ)/relax.log 2>&1 || { grep relax_held $$($(1)_RELEASE_EQ)/relax.log; tail -5 $$($(1)_RELEASE_EQ)/relax.log; exit 1; }
+	@grep relax_held $$($(1)_RELEASE_EQ)/relax.log
+	cp $$($(1)_RELEASE_GOLDEN)/ref.v.boxes $$($(1)_RELEASE_EQ)/in/golden.boxes.v
+	cp $(4)/ref.v.boxes $$($(1)_RELEASE_EQ)/in/candidate.boxes.v
+	cp $(4)/synth.v $$($(1)_RELEASE_EQ)/in/synth.v
+	sh tools/eqcheck/release_job.sh $(2) "$(3)" "$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" $(THREADS) $(EQCHECK_WALL_S) \
+	    > $$($(1)_RELEASE_EQ)/job.yaml
+	@cd $$$$(realpath $$($(1)_RELEASE_EQ)) && start=$$$$(date +%s) && \
+	    $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$$$?; \
+	    { echo "release equivalence: $(1)"; \
+	      echo "release 1.1 RTL: commit $$$$(cat $(CURDIR)/$(RELEASE_1_1)/commit)"; \
+	      echo "candidate: $(4)/synth.v"; \
+	      echo "held: formal/$(2).held.tsv, $$$$(($$$$(wc -l < $(CURDIR)/formal/$(2).held.tsv) - 1)) registers, $$$$(($$$$(wc -l < touched.tsv) - 1)) flip-flop bits"; \
+	      echo "exit: $$$$status after $$$$(( $$$$(date +%s) - start )) s"; \
+	      grep -E 'Verdict' eqcheck.log | tail -1 | sed 's/^.*Verdict: /verdict: /'; \
+	      $(PYTHON) -c 'import json; why = json.load(open("report.json")).get("why"); why and print("why:", why)' \
+	        2>/dev/null; } > result.new; \
+	    cat result.new; test $$$$status -eq 0 && mv result.new result.txt
+endef
+
+$(eval $(call release_equivalence,evb_slice,evb_slice,core_clk,$(evb_slice_SYNTH)))
+$(eval $(call release_equivalence,imola_evb,imola_evb,core_clk link_clk,$(imola_evb_SYNTH)))
+$(eval $(call release_equivalence,release_refusal,evb_slice,core_clk,$(release_refusal_evb_slice_SYNTH)))
+
+.PHONY: eqcheck-release-slice eqcheck-release-top eqcheck-release-refusal \
+        equiv-release-slice equiv-release-top equiv-release-refusal
+eqcheck-release-slice: $(evb_slice_RELEASE_EQ)/result.txt
+eqcheck-release-top: $(imola_evb_RELEASE_EQ)/result.txt
+
+# The proof must refuse the counter whose clear misses its upper bits
+eqcheck-release-refusal: $(release_refusal_evb_slice_SYNTH)/synth.v $(release_1_1_evb_slice_SYNTH)/synth.v
+	@rm -f $(release_refusal_RELEASE_EQ)/result.txt
+	@if $(MAKE) --no-print-directory $(release_refusal_RELEASE_EQ)/result.txt; then \
+	    echo "release refusal: the proof passed the counter whose clear misses its upper bits"; exit 1; fi
+	@grep -q '^exit: 1 ' $(release_refusal_RELEASE_EQ)/result.new \
+	    || { echo "release refusal: the proof ended without finding the difference"; exit 1; }
+	@echo "release refusal: refused as expected"
+
+equiv-release-slice: eqcheck-release-slice
+equiv-release-top: eqcheck-release-top
+equiv-release-refusal: eqcheck-release-refusal
