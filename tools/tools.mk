@@ -236,7 +236,7 @@ $(1)_RELEASE_GOLDEN := $$(release_1_1_$(2)_SYNTH)
 
 $$($(1)_RELEASE_EQ)/inputs.sha: stamp-force $$($(1)_RELEASE_GOLDEN)/synth.v $(4)/synth.v
 	$$(call update_stamp,$$($(1)_RELEASE_GOLDEN)/ref.v $$($(1)_RELEASE_GOLDEN)/ref.v.boxes \
-	    $$($(1)_RELEASE_GOLDEN)/registers.tsv $(4)/synth.v $(4)/ref.v $(4)/ref.v.boxes formal/$(2).held.tsv \
+	    $$($(1)_RELEASE_GOLDEN)/registers.tsv $(4)/synth.v $(4)/ref.v $(4)/ref.v.boxes $(4)/hints/hints.lec formal/$(2).held.tsv \
 	    scripts/relax_held.py tools/eqcheck/release.yaml.in tools/eqcheck/release_job.sh,$(EQCHECK) --version; \
 	    $(YOSYS) -V; cat $(RELEASE_1_1)/commit)
 
@@ -254,8 +254,9 @@ $$($(1)_RELEASE_EQ)/result.txt: $$($(1)_RELEASE_EQ)/inputs.sha
 	cp $$($(1)_RELEASE_GOLDEN)/ref.v.boxes $$($(1)_RELEASE_EQ)/in/golden.boxes.v
 	cp $(4)/ref.v.boxes $$($(1)_RELEASE_EQ)/in/candidate.boxes.v
 	cp $(4)/synth.v $$($(1)_RELEASE_EQ)/in/synth.v
+	cp -r $(4)/hints $$($(1)_RELEASE_EQ)/in/hints
 	sh tools/eqcheck/release_job.sh $(2) "$(3)" "$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" $(THREADS) $(EQCHECK_WALL_S) \
-	    > $$($(1)_RELEASE_EQ)/job.yaml
+	    $(4)/hints/hints.lec > $$($(1)_RELEASE_EQ)/job.yaml
 	@cd $$$$(realpath $$($(1)_RELEASE_EQ)) && start=$$$$(date +%s) && \
 	    $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$$$?; \
 	    { echo "release equivalence: $(1)"; \

@@ -1,8 +1,8 @@
 #!/bin/sh
 # Equivalence job of release 2.0 against release 1.1
 set -e
-if [ $# -ne 5 ]; then
-    echo "usage: release_job.sh TOP CLOCKS LIBERTY THREADS WALL" >&2
+if [ $# -ne 6 ]; then
+    echo "usage: release_job.sh TOP CLOCKS LIBERTY THREADS WALL HINTS" >&2
     exit 2
 fi
 top=$1
@@ -10,6 +10,8 @@ clocks=$2
 libs=$3
 threads=$4
 wall=$5
+hints=$6
+template=$(dirname "$0")/release.yaml.in
 
 quote_list() {
     first=1
@@ -24,10 +26,18 @@ sed -e "s|@TOP@|$top|g" \
     -e "s|@LIBS@|$(quote_list "$libs")|" \
     -e "s|@CLOCKS@|$(quote_list "$clocks")|" \
     -e "s|@WALL@|$wall|" \
-    -e "s|@THREADS@|$threads|" "$(dirname "$0")/release.yaml.in"
+    -e "s|@THREADS@|$threads|" "$template"
 
 # With several clocks the pulse guards cannot judge the crossings
 set -- $clocks
 if [ $# -gt 1 ]; then
     echo "control_rule: off"
 fi
+
+# Keys that the hints ask for, where the template lacks them
+test -f "$hints"
+sed -n 's/^# the job needs \(.*\)$/\1/p' "$hints" | tr ',' '\n' | sed 's/^ *//' | while read -r line; do
+    if [ -n "$line" ] && ! grep -q "^${line%%:*}:" "$template"; then
+        echo "$line"
+    fi
+done
