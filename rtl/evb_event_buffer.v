@@ -49,9 +49,16 @@ module evb_event_buffer (
   wire [10:0] boundary_head;
   wire [3:0]  boundary_count;
   wire [10:0] reserved;
+  wire        reserve_high_load;
+  wire        write_high_load;
+  wire        read_low_load;
+  wire        read_high_load;
 
   // Space for the merge, counted from the words it has sent
   assign reserved = reserve_pointer - commit_pointer;
+
+  // Count the pointers in two parts, the upper bits on the carry alone
+  assign reserve_high_load = merge_valid & (&reserve_pointer[3:0]);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,7 +66,10 @@ module evb_event_buffer (
       write_ready     <= 1'b0;
     end else begin
       if (merge_valid) begin
-        reserve_pointer <= reserve_pointer + 11'd1;
+        reserve_pointer[3:0] <= reserve_pointer[3:0] + 4'd1;
+      end
+      if (reserve_high_load) begin
+        reserve_pointer[10:4] <= reserve_pointer[10:4] + 7'd1;
       end
       write_ready <= (reserved <= RESERVE_LIMIT);
     end
@@ -71,13 +81,18 @@ module evb_event_buffer (
   assign write_bank1      = write_valid & write_pointer[0];
   assign is_trailer_write = write_valid & (write_data[63:62] == 2'b11);
 
+  assign write_high_load = write_valid & (&write_pointer[3:0]);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer   <= 11'd0;
       publish_pointer <= 11'd0;
     end else begin
       if (write_valid) begin
-        write_pointer <= write_pointer + 11'd1;
+        write_pointer[3:0] <= write_pointer[3:0] + 4'd1;
+      end
+      if (write_high_load) begin
+        write_pointer[10:4] <= write_pointer[10:4] + 7'd1;
       end
       if (is_trailer_write) begin
         publish_pointer <= write_pointer + 11'd1;
@@ -113,35 +128,54 @@ module evb_event_buffer (
     .read_data    (bank1_out)
   );
 
-  // Read pointer, set back to the commit pointer while the link is flushed
+  // Read pointer, set back to the commit pointer while the link is flushed.
+  // Both parts load on the reload, so a resend starts from the commit
+  // pointer in every bit.
+  assign read_low_load  = ~link_run | read_issue;
+  assign read_high_load = ~link_run | (read_issue & (&read_pointer[3:0]));
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= 11'd0;
-      read_stage1  <= 1'b0;
-      read_stage2  <= 1'b0;
-    end else if (!link_run) begin
-      read_pointer <= commit_pointer;
-      read_stage1  <= 1'b0;
-      read_stage2  <= 1'b0;
     end else begin
-      if (read_issue) begin
-        read_pointer <= read_pointer + 11'd1;
+      if (read_low_load) begin
+        read_pointer[3:0] <= link_run ? read_pointer[3:0] + 4'd1 : commit_pointer[3:0];
       end
+      if (read_high_load) begin
+        read_pointer[10:4] <= link_run ? read_pointer[10:4] + 7'd1 : commit_pointer[10:4];
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage1 <= 1'b0;
+      read_stage2 <= 1'b0;
+    end else if (!link_run) begin
+      read_stage1 <= 1'b0;
+      read_stage2 <= 1'b0;
+    end else begin
       read_stage1 <= read_issue;
       read_stage2 <= read_stage1;
     end
   end
 
+  // Read stage addresses, taken only beside a read
   always @(posedge clk) begin
-    address_stage1 <= read_pointer;
-    address_stage2 <= address_stage1;
+    if (read_issue) begin
+      address_stage1 <= read_pointer;
+    end
   end
 
-  // Register the read data at the SRAM pins. The outputs hold the last word
-  // read, so they are taken in every cycle, with no logic before the flops.
+  // Register the read data at the SRAM pins, with no logic before the flops.
+  // The data and the address of the second stage load in the cycle after a
+  // read, the only one in which the SRAM outputs are read.
   always @(posedge clk) begin
-    bank0_data <= bank0_out;
-    bank1_data <= bank1_out;
+    if (read_stage1) begin
+      address_stage2 <= address_stage1;
+      bank0_data     <= bank0_out;
+      bank1_data     <= bank1_out;
+    end
   end
 
   assign read_word  = address_stage2[0] ? bank1_data : bank0_data;
