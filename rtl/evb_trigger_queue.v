@@ -48,6 +48,7 @@ module evb_trigger_queue #(
   reg [9:0]             port_bx;
   reg [ENTRY_WIDTH-1:0] entry_data [0:ENTRIES-1];
   reg [ENTRIES-1:0]     entry_stale;
+  reg [ENTRIES-1:0]     stale_next;
   reg [3:0]             write_pointer;
   reg [3:0]             read_pointer;
   reg [4:0]             fill;
@@ -72,6 +73,10 @@ module evb_trigger_queue #(
   wire                   dispatch;
   wire                   expire;
   wire                   pop;
+  wire                   cycle_middle_load;
+  wire                   cycle_high_load;
+  wire                   stale_load;
+  wire                   head_load;
   integer                index;
 
   // Trigger port register
@@ -83,17 +88,31 @@ module evb_trigger_queue #(
     end
   end
 
+  // Take the trigger fields only with their valid, since no other cycle
+  // reads them
   always @(posedge clk) begin
-    port_id <= trig_id;
-    port_bx <= trig_bx;
+    if (trig_valid) begin
+      port_id <= trig_id;
+      port_bx <= trig_bx;
+    end
   end
 
-  // Free-running cycle count for the latency stamp
+  // Free-running cycle count for the latency stamp, whose upper bits load
+  // only on their carry
+  assign cycle_middle_load = &cycle_count[3:0];
+  assign cycle_high_load   = &cycle_count[7:0];
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= 16'd0;
     end else begin
-      cycle_count <= cycle_count + 16'd1;
+      cycle_count[3:0] <= cycle_count[3:0] + 4'd1;
+      if (cycle_middle_load) begin
+        cycle_count[7:4] <= cycle_count[7:4] + 4'd1;
+      end
+      if (cycle_high_load) begin
+        cycle_count[15:8] <= cycle_count[15:8] + 8'd1;
+      end
     end
   end
 
@@ -110,13 +129,15 @@ module evb_trigger_queue #(
   assign write_before_restart = bx_first_half & (port_bx > bx_count);
   assign write_stale          = (write_age >= 10'd512) | write_before_restart | bx_restart;
 
+  // The drop mark and the write pointer change only with a trigger at the
+  // port
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_pending <= 1'b0;
-    end else if (drop) begin
-      dropped_pending <= 1'b1;
-    end else if (accept) begin
-      dropped_pending <= 1'b0;
+      write_pointer   <= 4'd0;
+    end else if (port_valid) begin
+      dropped_pending <= queue_full;
+      write_pointer   <= write_pointer + {3'd0, ~queue_full};
     end
   end
 
@@ -128,26 +149,34 @@ module evb_trigger_queue #(
 
   // Mark stale entries. An entry turns stale when its age reaches 512 BX, or
   // when the count restarts, and stays stale, so its 10-bit age never wraps.
+  // The marks load together on a write, a restart or a BX tick, the only
+  // cycles in which one of them can change
+  assign stale_load = accept | bx_restart | bx_tick;
+
+  always @(*) begin
+    for (index = 0; index < ENTRIES; index = index + 1) begin
+      stale_next[index] = entry_stale[index] | bx_restart
+                          | (bx_tick && bx_count == {~entry_data[index][BX_MSB], entry_data[index][BX_MSB-1:BX_LSB]});
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_stale <= {ENTRIES{1'b0}};
-    end else begin
+    end else if (stale_load) begin
       for (index = 0; index < ENTRIES; index = index + 1) begin
-        if (accept && write_pointer == index[3:0]) begin
-          entry_stale[index] <= write_stale;
-        end else if (bx_restart) begin
-          entry_stale[index] <= 1'b1;
-        end else if (bx_tick && bx_count == {~entry_data[index][BX_MSB], entry_data[index][BX_MSB-1:BX_LSB]}) begin
-          entry_stale[index] <= 1'b1;
-        end
+        entry_stale[index] <= (accept && write_pointer == index[3:0]) ? write_stale : stale_next[index];
       end
     end
   end
 
-  // Head register, loaded in every cycle and idle for one cycle after a pop.
-  // The expiry check is made on the way into it.
+  // Head register, idle for one cycle after a pop. The expiry check is made
+  // on the way into it. The entry loads where it differs from the slot under
+  // the read pointer, and also after each accepted trigger, which ends the
+  // unknown value that it holds from power-up in a four-state simulation.
   assign read_entry = entry_data[read_pointer];
   assign read_age   = bx_count - read_entry[BX_MSB:BX_LSB];
+  assign head_load  = (read_entry != head_entry) | count_trigger;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,7 +189,9 @@ module evb_trigger_queue #(
   end
 
   always @(posedge clk) begin
-    head_entry <= read_entry;
+    if (head_load) begin
+      head_entry <= read_entry;
+    end
   end
 
   // Dispatch the head to all slices, or expire it
@@ -169,16 +200,12 @@ module evb_trigger_queue #(
   assign expire       = head_valid & head_expires & order_ready;
   assign pop          = dispatch | expire;
 
-  // Pointers and fill level
+  // Read pointer and fill level
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 4'd0;
-      read_pointer  <= 4'd0;
-      fill          <= 5'd0;
+      read_pointer <= 4'd0;
+      fill         <= 5'd0;
     end else begin
-      if (accept) begin
-        write_pointer <= write_pointer + 4'd1;
-      end
       if (pop) begin
         read_pointer <= read_pointer + 4'd1;
       end
