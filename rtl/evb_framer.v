@@ -81,6 +81,7 @@ module evb_framer (
 
   // Counter events and first-word latency. The first cluster word is written
   // into the SRAM two edges after the cycle count read here, hence the 2.
+  // The latency loads on cluster words alone, as only the first is read.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_event       <= 1'b0;
@@ -93,7 +94,9 @@ module evb_framer (
       count_truncated   <= merge_trailer & merge_truncated;
       count_overwritten <= merge_trailer & merge_overwritten;
       latency_valid     <= merge_cluster & first_cluster;
-      latency           <= cycle_count - merge_stamp + 16'd2;
+      if (merge_cluster) begin
+        latency <= cycle_count - merge_stamp + 16'd2;
+      end
     end
   end
 
