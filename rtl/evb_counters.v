@@ -41,8 +41,32 @@ module evb_counters #(
   reg [15:0]         latency_stage1;
   reg [15:0]         latency_stage2;
   reg [15:0]         latency_stage3;
-  wire [16:0]        hits_low_sum;
-  wire [15:0]        hits_high_next;
+  wire [4:0]         hits_nibble_sum;
+  wire               hits_middle_load;
+  wire               hits_high_load;
+  wire               latency_load;
+  wire [15:0]        latency_larger;
+  wire               triggers_low_load;
+  wire               triggers_high_load;
+  wire               triggers_top_carry;
+  wire               expired_low_load;
+  wire               expired_high_load;
+  wire               expired_top_carry;
+  wire               dropped_low_load;
+  wire               dropped_high_load;
+  wire               dropped_top_carry;
+  wire               truncated_low_load;
+  wire               truncated_high_load;
+  wire               truncated_top_carry;
+  wire               overwritten_low_load;
+  wire               overwritten_high_load;
+  wire               overwritten_top_carry;
+  wire               events_low_load;
+  wire               events_high_load;
+  wire               events_top_carry;
+  wire               unsynced_low_load;
+  wire               unsynced_high_load;
+  wire               unsynced_top_carry;
   integer            index;
 
   // Register the counter events outside the core reset. The core reset is
@@ -76,9 +100,15 @@ module evb_counters #(
   // Delay the latency by three stages. A core reset that falls just before
   // an edge can tear the bus as it is captured, and the synchronous clear is
   // certain only from the fourth edge after the fall, so a torn value must
-  // not reach LATENCY_MAX before that edge.
+  // not reach LATENCY_MAX before that edge. The first stage loads only with
+  // a valid latency, because the stages behind it pass on no other value.
   always @(posedge clk) begin
-    latency_stage1 <= latency;
+    if (latency_valid) begin
+      latency_stage1 <= latency;
+    end
+  end
+
+  always @(posedge clk) begin
     latency_stage2 <= latency_stage1;
     latency_stage3 <= latency_stage2;
   end
@@ -99,46 +129,164 @@ module evb_counters #(
     end
   end
 
-  // Split the hit count into two halves
-  // Both halves are computed side by side and the low carry only selects
-  // the high half, which keeps the 32-bit add inside one core cycle.
-  assign hits_low_sum   = {1'b0, hits[15:0]} + {13'd0, hit_sum};
-  assign hits_high_next = hits_low_sum[16] ? hits[31:16] + 16'd1 : hits[31:16];
+  // Load the upper bits of each count only on their carry or the clear.
+  // The top nibble of the event counts ends the longest paths of the block,
+  // so it keeps its plain clock and adds the full carry as before. A clear
+  // wins over an increment in the same cycle.
+  assign triggers_low_load  = clear | trigger_pulse;
+  assign triggers_high_load = clear | (trigger_pulse & (&triggers[7:0]));
+  assign triggers_top_carry = trigger_pulse & (&triggers[27:0]);
 
-  // Counters. A clear wins over an increment in the same cycle.
+  assign expired_low_load  = clear | expired_pulse;
+  assign expired_high_load = clear | (expired_pulse & (&expired[7:0]));
+  assign expired_top_carry = expired_pulse & (&expired[27:0]);
+
+  assign dropped_low_load  = clear | dropped_pulse;
+  assign dropped_high_load = clear | (dropped_pulse & (&dropped[7:0]));
+  assign dropped_top_carry = dropped_pulse & (&dropped[27:0]);
+
+  assign truncated_low_load  = clear | truncated_pulse;
+  assign truncated_high_load = clear | (truncated_pulse & (&truncated[7:0]));
+  assign truncated_top_carry = truncated_pulse & (&truncated[27:0]);
+
+  assign overwritten_low_load  = clear | overwritten_pulse;
+  assign overwritten_high_load = clear | (overwritten_pulse & (&overwritten[7:0]));
+  assign overwritten_top_carry = overwritten_pulse & (&overwritten[27:0]);
+
+  assign events_low_load  = clear | event_pulse;
+  assign events_high_load = clear | (event_pulse & (&events[7:0]));
+  assign events_top_carry = event_pulse & (&events[27:0]);
+
+  assign unsynced_low_load  = clear | unsynced_pulse;
+  assign unsynced_high_load = clear | (unsynced_pulse & (&unsynced[7:0]));
+  assign unsynced_top_carry = unsynced_pulse & (&unsynced[27:0]);
+
+  // Split the hit count at bits 4 and 16
+  assign hits_nibble_sum  = {1'b0, hits[3:0]} + {1'b0, hit_sum};
+  assign hits_middle_load = clear | hits_nibble_sum[4];
+  assign hits_high_load   = clear | (hits_nibble_sum[4] & (&hits[15:4]));
+
+  assign latency_load   = clear | latency_pulse[2];
+  assign latency_larger = (latency_stage3 > latency_max) ? latency_stage3 : latency_max;
+
   always @(posedge clk or negedge power_on_n) begin
     if (!power_on_n) begin
-      triggers    <= 32'd0;
-      expired     <= 32'd0;
-      dropped     <= 32'd0;
-      truncated   <= 32'd0;
-      hits        <= 32'd0;
-      overwritten <= 32'd0;
-      events      <= 32'd0;
-      unsynced    <= 32'd0;
-      latency_max <= 16'd0;
-    end else if (clear) begin
-      triggers    <= 32'd0;
-      expired     <= 32'd0;
-      dropped     <= 32'd0;
-      truncated   <= 32'd0;
-      hits        <= 32'd0;
-      overwritten <= 32'd0;
-      events      <= 32'd0;
-      unsynced    <= 32'd0;
-      latency_max <= 16'd0;
+      triggers <= 32'd0;
     end else begin
-      triggers    <= triggers + {31'd0, trigger_pulse};
-      expired     <= expired + {31'd0, expired_pulse};
-      dropped     <= dropped + {31'd0, dropped_pulse};
-      truncated   <= truncated + {31'd0, truncated_pulse};
-      hits        <= {hits_high_next, hits_low_sum[15:0]};
-      overwritten <= overwritten + {31'd0, overwritten_pulse};
-      events      <= events + {31'd0, event_pulse};
-      unsynced    <= unsynced + {31'd0, unsynced_pulse};
-      if (latency_pulse[2] && latency_stage3 > latency_max) begin
-        latency_max <= latency_stage3;
+      if (triggers_low_load) begin
+        triggers[7:0] <= clear ? 8'd0 : triggers[7:0] + 8'd1;
       end
+      if (triggers_high_load) begin
+        triggers[27:8] <= clear ? 20'd0 : triggers[27:8] + 20'd1;
+      end
+      triggers[31:28] <= clear ? 4'd0 : triggers[31:28] + {3'd0, triggers_top_carry};
+    end
+  end
+
+  always @(posedge clk or negedge power_on_n) begin
+    if (!power_on_n) begin
+      expired <= 32'd0;
+    end else begin
+      if (expired_low_load) begin
+        expired[7:0] <= clear ? 8'd0 : expired[7:0] + 8'd1;
+      end
+      if (expired_high_load) begin
+        expired[27:8] <= clear ? 20'd0 : expired[27:8] + 20'd1;
+      end
+      expired[31:28] <= clear ? 4'd0 : expired[31:28] + {3'd0, expired_top_carry};
+    end
+  end
+
+  always @(posedge clk or negedge power_on_n) begin
+    if (!power_on_n) begin
+      dropped <= 32'd0;
+    end else begin
+      if (dropped_low_load) begin
+        dropped[7:0] <= clear ? 8'd0 : dropped[7:0] + 8'd1;
+      end
+      if (dropped_high_load) begin
+        dropped[27:8] <= clear ? 20'd0 : dropped[27:8] + 20'd1;
+      end
+      dropped[31:28] <= clear ? 4'd0 : dropped[31:28] + {3'd0, dropped_top_carry};
+    end
+  end
+
+  always @(posedge clk or negedge power_on_n) begin
+    if (!power_on_n) begin
+      truncated <= 32'd0;
+    end else begin
+      if (truncated_low_load) begin
+        truncated[7:0] <= clear ? 8'd0 : truncated[7:0] + 8'd1;
+      end
+      if (truncated_high_load) begin
+        truncated[27:8] <= clear ? 20'd0 : truncated[27:8] + 20'd1;
+      end
+      truncated[31:28] <= clear ? 4'd0 : truncated[31:28] + {3'd0, truncated_top_carry};
+    end
+  end
+
+  always @(posedge clk or negedge power_on_n) begin
+    if (!power_on_n) begin
+      overwritten <= 32'd0;
+    end else begin
+      if (overwritten_low_load) begin
+        overwritten[7:0] <= clear ? 8'd0 : overwritten[7:0] + 8'd1;
+      end
+      if (overwritten_high_load) begin
+        overwritten[27:8] <= clear ? 20'd0 : overwritten[27:8] + 20'd1;
+      end
+      overwritten[31:28] <= clear ? 4'd0 : overwritten[31:28] + {3'd0, overwritten_top_carry};
+    end
+  end
+
+  always @(posedge clk or negedge power_on_n) begin
+    if (!power_on_n) begin
+      events <= 32'd0;
+    end else begin
+      if (events_low_load) begin
+        events[7:0] <= clear ? 8'd0 : events[7:0] + 8'd1;
+      end
+      if (events_high_load) begin
+        events[27:8] <= clear ? 20'd0 : events[27:8] + 20'd1;
+      end
+      events[31:28] <= clear ? 4'd0 : events[31:28] + {3'd0, events_top_carry};
+    end
+  end
+
+  always @(posedge clk or negedge power_on_n) begin
+    if (!power_on_n) begin
+      unsynced <= 32'd0;
+    end else begin
+      if (unsynced_low_load) begin
+        unsynced[7:0] <= clear ? 8'd0 : unsynced[7:0] + 8'd1;
+      end
+      if (unsynced_high_load) begin
+        unsynced[27:8] <= clear ? 20'd0 : unsynced[27:8] + 20'd1;
+      end
+      unsynced[31:28] <= clear ? 4'd0 : unsynced[31:28] + {3'd0, unsynced_top_carry};
+    end
+  end
+
+  always @(posedge clk or negedge power_on_n) begin
+    if (!power_on_n) begin
+      hits <= 32'd0;
+    end else begin
+      hits[3:0] <= clear ? 4'd0 : hits_nibble_sum[3:0];
+      if (hits_middle_load) begin
+        hits[15:4] <= clear ? 12'd0 : hits[15:4] + 12'd1;
+      end
+      if (hits_high_load) begin
+        hits[31:16] <= clear ? 16'd0 : hits[31:16] + 16'd1;
+      end
+    end
+  end
+
+  // Largest latency
+  always @(posedge clk or negedge power_on_n) begin
+    if (!power_on_n) begin
+      latency_max <= 16'd0;
+    end else if (latency_load) begin
+      latency_max <= clear ? 16'd0 : latency_larger;
     end
   end
 
