@@ -50,6 +50,7 @@ module evb_frag_merge #(
   reg                    event_truncated;
   reg                    event_overwritten;
 
+  wire [SLICES-1:0]      link_load;
   wire [SLICES*65-1:0]   ingress_head;
   wire [SLICES-1:0]      ingress_valid;
   wire [SLICES*4-1:0]    ingress_count;
@@ -85,13 +86,22 @@ module evb_frag_merge #(
     end
   end
 
-  always @(posedge clk) begin
-    link_last <= frag_last;
-    link_data <= frag_data;
-  end
-
   generate
     for (slice = 0; slice < SLICES; slice = slice + 1) begin : g_ingress
+      // Load the link end register with a word, or where the link differs
+      // from it, which the slice's own output register allows only with a
+      // word or just after an end word. The valid term also ends the unknown
+      // value from power-up in a four-state simulation.
+      assign link_load[slice] = frag_valid[slice] | (frag_last[slice] != link_last[slice])
+                                | (frag_data[slice*64 +: 64] != link_data[slice*64 +: 64]);
+
+      always @(posedge clk) begin
+        if (link_load[slice]) begin
+          link_last[slice]             <= frag_last[slice];
+          link_data[slice*64 +: 64]    <= frag_data[slice*64 +: 64];
+        end
+      end
+
       evb_word_fifo #(
         .WIDTH     (65),
         .ADDR_BITS (3)
