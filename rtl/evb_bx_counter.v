@@ -22,6 +22,9 @@ module evb_bx_counter #(
   reg       reset_port;
   reg       reset_previous;
   reg       restarted;
+  wire      count_low_load;
+  wire      count_high_load;
+  wire      broadcast_load;
 
   // Sample the BX reset with the trigger port
   always @(posedge clk or negedge rst_n) begin
@@ -36,10 +39,13 @@ module evb_bx_counter #(
 
   assign bx_restart = reset_port & ~reset_previous;
 
-  // Count core cycles in threes
+  // Count core cycles in threes, the BX count's bits 9:4 only on the carry
+  // or the restart
+  assign count_low_load  = bx_restart | (bx_phase == 2'd2);
+  assign count_high_load = bx_restart | ((bx_phase == 2'd2) & (&bx_count[3:0]));
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bx_count  <= 10'd0;
       bx_phase  <= 2'd0;
       bx_tick   <= 1'b0;
       restarted <= 1'b0;
@@ -47,13 +53,24 @@ module evb_bx_counter #(
       restarted <= bx_restart;
       bx_tick   <= ~bx_restart & (bx_phase == 2'd2);
       if (bx_restart) begin
-        bx_count <= 10'd0;
         bx_phase <= 2'd0;
       end else if (bx_phase == 2'd2) begin
-        bx_count <= bx_count + 10'd1;
         bx_phase <= 2'd0;
       end else begin
         bx_phase <= bx_phase + 2'd1;
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bx_count <= 10'd0;
+    end else begin
+      if (count_low_load) begin
+        bx_count[3:0] <= bx_restart ? 4'd0 : bx_count[3:0] + 4'd1;
+      end
+      if (count_high_load) begin
+        bx_count[9:4] <= bx_restart ? 6'd0 : bx_count[9:4] + 6'd1;
       end
     end
   end
@@ -85,16 +102,27 @@ module evb_bx_counter #(
   end
 
   // Broadcast register, one copy per slice. It runs one cycle ahead of the
-  // slice input register, which then holds the arrival BX of its hits.
+  // slice input register, which then holds the arrival BX of its hits. The
+  // counts and restarts of all copies load together where any copy differs
+  // from its source, and the phase, which moves in every cycle, has its own
+  // plain clock.
+  assign broadcast_load = (slice_bx_count != {SLICES{bx_count}}) | (slice_bx_reset != {SLICES{restarted}});
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_bx_count <= {SLICES*10{1'b0}};
-      slice_bx_phase <= {SLICES*2{1'b0}};
       slice_bx_reset <= {SLICES{1'b0}};
-    end else begin
+    end else if (broadcast_load) begin
       slice_bx_count <= {SLICES{bx_count}};
-      slice_bx_phase <= {SLICES{bx_phase}};
       slice_bx_reset <= {SLICES{restarted}};
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_bx_phase <= {SLICES*2{1'b0}};
+    end else begin
+      slice_bx_phase <= {SLICES{bx_phase}};
     end
   end
 
