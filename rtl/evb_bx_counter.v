@@ -24,7 +24,6 @@ module evb_bx_counter #(
   reg       restarted;
   wire      count_low_load;
   wire      count_high_load;
-  wire      broadcast_load;
 
   // Sample the BX reset with the trigger port
   always @(posedge clk or negedge rst_n) begin
@@ -102,27 +101,16 @@ module evb_bx_counter #(
   end
 
   // Broadcast register, one copy per slice. It runs one cycle ahead of the
-  // slice input register, which then holds the arrival BX of its hits. The
-  // counts and restarts of all copies load together where any copy differs
-  // from its source, and the phase, which moves in every cycle, has its own
-  // plain clock.
-  assign broadcast_load = (slice_bx_count != {SLICES{bx_count}}) | (slice_bx_reset != {SLICES{restarted}});
-
+  // slice input register, which then holds the arrival BX of its hits.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_bx_count <= {SLICES*10{1'b0}};
-      slice_bx_reset <= {SLICES{1'b0}};
-    end else if (broadcast_load) begin
-      slice_bx_count <= {SLICES{bx_count}};
-      slice_bx_reset <= {SLICES{restarted}};
-    end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       slice_bx_phase <= {SLICES*2{1'b0}};
+      slice_bx_reset <= {SLICES{1'b0}};
     end else begin
+      slice_bx_count <= {SLICES{bx_count}};
       slice_bx_phase <= {SLICES{bx_phase}};
+      slice_bx_reset <= {SLICES{restarted}};
     end
   end
 

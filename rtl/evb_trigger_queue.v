@@ -73,8 +73,6 @@ module evb_trigger_queue #(
   wire                   dispatch;
   wire                   expire;
   wire                   pop;
-  wire                   cycle_middle_load;
-  wire                   cycle_high_load;
   wire                   stale_load;
   wire                   head_load;
   integer                index;
@@ -97,22 +95,12 @@ module evb_trigger_queue #(
     end
   end
 
-  // Free-running cycle count for the latency stamp, whose upper bits load
-  // only on their carry
-  assign cycle_middle_load = &cycle_count[3:0];
-  assign cycle_high_load   = &cycle_count[7:0];
-
+  // Free-running cycle count for the latency stamp
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= 16'd0;
     end else begin
-      cycle_count[3:0] <= cycle_count[3:0] + 4'd1;
-      if (cycle_middle_load) begin
-        cycle_count[7:4] <= cycle_count[7:4] + 4'd1;
-      end
-      if (cycle_high_load) begin
-        cycle_count[15:8] <= cycle_count[15:8] + 8'd1;
-      end
+      cycle_count <= cycle_count + 16'd1;
     end
   end
 
