@@ -18,15 +18,17 @@ set block_scan_chains {}
 set scan_sync_first *stage1*
 
 # Outline
-# Synthesis gives 343,000 um2 of cells at nine contexts, scan flops add about 59,000 um2 and
-# placement repair 3%, so the routed slice with its tree and hold buffers holds 460,000 um2. The core
-# of 2146 sites by 273 rows (1030.08 x 1031.94 um) less the three SRAMs (239,160 um2) leaves
-# 823,800 um2, which the routed cells fill to 56%. The width holds the two hit SRAMs and the hit pins
-# between them, and keeps the block about 3:1 with four slices in a row.
+# Release 2.0 freezes the outline again from its own routed cells. The routed slice holds 437,100 um2 of
+# cells, which at the specification's 56% need 780,500 um2 beside the three SRAMs (239,160 um2), a core
+# of 1,019,600 um2. The width stays at 2146 sites (1030.08 um), because it holds the two hit SRAMs
+# (416.64 um each) and the 66 hit pins at 1.92 um between them. A slice of 13 strap pitches (979.68 um)
+# would leave the pins about 6 um beside the SRAMs' keep-outs and the channels between slices no room
+# for their ground strap. The height therefore falls from 273 to 262 rows (990.36 um), which leaves
+# 607 um between the hit SRAMs and the index SRAM for the logic. The die is 1039.68 x 997.92 um.
 set site_width 0.48
 set row_height 3.78
 set core_sites 2146
-set core_rows 273
+set core_rows 262
 set core_margin_x 4.80
 set core_margin_y 3.78
 set core_area [list $core_margin_x $core_margin_y \

@@ -39,10 +39,10 @@ foreach {match x0 x1} [regexp -all -inline {RECT\s+([0-9.]+)\s+[0-9.]+\s+([0-9.]
 
 # Outline
 # Slices stand a whole number of strap pitches apart, so the channels are that span less the slice
-# width. Synthesis gives the top about 373,000 um2 of its own cells, and scan and placement repair
-# bring them to about 490,000 um2. The south strip of 88 rows (332.64 um) leaves about 1,100,000 um2
-# beside the event SRAMs, which the cells fill to less than half before the tree and hold buffers,
-# and a band of 137 um on the SRAMs' pin side.
+# width. The top's own routed cells take 562,900 um2 in release 2.0. The south strip of 88 rows
+# (332.64 um) leaves 1,208,000 um2 beside the event SRAMs, which they fill to 47%, and a band of 137 um
+# on the SRAMs' pin side. The strip keeps its height when the slices lose 11 rows, because the four
+# fragment links cross it to the merge and the block stays near 3:1 (4214.40 x 1353.24 um).
 set site_width 0.48
 set strap_pitch 75.36
 set row_height 3.78
