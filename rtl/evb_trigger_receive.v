@@ -36,24 +36,48 @@ module evb_trigger_receive #(
   reg [2:0] dsp_delay_port;
   reg [3:0] credit_pending;
 
-  // Register the BX and dispatch ports
+  // Register the BX phase, the BX reset and the dispatch valid
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bx_count_port   <= 10'd0;
-      bx_phase_port   <= 2'd0;
-      bx_reset_port   <= 1'b0;
-      bx_previous     <= 9'd0;
-      dsp_valid_port  <= 1'b0;
+      bx_phase_port  <= 2'd0;
+      bx_reset_port  <= 1'b0;
+      dsp_valid_port <= 1'b0;
+    end else begin
+      bx_phase_port  <= bx_phase;
+      bx_reset_port  <= bx_reset;
+      dsp_valid_port <= dsp_valid;
+    end
+  end
+
+  // Register the BX count and its previous value where they change
+  wire bx_count_load    = bx_count != bx_count_port;
+  wire bx_previous_load = bx_count_port[8:0] != bx_previous;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bx_count_port <= 10'd0;
+    end else if (bx_count_load) begin
+      bx_count_port <= bx_count;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bx_previous <= 9'd0;
+    end else if (bx_previous_load) begin
+      bx_previous <= bx_count_port[8:0];
+    end
+  end
+
+  // Hold the dispatch fields between triggers. They are read only while
+  // dsp_valid_port is high, so they load with the dispatch valid alone.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       dsp_id_port     <= 8'd0;
       dsp_bx_port     <= 10'd0;
       dsp_window_port <= 3'd0;
       dsp_delay_port  <= 3'd0;
-    end else begin
-      bx_count_port   <= bx_count;
-      bx_phase_port   <= bx_phase;
-      bx_reset_port   <= bx_reset;
-      bx_previous     <= bx_count_port[8:0];
-      dsp_valid_port  <= dsp_valid;
+    end else if (dsp_valid) begin
       dsp_id_port     <= dsp_id;
       dsp_bx_port     <= dsp_bx;
       dsp_window_port <= dsp_window;
@@ -83,12 +107,14 @@ module evb_trigger_receive #(
   assign alloc_words     = {1'b0, dsp_window_port} + {1'b0, dsp_delay_port} + 4'd1;
   assign alloc_age       = bx_count_port - dsp_bx_port;
 
-  // Return the context credits
+  // Return the context credits while any is pending
+  wire credit_load = context_free | (credit_pending != 4'd0) | dsp_credit;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_pending <= CONTEXTS[3:0];
       dsp_credit     <= 1'b0;
-    end else begin
+    end else if (credit_load) begin
       credit_pending <= credit_pending + {3'd0, context_free} - {3'd0, credit_pending != 4'd0};
       dsp_credit     <= credit_pending != 4'd0;
     end

@@ -9,3 +9,4 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bis
 tb/evb_model.sv
 tb/tb_imola_evb.sv
 tb/evb_select_check.sv
+tb/evb_slice_held_check.sv

@@ -1,0 +1,68 @@
+// Checks of the slice's held registers
+
+// These checks are bound into every slice in the project's own simulations
+// (tb/tb.f), beside those of tb/evb_select_check.sv.
+
+// A held register loads only while its valid is high, where release 1.1
+// loaded it in every cycle. The shadow loads in every cycle as release 1.1
+// did, and in every cycle in which the register's value is read the two
+// must agree, or a stale value was used.
+module evb_held_check #(
+  parameter string NAME  = "register",
+  parameter int    WIDTH = 1
+) (
+  input wire             clk,
+  input wire             rst_n,
+  input wire             used,
+  input wire [WIDTH-1:0] held,
+  input wire [WIDTH-1:0] loaded
+);
+
+  logic [WIDTH-1:0] shadow;
+
+  // Load as release 1.1 did
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      shadow <= '0;
+    else
+      shadow <= loaded;
+
+  // Compare where the value is read
+  always @(posedge clk)
+    if (rst_n && used && held !== shadow)
+      $error("held register %s read while stale: %h, release 1.1 holds %h (%m)", NAME, held, shadow);
+
+endmodule
+
+// The dispatch fields are read only at allocation
+bind evb_trigger_receive evb_held_check #(.NAME("dsp_id_port"), .WIDTH(8)) u_dsp_id_check (
+  .clk    (clk),
+  .rst_n  (rst_n),
+  .used   (alloc_valid),
+  .held   (dsp_id_port),
+  .loaded (dsp_id)
+);
+
+bind evb_trigger_receive evb_held_check #(.NAME("dsp_bx_port"), .WIDTH(10)) u_dsp_bx_check (
+  .clk    (clk),
+  .rst_n  (rst_n),
+  .used   (alloc_valid),
+  .held   (dsp_bx_port),
+  .loaded (dsp_bx)
+);
+
+bind evb_trigger_receive evb_held_check #(.NAME("dsp_window_port"), .WIDTH(3)) u_dsp_window_check (
+  .clk    (clk),
+  .rst_n  (rst_n),
+  .used   (alloc_valid),
+  .held   (dsp_window_port),
+  .loaded (dsp_window)
+);
+
+bind evb_trigger_receive evb_held_check #(.NAME("dsp_delay_port"), .WIDTH(3)) u_dsp_delay_check (
+  .clk    (clk),
+  .rst_n  (rst_n),
+  .used   (alloc_valid),
+  .held   (dsp_delay_port),
+  .loaded (dsp_delay)
+);
