@@ -36,12 +36,20 @@ module evb_hit_write (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_valid  <= 1'b0;
-      port_data   <= 32'd0;
       port_enable <= 1'b0;
     end else begin
       port_valid  <= hit_valid;
-      port_data   <= hit_data;
       port_enable <= hit_enable;
+    end
+  end
+
+  // Hold the hit data between hits. It is read only while port_valid is
+  // high, so it loads with the hit valid alone.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_data <= 32'd0;
+    end else if (hit_valid) begin
+      port_data <= hit_data;
     end
   end
 
@@ -57,12 +65,20 @@ module evb_hit_write (
     end
   end
 
-  // Assign the pointer and lap count
+  // Assign the pointer and lap count, the upper bits on the carry
+  wire [13:0] write_address_next = write_address + 14'd1;
+  wire        write_carry        = accept & (write_address[1:0] == 2'b11);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_address <= 14'd0;
-    end else if (accept) begin
-      write_address <= write_address + 14'd1;
+    end else begin
+      if (accept) begin
+        write_address[1:0] <= write_address_next[1:0];
+      end
+      if (write_carry) begin
+        write_address[13:2] <= write_address_next[13:2];
+      end
     end
   end
 

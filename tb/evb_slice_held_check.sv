@@ -66,3 +66,12 @@ bind evb_trigger_receive evb_held_check #(.NAME("dsp_delay_port"), .WIDTH(3)) u_
   .held   (dsp_delay_port),
   .loaded (dsp_delay)
 );
+
+// The hit data are read only when a hit is accepted
+bind evb_hit_write evb_held_check #(.NAME("port_data"), .WIDTH(32)) u_port_data_check (
+  .clk    (clk),
+  .rst_n  (rst_n),
+  .used   (accept),
+  .held   (port_data),
+  .loaded (hit_data)
+);
