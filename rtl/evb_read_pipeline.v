@@ -69,26 +69,53 @@ module evb_read_pipeline #(
   reg [3:0]  command_offset1;
   reg        command_stale;
 
-  // Keep the write position of the read
+  // Register the read valids and the stale flag
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      command_read     <= 2'b00;
-      command_address0 <= 14'd0;
-      command_address1 <= 14'd0;
-      command_write0   <= 14'd0;
-      command_write1   <= 14'd0;
-      command_offset0  <= 4'd0;
-      command_offset1  <= 4'd0;
-      command_stale    <= 1'b0;
+      command_read  <= 2'b00;
+      command_stale <= 1'b0;
     end else begin
-      command_read     <= hit_read;
+      command_read  <= hit_read;
+      command_stale <= hit_stale;
+    end
+  end
+
+  // Keep the address and the write position of each channel's read. They
+  // are read only while the command stage holds a read, so they load with
+  // the read alone.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_address0 <= 14'd0;
+      command_write0   <= 14'd0;
+    end else if (hit_read[0]) begin
       command_address0 <= hit_address0;
-      command_address1 <= hit_address1;
       command_write0   <= write_address0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_address1 <= 14'd0;
+      command_write1   <= 14'd0;
+    end else if (hit_read[1]) begin
+      command_address1 <= hit_address1;
       command_write1   <= write_address1;
-      command_offset0  <= restart ? 4'd0 : read_offset0;
-      command_offset1  <= restart ? 4'd0 : read_offset1;
-      command_stale    <= hit_stale;
+    end
+  end
+
+  // Step the offsets where they change
+  wire [3:0] command_offset0_next = restart ? 4'd0 : read_offset0;
+  wire [3:0] command_offset1_next = restart ? 4'd0 : read_offset1;
+  wire       command_offset_load  = (command_offset0_next != command_offset0)
+                                  | (command_offset1_next != command_offset1);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_offset0 <= 4'd0;
+      command_offset1 <= 4'd0;
+    end else if (command_offset_load) begin
+      command_offset0 <= command_offset0_next;
+      command_offset1 <= command_offset1_next;
     end
   end
 
@@ -105,15 +132,26 @@ module evb_read_pipeline #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_read    <= 2'b00;
-      access_lost    <= 2'b00;
+      access_read <= 2'b00;
+      access_lost <= 2'b00;
+    end else begin
+      access_read <= command_read;
+      access_lost <= {lost1, lost0};
+    end
+  end
+
+  wire [3:0] access_offset0_next = restart ? 4'd0 : command_offset0;
+  wire [3:0] access_offset1_next = restart ? 4'd0 : command_offset1;
+  wire       access_offset_load  = (access_offset0_next != access_offset0)
+                                 | (access_offset1_next != access_offset1);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       access_offset0 <= 4'd0;
       access_offset1 <= 4'd0;
-    end else begin
-      access_read    <= command_read;
-      access_lost    <= {lost1, lost0};
-      access_offset0 <= restart ? 4'd0 : command_offset0;
-      access_offset1 <= restart ? 4'd0 : command_offset1;
+    end else if (access_offset_load) begin
+      access_offset0 <= access_offset0_next;
+      access_offset1 <= access_offset1_next;
     end
   end
 
@@ -127,23 +165,42 @@ module evb_read_pipeline #(
   // Register the hit read data at the SRAM pins
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      data_read    <= 2'b00;
-      data_lost    <= 2'b00;
+      data_read <= 2'b00;
+      data_lost <= 2'b00;
+    end else begin
+      data_read <= access_read;
+      data_lost <= access_lost;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_hit0 <= 32'd0;
+    end else if (access_read[0]) begin
+      data_hit0 <= hit_read_data0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_hit1 <= 32'd0;
+    end else if (access_read[1]) begin
+      data_hit1 <= hit_read_data1;
+    end
+  end
+
+  wire [3:0] data_offset0_next = restart ? 4'd0 : access_offset0;
+  wire [3:0] data_offset1_next = restart ? 4'd0 : access_offset1;
+  wire       data_offset_load  = (data_offset0_next != data_offset0)
+                               | (data_offset1_next != data_offset1);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       data_offset0 <= 4'd0;
       data_offset1 <= 4'd0;
-      data_hit0    <= 32'd0;
-      data_hit1    <= 32'd0;
-    end else begin
-      data_read    <= access_read;
-      data_lost    <= access_lost;
-      data_offset0 <= restart ? 4'd0 : access_offset0;
-      data_offset1 <= restart ? 4'd0 : access_offset1;
-      if (access_read[0]) begin
-        data_hit0 <= hit_read_data0;
-      end
-      if (access_read[1]) begin
-        data_hit1 <= hit_read_data1;
-      end
+    end else if (data_offset_load) begin
+      data_offset0 <= data_offset0_next;
+      data_offset1 <= data_offset1_next;
     end
   end
 
@@ -164,16 +221,42 @@ module evb_read_pipeline #(
       merge_read        <= 2'b00;
       merge_kept        <= 2'b00;
       merge_overwritten <= 2'b00;
-      merge_hit         <= 50'd0;
-      merge_frontier0   <= 4'd0;
-      merge_frontier1   <= 4'd0;
     end else begin
       merge_read        <= data_read;
       merge_kept        <= kept;
       merge_overwritten <= data_read & data_lost;
-      merge_hit         <= {data_hit1[31:10], offset1[2:0], data_hit0[31:10], offset0[2:0]};
-      merge_frontier0   <= restart ? 4'd0 : data_offset0;
-      merge_frontier1   <= restart ? 4'd0 : data_offset1;
+    end
+  end
+
+  // Keep each channel's hit for the merge where it changes
+  wire [24:0] merge_hit0_next = {data_hit0[31:10], offset0[2:0]};
+  wire [24:0] merge_hit1_next = {data_hit1[31:10], offset1[2:0]};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_hit <= 50'd0;
+    end else begin
+      if (merge_hit0_next != merge_hit[24:0]) begin
+        merge_hit[24:0] <= merge_hit0_next;
+      end
+      if (merge_hit1_next != merge_hit[49:25]) begin
+        merge_hit[49:25] <= merge_hit1_next;
+      end
+    end
+  end
+
+  wire [3:0] merge_frontier0_next = restart ? 4'd0 : data_offset0;
+  wire [3:0] merge_frontier1_next = restart ? 4'd0 : data_offset1;
+  wire       merge_frontier_load  = (merge_frontier0_next != merge_frontier0)
+                                  | (merge_frontier1_next != merge_frontier1);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_frontier0 <= 4'd0;
+      merge_frontier1 <= 4'd0;
+    end else if (merge_frontier_load) begin
+      merge_frontier0 <= merge_frontier0_next;
+      merge_frontier1 <= merge_frontier1_next;
     end
   end
 

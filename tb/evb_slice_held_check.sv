@@ -75,3 +75,37 @@ bind evb_hit_write evb_held_check #(.NAME("port_data"), .WIDTH(32)) u_port_data_
   .held   (port_data),
   .loaded (hit_data)
 );
+
+// The address and write position of a read are read only while the
+// command stage holds that read
+bind evb_read_pipeline evb_held_check #(.NAME("command_address0"), .WIDTH(14)) u_command_address0_check (
+  .clk    (clk),
+  .rst_n  (rst_n),
+  .used   (command_read[0]),
+  .held   (command_address0),
+  .loaded (hit_address0)
+);
+
+bind evb_read_pipeline evb_held_check #(.NAME("command_write0"), .WIDTH(14)) u_command_write0_check (
+  .clk    (clk),
+  .rst_n  (rst_n),
+  .used   (command_read[0]),
+  .held   (command_write0),
+  .loaded (write_address0)
+);
+
+bind evb_read_pipeline evb_held_check #(.NAME("command_address1"), .WIDTH(14)) u_command_address1_check (
+  .clk    (clk),
+  .rst_n  (rst_n),
+  .used   (command_read[1]),
+  .held   (command_address1),
+  .loaded (hit_address1)
+);
+
+bind evb_read_pipeline evb_held_check #(.NAME("command_write1"), .WIDTH(14)) u_command_write1_check (
+  .clk    (clk),
+  .rst_n  (rst_n),
+  .used   (command_read[1]),
+  .held   (command_write1),
+  .loaded (write_address1)
+);
