@@ -35,29 +35,45 @@ module evb_hit_reader (
   wire pending  = step ? (word_next & (count_next != 2'd0)) : word_here;
   wire eligible = pending & ~block & room & ~restart;
 
-  // Register the select and step the address
+  // Register the select
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read    <= 1'b0;
-      address <= 14'd0;
-      offset  <= 4'd0;
-      used    <= 2'd0;
+      read <= 1'b0;
     end else begin
       read <= eligible;
+    end
+  end
+
+  // Step the address, and follow the start pointer while idle
+  wire idle         = (offset == 4'd0) & (used == 2'd0);
+  wire address_load = read | (idle & (start_address != address));
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= 14'd0;
+    end else if (address_load) begin
       if (read) begin
         address <= address + 14'd1;
-      end else if ((offset == 4'd0) & (used == 2'd0)) begin
+      end else if (idle) begin
         address <= start_address;
       end
-      if (restart) begin
-        offset <= 4'd0;
-        used   <= 2'd0;
-      end else if (step) begin
-        offset <= offset_next[3:0];
-        used   <= 2'd0;
-      end else begin
-        used <= used_next;
-      end
+    end
+  end
+
+  // Step the BX offset and count the reads of its BX. The next values are
+  // kept, so synthesis gates both on one enable.
+  wire position_load = restart | step | read;
+
+  (* keep *) wire [3:0] offset_new = restart ? 4'd0 : step ? offset_next[3:0] : offset;
+  (* keep *) wire [1:0] used_new   = (restart | step) ? 2'd0 : used_next;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= 4'd0;
+      used   <= 2'd0;
+    end else if (position_load) begin
+      offset <= offset_new;
+      used   <= used_new;
     end
   end
 
