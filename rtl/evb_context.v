@@ -55,45 +55,70 @@ module evb_context (
   assign hit_stale = age == 12'hfff;
   assign take      = index_issue & can_take & (age[9:0] == index_age);
 
-  // Take index words and count the age
+  // Load the trigger fields at allocation
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy        <= 1'b0;
-      trigger_id  <= 8'd0;
-      trigger_bx  <= 10'd0;
-      window      <= 3'd0;
-      delay       <= 3'd0;
-      words_left  <= 4'd0;
-      age         <= 12'd0;
-      truncated   <= 1'b0;
-      overwritten <= 1'b0;
+      trigger_id <= 8'd0;
+      trigger_bx <= 10'd0;
+      window     <= 3'd0;
+      delay      <= 3'd0;
     end else if (alloc) begin
-      busy        <= 1'b1;
-      trigger_id  <= alloc_id;
-      trigger_bx  <= alloc_bx;
-      window      <= alloc_window;
-      delay       <= alloc_delay;
-      words_left  <= alloc_words;
-      age         <= {2'b00, alloc_age};
-      truncated   <= 1'b0;
-      overwritten <= 1'b0;
+      trigger_id <= alloc_id;
+      trigger_bx <= alloc_bx;
+      window     <= alloc_window;
+      delay      <= alloc_delay;
+    end
+  end
+
+  // Take index words and keep the state of the context. The next values
+  // are kept, so synthesis gates the whole group on state_load instead of
+  // giving each register a clock gate of its own.
+  wire state_load = alloc | free | truncate_now | take | merge_overwritten | index_return;
+
+  (* keep *) wire       busy_next           = alloc | (busy & ~free);
+  (* keep *) wire [3:0] words_left_next     = alloc ? alloc_words
+                                            : truncate_now ? 4'd0
+                                            : take ? words_left - 4'd1
+                                            : words_left;
+  (* keep *) wire       truncated_next      = ~alloc & (truncated | truncate_now);
+  (* keep *) wire       overwritten_next    = ~alloc & (overwritten | merge_overwritten);
+  (* keep *) wire [3:0] words_returned_next = (alloc | free) ? 4'd0
+                                            : index_return ? words_returned + 4'd1
+                                            : words_returned;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy           <= 1'b0;
+      words_left     <= 4'd0;
+      truncated      <= 1'b0;
+      overwritten    <= 1'b0;
+      words_returned <= 4'd0;
+    end else if (state_load) begin
+      busy           <= busy_next;
+      words_left     <= words_left_next;
+      truncated      <= truncated_next;
+      overwritten    <= overwritten_next;
+      words_returned <= words_returned_next;
+    end
+  end
+
+  // Count the age, the upper bits on the carry or borrow of the lower
+  wire        age_step  = bx_start & ~hit_stale;
+  wire        age_tick  = alloc | take | age_step;
+  wire        age_carry = alloc
+                        | (take & (age[3:0] == 4'h0))
+                        | (age_step & (age[3:0] == 4'hf));
+  wire [11:0] age_next  = alloc ? {2'b00, alloc_age} : take ? age - 12'd1 : age + 12'd1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age <= 12'd0;
     end else begin
-      if (free) begin
-        busy <= 1'b0;
+      if (age_tick) begin
+        age[3:0] <= age_next[3:0];
       end
-      if (truncate_now) begin
-        words_left <= 4'd0;
-        truncated  <= 1'b1;
-      end else if (take) begin
-        words_left <= words_left - 4'd1;
-      end
-      if (take) begin
-        age <= age - 12'd1;
-      end else if (bx_start & ~hit_stale) begin
-        age <= age + 12'd1;
-      end
-      if (merge_overwritten) begin
-        overwritten <= 1'b1;
+      if (age_carry) begin
+        age[11:4] <= age_next[11:4];
       end
     end
   end
@@ -113,26 +138,24 @@ module evb_context (
   // word. The hits of consecutive BXs lie one after another in the hit
   // SRAM, so these give every hit address. A free context shows no words,
   // so the reader never reads for it.
+  wire word_store = index_return & ~alloc & ~free;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      words_returned <= 4'd0;
       start_address0 <= 14'd0;
       start_address1 <= 14'd0;
       hit_counts0    <= 30'd0;
       hit_counts1    <= 30'd0;
-    end else if (alloc | free) begin
-      words_returned <= 4'd0;
-    end else if (index_return) begin
-      words_returned <= words_returned + 4'd1;
-      if (words_returned == 4'd0) begin
-        start_address0 <= index_word[15:2];
-        start_address1 <= index_word[31:18];
-      end
+    end else begin
       for (k = 0; k < 15; k = k + 1) begin
-        if (words_returned == k[3:0]) begin
+        if (word_store & (words_returned == k[3:0])) begin
           hit_counts0[k*2 +: 2] <= index_word[1:0];
           hit_counts1[k*2 +: 2] <= index_word[17:16];
         end
+      end
+      if (word_store & (words_returned == 4'd0)) begin
+        start_address0 <= index_word[15:2];
+        start_address1 <= index_word[31:18];
       end
     end
   end
