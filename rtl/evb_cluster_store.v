@@ -41,6 +41,7 @@ module evb_cluster_store (
   wire [ENTRIES-1:0]    same_key;
   wire [ENTRIES-1:0]    join_entry;
   wire                  open_entry = merge_kept & ~|join_entry;
+  wire                  flag_load  = open_entry | pop;
 
   genvar e;
 
@@ -59,31 +60,35 @@ module evb_cluster_store (
       assign entry_valid[e]         = valid;
       assign entry_word[e*39 +: 39] = {key, map, tot};
 
-      // Open at the tail, join, and close at the head
+      // Open at the tail and join
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          key <= 19'd0;
+          map <= 4'd0;
+          tot <= 16'd0;
+        end else if (write) begin
+          key <= hit_key;
+          map <= row_bit;
+          tot <= tot_field;
+        end else if (join_entry[e]) begin
+          map <= map | row_bit;
+          tot <= tot | tot_field;
+        end
+      end
+
+      // Open, close to joins, and close at the head. Every flag of the
+      // store loads on flag_load, and the next values are kept, so
+      // synthesis gates all of them on that one enable.
+      (* keep *) wire valid_new    = write | (valid & ~(pop & (head == e)));
+      (* keep *) wire joinable_new = write | (joinable & ~(open_entry & same_key[e]));
+
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           valid    <= 1'b0;
           joinable <= 1'b0;
-          key      <= 19'd0;
-          map      <= 4'd0;
-          tot      <= 16'd0;
-        end else if (write) begin
-          valid    <= 1'b1;
-          joinable <= 1'b1;
-          key      <= hit_key;
-          map      <= row_bit;
-          tot      <= tot_field;
-        end else begin
-          if (join_entry[e]) begin
-            map <= map | row_bit;
-            tot <= tot | tot_field;
-          end
-          if (open_entry & same_key[e]) begin
-            joinable <= 1'b0;
-          end
-          if (pop & (head == e)) begin
-            valid <= 1'b0;
-          end
+        end else if (flag_load) begin
+          valid    <= valid_new;
+          joinable <= joinable_new;
         end
       end
     end
