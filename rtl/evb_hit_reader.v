@@ -54,7 +54,7 @@ module evb_hit_reader (
     end else if (address_load) begin
       if (read) begin
         address <= address + 14'd1;
-      end else if (idle) begin
+      end else begin
         address <= start_address;
       end
     end
