@@ -22,6 +22,8 @@ module evb_bx_counter #(
   reg       reset_port;
   reg       reset_previous;
   reg       restarted;
+  wire      count_low_load;
+  wire      count_high_load;
 
   // Sample the BX reset with the trigger port
   always @(posedge clk or negedge rst_n) begin
@@ -36,10 +38,13 @@ module evb_bx_counter #(
 
   assign bx_restart = reset_port & ~reset_previous;
 
-  // Count core cycles in threes
+  // Count core cycles in threes, the BX count's bits 9:4 only on the carry
+  // or the restart
+  assign count_low_load  = bx_restart | (bx_phase == 2'd2);
+  assign count_high_load = bx_restart | ((bx_phase == 2'd2) & (&bx_count[3:0]));
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bx_count  <= 10'd0;
       bx_phase  <= 2'd0;
       bx_tick   <= 1'b0;
       restarted <= 1'b0;
@@ -47,13 +52,24 @@ module evb_bx_counter #(
       restarted <= bx_restart;
       bx_tick   <= ~bx_restart & (bx_phase == 2'd2);
       if (bx_restart) begin
-        bx_count <= 10'd0;
         bx_phase <= 2'd0;
       end else if (bx_phase == 2'd2) begin
-        bx_count <= bx_count + 10'd1;
         bx_phase <= 2'd0;
       end else begin
         bx_phase <= bx_phase + 2'd1;
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bx_count <= 10'd0;
+    end else begin
+      if (count_low_load) begin
+        bx_count[3:0] <= bx_restart ? 4'd0 : bx_count[3:0] + 4'd1;
+      end
+      if (count_high_load) begin
+        bx_count[9:4] <= bx_restart ? 6'd0 : bx_count[9:4] + 6'd1;
       end
     end
   end

@@ -10,3 +10,4 @@ tb/evb_model.sv
 tb/tb_imola_evb.sv
 tb/evb_select_check.sv
 tb/evb_slice_held_check.sv
+tb/evb_top_held_check.sv
