@@ -60,21 +60,19 @@ module evb_cluster_store (
       assign entry_valid[e]         = valid;
       assign entry_word[e*39 +: 39] = {key, map, tot};
 
-      // Open at the tail and join. The key's next value is kept, so
-      // synthesis gates the key on the same enable as the map and ToT.
-      wire entry_load = write | join_entry[e];
-
-      (* keep *) wire [18:0] key_next = write ? hit_key : key;
-
+      // Open at the tail and join
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           key <= 19'd0;
           map <= 4'd0;
           tot <= 16'd0;
-        end else if (entry_load) begin
-          key <= key_next;
-          map <= write ? row_bit : map | row_bit;
-          tot <= write ? tot_field : tot | tot_field;
+        end else if (write) begin
+          key <= hit_key;
+          map <= row_bit;
+          tot <= tot_field;
+        end else if (join_entry[e]) begin
+          map <= map | row_bit;
+          tot <= tot | tot_field;
         end
       end
 
@@ -96,20 +94,21 @@ module evb_cluster_store (
     end
   endgenerate
 
-  // Step the pointers with the flags
-  wire [4:0] head_step = (head == ENTRIES - 1) ? 5'd0 : head + 5'd1;
-  wire [4:0] tail_step = (tail == ENTRIES - 1) ? 5'd0 : tail + 5'd1;
-
-  (* keep *) wire [4:0] head_next = pop ? head_step : head;
-  (* keep *) wire [4:0] tail_next = open_entry ? tail_step : tail;
+  // Step the pointers
+  wire [4:0] head_next = (head == ENTRIES - 1) ? 5'd0 : head + 5'd1;
+  wire [4:0] tail_next = (tail == ENTRIES - 1) ? 5'd0 : tail + 5'd1;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= 5'd0;
       tail <= 5'd0;
-    end else if (flag_load) begin
-      head <= head_next;
-      tail <= tail_next;
+    end else begin
+      if (pop) begin
+        head <= head_next;
+      end
+      if (open_entry) begin
+        tail <= tail_next;
+      end
     end
   end
 

@@ -41,6 +41,8 @@ module evb_context (
   reg [3:0]  words_left;
   reg [11:0] age;
 
+  integer k;
+
   // Decode the age of the next index word. At age 0 the word is not
   // written yet, and beyond 512 it has been overwritten.
   wire age_written  = age != 12'd0;
@@ -53,20 +55,26 @@ module evb_context (
   assign hit_stale = age == 12'hfff;
   assign take      = index_issue & can_take & (age[9:0] == index_age);
 
-  // Load the context entry on allocation, free, truncation, take,
-  // overwrite or word return. The next values are kept, so synthesis gates
-  // the whole entry on entry_load instead of giving each register, and each
-  // word's hit counts, a clock gate of its own.
-  wire entry_load = alloc | free | truncate_now | take | merge_overwritten | index_return;
-  wire word_store = index_return & ~alloc & ~free;
+  // Load the trigger fields at allocation
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trigger_id <= 8'd0;
+      trigger_bx <= 10'd0;
+      window     <= 3'd0;
+      delay      <= 3'd0;
+    end else if (alloc) begin
+      trigger_id <= alloc_id;
+      trigger_bx <= alloc_bx;
+      window     <= alloc_window;
+      delay      <= alloc_delay;
+    end
+  end
 
-  // Take the trigger at allocation
-  (* keep *) wire [7:0] trigger_id_next = alloc ? alloc_id : trigger_id;
-  (* keep *) wire [9:0] trigger_bx_next = alloc ? alloc_bx : trigger_bx;
-  (* keep *) wire [2:0] window_next     = alloc ? alloc_window : window;
-  (* keep *) wire [2:0] delay_next      = alloc ? alloc_delay : delay;
+  // Take index words and keep the state of the context. The next values
+  // are kept, so synthesis gates the whole group on state_load instead of
+  // giving each register a clock gate of its own.
+  wire state_load = alloc | free | truncate_now | take | merge_overwritten | index_return;
 
-  // Take index words
   (* keep *) wire       busy_next           = alloc | (busy & ~free);
   (* keep *) wire [3:0] words_left_next     = alloc ? alloc_words
                                             : truncate_now ? 4'd0
@@ -78,57 +86,19 @@ module evb_context (
                                             : index_return ? words_returned + 4'd1
                                             : words_returned;
 
-  // Keep the start pointer of the first word and the hit count of each
-  // word. The hits of consecutive BXs lie one after another in the hit
-  // SRAM, so these give every hit address. A free context shows no words,
-  // so the reader never reads for it.
-  wire first_store = word_store & (words_returned == 4'd0);
-
-  (* keep *) wire [13:0] start_address0_next = first_store ? index_word[15:2] : start_address0;
-  (* keep *) wire [13:0] start_address1_next = first_store ? index_word[31:18] : start_address1;
-  (* keep *) wire [29:0] hit_counts0_next;
-  (* keep *) wire [29:0] hit_counts1_next;
-
-  genvar slot;
-
-  generate
-    for (slot = 0; slot < 15; slot = slot + 1) begin : g_slot
-      wire store = word_store & (words_returned == slot);
-
-      assign hit_counts0_next[slot*2 +: 2] = store ? index_word[1:0] : hit_counts0[slot*2 +: 2];
-      assign hit_counts1_next[slot*2 +: 2] = store ? index_word[17:16] : hit_counts1[slot*2 +: 2];
-    end
-  endgenerate
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trigger_id     <= 8'd0;
-      trigger_bx     <= 10'd0;
-      window         <= 3'd0;
-      delay          <= 3'd0;
       busy           <= 1'b0;
       words_left     <= 4'd0;
       truncated      <= 1'b0;
       overwritten    <= 1'b0;
       words_returned <= 4'd0;
-      start_address0 <= 14'd0;
-      start_address1 <= 14'd0;
-      hit_counts0    <= 30'd0;
-      hit_counts1    <= 30'd0;
-    end else if (entry_load) begin
-      trigger_id     <= trigger_id_next;
-      trigger_bx     <= trigger_bx_next;
-      window         <= window_next;
-      delay          <= delay_next;
+    end else if (state_load) begin
       busy           <= busy_next;
       words_left     <= words_left_next;
       truncated      <= truncated_next;
       overwritten    <= overwritten_next;
       words_returned <= words_returned_next;
-      start_address0 <= start_address0_next;
-      start_address1 <= start_address1_next;
-      hit_counts0    <= hit_counts0_next;
-      hit_counts1    <= hit_counts1_next;
     end
   end
 
@@ -163,5 +133,31 @@ module evb_context (
 
   // Mark the range taken once no word is left to take or in flight
   assign taking_done = busy & (words_left == 4'd0) & ~index_busy;
+
+  // Keep the start pointer of the first word and the hit count of each
+  // word. The hits of consecutive BXs lie one after another in the hit
+  // SRAM, so these give every hit address. A free context shows no words,
+  // so the reader never reads for it.
+  wire word_store = index_return & ~alloc & ~free;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_address0 <= 14'd0;
+      start_address1 <= 14'd0;
+      hit_counts0    <= 30'd0;
+      hit_counts1    <= 30'd0;
+    end else begin
+      for (k = 0; k < 15; k = k + 1) begin
+        if (word_store & (words_returned == k[3:0])) begin
+          hit_counts0[k*2 +: 2] <= index_word[1:0];
+          hit_counts1[k*2 +: 2] <= index_word[17:16];
+        end
+      end
+      if (word_store & (words_returned == 4'd0)) begin
+        start_address0 <= index_word[15:2];
+        start_address1 <= index_word[31:18];
+      end
+    end
+  end
 
 endmodule
