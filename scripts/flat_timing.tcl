@@ -201,7 +201,15 @@ proc worst_of {delay from to {through ""}} {
     return "[format %.3f $worst] ($endpoint)"
 }
 
-# Report the worst setup and hold
+# Report the worst setup and hold. Setup at the slow corner keeps the specification's margin of
+# +0.5 ns, and hold at the fast corner +0.03 ns beyond its uncertainty.
+set margins [dict create setup 0.0 hold 0.0]
+if {$corner eq "slow"} {
+    dict set margins setup 0.5
+}
+if {$corner eq "fast"} {
+    dict set margins hold 0.03
+}
 foreach {check delay} {setup max hold min} {
     set slack [worst_slack -$delay]
     report_checks -path_delay $delay -group_path_count 10 -fields {fanout cap slew} -digits 3 > $out/$check.rpt
@@ -210,9 +218,9 @@ foreach {check delay} {setup max hold min} {
         incr failed
         continue
     }
-    set text [format "%s %s %s: worst slack %.3f ns, total negative %.3f ns" $mode $corner $check $slack \
-        [total_negative_slack -$delay]]
-    if {$slack < 0} {
+    set text [format "%s %s %s: worst slack %.3f ns, total negative %.3f ns, margin %.2f ns" $mode $corner \
+        $check $slack [total_negative_slack -$delay] [dict get $margins $check]]
+    if {$slack < [dict get $margins $check]} {
         puts "flat_timing: FAIL $text"
         incr failed
     } else {
@@ -340,5 +348,5 @@ if {$failed} {
     puts "flat_timing: FAIL $mode mode, $corner corner, failed checks: $failed"
     exit 1
 }
-puts "flat_timing: PASS $mode mode, $corner corner, setup and hold met across the slices and the top"
+puts "flat_timing: PASS $mode mode, $corner corner, setup and hold met with their margins across the slices and the top"
 exit 0
