@@ -107,6 +107,64 @@ The ten core chains differ by at most two flops, so a pattern shifts in the leng
 In shift mode ``test_mode`` opens the AXI clock gate and holds the synchronized resets inactive.
 Synthesis infers clock gates (sg13g2_slgcp_1) whose test enable is ``scan_en``.
 
+Clock tree
+~~~~~~~~~~
+
+Each level builds its own tree from its clock ports, and the top's tree treats each slice's clock pin as a sink with the slice's insertion delay (see Timing budget).
+The kit's only clock gate, sg13g2_slgcp_1, has drive 1 and the library's fanout limit is 8, so synthesis splits every enable group into gates of 4 to 6 flops.
+Since release 2.0 the flow joins, in its scan stage, the gates that share clock, enable and test enable into one gate for the group, and the clock stage places each gate at the centre of the flops that it clocks.
+The tree is then built with roots of drive 8 (sg13g2_buf_8), with sinks clustered in eights within 100 µm, and with leaf buffers of drive 4 or 8 (sg13g2_buf_4, sg13g2_buf_8).
+Each gate therefore drives one leaf buffer, which the tree fans out to the gate's flops, and the gate's clock pin is one sink of the always-on tree.
+In r19, on release 1.1's RTL, 287 of the slice's 289 joined gates drive exactly one leaf buffer of drive 8, where in release 1.1 513 gates drove two of drive 4 and 206 one of drive 16.
+
+The always-on tree is the part with no clock gate between a buffer and its port, and it toggles in every cycle.
+Its sinks are the clock gates, the flops on the ungated clock and the SRAMs, and at the top also the four slices.
+Release 2.0 removes most of them: the gates are joined by the flow, and the registers that hold get enables in the RTL (section Release 2.0: clock power).
+
+.. list-table:: Clock trees of release 1.1 and release 2.0 (r20)
+   :header-rows: 1
+
+   * - Figure
+     - Slice, release 1.1
+     - Slice, release 2.0
+     - Top, release 1.1
+     - Top, release 2.0
+   * - clock gates
+     - 724
+     - 307
+     - 768
+     - 117
+   * - flops per gate
+     - 4.9
+     - 12.8
+     - 5.9
+     - 41.0
+   * - flops on the ungated clock
+     - 504
+     - 103
+     - 1,235
+     - 977
+   * - sinks of the always-on tree
+     - 1,231
+     - 413
+     - 1,908
+     - 1,001
+   * - buffers of the always-on tree
+     - 333
+     - 107
+     - 502
+     - 268
+   * - all tree buffers
+     - 1,624
+     - 1,076
+     - 2,085
+     - 1,688
+
+The slice's 413 sinks are its 307 gates, 103 flops and 3 SRAMs.
+The flops per gate count the flops on gated clocks (3,534 and 3,935 in the slice, 4,536 and 4,794 in the top, r18 and r20).
+r18, which traces the tree of the ECO's layout, counts 561 always-on buffers and 2,119 in all in the top of release 1.1.
+The SRAM clock pins stay off the tree and are tapped about 0.6 ns ahead of the flops, as in release 1.1 (see Timing budget).
+
 Slice
 -----
 
@@ -300,7 +358,7 @@ Top
      - configuration on ``axi_clk``, the counters and ``LATENCY_MAX`` on ``core_clk``
 
 A trigger is written into the queue in the cycle after its port register, with the configuration in force and the state of the BX count.
-The head register is loaded in every cycle from the oldest entry and is checked for expiry on the way in, so a head that waits for a context can still expire.
+The head register follows the oldest entry in every cycle and is checked for expiry on the way in, so a head that waits for a context can still expire.
 It expires when its stale bit is set, when the BX count restarts, or when its age is more than the expiry age (509 BX at most and by default, the index depth less the time from the check to the first index read).
 An entry's stale bit is set when it is written with an age of 512 BX or more, when the count restarts, and at the BX tick at which its age reaches 512, so its age never wraps with the 10-bit count.
 It is also set when the entry is written while the count is below 512 after a restart or a core reset and the trigger BX is above the count.
@@ -358,7 +416,7 @@ Reads wait while the link crossing has no room or while 8 events are in flight o
 
 The counters sit on ``core_clk`` because eight channels can give eight hits in one core cycle, and a 60 MHz counter would miss hits between its edges.
 The hit pulses of the eight channels are added in a register stage before the counter.
-The 32-bit hit counter adds into its low half, and the carry of the low half only selects a precomputed high half, so that the add fits in one core cycle.
+The 32-bit hit counter adds into its low four bits, and bits 15:4 and 31:16 step only on the carry into them, so that the add fits in one core cycle.
 The AXI read samples the counters over the synchronous core-to-AXI path.
 The core reset is asserted between clock edges, so the registers that the AXI side reads (the counters, ``LATENCY_MAX`` and the unsynchronized flag) are not cleared by it directly.
 They are reset only at power-on, when the AXI clock is stopped, and cleared synchronously by the core clear, which is the synchronized core reset passed through one more two-flop synchronizer on ``core_clk``.
@@ -535,13 +593,15 @@ The outlines are derived from the frozen RTL and are never grown.
 After the freeze the RTL changes only for a reason given by a sign-off report, a review finding or a failing test.
 The second review's findings S1 and S6 changed it (commits 74eb2d8 and 2d67406).
 The cluster stores made the slice smaller, so its outline was lowered by 9 rows to stay at 56% (r06), and the block's outline follows it.
+Release 2.0 declares a freeze of its own at commit 22efd0e, and its enables made the slice smaller again, so both outlines were taken again from that RTL and lowered by 11 rows (section Release 2.0: clock power).
+The sizes below are those of release 2.0, with release 1.1's beside them.
 
 Slice outline
 ~~~~~~~~~~~~~
 
 Utilization is the standard-cell area of the routed design (fill and decap excluded) over the core area less the SRAM footprints.
 The floorplan check script measures it.
-The slice's outline is set from the routed slice of the frozen RTL so that it is close to 56%.
+The slice's outline is set from the routed slice of the frozen RTL so that it is close to 56%, and the floorplan check holds the routed slice to 56 ± 2%.
 Rows are 3.78 µm high and sites 0.48 µm wide.
 
 The width comes first.
@@ -549,52 +609,64 @@ The two hit SRAMs take 833.28 µm of it, the gap between them carries the 66 hit
 The height then follows from the routed cells.
 The plan's first outline (900 µm x 1,020 µm) was sized for 330,000 µm² of cells with scan and could not hold the synthesized slice.
 The outline placed in r03 (291 rows) was sized for the eight-context slice with range queues, and the spans made the slice smaller.
-The frozen slice took 282 rows (56.6% in r04), and the slice with the cluster stores of the second review takes 273.
+The frozen slice took 282 rows (56.6% in r04), the slice with the cluster stores of the second review took 273, and the slice of release 2.0 takes 262.
 
 .. list-table:: Slice size
    :header-rows: 1
 
    * - Item
-     - Value
+     - Release 2.0
+     - Release 1.1
      - Derivation
    * - routed cells
-     - 459,219 µm²
-     - r06, fill and decap excluded
+     - 437,071 µm² (r20, on release 1.1's outline)
+     - 459,219 µm² (r06)
+     - fill and decap excluded
    * - SRAMs
+     - 239,160 µm²
      - 239,160 µm²
      - 3 x 416.64 µm x 191.34 µm
    * - core width
      - 1,030.08 µm (2,146 sites)
+     - 1,030.08 µm (2,146 sites)
      - as above
    * - core height for exactly 56%
+     - 989.9 µm (261.9 rows)
      - 1,028.3 µm (272.0 rows)
-     - (459,219 µm² / 0.56 + 239,160 µm²) / 1,030.08 µm
+     - (routed cells / 0.56 + 239,160 µm²) / 1,030.08 µm
    * - core height
+     - 990.36 µm (262 rows)
      - 1,031.94 µm (273 rows)
-     - 273 x 3.78 µm
+     - rows x 3.78 µm
    * - core area
+     - 1,020,150 µm²
      - 1,062,981 µm²
-     - 1,030.08 µm x 1,031.94 µm
+     - 1,030.08 µm x core height
    * - core less the SRAMs
+     - 780,990 µm²
      - 823,821 µm²
-     - 1,062,981 µm² - 239,160 µm²
+     - core area - 239,160 µm²
    * - utilization
+     - 56.0%, and 55.8% routed on this outline (435,777 µm², r20)
      - 55.7%
-     - 459,219 µm² / 823,821 µm²
+     - routed cells / core less the SRAMs
    * - outline
+     - 1,039.68 µm x 997.92 µm
      - 1,039.68 µm x 1,039.50 µm
      - core and a margin of 4.80 µm (10 sites) on the sides and 3.78 µm (one row) at the top and bottom
 
-The row count was set by a trial with the routed cells of the slice (53.6% on 282 rows).
-The 273 rows are 4 µm higher than the height for exactly 56%, so the slice is at 55.7%, and it routed with no violation in r06.
+Release 1.1's row count was set by a trial with the routed cells of the slice (53.6% on 282 rows).
+Its 273 rows are 4 µm higher than the height for exactly 56%, so that slice is at 55.7%, and it routed with no violation in r06.
 Without its allocation check (r11) the slice of release 1.0 has 458,345 µm² of routed cells, 55.6% (r14).
-Each 10,000 µm² of cells moves the utilization by 1.2 points on this outline.
-Counting the SRAMs with the cells, as the sign-off figure does, gives 65.7%.
+Release 2.0's 262 rows are 0.5 µm higher than the height for exactly 56% of the cells that set them.
+Routed again on the lower outline, the slice holds 435,777 µm², 55.8% (r20).
+Each 10,000 µm² of cells moves the utilization by 1.3 points on this outline.
+Counting the SRAMs with the cells, as the sign-off figure does, gives 66.2% (65.7% in release 1.1).
 
 The two hit SRAMs lie side by side along the north edge, unturned (R0) with their pins facing south, channel 2k (``u_hit_ram0``) to the west and channel 2k+1 (``u_hit_ram1``) to the east, flush with the core's corners.
 The 196.80 µm gap between them carries the 66 hit pins at a pitch of 1.92 µm (125 µm), and the hit port registers and write units sit just south of it.
 The index SRAM ``u_index_ram`` lies in the middle of the south edge, mirrored (MX) with its pins facing north.
-The issue logic, context table, read pipeline and cluster stores fill the 649.26 µm band between them, with the SRAM pin registers at the pins.
+The issue logic, context table, read pipeline and cluster stores fill the 607.68 µm band between them (649.26 µm in release 1.1), with the SRAM pin registers at the pins.
 Each SRAM has a halo of 2.88 µm by 3.78 µm, and the cells in the first 15.12 µm in front of its pins are held to half density to leave room for the pin wiring.
 
 The other slice pins are on the south edge at a pitch of 2.88 µm, in the 306.72 µm on either side of the index SRAM.
@@ -614,36 +686,46 @@ The channels and the space beside the slices hold no rows, so they stay plain.
    :header-rows: 1
 
    * - Item
-     - Value
+     - Release 2.0
+     - Release 1.1
      - Derivation
    * - slice pitch
+     - 1,055.04 µm
      - 1,055.04 µm
      - 14 x 75.36 µm
    * - channel
      - 15.36 µm
+     - 15.36 µm
      - 1,055.04 µm - 1,039.68 µm
    * - core width
+     - 4,204.80 µm
      - 4,204.80 µm
      - 3 x 1,055.04 µm + 1,039.68 µm
    * - south strip
      - 332.64 µm (88 rows)
+     - 332.64 µm (88 rows)
      - event SRAM (191.34 µm) and a band of 141.30 µm between its pin edge and the slices
    * - north gap
      - 15.12 µm (4 rows)
+     - 15.12 µm (4 rows)
      - rows above the slices' halo for the top's hit port buffers
    * - core height
+     - 1,345.68 µm
      - 1,387.26 µm
-     - 332.64 µm + 1,039.50 µm + 15.12 µm
+     - 332.64 µm + slice height (997.92 µm, was 1,039.50 µm) + 15.12 µm
    * - outline
+     - 4,214.40 µm x 1,353.24 µm
      - 4,214.40 µm x 1,394.82 µm
      - core and the same margins as the slice
    * - area and aspect
+     - 5.70 mm², 3.11 to 1
      - 5.88 mm², 3.02 to 1
-     - 4,214.40 µm x 1,394.82 µm
+     - width x height
 
 The block outline follows from the slice's and is fixed with it.
 The floorplan check asks for at least 60 µm between the event SRAMs' pins and the slices, and the strip gives 141.30 µm.
 In r07 the top's own routed cells take 530,456 µm², 43.8% of the core that the slices and event SRAMs leave, so the strip height is set by the band at the event SRAMs' pins and by the wiring along the strip, not by area.
+In release 2.0 they take 562,905 µm², 46.6% of the strip beside the event SRAMs (r20), and the strip keeps its 88 rows when the slices lose 11, because the four fragment links cross it to the merge.
 
 The event SRAMs lie side by side on the south edge, mirrored (MX) with their pins facing north.
 ``u_event_ram0`` starts 120 µm east of the middle of the core, which leaves the middle of the strip, where the four fragment links meet, to the merge, and ``u_event_ram1`` follows it to 3,801.76 µm.
@@ -940,6 +1022,302 @@ The figures are those of the order-queue ECO in r17, at commit d89b024.
 The ECO adds its cells beside the order queue, under slices 0 and 1, and its worst path at the slow corner runs through them, at +0.916 ns against release 1.0's +1.421 ns.
 The new flops' branches arrive up to 69 ps after release 1.0's latest register at the slow corner.
 
+Release 2.0: clock power
+------------------------
+
+Release 2.0 keeps the function, ports, pin order, scan chains and clocking scheme of release 1.1 and lowers the power on the workload run, which release 1.1 spends nearly all on its clock.
+No data path is narrowed.
+Its sign-off goals are at most 8.0 mW for the slice and at most 46.0 mW for the whole block (the top with its four slices) on the workload run, setup slack of at least +0.5 ns and hold slack of at least +0.03 ns at each level.
+The flow repairs setup to +0.6 ns at both levels, so that the +0.5 ns survives routing.
+
+Where release 1.1's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 takes 68.4 mW on the workload run (r17).
+The table splits it by clock-tree group (r18), beside the same groups after the flow joins the clock gates on release 1.1's RTL (r19).
+Each cell gives the power and, in parentheses, the number of cells.
+
+.. list-table:: Power by group on the workload run, typical corner, mW
+   :header-rows: 1
+
+   * - Group
+     - Slice, release 1.1 (r18)
+     - Slice, gates joined (r19)
+     - Top, release 1.1 (r18)
+     - Top, gates joined (r19)
+   * - tree buffers, ungated
+     - 4.724 (333)
+     - 2.583 (188)
+     - 6.994 (561)
+     - 4.513 (356)
+   * - tree buffers behind clock gates
+     - 0.361 (1,291)
+     - 0.314 (880)
+     - 0.431 (1,558)
+     - 0.477 (1,361)
+   * - clock gates
+     - 1.503 (724)
+     - 0.582 (289)
+     - 1.531 (768)
+     - 0.226 (108)
+   * - flops on the ungated clock
+     - 2.674 (504)
+     - 2.659 (504)
+     - 6.123 (1,235)
+     - 6.086 (1,235)
+   * - flops on gated clocks
+     - 1.180 (3,534)
+     - 1.180 (3,534)
+     - 2.105 (4,536)
+     - 2.107 (4,536)
+   * - SRAMs
+     - 1.293 (3)
+     - 1.293 (3)
+     - 0.711 (2)
+     - 0.711 (2)
+   * - logic, ties, other buffers and fill
+     - 0.624
+     - 0.594
+     - 1.107
+     - 1.118
+   * - own cells
+     - 12.358
+     - 9.205
+     - 19.002
+     - 15.237
+   * - four slices, each from its own run
+     -
+     -
+     - 49.434
+     - 36.819
+   * - whole block
+     -
+     -
+     - 68.435
+     - 52.056
+
+The logic itself takes 0.6 mW of the slice's 12.4 mW.
+The rest has three causes.
+
+1. Synthesis splits every enable group into gates of 4 to 6 flops (section Clock tree), and the clock pin of each gate, with the branch of the tree that feeds it, toggles in every cycle.
+2. Registers that hold, or that load data behind a valid, sit on the ungated clock: 504 flops in the slice (read pipeline 182, hit write 54 a channel, cluster stores 53 each, trigger receive 52) and 1,235 in the top (merge 386, counters 342, event buffer 181, trigger queue 113, link crossing 111).
+3. The index SRAM takes 1.01 mW, more than the other four SRAMs together, which suggested an SRAM enabled in every cycle. It is enabled only for its accesses (see SRAMs below).
+
+The flow answers the first cause and the RTL the second.
+
+One clock gate for each enable group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow joins the gates that synthesis split, so the RTL's part is only to give each group one enable signal.
+The scan stage (``flow/lib/clock_gates.tcl``) joins the gates that share clock, enable and test enable into one, the clock stage (``flow/lib/clock.tcl``) places each gate at the centre of its flops, and the tree gives each gate one leaf buffer of drive 8 (section Clock tree).
+On release 1.1's RTL this joins the slice's 724 gates into 289 and the top's 768 into 108, and it lowers the slice from 12.36 to 9.20 mW and the whole block from 68.44 to 52.06 mW (r19).
+
+The first try kept roots of drive 16 and clustered sinks within 60 µm.
+Each gate of a few flops then drove two leaf buffers of drive 4 or a root of drive 16, and the always-on tree kept 232 buffers.
+Roots of drive 8, clusters within 100 µm and leaf buffers of drive 4 or 8 give one leaf buffer of drive 8 for each gate and 188 always-on buffers (r19).
+Joined gates alone leave the block 6 mW above its goal, because the flops on the ungated clock still take 2.66 mW in the slice and 6.09 mW in the top.
+
+Enables in the RTL
+~~~~~~~~~~~~~~~~~~
+
+Registers that hold get enables.
+Each enable is exactly the condition under which release 1.1's next state differs from the register's value, so it covers every carry, borrow, load, clear, tick and synchronous reset and not only the common case (Design review, row P1).
+Hit port registers load on the hit valid, read pipeline stages on their stage valid, queue and FIFO slots on their write, and the upper bits of a counter on the carry or borrow of its lower bits together with its clear.
+Registers that change in nearly every cycle keep the plain clock: the low bits of the BX count, the valid bits and the synchronizers.
+
+Some registers loaded in every cycle in release 1.1 while only the cycles of their valid mattered.
+In release 2.0 they hold while their valid is low, which changes their value without changing what any reader sees.
+Each is listed, with its valid and the reason, in ``formal/evb_slice.held.tsv`` (10 registers, 144 bits) and ``formal/imola_evb.held.tsv`` (8 registers, 200 bits).
+The valid is a 1-bit signal of that name in both releases and is high exactly in the cycles in which release 2.0 loads the register.
+
+.. list-table:: Registers that hold while their valid is low
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Valid
+   * - slice
+     - ``u_trigger_receive.dsp_id_port``, ``dsp_bx_port``, ``dsp_window_port``, ``dsp_delay_port``
+     - ``dsp_valid``
+   * - slice
+     - ``u_hit_write0.port_data``, ``u_hit_write1.port_data``
+     - ``hit0_valid``, ``hit1_valid``
+   * - slice
+     - ``u_read_pipeline.command_address0``, ``command_write0``, ``command_address1``, ``command_write1``
+     - ``u_issue.u_reader0.read``, ``u_issue.u_reader1.read``
+   * - top
+     - ``u_trigger_queue.port_id``, ``port_bx``
+     - ``trig_valid``
+   * - top
+     - ``u_event_buffer.address_stage1``
+     - ``u_event_buffer.read_issue``
+   * - top
+     - ``u_event_buffer.address_stage2``, ``bank0_data``, ``bank1_data``
+     - ``u_event_buffer.read_stage1``
+   * - top
+     - ``u_framer.latency``
+     - ``merge_cluster``
+   * - top
+     - ``u_counters.latency_stage1``
+     - ``latency_valid``
+
+In the project's own simulations (``make sim`` and the other runs of ``tb/tb.f``), monitors bound into the slices and the top (``tb/evb_slice_held_check.sv``, ``tb/evb_top_held_check.sv``) compare each listed register with a copy that loads in every cycle, wherever the design reads the register, and a difference means that a stale value was used.
+The monitors of the slice's ``dsp_window_port`` and ``dsp_delay_port`` were not seen to fire on a mutated copy, because the workload never changes those values.
+
+.. list-table:: Flops on the ungated clock by unit
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1 (r18)
+     - Release 2.0 (r20)
+   * - slice: trigger receive
+     - 52
+     - 4
+   * - slice: hit write, each channel
+     - 54
+     - 10
+   * - slice: read pipeline
+     - 182
+     - 44
+   * - slice: issue with its two hit readers
+     - 16
+     - 12
+   * - slice: context table
+     - 27
+     - 0
+   * - slice: cluster store, each channel
+     - 53
+     - 5
+   * - slice: fragment out
+     - 11
+     - 11
+   * - slice: index write
+     - 2
+     - 2
+   * - slice, in all
+     - 504
+     - 103
+   * - top: fragment merge
+     - 386
+     - 386
+   * - top: counters
+     - 342
+     - 326
+   * - top: event buffer
+     - 181
+     - 31
+   * - top: trigger queue
+     - 113
+     - 37
+   * - top: link crossing
+     - 111
+     - 111
+   * - top: BX counter
+     - 60
+     - 60
+   * - top: framer
+     - 21
+     - 5
+   * - top: clock and reset, and the top's own registers
+     - 21
+     - 21
+   * - top, in all
+     - 1,235
+     - 977
+
+Setup slack and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clock gate samples its enable at its own clock pin, ahead of its flops, so an enable that comes through logic loses that lead on its path (Design review, row P2).
+Registers at the end of paths with less than 2 ns of setup slack at the slow corner in release 1.1's sign-off therefore stay ungated, unless their enable comes from a register one cycle ahead.
+In the slice these are ``claims``, ``credit_count`` and ``merge_kept``, and in the top ``merge_word``, ``merge_id``, the merge's flags, the order queue's pointers and bits 31:28 of the counters.
+The cluster stores' ``tot`` and the fragment output's ``frag_data`` are on the list too, but release 1.1 already gated them by the same enables, which do not come from a register, and they keep them.
+The event buffer's bank data load with ``read_stage1``, which is a register, so they are gated although they are on the list.
+
+SRAMs
+~~~~~
+
+The memory enable of the index SRAM (``A_MEN``) is already the OR of its write and its read in release 1.1.
+On the workload run it writes in 33% of the cycles (one word per BX) and reads in 13.5%, and its 1.01 mW is the power of those accesses, so release 2.0 leaves it as it is.
+The hit SRAMs (0.13 and 0.15 mW) and the event SRAMs (0.36 mW each) are likewise enabled for their accesses only (r18).
+An SRAM holds its last output, so its read data are used only in the cycle after a read, and the event buffer's read data registers now load only in that cycle.
+
+What stays on the ungated clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice keeps 103 flops on the ungated clock, 0.56 mW (r20).
+They are the valid bits, the read pipeline's lost and stale flags and its index take pipeline, the BX phase, BX reset and dispatch valid of the trigger receive, each hit reader's read select, the cluster stores' claim counts and the other registers of the rule above.
+
+The top keeps 977, 4.78 mW (r20), for the reasons below.
+
+* The counters' RTL has carry enables, but synthesis gates none of them, because their reset is the divider's reset, which holds only while the core and AXI resets are both asserted. In a trial synthesis gated 168 of the 326 flops only with that reset replaced by the core power-on reset and the clear removed, which would change the function. The counters take 2.17 mW, 1.67 mW of it in their flops (r20).
+* Each slice's link end register in the merge loads with a word or where the link differs from it, and synthesis gates its 260 flops only where it reads the slice's timing model, which leaves 126 of the merge's flops ungated in place of 386. The top's synthesis keeps the slice as a black box, so they stay ungated, at about 0.7 mW. The other merge flops are those of the rule above.
+* The BX counter keeps 60 flops on the plain clock as in release 1.1, its phase and the slices' broadcast registers among them. The broadcast registers change every third cycle, and the router's estimate put them at 0.497 mW behind gates against 0.424 mW without.
+* The link crossing keeps release 1.1's clocking, with its synchronizers, and the clock and reset unit keeps its synchronizers and the divider.
+
+Proof against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You prove each level against release 1.1 with ``make equiv-release-slice`` and ``make equiv-release-top``.
+They synthesize release 1.1's RTL, taken from git at commit 7fe52ce, with the level's own settings, make the next state of each held register don't-care while its valid is low, and compare release 2.0's synthesized netlist of the level with it.
+The registers are left free, the clock gates are read as enables, ``scan_en`` is held at 0, and the proof takes synthesis' hints.
+It shows that release 2.0's netlist behaves as release 1.1's RTL at every output from every power-up, with the listed registers don't-care while their valid is low.
+The slice passes in 11 s and the top in 9 s.
+``make equiv-release-refusal`` runs the same proof on a copy of release 1.1's RTL whose BX hit count keeps its upper bit at the start of a BX, as an enable on the carry alone leaves it, and the copy is refused in 6 s.
+An enable that the proof refuses is fixed, never listed as held.
+
+The proof is not register by register, as the plan asked, and this stays open.
+A claim register by register gave no answer even on release 1.1's RTL against its own netlist, because the clock gates have no partner and the synthesis of the whole slice relies on facts of reachable states that a proof from any pair of states lacks.
+Don't-care values in the reference are also accepted only with free registers.
+An enable that is wrong only in states from which no output can differ therefore passes, and a held list with a wrong valid or a missing row fails only without an answer, after 6 to 8 minutes, not with a trace.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 2.0 is frozen at commit 22efd0e, and both outlines are taken again from it (section Floorplan).
+On release 1.1's outline the routed slice holds 437,071 µm² of cells, 53.1%, below the floorplan check's 54%, and at 56% it needs a core of 1,019,600 µm² (r20).
+The width stays at 2,146 sites (1,030.08 µm), because it holds the two hit SRAMs (416.64 µm each) and the 66 hit pins at 1.92 µm between them.
+A slice of 13 strap pitches (979.68 µm) would leave the hit pins about 6 µm beside the SRAMs' keep-outs and the channels between the slices no room for their ground strap.
+The height therefore falls from 273 to 262 rows, and the slice is 1,039.68 µm x 997.92 µm.
+Routed on it, the slice holds 435,777 µm², 55.8% (r20).
+
+The top keeps its 88-row strip, its north gap, the slice pitch and the channels, because the four fragment links cross the strip to the merge, so it loses the slices' 41.58 µm and is 4,214.40 µm x 1,353.24 µm (3.11 to 1).
+Its own routed cells take 562,905 µm², 46.6% of the strip beside the event SRAMs (r20).
+The flow's routed slack on the new outlines is +1.434 ns setup at the slow corner and +0.063 ns hold at the fast corner in the slice, and +1.527 ns and +0.089 ns in the top (r20).
+
+One enable group for each context entry and each cluster-store entry was tried first.
+It left the slice 111 gates and took it to 5.30 mW and the whole block to 33.72 mW (r20).
+Its hold multiplexers grew synthesis from 17,449 cells (580,492 µm²) to 20,195 cells (621,644 µm²), and the routed slice held 465,562 µm², 56.5% on release 1.1's outline.
+At 56% that slice needs a core of 1,070,500 µm², larger than release 1.1's 1,062,981 µm², and an outline is never grown, so commit 22efd0e returned to the enable groups of the earlier commits: 307 gates, and 6.27 mW on release 1.1's outline (r20).
+
+.. list-table:: Power on the workload run by step, mW
+   :header-rows: 1
+
+   * - Step
+     - Slice
+     - Top's own cells
+     - Whole block
+   * - release 1.1 (r18)
+     - 12.36
+     - 19.00
+     - 68.44
+   * - gates joined by the flow, release 1.1's RTL (r19)
+     - 9.20
+     - 15.24
+     - 52.06
+   * - enables, one group for each context and cluster-store entry, not kept (r20)
+     - 5.30
+     - 12.54
+     - 33.72
+   * - enables as frozen, on release 1.1's outline (r20)
+     - 6.27
+     - not run
+     - not run
+   * - goal
+     - 8.0
+     -
+     - 46.0
+
 Verification
 ------------
 
@@ -1080,7 +1458,8 @@ Those stated at slice level need a testbench of the slice alone, which does not 
 Sign-off
 ~~~~~~~~
 
-Sign-off is the ``signoff`` command, configured for the slice, for the top and for the ECO of the top (``imola_evb-eco``) with the limits of this specification, the outline among them as a goal.
+Sign-off is the ``signoff`` command, configured for the slice and for the top with the limits of this specification, the outline among them as a goal, and with the goals of release 2.0 (section Release 2.0: clock power).
+Release 1.1 was also signed off on a configuration of the ECO of the top (``imola_evb-eco``), which left the build when make began to build the top from the sources that hold the patch.
 Release 1.1 is run r17: ``make release`` on a clean checkout of commit d89b024 built release 1.0's slice and top from the RTL to GDS and the ECO on that top, ran the command at the release bars on all three, with the planted faults of the own checks at the top, then the own checks on the slice and the ECO's top, and built the hand-off views from the ECO's top.
 Release 1.0 is run r14 on commit e2fb938, and r17 rebuilt its slice and top byte for byte.
 
@@ -1206,6 +1585,8 @@ The following weaknesses are open.
 * Dispatch can still wait on the order queue when every context of the slowest slice is busy and 8 finished triggers wait at the top (throughput only).
 * DRC density rules were not run, because the block has no metal fill.
 * The scan balance check of the floorplan script was seen to fail on the layouts before the balance, and it has no refusal target of its own.
+* The proof of release 2.0 against release 1.1 leaves registers free and is not register by register, and a held list with a wrong valid or a missing row fails only without an answer (section Release 2.0: clock power).
+* The held-register monitors of the slice's ``dsp_window_port`` and ``dsp_delay_port`` were not seen to fire on a mutated copy, because the workload never changes those values.
 
 CI runs, on every landing, the lock, design, testbench and mutant checks of both levels, the slice flow through placement with the equivalence proof of its netlist and the floorplan checks, the off-list cell checks and the equivalence proofs of both synthesized netlists, the top's placement and floorplan check, and the early checks on both placed levels, and it prints how many of its steps passed.
 The floorplan check script holds the placed design to the floorplan and scan targets (utilization by the definition above, keep-outs, pin sides, SRAM orientation, chains and their balance within a domain, and routing layers), and it refuses a slice with a turned index SRAM and a flop without scan (r03).
