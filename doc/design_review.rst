@@ -246,3 +246,37 @@ The reviewer recomputed the plan's main claim and found it holds: with the ready
      - minor
      - The specification states both cases, which cost throughput only.
      - ``burst`` and ``expiry`` runs, every event complete or flagged as the model gives it.
+
+Release 2.0 lowers the clock power (the specification's section Release 2.0: clock power), and its plan had the same kind of review.
+The rows below give the failing cases as the review stated them.
+The figures in the last column are those of run r20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - Enables written for the common case alone drop clears, borrows, reloads and ticks. The link crossing's 5-bit read counter stands at 22 with bits 4 to 2 enabled on the carry of bits 1 and 0. The synchronous clear after a core reset alone reaches only bits 1 and 0 and leaves 20, so the link side sees 12 stale words. A credit or order count that misses its borrow fails in the same way, as do the event buffer's read address that loses its reload on a resend and a trigger-queue slot gated on its write that loses its stale tick, so that an entry held past 1,024 BX looks young.
+     - serious
+     - Every enable is the condition under which release 1.1's next state differs from the register's value, so it covers each carry, borrow, load, clear, tick and synchronous reset. Registers that loaded in every cycle behind a valid now hold while it is low, and they are listed with their valid and reason in ``formal/evb_slice.held.tsv`` (10 registers) and ``formal/imola_evb.held.tsv`` (8 registers). An enable that the proof refuses is fixed, not listed.
+     - ``make equiv-release-slice`` and ``make equiv-release-top``, release 2.0's synthesized netlist against release 1.1's RTL at every output, the listed registers don't-care while their valid is low (slice 11 s, top 9 s), and ``make equiv-release-refusal``, which refuses a BX hit count enabled on its carry alone in 6 s. The proof leaves registers free, so it is not register by register, and a wrong valid or a missing row fails only without an answer after 6 to 8 minutes. Held-register monitors in the project's own simulations; those of the slice's ``dsp_window_port`` and ``dsp_delay_port`` were not seen to fire on a mutated copy.
+   * - P2
+     - Wide gates clock their enable early on binding paths. A gate samples its enable at its own clock pin, ahead of its flops, so a register at the end of a path with little setup slack whose enable comes through logic loses that lead on the path.
+     - moderate
+     - Registers at the end of paths with less than 2 ns of setup slack at the slow corner in release 1.1's sign-off stay ungated unless their enable comes from a register one cycle ahead. The cluster stores' ``tot`` and the fragment output's ``frag_data`` keep the gating that release 1.1 gave them.
+     - Sign-off's setup slack with its clock-gating checks at both levels, and flat timing. In r20 the flow's routed setup slack is +1.434 ns in the slice and +1.527 ns in the top at the slow corner.
+   * - P3
+     - The slice at 52% on the fixed outline. The enables make the slice smaller, so on release 1.1's outline it stands below the 56% that the outline is set for, and the block is larger than its cells need.
+     - lesser
+     - The outline is taken again at 56% from the routed cells of release 2.0's frozen RTL: 262 rows in place of 273 at the same width (1,039.68 µm x 997.92 µm), and the top follows at 4,214.40 µm x 1,353.24 µm.
+     - The floorplan check's utilization, 56 ± 2% on the routed slice: 53.1% on release 1.1's outline and 55.8% on the new one (r20). The outline goal of the locked limits, which still holds release 1.1's areas as the largest allowed.
+   * - P4
+     - The rebuilt tree moves the insertion delay. With a third of the slice's always-on sinks and about half of the top's, each level's insertion changes, while the top clocks each slice's clock pin early by the slice's insertion and the block's Liberty model carries the top's insertion in its arcs.
+     - moderate
+     - ``make clock-insertion`` reports each level's mean clock arrival at its registers per clock and corner, the port and clock skew, the timing models' clock tree paths and ``axi_clk_out``, before (from r17) and after. The top's tree takes the slice's insertion from its timing view, and the block's Liberty model is written from the routed top with propagated clocks, so it carries the new insertion.
+     - The Liberty check against flat timing (``make check-liberty``), and flat timing of the four slices and the top. ``make clock-insertion-refusal`` refuses a model without its late insertion.
