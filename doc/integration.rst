@@ -8,9 +8,82 @@ TopMetal2 over the block belongs to the chip's grid.
 
 The outline was fixed at RTL freeze from the routed utilization of the frozen slice (the specification, section Floorplan), and lowered by 34.02 µm when the second design review's cluster stores made the slice smaller.
 It is the outline signed off in release 1.0 (r14) and kept by the order-queue ECO of release 1.1 (r17), a goal of the locked limits at both levels, and it will not grow.
+Release 2.0 lowers it (see Release 2.0).
 
 Release 1.1 is an ECO of release 1.0's top: the merge's order queue holds 16 triggers instead of 8, so that every one of a slice's 9 contexts can be used (the specification, section Release 1.1).
 The slices, the pins, the pin order, the outline and the place of every unchanged cell of the top are those of release 1.0.
+
+Release 2.0
+-----------
+
+Release 2.0 lowers the block's clock power and keeps its function, ports, pin order, layers and scan chains (the specification, section Release 2.0: clock power).
+For chip integration the items below change, and the rest of these notes gives release 1.1's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - outline of ``imola_evb``
+     - 4,214.40 µm x 1,394.82 µm (3.02 to 1)
+     - 4,214.40 µm x 1,353.24 µm (3.11 to 1)
+   * - outline of ``evb_slice``
+     - 1,039.68 µm x 1,039.50 µm
+     - 1,039.68 µm x 997.92 µm
+   * - north edge pins (``hit*``)
+     - on the north edge at 1,394.82 µm
+     - on the north edge at 1,353.24 µm, at the same x positions
+   * - west and south edge pins
+     - as in Pin order
+     - unchanged
+   * - power on the workload run
+     - 68.4 mW (r17)
+     - goal at most 46.0 mW, the slice at most 8.0 mW
+
+The block loses 41.58 µm (11 rows) at its north edge, because the slice is 11 rows shorter, while the south strip, the north gap, the slice pitch and the channels keep their sizes.
+The hit pins stand straight above the slice pins that they feed, and the slice's width, its hit pins in the gap between its hit SRAMs and the slice pitch are unchanged, so each hit pin keeps its x position and only moves down with the edge.
+The west column is centred beside the south strip and the link pins east of ``u_event_ram1``, neither of which moves, so those pins keep their places (about 46 µm to 294 µm above the lower edge on the west, from 3,940.32 µm on the south).
+The TopMetal1 straps keep their pitch and x positions.
+
+The rebuilt clock tree has fewer sinks, so the insertion delay changes, and the block's Liberty model carries the new one in its arcs.
+The table gives release 1.1's figures, from ``make clock-insertion`` on the outputs of sign-off run r17.
+Release 2.0's are those of ``make clock-insertion`` on its release run.
+
+.. list-table:: Clock insertion of ``imola_evb``, release 1.1 (r17)
+   :header-rows: 1
+
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - mean arrival of ``core_clk`` at the top's registers
+     - 2.773 ns
+     - 1.819 ns
+     - 1.280 ns
+   * - mean arrival of ``axi_clk`` at the AXI registers
+     - 2.730 ns
+     - 1.803 ns
+     - 1.276 ns
+   * - mean arrival of ``link_clk`` at the link registers
+     - 0.603 ns
+     - 0.381 ns
+     - 0.257 ns
+   * - ``core_clk`` clock tree path of the model, early to late
+     - 1.944 to 2.934 ns
+     -
+     - 0.922 to 1.354 ns
+   * - ``link_clk`` clock tree path of the model, early to late
+     - 0.551 to 0.578 ns
+     -
+     - 0.249 to 0.269 ns
+   * - ``axi_clk_out`` from ``core_clk``, rising, least load
+     - 2.634 ns
+     -
+     - 1.242 ns
+
+The port skew is 0.080 ns and the clock skew 0.318 ns, and the model's paths are given at an input slew of 0.100 ns.
+The slice's own mean arrival of ``core_clk`` was 1.475 ns (slow), 0.952 ns (typical) and 0.648 ns (fast), with a clock tree path of 0.804 to 1.500 ns (slow) and 0.386 to 0.701 ns (fast) in its model.
 
 Hand-off views
 --------------
