@@ -231,6 +231,46 @@ The records beside this table give the cause and the fix of each run that decide
      - 12 (ECO global route)
      - 0
      - 569,751
+   * - r19
+     - slice
+     - 73d27a2
+     - sign-off, power only (9.20 mW)
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not run
+     - not recorded
+   * - r19
+     - top
+     - 73d27a2
+     - sign-off, power only (52.06 mW with the slices)
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not run
+     - not recorded
+   * - r20
+     - slice
+     - 22efd0e
+     - routing (flow)
+     - 1.434
+     - 0.00
+     - 0.063 (fast)
+     - not recorded
+     - not run
+     - 435,777
+   * - r20
+     - top
+     - 22efd0e
+     - routing (flow)
+     - 1.527
+     - 0.00
+     - 0.089 (fast)
+     - not recorded
+     - not run
+     - 562,905
 
 Records:
 
@@ -252,3 +292,5 @@ Records:
 * ``r16-stall-figure.rst``: the testbench of release 1.1, the stall figure on both RTLs and the mutants that the review named.
 * ``r17-release.rst``: release 1.1, ``make release`` from a clean checkout.
 * ``r18-power-baseline.rst``: release 1.1's sign-off power of r17 by clock-tree group and by unit, the baseline of release 2.0, and the router's estimate at the clock tree stage against it.
+* ``r19-gate-joining.rst``: the flow's clock gates joined by enable on release 1.1's RTL, with the tree's roots, clusters and leaf buffers, and the power that it saves.
+* ``r20-enables-outline.rst``: the RTL's enables, the enable group an entry that was reverted, the top's setup repair margin, and the outline of release 2.0.
