@@ -266,7 +266,7 @@ The figures in the last column are those of run r20.
      - Every enable is the condition under which release 1.1's next state differs from the register's value, so it covers each carry, borrow, load, clear, tick and synchronous reset. Registers that loaded in every cycle behind a valid now hold while it is low, and they are listed with their valid and reason in ``formal/evb_slice.held.tsv`` (10 registers) and ``formal/imola_evb.held.tsv`` (8 registers). An enable that the proof refuses is fixed, not listed.
      - ``make equiv-release-slice`` and ``make equiv-release-top``, release 2.0's synthesized netlist against release 1.1's RTL at every output, the listed registers don't-care while their valid is low (slice 11 s, top 9 s), and ``make equiv-release-refusal``, which refuses a BX hit count enabled on its carry alone in 6 s. The proof leaves registers free, so it is not register by register, and a wrong valid or a missing row fails only without an answer after 6 to 8 minutes. Held-register monitors in the project's own simulations; those of the slice's ``dsp_window_port`` and ``dsp_delay_port`` were not seen to fire on a mutated copy.
    * - P2
-     - Wide gates clock their enable early on binding paths. A gate samples its enable at its own clock pin, ahead of its flops, so a register at the end of a path with little setup slack whose enable comes through logic loses that lead on the path.
+     - Wide gates clock their enable early on binding paths. A gate samples its enable at its own clock pin, ahead of its flops, so a register at the end of a path with little setup slack whose enable comes through logic loses that much time on the path.
      - moderate
      - Registers at the end of paths with less than 2 ns of setup slack at the slow corner in release 1.1's sign-off stay ungated unless their enable comes from a register one cycle ahead. The cluster stores' ``tot`` and the fragment output's ``frag_data`` keep the gating that release 1.1 gave them.
      - Sign-off's setup slack with its clock-gating checks at both levels, and flat timing. In r20 the flow's routed setup slack is +1.434 ns in the slice and +1.527 ns in the top at the slow corner.

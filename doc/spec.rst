@@ -1228,7 +1228,7 @@ The monitors of the slice's ``dsp_window_port`` and ``dsp_delay_port`` were not 
 Setup slack and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A clock gate samples its enable at its own clock pin, ahead of its flops, so an enable that comes through logic loses that lead on its path (Design review, row P2).
+A clock gate samples its enable at its own clock pin, ahead of its flops, so an enable that comes through logic loses that much time on its path (Design review, row P2).
 Registers at the end of paths with less than 2 ns of setup slack at the slow corner in release 1.1's sign-off therefore stay ungated, unless their enable comes from a register one cycle ahead.
 In the slice these are ``claims``, ``credit_count`` and ``merge_kept``, and in the top ``merge_word``, ``merge_id``, the merge's flags, the order queue's pointers and bits 31:28 of the counters.
 The cluster stores' ``tot`` and the fragment output's ``frag_data`` are on the list too, but release 1.1 already gated them by the same enables, which do not come from a register, and they keep them.
