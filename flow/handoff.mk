@@ -12,7 +12,8 @@ HANDOFF_BUILD_evb_slice := build/evb_slice
 HANDOFF_BUILD_imola_evb := $(TOP_DIR)
 HANDOFF_RUN_evb_slice := $(HANDOFF_SIGNOFF)/evb_slice
 HANDOFF_RUN_imola_evb := $(TOP_SIGNOFF)
-HANDOFF_OUTLINE := 4214.40x1394.82
+# The block's outline, fixed again at release 2.0's RTL freeze
+HANDOFF_OUTLINE := 4214.40x1353.24
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_LEVELS := evb_slice imola_evb
 STA ?= sta
