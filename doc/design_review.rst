@@ -249,7 +249,7 @@ The reviewer recomputed the plan's main claim and found it holds: with the ready
 
 Release 2.0 lowers the clock power (the specification's section Release 2.0: clock power), and its plan had the same kind of review.
 The rows below give the failing cases as the review stated them.
-The figures in the last column are those of run r20.
+The figures in the last column are those of runs r20 and r21 (the release run).
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +269,7 @@ The figures in the last column are those of run r20.
      - Wide gates clock their enable early on binding paths. A gate samples its enable at its own clock pin, ahead of its flops, so a register at the end of a path with little setup slack whose enable comes through logic loses that much time on the path.
      - moderate
      - Registers at the end of paths with less than 2 ns of setup slack at the slow corner in release 1.1's sign-off stay ungated unless their enable comes from a register one cycle ahead. The cluster stores' ``tot`` and the fragment output's ``frag_data`` keep the gating that release 1.1 gave them.
-     - Sign-off's setup slack with its clock-gating checks at both levels, and flat timing. In r20 the flow's routed setup slack is +1.434 ns in the slice and +1.527 ns in the top at the slow corner.
+     - Sign-off's setup slack with its clock-gating checks at both levels, and flat timing. In r20 the flow's routed setup slack is +1.434 ns in the slice and +1.527 ns in the top at the slow corner, and in r21 sign-off gives +1.393 ns and +1.334 ns and flat timing +1.334 ns.
    * - P3
      - The slice at 52% on the fixed outline. The enables make the slice smaller, so on release 1.1's outline it stands below the 56% that the outline is set for, and the block is larger than its cells need.
      - lesser
@@ -279,4 +279,4 @@ The figures in the last column are those of run r20.
      - The rebuilt tree moves the insertion delay. With a third of the slice's always-on sinks and about half of the top's, each level's insertion changes, while the top clocks each slice's clock pin early by the slice's insertion and the block's Liberty model carries the top's insertion in its arcs.
      - moderate
      - ``make clock-insertion`` reports each level's mean clock arrival at its registers per clock and corner, the port and clock skew, the timing models' clock tree paths and ``axi_clk_out``, before (from r17) and after. The top's tree takes the slice's insertion from its timing view, and the block's Liberty model is written from the routed top with propagated clocks, so it carries the new insertion.
-     - The Liberty check against flat timing (``make check-liberty``), and flat timing of the four slices and the top. ``make clock-insertion-refusal`` refuses a model without its late insertion.
+     - The Liberty check against flat timing (``make check-liberty``), and flat timing of the four slices and the top. ``make clock-insertion-refusal`` refuses a model without its late insertion. In r21 the model gives the flat slack of every port within -0.292 and +0.030 ns, and the mean arrival of ``core_clk`` at the top's registers moves from 2.773 ns to 2.638 ns at the slow corner.

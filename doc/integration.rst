@@ -38,8 +38,8 @@ For chip integration the items below change, and the rest of these notes gives r
      - as in Pin order
      - unchanged
    * - power on the workload run
-     - 68.4 mW (r17)
-     - goal at most 46.0 mW, the slice at most 8.0 mW
+     - 68.4 mW, the slice 12.4 mW (r17)
+     - 37.1 mW, the slice 6.1 mW (r21; goals 46.0 and 8.0 mW)
 
 The block loses 41.58 µm (11 rows) at its north edge, because the slice is 11 rows shorter, while the south strip, the north gap, the slice pitch and the channels keep their sizes.
 The hit pins stand straight above the slice pins that they feed, and the slice's width, its hit pins in the gap between its hit SRAMs and the slice pitch are unchanged, so each hit pin keeps its x position and only moves down with the edge.
@@ -47,43 +47,50 @@ The west column is centred beside the south strip and the link pins east of ``u_
 The TopMetal1 straps keep their pitch and x positions.
 
 The rebuilt clock tree has fewer sinks, so the insertion delay changes, and the block's Liberty model carries the new one in its arcs.
-The table gives release 1.1's figures, from ``make clock-insertion`` on the outputs of sign-off run r17.
-Release 2.0's are those of ``make clock-insertion`` on its release run.
+The table gives the figures of ``make clock-insertion`` on the outputs of sign-off runs r17 (release 1.1) and r21 (release 2.0).
+The mean arrival at the top's registers is where the port budgets count from, and it comes about 0.14 ns earlier at the slow corner.
 
-.. list-table:: Clock insertion of ``imola_evb``, release 1.1 (r17)
+.. list-table:: Clock insertion of ``imola_evb``, release 1.1 (r17) and release 2.0 (r21)
    :header-rows: 1
 
    * - Figure
-     - slow
-     - typical
-     - fast
+     - slow, 1.1
+     - slow, 2.0
+     - fast, 1.1
+     - fast, 2.0
    * - mean arrival of ``core_clk`` at the top's registers
      - 2.773 ns
-     - 1.819 ns
+     - 2.638 ns
      - 1.280 ns
+     - 1.196 ns
    * - mean arrival of ``axi_clk`` at the AXI registers
      - 2.730 ns
-     - 1.803 ns
+     - 2.595 ns
      - 1.276 ns
+     - 1.160 ns
    * - mean arrival of ``link_clk`` at the link registers
      - 0.603 ns
-     - 0.381 ns
+     - 0.619 ns
      - 0.257 ns
+     - 0.260 ns
    * - ``core_clk`` clock tree path of the model, early to late
      - 1.944 to 2.934 ns
-     -
+     - 1.973 to 2.783 ns
      - 0.922 to 1.354 ns
+     - 0.915 to 1.304 ns
    * - ``link_clk`` clock tree path of the model, early to late
      - 0.551 to 0.578 ns
-     -
+     - 0.582 to 0.604 ns
      - 0.249 to 0.269 ns
-   * - ``axi_clk_out`` from ``core_clk``, rising, least load
+     - 0.266 to 0.278 ns
+   * - ``axi_clk_out`` from ``core_clk``, rising, no slew or load
      - 2.634 ns
-     -
+     - 2.445 ns
      - 1.242 ns
+     - 1.109 ns
 
-The port skew is 0.080 ns and the clock skew 0.318 ns, and the model's paths are given at an input slew of 0.100 ns.
-The slice's own mean arrival of ``core_clk`` was 1.475 ns (slow), 0.952 ns (typical) and 0.648 ns (fast), with a clock tree path of 0.804 to 1.500 ns (slow) and 0.386 to 0.701 ns (fast) in its model.
+The port skew is 0.158 ns (0.080 ns in release 1.1) and the clock skew 0.331 ns (0.318 ns), and the model's paths are given at an input slew of 0.100 ns.
+The slice's own mean arrival of ``core_clk`` falls from 1.475 ns to 1.209 ns (slow) and from 0.648 ns to 0.519 ns (fast), and the clock tree path of its model from 0.804 to 1.500 ns to 0.718 to 1.275 ns (slow) and from 0.386 to 0.701 ns to 0.336 to 0.567 ns (fast).
 
 Hand-off views
 --------------
@@ -91,7 +98,7 @@ Hand-off views
 The set follows the views that a flat chip-level analysis reads (Digital on Top methodology for MAPS, sections How to handle timing in large chips? and Full flat timing verification): a netlist, one SPEF per corner and one SDC per analysis view.
 ``make release`` writes it to ``build/handoff/`` from the routed slice and top, the same layouts that sign-off judges, and from a clean checkout it runs the whole flow first.
 ``make handoff`` alone writes the same set from the layouts as they are built.
-Release 1.1's set was written from the order-queue ECO's top (r17).
+Release 1.1's set was written from the order-queue ECO's top (r17), and release 2.0's from the top of r21.
 For a later ECO of the top, ``make eco-handoff ECO=NAME`` writes the set of the ECO's top to ``build/handoff_imola_evb_eco_NAME/``, with the routed slice.
 Every file in the table is built.
 

@@ -1313,6 +1313,10 @@ At 56% that slice needs a core of 1,070,500 µm², larger than release 1.1's 1,0
      - 6.27
      - not run
      - not run
+   * - release 2.0 as released, on its outline (r21)
+     - 6.13
+     - 12.57
+     - 37.08
    * - goal
      - 8.0
      -
@@ -1462,6 +1466,70 @@ Sign-off is the ``signoff`` command, configured for the slice and for the top wi
 Release 1.1 was also signed off on a configuration of the ECO of the top (``imola_evb-eco``), which left the build when make began to build the top from the sources that hold the patch.
 Release 1.1 is run r17: ``make release`` on a clean checkout of commit d89b024 built release 1.0's slice and top from the RTL to GDS and the ECO on that top, ran the command at the release bars on all three, with the planted faults of the own checks at the top, then the own checks on the slice and the ECO's top, and built the hand-off views from the ECO's top.
 Release 1.0 is run r14 on commit e2fb938, and r17 rebuilt its slice and top byte for byte.
+
+Release 2.0 is run r21: ``make release`` on a clean checkout of commit ed4ff6b built both levels from the RTL to GDS, ran the command at the release bars at the slice and the top, with the planted faults of the own checks at the top and the power goals, then the own checks, and built the hand-off views.
+
+.. list-table:: Sign-off runs of release 2.0 (r21)
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Figures
+   * - slice
+     - ``SIGNOFF PASS``, 31 checks passed
+     - setup +1.393 ns (slow), hold +0.042 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.039%, 6.13 mW (goal 8.0), outline 1,037,517 µm²
+   * - top
+     - ``SIGNOFF PASS``, 32 checks passed
+     - setup +1.334 ns (slow), hold +0.089 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.061%, 37.08 mW for the whole block (goal 46.0), 1,199.2 kHz, first word in 46 cycles, 9 triggers kept through the stall, outline 5,703,094 µm²
+
+.. list-table:: Coverage and mutants of release 2.0 (r21)
+   :header-rows: 1
+
+   * - Level
+     - Coverage
+     - Mutants, configured draw
+   * - slice
+     - lines 100%, branches 100%
+     - 100% caught, control 20 of 20 (mutant 108 proved equivalent)
+   * - top
+     - lines 100%, branches 99.1%
+     - 28 of 30 caught (93.3%), control 20 of 20, survivors 17 and 32
+
+The draws are those of release 1.1 on the changed RTL, so the numbers moved: the slice's control mutant 108 is release 1.1's 103 (``u_issue.index_valid`` without its reset), and the top's 17 is release 1.1's 16 (the core-reset term of the power-on reset in the clock and reset unit); each keeps the end given below, which was not run again on release 2.0's RTL.
+Sign-off proved mutant 108 equivalent in r21, and the integration run before it, under the load of other runs, counted it as a survivor (19 of 20), as release 1.1's runs did with 103.
+The top's survivor 32 is the same mutant as in release 1.1.
+
+.. list-table:: Own checks of release 2.0 (r21)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - cells off the list, routed DEFs with fill, ties and tree
+     - 0 in the slice and in the top
+   * - utilization of the slice
+     - 55.8%
+   * - channels between slices
+     - 15.36 µm (at most 30 µm)
+   * - scan chains, balance within a domain
+     - 10 core chains of 2,171 flops, AXI 106, link 107
+   * - scan shift through all 12 chains, four-state outputs after reset, reset edges
+     - pass
+   * - flat timing, ``func``, slow, typical and fast corners, with the margins of +0.5 ns setup at slow and +0.03 ns hold at fast
+     - setup +1.334, +2.659, +3.044 ns; hold +0.227, +0.115, +0.042 ns
+   * - flat timing, ``shift``, slow and fast corners
+     - setup +2.013, +5.776 ns; hold +0.227, +0.042 ns
+   * - ``core_clk`` over all 21,816 registers, flat
+     - insertion 2.638 to 2.985 ns, skew 0.347 ns (slow); 1.140 to 1.365 ns, 0.225 ns (fast)
+   * - the Liberty model against flat timing, port budgets counted from the same register
+     - within -0.292 and +0.030 ns at every port and corner
+   * - clock insertion report (``make clock-insertion``)
+     - ``core_clk`` mean arrival 1.209 ns in the slice and 2.638 ns in the top, ``axi_clk_out`` 2.445 ns after ``core_clk`` (slow)
+   * - the LEF abstract against the routed top and the outline
+     - pass
+   * - allocation age proof
+     - pass
+   * - the proof against release 1.1 (``make equiv-release-slice``, ``make equiv-release-top``) and its refusal
+     - equivalent with registers free, refusal seen
 
 .. list-table:: Sign-off runs of release 1.1 (r17)
    :header-rows: 1

@@ -271,6 +271,26 @@ The records beside this table give the cause and the fix of each run that decide
      - not recorded
      - not run
      - 562,905
+   * - r21
+     - slice
+     - ed4ff6b
+     - release sign-off (PASS)
+     - 1.393
+     - 0.00
+     - 0.042 (fast)
+     - 1 (global route after repair)
+     - 0
+     - 435,777
+   * - r21
+     - top
+     - ed4ff6b
+     - release sign-off (PASS)
+     - 1.334
+     - 0.00
+     - 0.089 (fast)
+     - 38 (global route after repair)
+     - 0
+     - 562,905
 
 Records:
 
@@ -294,3 +314,4 @@ Records:
 * ``r18-power-baseline.rst``: release 1.1's sign-off power of r17 by clock-tree group and by unit, the baseline of release 2.0, and the router's estimate at the clock tree stage against it.
 * ``r19-gate-joining.rst``: the flow's clock gates joined by enable on release 1.1's RTL, with the tree's roots, clusters and leaf buffers, and the power that it saves.
 * ``r20-enables-outline.rst``: the RTL's enables, the enable group an entry that was reverted, the top's setup repair margin, and the outline of release 2.0.
+* ``r21-release.rst``: release 2.0, ``make release`` from a clean checkout, with the integration sign-off runs that recorded its figures.
