@@ -1162,7 +1162,7 @@ The valid is a 1-bit signal of that name in both releases and is high exactly in
      - ``latency_valid``
 
 In the project's own simulations (``make sim`` and the other runs of ``tb/tb.f``), monitors bound into the slices and the top (``tb/evb_slice_held_check.sv``, ``tb/evb_top_held_check.sv``) compare each listed register with a copy that loads in every cycle, wherever the design reads the register, and a difference means that a stale value was used.
-The monitors of the slice's ``dsp_window_port`` and ``dsp_delay_port`` were not seen to fire on a mutated copy, because the workload never changes those values.
+Each monitor was seen to fire on a mutated copy. Those of the slice's ``dsp_window_port`` and ``dsp_delay_port`` fire in the ``close`` and ``config`` runs, which change the window and the hit delay, and not in the workload run, which keeps them (r22).
 
 .. list-table:: Flops on the ungated clock by unit
    :header-rows: 1
@@ -1654,7 +1654,6 @@ The following weaknesses are open.
 * DRC density rules were not run, because the block has no metal fill.
 * The scan balance check of the floorplan script was seen to fail on the layouts before the balance, and it has no refusal target of its own.
 * The proof of release 2.0 against release 1.1 leaves registers free and is not register by register, and a held list with a wrong valid or a missing row fails only without an answer (section Release 2.0: clock power).
-* The held-register monitors of the slice's ``dsp_window_port`` and ``dsp_delay_port`` were not seen to fire on a mutated copy, because the workload never changes those values.
 
 CI runs, on every landing, the lock, design, testbench and mutant checks of both levels, the slice flow through placement with the equivalence proof of its netlist and the floorplan checks, the off-list cell checks and the equivalence proofs of both synthesized netlists, the top's placement and floorplan check, and the early checks on both placed levels, and it prints how many of its steps passed.
 The floorplan check script holds the placed design to the floorplan and scan targets (utilization by the definition above, keep-outs, pin sides, SRAM orientation, chains and their balance within a domain, and routing layers), and it refuses a slice with a turned index SRAM and a flop without scan (r03).
