@@ -20,6 +20,7 @@ include tools/mutants.mk
 include scripts/checks.mk
 include scripts/power.mk
 include flow/handoff.mk
+include formal/release.mk
 
 SIGNOFF ?= signoff
 LEVELS := evb_slice imola_evb
