@@ -264,7 +264,7 @@ The figures in the last column are those of runs r20 and r21 (the release run).
      - Enables written for the common case alone drop clears, borrows, reloads and ticks. The link crossing's 5-bit read counter stands at 22 with bits 4 to 2 enabled on the carry of bits 1 and 0. The synchronous clear after a core reset alone reaches only bits 1 and 0 and leaves 20, so the link side sees 12 stale words. A credit or order count that misses its borrow fails in the same way, as do the event buffer's read address that loses its reload on a resend and a trigger-queue slot gated on its write that loses its stale tick, so that an entry held past 1,024 BX looks young.
      - serious
      - Every enable is the condition under which release 1.1's next state differs from the register's value, so it covers each carry, borrow, load, clear, tick and synchronous reset. Registers that loaded in every cycle behind a valid now hold while it is low, and they are listed with their valid and reason in ``formal/evb_slice.held.tsv`` (10 registers) and ``formal/imola_evb.held.tsv`` (8 registers). An enable that the proof refuses is fixed, not listed.
-     - ``make equiv-release-slice`` and ``make equiv-release-top``, release 2.0's synthesized netlist against release 1.1's RTL at every output, the listed registers don't-care while their valid is low (slice 11 s, top 9 s), and ``make equiv-release-refusal``, which refuses a BX hit count enabled on its carry alone in 6 s. The proof leaves registers free, so it is not register by register, and a wrong valid or a missing row fails only without an answer after 6 to 8 minutes. Held-register monitors in the project's own simulations, each seen to fire on a mutated copy (those of ``dsp_window_port`` and ``dsp_delay_port`` in the ``close`` and ``config`` runs, r22).
+     - ``make equiv-release-slice`` and ``make equiv-release-top``, release 2.0's synthesized netlist against release 1.1's RTL at every output, the listed registers don't-care while their valid is low (slice 11 s, top 9 s), and ``make equiv-release-refusal``, which refuses a BX hit count enabled on its carry alone in 6 s. That proof leaves registers free, and a wrong valid or a missing row fails only without an answer after 6 to 8 minutes. ``make proof-release-slice`` and ``make proof-release-top`` compare the RTLs register by register (r23): the slice's claim holds in every register but the two that copy the held command registers while they are not read, the top has ten such registers and its induction is not decided, and ``make proof-release-refusal`` refuses the BX hit count copy from reset. Held-register monitors in the project's own simulations, each seen to fire on a mutated copy (those of ``dsp_window_port`` and ``dsp_delay_port`` in the ``close`` and ``config`` runs, r22).
    * - P2
      - Wide gates clock their enable early on binding paths. A gate samples its enable at its own clock pin, ahead of its flops, so a register at the end of a path with little setup slack whose enable comes through logic loses that much time on the path.
      - moderate

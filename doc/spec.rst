@@ -1266,10 +1266,47 @@ The slice passes in 11 s and the top in 9 s.
 ``make equiv-release-refusal`` runs the same proof on a copy of release 1.1's RTL whose BX hit count keeps its upper bit at the start of a BX, as an enable on the carry alone leaves it, and the copy is refused in 6 s.
 An enable that the proof refuses is fixed, never listed as held.
 
-The proof is not register by register, as the plan asked, and this stays open.
-A claim register by register gave no answer even on release 1.1's RTL against its own netlist, because the clock gates have no partner and the synthesis of the whole slice relies on facts of reachable states that a proof from any pair of states lacks.
+That proof is not register by register.
+A claim register by register gave no answer in the equivalence checker even on release 1.1's RTL against its own netlist, because the clock gates have no partner and the synthesis of the whole slice relies on facts of reachable states that a proof from any pair of states lacks.
 Don't-care values in the reference are also accepted only with free registers.
-An enable that is wrong only in states from which no output can differ therefore passes, and a held list with a wrong valid or a missing row fails only without an answer, after 6 to 8 minutes, not with a trace.
+An enable that is wrong only in states from which no output can differ therefore passes it, and a held list with a wrong valid or a missing row fails only without an answer, after 6 to 8 minutes, not with a trace.
+
+The register-by-register claim is proved on the RTL by Yosys and SymbiYosys with ``make proof-release-slice`` and ``make proof-release-top`` (r23).
+Both releases are flattened, and each SRAM becomes a model whose output register takes a free read value on a read and holds otherwise.
+Both releases are given the same read value, which is sound because the proof also claims, in every cycle, that the write pins agree and that release 1.1 reads the same address whenever release 2.0 reads.
+From a reset in the first cycle, with ``scan_en`` (and at the top ``test_mode``) held at 0, the proof claims in every cycle that every output and every register pair are equal, bit by bit, and that a held register is equal in every cycle after an edge at which its valid was high.
+k-induction of depth 4 decides the claim, and where it does not pass, a search from reset of depth 12 (6 at the top) lists each claim that fails with its first cycle.
+At the top the four slices are boxes whose outputs both releases share and whose inputs are claimed equal, which the slice's proof of its outputs makes sound.
+``make proof-release-refusal`` runs the proof on the copy with the BX hit count above, and it is refused at that count from reset.
+
+The proof shows that release 2.0 differs from release 1.1 in registers beyond the held lists, so the claim register by register is not met in full.
+Each of them loads in every cycle, in both releases, from a held register, and is read only behind the valid of that register's stage.
+No output differs, which the proof of outputs above also shows.
+They are listed with their first differing cycle and reason in ``formal/evb_slice.release_differs.tsv`` and ``formal/imola_evb.release_differs.tsv``, and the proof sets them aside and then fails with the count.
+
+.. list-table:: Registers that differ from release 1.1 beyond the held lists
+   :header-rows: 1
+
+   * - Level
+     - Register
+     - Copies
+     - Read only behind
+   * - slice
+     - ``u_read_pipeline.access_lost``, ``data_lost``
+     - the lost flags, from the held ``command_write0/1`` and ``command_address0/1``
+     - ``access_read`` and ``data_read`` of the same channel
+   * - top
+     - ``u_link_crossing.storage[0]`` to ``storage[7]``
+     - the next word, from the held ``bank0_data``, ``bank1_data`` and ``address_stage2``, into the slot under the write pointer
+     - a push, which writes the slot again before the link side reads it
+   * - top
+     - ``u_counters.latency_stage2``, ``latency_stage3``
+     - the held ``latency_stage1``
+     - ``latency_pulse``
+
+With those set aside, the slice's claim is proved in every other register, output and SRAM pin (447 registers of 3,890 bits and 10 held registers of 144 bits, 668 s).
+At the top no other claim fails within 6 cycles of reset, but the induction is not decided, because the link data output reads the storage words that are set aside, and no claim on the occupied words alone was found to be inductive across the link side's pointer flush.
+These registers have no monitor of their own in the simulations, and the monitors of the held registers they copy cover the values only where those registers are read.
 
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1653,7 +1690,7 @@ The following weaknesses are open.
 * Dispatch can still wait on the order queue when every context of the slowest slice is busy and 8 finished triggers wait at the top (throughput only).
 * DRC density rules were not run, because the block has no metal fill.
 * The scan balance check of the floorplan script was seen to fail on the layouts before the balance, and it has no refusal target of its own.
-* The proof of release 2.0 against release 1.1 leaves registers free and is not register by register, and a held list with a wrong valid or a missing row fails only without an answer (section Release 2.0: clock power).
+* The proof register by register of release 2.0 against release 1.1 is not met in full: 2 registers of the slice and 10 of the top differ beyond the held lists while they are not read, and the top's induction is not decided (section Release 2.0: clock power).
 
 CI runs, on every landing, the lock, design, testbench and mutant checks of both levels, the slice flow through placement with the equivalence proof of its netlist and the floorplan checks, the off-list cell checks and the equivalence proofs of both synthesized netlists, the top's placement and floorplan check, and the early checks on both placed levels, and it prints how many of its steps passed.
 The floorplan check script holds the placed design to the floorplan and scan targets (utilization by the definition above, keep-outs, pin sides, SRAM orientation, chains and their balance within a domain, and routing layers), and it refuses a slice with a turned index SRAM and a flop without scan (r03).

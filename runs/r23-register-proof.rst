@@ -1,0 +1,71 @@
+r23: release 2.0 against release 1.1, register by register
+==========================================================
+
+The equivalence checker's proof of release 2.0 against release 1.1 compares outputs with the registers free, because a claim register by register gave it no answer.
+This run proves the claim on the RTL with Yosys 0.69 (``read_slang``) and SymbiYosys 0.68, smtbmc with Yices, on commit db308df.
+Both releases are flattened, each SRAM becomes a model whose output register takes a read value that both releases share, and every register pair, output and SRAM pin is claimed equal in every cycle from a reset, the held registers after each load under their valid (specification, section Release 2.0: clock power).
+
+First runs
+----------
+
+With only the held lists excepted, both levels failed from reset, and no output differed in any trace:
+
+.. code-block:: text
+
+   Release proof: slice: FAIL (2 claims fail from reset), 193 s
+     cycle 5: register u_read_pipeline.access_lost
+     cycle 6: register u_read_pipeline.data_lost
+   Release proof: top: FAIL (3 claims fail from reset), 535 s
+     cycle 2: register u_link_crossing.storage[0]
+     cycle 2: register u_counters.latency_stage2
+     cycle 3: register u_counters.latency_stage3
+
+In the slice's trace, hits on channel 1 move its write address while no read is in the command stage.
+Release 1.1 loads ``command_write1`` in every cycle and release 2.0 holds it, so the distance and the lost flag that ``access_lost`` loads in every cycle differ, and ``data_lost`` follows a cycle later.
+Both are read only behind ``access_read`` and ``data_read``.
+At the top the link crossing writes the next word into the slot under its write pointer in every cycle with room, from the held SRAM words and read address, and the link side reads a slot only after a push has written it again.
+``latency_stage2`` and ``latency_stage3`` copy the held ``latency_stage1`` and are read only behind ``latency_pulse``.
+
+The RTL and the held lists were left as released.
+The registers went into ``formal/evb_slice.release_differs.tsv`` and ``formal/imola_evb.release_differs.tsv`` with their first cycle and reason, and the proof sets them aside and fails with their count.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Claims
+     - Result
+     - Time
+   * - ``make proof-release-slice``
+     - 447 registers (3,890 bits) in every cycle, 10 held (144 bits), 6 outputs, 3 SRAMs, 2 registers (4 bits) set aside
+     - k-induction of depth 4 passes, so every claim but the two set aside holds
+     - 668 s
+   * - ``make proof-release-top``
+     - 240 registers (5,019 bits), 8 held (200 bits), 13 outputs, 2 SRAMs, 72 slice input pins, 10 registers (552 bits) set aside
+     - k-induction undecided at ``link_data``, no claim fails within 6 cycles of reset
+     - 473 s
+   * - ``make proof-release-refusal``
+     - the slice against release 1.1 with its BX hit count clearing bit 0 alone
+     - refused from reset at ``u_hit_write0.bx_hit_count`` and ``u_hit_write1.bx_hit_count`` in cycle 5
+     - 437 s
+
+.. code-block:: text
+
+   release proof: Release proof: slice: FAIL (2 registers differ from release 1.1 and are set aside (formal/evb_slice.release_differs.tsv), every other claim proved), 668 s
+   release proof: Release proof: top: FAIL (the proof ended UNKNOWN), 473 s
+     induction step fails at output link_data, from a state not known to be reachable
+   release proof: Release proof: refusal: PASS (refused as expected, a difference from reset at register u_hit_write0.bx_hit_count and register u_hit_write1.bx_hit_count), 437 s
+
+A flat top with the slices inside gives 2,086 registers (21,723 bits) to compare and no register in one release alone; it fails on the slices' own held registers, which the top's held list does not name, and it was stopped and is not a target.
+
+What was not met or not run
+---------------------------
+
+* The claim register by register is not met in full: 2 registers of the slice and 10 of the top differ from release 1.1 while they are not read.
+* The top's induction is undecided, because ``link_data`` reads storage words that are set aside, and a claim on the occupied words alone was not inductive across the link side's pointer flush. The search from reset covers 6 cycles.
+* The registers set aside have no monitor of their own in the simulations.
+* Nine loop variables of clocked blocks in each release of the slice (six at the top) have no load and are left out, as synthesis keeps no flop for them.
+* The AXI domain at the top is modelled with its gate's enable in place of its gated clock, and the core and link clocks step on free ticks with no fixed ratio.
