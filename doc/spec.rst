@@ -1306,7 +1306,8 @@ They are listed with their first differing cycle and reason in ``formal/evb_slic
 
 With those set aside, the slice's claim is proved in every other register, output and SRAM pin (447 registers of 3,890 bits and 10 held registers of 144 bits, 668 s).
 At the top no other claim fails within 6 cycles of reset, but the induction is not decided, because the link data output reads the storage words that are set aside, and no claim on the occupied words alone was found to be inductive across the link side's pointer flush.
-These registers have no monitor of their own in the simulations, and the monitors of the held registers they copy cover the values only where those registers are read.
+In the project's own simulations, the lost flags are compared with a copy that follows release 1.1's command registers wherever a read reaches the data stage (``tb/evb_slice_held_check.sv``), the latency stages with a copy of release 1.1's stages where ``latency_pulse`` reads them, and every word that the event buffer pushes into the link crossing with release 1.1's word (``tb/evb_top_held_check.sv``).
+The link side's reading of pushed words alone is checked only by the testbench's event data.
 
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -61,11 +61,24 @@ Results
 
 A flat top with the slices inside gives 2,086 registers (21,723 bits) to compare and no register in one release alone; it fails on the slices' own held registers, which the top's held list does not name, and it was stopped and is not a target.
 
+Monitors
+--------
+
+A monitor bound into each slice's read pipeline (``evb_lost_check`` in ``tb/evb_slice_held_check.sv``) follows release 1.1's command registers and lost flags, and compares ``data_lost`` with them wherever ``data_read`` is high.
+The twelve runs of ``make sim`` passed with it, and the ``workload`` and ``close`` runs in four states.
+On a copy whose ``access_lost`` is also set by every read (``access_lost <= {lost1, lost0} | command_read;``, built in ``build/lost_probe`` as in r22) it fired in the workload run before any event left:
+
+.. code-block:: text
+
+   [13529.0 ns] %Error: evb_slice_held_check.sv:163: ... u_slice1.u_read_pipeline.u_lost_check ...: lost flag of channel 1 read while stale: 1, release 1.1 holds 0
+
+The latency stages of the top were already compared with release 1.1's at ``latency_pulse[2]`` (``evb_stage_held_check``).
+
 What was not met or not run
 ---------------------------
 
 * The claim register by register is not met in full: 2 registers of the slice and 10 of the top differ from release 1.1 while they are not read.
 * The top's induction is undecided, because ``link_data`` reads storage words that are set aside, and a claim on the occupied words alone was not inductive across the link side's pointer flush. The search from reset covers 6 cycles.
-* The registers set aside have no monitor of their own in the simulations.
+* The link crossing's storage words have no monitor of their own: the words pushed into it are compared with release 1.1's at the push, and the link side's reading of pushed words alone is checked only by the testbench's event data.
 * Nine loop variables of clocked blocks in each release of the slice (six at the top) have no load and are left out, as synthesis keeps no flop for them.
 * The AXI domain at the top is modelled with its gate's enable in place of its gated clock, and the core and link clocks step on free ticks with no fixed ratio.

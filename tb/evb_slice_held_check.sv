@@ -109,3 +109,70 @@ bind evb_read_pipeline evb_held_check #(.NAME("command_write1"), .WIDTH(14)) u_c
   .held   (command_write1),
   .loaded (write_address1)
 );
+
+// The lost flags of a read copy the command stage in every cycle, also
+// while it holds no read, so they differ from release 1.1's while unread.
+// The copy here follows release 1.1's command registers, and the flags
+// must agree with it wherever a read reaches the data stage.
+module evb_lost_check (
+  input wire        clk,
+  input wire        rst_n,
+  input wire [13:0] hit_address0,
+  input wire [13:0] hit_address1,
+  input wire [13:0] write_address0,
+  input wire [13:0] write_address1,
+  input wire        command_stale,
+  input wire [1:0]  data_read,
+  input wire [1:0]  data_lost
+);
+
+  logic [13:0] every_address0;
+  logic [13:0] every_address1;
+  logic [13:0] every_write0;
+  logic [13:0] every_write1;
+  logic [1:0]  every_access_lost;
+  logic [1:0]  every_data_lost;
+
+  wire [13:0] every_distance0 = every_write0 - every_address0;
+  wire [13:0] every_distance1 = every_write1 - every_address1;
+  wire        every_lost0     = command_stale | (every_distance0 > 14'd512) | (every_distance0 == 14'd0);
+  wire        every_lost1     = command_stale | (every_distance1 > 14'd512) | (every_distance1 == 14'd0);
+
+  // Load as release 1.1 did
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      every_address0    <= '0;
+      every_address1    <= '0;
+      every_write0      <= '0;
+      every_write1      <= '0;
+      every_access_lost <= '0;
+      every_data_lost   <= '0;
+    end else begin
+      every_address0    <= hit_address0;
+      every_address1    <= hit_address1;
+      every_write0      <= write_address0;
+      every_write1      <= write_address1;
+      every_access_lost <= {every_lost1, every_lost0};
+      every_data_lost   <= every_access_lost;
+    end
+
+  // Compare where a read reaches the data stage
+  always @(posedge clk)
+    for (int channel = 0; channel < 2; channel++)
+      if (rst_n && data_read[channel] && data_lost[channel] !== every_data_lost[channel])
+        $error("lost flag of channel %0d read while stale: %b, release 1.1 holds %b (%m)", channel,
+               data_lost[channel], every_data_lost[channel]);
+
+endmodule
+
+bind evb_read_pipeline evb_lost_check u_lost_check (
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .hit_address0   (hit_address0),
+  .hit_address1   (hit_address1),
+  .write_address0 (write_address0),
+  .write_address1 (write_address1),
+  .command_stale  (command_stale),
+  .data_read      (data_read),
+  .data_lost      (data_lost)
+);
