@@ -408,6 +408,7 @@ The SDC bounds each reset port to one core period into its synchronizer and leav
 A reset of one domain alone leaves the other two running and consistent (interface chapter, section Resets of one domain).
 After a core reset the BX count runs unsynchronized until the next ``trig_bx_reset``, so send one after every core reset.
 At power-on, assert the core and link resets together, because only then are the write pointer and trailer count of the link crossing cleared.
+Keep ``link_clk`` running at its rate through a core reset alone. If it stops for six core cycles or more while the reset meets the link crossing's flush handshake, the link side can take a stale acknowledge and send a word that no push wrote (the specification, section Release 2.0: clock power).
 
 Scan
 ----
@@ -510,3 +511,4 @@ Known limits of this release
 * DRC ran with the kit's extra rules in runs of their own, on release 1.0's layouts (r13) and on the ECO's top (r17), and without them in the release sign-off of both releases. The density rules were not run, because the block has no metal fill; fill is left to the chip.
 * The thinnest timing margin is fast-corner hold, 62 ps, inside the slices at the hit SRAMs' data inputs. The top's setup margin is +0.916 ns at the slow corner, on a path through the ECO's patch, where release 1.0 had +1.421 ns.
 * The order queue holds 16 triggers, so dispatch can still wait on it when every context of the slowest slice is busy and 8 finished triggers wait at the top, which costs throughput only.
+* The link crossing's flush handshake is safe only while ``link_clk`` runs at its rate through a core reset alone (see Resets). A proof covers this at the specified periods, but it ran as a probe and is not part of the build.

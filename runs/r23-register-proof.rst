@@ -61,6 +61,37 @@ Results
 
 A flat top with the slices inside gives 2,086 registers (21,723 bits) to compare and no register in one release alone; it fails on the slices' own held registers, which the top's held list does not name, and it was stopped and is not a target.
 
+The top's induction
+-------------------
+
+The induction step fails at ``link_data``: from a state with the read pointer ahead of the write pointer, the link side loads a storage word that is set aside.
+Claims over release 2.0's own pointers were tried as strengthening (each storage word compared while its slot lies between the read and write pointers, the pointers in order and at most 8 apart, ``core_ack`` with a write pointer of 0, the synchronizers in order), together with claims on the held registers of the event buffer and the latency stages.
+The induction then failed on "an acknowledge in flight means a write pointer of 0", and a probe showed that claim false.
+
+The probe ran release 2.0's top alone, with the slices as boxes and the SRAM read values free, and a monitor that marks each FIFO slot as written by a push or not and asserts that the link side never loads an unmarked slot.
+With the clocks ticking in any ratio, a search from reset failed at step 24.
+A one-cycle core reset at step 7 clears ``core_ack`` after the core has answered the link's flush request. The request synchronizer keeps the request through the reset, so the core acknowledges it again. ``link_clk`` then stays still for six core cycles, the link side takes the stale acknowledge as the answer to its next request, and it loads slot 0 before any push has written it.
+Both releases given the inputs of that trace send different words at step 25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``link_data``
+     - ``link_last``
+     - ``address_stage2``
+   * - 1.1
+     - 0x7fffffffffffffff
+     - 0
+     - 2
+   * - 2.0
+     - 0xffffffffffffffff
+     - 1
+     - 1
+
+With the clocks held to the specified periods (at most two ``core_clk`` edges between ``link_clk`` edges, and never two ``link_clk`` edges without a ``core_clk`` edge), the same monitor was proved by PDR (``abc pdr``, PASS in 864 s), and a cover showed a pushed slot read at step 17, so the bound leaves the link side working.
+The probe's generated monitor and scripts were not kept in the repository, and the register claim of the top was not run under that clock ratio.
+
 Monitors
 --------
 
@@ -78,7 +109,8 @@ What was not met or not run
 ---------------------------
 
 * The claim register by register is not met in full: 2 registers of the slice and 10 of the top differ from release 1.1 while they are not read.
-* The top's induction is undecided, because ``link_data`` reads storage words that are set aside, and a claim on the occupied words alone was not inductive across the link side's pointer flush. The search from reset covers 6 cycles.
+* The top's induction is undecided. With a free clock ratio the link side can read a slot that no push wrote, so no claim on the occupied words can close it. The search from reset of the target covers 6 cycles.
+* The PDR proof at the specified clock ratio covers release 2.0 alone and the probe is not a target.
 * The link crossing's storage words have no monitor of their own: the words pushed into it are compared with release 1.1's at the push, and the link side's reading of pushed words alone is checked only by the testbench's event data.
 * Nine loop variables of clocked blocks in each release of the slice (six at the top) have no load and are left out, as synthesis keeps no flop for them.
 * The AXI domain at the top is modelled with its gate's enable in place of its gated clock, and the core and link clocks step on free ticks with no fixed ratio.
