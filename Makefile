@@ -21,6 +21,7 @@ include scripts/checks.mk
 include scripts/power.mk
 include flow/handoff.mk
 include formal/release.mk
+include formal/link_flush.mk
 
 SIGNOFF ?= signoff
 LEVELS := evb_slice imola_evb

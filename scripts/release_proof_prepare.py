@@ -39,6 +39,8 @@ def read_options():
     parser.add_argument("--box", action="append", default=[],
                         help="module kept as a box: its outputs become inputs and its inputs outputs")
     parser.add_argument("--held", required=True, help="held list: register, valid, reason")
+    parser.add_argument("--signal", action="append", default=[],
+                        help="net of the flattened top, such as u_link_crossing.load_word, exposed as an output c_<net>")
     parser.add_argument("--out", required=True, help="RTLIL of the flattened top")
     parser.add_argument("--manifest", required=True, help="registers, SRAM pins and valids, as JSON")
     if "RELEASE_PREPARE_ARGS" not in os.environ:
@@ -229,6 +231,19 @@ def main():
         valids[valid] = port_name("v_", valid, taken)
         add_output(module, valids[valid], ys.SigSpec(wire))
 
+    # Named nets as outputs, for a monitor outside the level
+    signals = {}
+    for name in options.signal:
+        wire = module.wire(ys.IdString("\\" + name))
+        if wire is None:
+            fail(f"no net {name} in {options.top}")
+        if wire.start_offset != 0 or wire.upto:
+            fail(f"net {name} is not numbered from bit 0 down")
+        signals[name] = [port_name("c_", name, taken), wire.width]
+        add_output(module, signals[name][0], ys.SigSpec(wire))
+    if signals:
+        report(f"{len(signals)} nets exposed: {', '.join(sorted(signals))}")
+
     # Drop flops without a load. These are loop and function variables of clocked blocks, which hold
     # their last value in the netlist but are never read, so synthesis keeps no flop for them.
     module.fixup_ports()
@@ -341,6 +356,8 @@ def main():
     manifest = {"ticks": {clock: f"tick_{clock}" for clock in options.tick}, "top": options.top, "module": options.prefix, "inputs": sorted(inputs),
                 "outputs": sorted(outputs), "registers": manifest_registers, "srams": srams,
                 "valids": valids, "dropped": dead, "boxes": box_ports}
+    if signals:
+        manifest["signals"] = signals
     with open(options.manifest, "w") as handle:
         json.dump(manifest, handle, indent=1, sort_keys=True)
     rtl = sum(1 for entry in manifest_registers.values() if not entry["model"])
