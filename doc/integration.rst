@@ -511,4 +511,4 @@ Known limits of this release
 * DRC ran with the kit's extra rules in runs of their own, on release 1.0's layouts (r13) and on the ECO's top (r17), and without them in the release sign-off of both releases. The density rules were not run, because the block has no metal fill; fill is left to the chip.
 * The thinnest timing margin is fast-corner hold, 62 ps, inside the slices at the hit SRAMs' data inputs. The top's setup margin is +0.916 ns at the slow corner, on a path through the ECO's patch, where release 1.0 had +1.421 ns.
 * The order queue holds 16 triggers, so dispatch can still wait on it when every context of the slowest slice is busy and 8 finished triggers wait at the top, which costs throughput only.
-* The link crossing's flush handshake is safe only while ``link_clk`` runs at its rate through a core reset alone (see Resets). A proof covers this at the specified periods, but it ran as a probe and is not part of the build.
+* The link crossing's flush handshake is safe only while ``link_clk`` runs at its rate through a core reset alone (see Resets). ``make proof-link-flush`` proves it at the specified periods.

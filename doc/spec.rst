@@ -1309,7 +1309,9 @@ At the top no other claim fails within 6 cycles of reset, but the induction is n
 No claim on the occupied words can close it, because the proof lets the two clocks tick in any ratio, and then the link side can read a slot that no push wrote.
 A probe found such a trace in release 2.0 (r23). A core reset alone clears ``core_ack`` during the flush handshake, the request synchronizer keeps its request through the reset, and the core acknowledges the same request a second time. With ``link_clk`` still for six core cycles, the link side then takes that stale acknowledge as the answer to its next request and reads slot 0 before the core has pushed into it.
 Given these inputs, release 1.1 and release 2.0 send different words on ``link_data`` 25 cycles after reset, because release 2.0's held ``address_stage2`` selects the other bank for the word that was never pushed.
-With the specified periods (at most two ``core_clk`` edges between ``link_clk`` edges, and never two ``link_clk`` edges without a ``core_clk`` edge), a PDR proof of release 2.0 shows that the link side never reads a slot that no push wrote (864 s).
+``make proof-link-flush`` proves for release 2.0 that the link side loads only slots that a push wrote, with the specified periods (at most two ``core_clk`` edges between ``link_clk`` edges, and never two ``link_clk`` edges without a ``core_clk`` edge), by PDR with a cover that a pushed slot is read (241 s, r23).
+Without the ratio bound, ``make proof-link-flush-refusal`` is refused at step 24 by the trace above.
+The proof does not claim that each pushed word is loaded exactly once, which the testbench's event data checks, and it does not cover shift mode.
 The register claim of the top was not proved under that clock ratio.
 In the project's own simulations, the lost flags are compared with a copy that follows release 1.1's command registers wherever a read reaches the data stage (``tb/evb_slice_held_check.sv``), the latency stages with a copy of release 1.1's stages where ``latency_pulse`` reads them, and every word that the event buffer pushes into the link crossing with release 1.1's word (``tb/evb_top_held_check.sv``).
 The link side's reading of pushed words alone is checked only by the testbench's event data.
@@ -1697,7 +1699,7 @@ The following weaknesses are open.
 * DRC density rules were not run, because the block has no metal fill.
 * The scan balance check of the floorplan script was seen to fail on the layouts before the balance, and it has no refusal target of its own.
 * The proof register by register of release 2.0 against release 1.1 is not met in full: 2 registers of the slice and 10 of the top differ beyond the held lists while they are not read, and the top's induction is not decided (section Release 2.0: clock power).
-* The link crossing relies on ``link_clk`` running at its specified rate. If it stops for six core cycles while a core reset alone meets the flush handshake, the link side can send a word that no push wrote, in release 1.1 as in release 2.0 (r23). The PDR proof that rules this out at the specified periods ran as a probe and is not a target.
+* The link crossing relies on ``link_clk`` running at its specified rate. If it stops for six core cycles while a core reset alone meets the flush handshake, the link side can send a word that no push wrote, in release 1.1 as in release 2.0 (r23). ``make proof-link-flush`` rules this out at the specified periods.
 
 CI runs, on every landing, the lock, design, testbench and mutant checks of both levels, the slice flow through placement with the equivalence proof of its netlist and the floorplan checks, the off-list cell checks and the equivalence proofs of both synthesized netlists, the top's placement and floorplan check, and the early checks on both placed levels, and it prints how many of its steps passed.
 The floorplan check script holds the placed design to the floorplan and scan targets (utilization by the definition above, keep-outs, pin sides, SRAM orientation, chains and their balance within a domain, and routing layers), and it refuses a slice with a turned index SRAM and a flop without scan (r03).

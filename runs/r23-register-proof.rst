@@ -90,7 +90,17 @@ Both releases given the inputs of that trace send different words at step 25:
      - 1
 
 With the clocks held to the specified periods (at most two ``core_clk`` edges between ``link_clk`` edges, and never two ``link_clk`` edges without a ``core_clk`` edge), the same monitor was proved by PDR (``abc pdr``, PASS in 864 s), and a cover showed a pushed slot read at step 17, so the bound leaves the link side working.
-The probe's generated monitor and scripts were not kept in the repository, and the register claim of the top was not run under that clock ratio.
+The probe became ``make proof-link-flush`` (monitor ``formal/release/link_flush_monitor.sv``) and ``make proof-link-flush-refusal``, which runs without the ratio bound and passes only if the monitor's claim fails:
+
+.. code-block:: text
+
+   Link flush proof: PASS (proved by PDR, and a pushed slot is read), 241 s
+     cover  smtbmc yices  PASS   17 s  pushed_slot_read reached at step 17
+     prove  abc pdr       PASS  220 s
+   Link flush refusal: PASS (refused as expected, link_flush.monitor.unwritten_slot ... fails at step 24), 26 s
+
+The PDR time depends on the order of the model's ports, from 149 s to 864 s in these runs, against a limit of 2,400 s.
+The register claim of the top was not run under that clock ratio.
 
 Monitors
 --------
@@ -110,7 +120,7 @@ What was not met or not run
 
 * The claim register by register is not met in full: 2 registers of the slice and 10 of the top differ from release 1.1 while they are not read.
 * The top's induction is undecided. With a free clock ratio the link side can read a slot that no push wrote, so no claim on the occupied words can close it. The search from reset of the target covers 6 cycles.
-* The PDR proof at the specified clock ratio covers release 2.0 alone and the probe is not a target.
+* ``make proof-link-flush`` covers release 2.0 alone, in functional mode, and does not claim that each pushed word is loaded exactly once.
 * The link crossing's storage words have no monitor of their own: the words pushed into it are compared with release 1.1's at the push, and the link side's reading of pushed words alone is checked only by the testbench's event data.
 * Nine loop variables of clocked blocks in each release of the slice (six at the top) have no load and are left out, as synthesis keeps no flop for them.
 * The AXI domain at the top is modelled with its gate's enable in place of its gated clock, and the core and link clocks step on free ticks with no fixed ratio.
