@@ -115,6 +115,19 @@ On a copy whose ``access_lost`` is also set by every read (``access_lost <= {los
 
 The latency stages of the top were already compared with release 1.1's at ``latency_pulse[2]`` (``evb_stage_held_check``).
 
+From a clean clone
+------------------
+
+Every target of this record ran again, one after another, on a fresh clone of commit cd72e64 with an empty build folder, beside a CI run on the same commit (``ci: 6 passed, 0 failed`` in 1,015 s):
+
+.. code-block:: text
+
+   Link flush proof: PASS (proved by PDR, and a pushed slot is read), 534 s (PDR 511 s)
+   Link flush refusal: PASS (refused as expected ... fails at step 24), 29 s
+   Release proof: refusal: PASS (refused as expected, a difference from reset at register u_hit_write0.bx_hit_count and register u_hit_write1.bx_hit_count), 358 s
+   Release proof: slice: FAIL (2 registers differ from release 1.1 and are set aside (formal/evb_slice.release_differs.tsv), every other claim proved), 566 s
+   Release proof: top: FAIL (the proof ended UNKNOWN), 464 s
+
 What was not met or not run
 ---------------------------
 
