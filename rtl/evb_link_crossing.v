@@ -25,14 +25,16 @@ module evb_link_crossing (
   reg  [64:0] storage [0:DEPTH-1];
   reg  [3:0]  write_gray;
   reg         core_fresh;
-  reg         core_ack;
+  reg         core_serving;
+  reg         core_echo;
   reg         core_resync;
   reg  [3:0]  ack_seen;
   wire [3:0]  read_gray_core;
   wire [3:0]  read_binary_core;
   wire [3:0]  ack_gray_core;
   wire [3:0]  ack_binary_core;
-  wire        request_core;
+  wire        token_core;
+  wire        flush_start;
   wire [3:0]  write_binary;
   wire [3:0]  write_binary_next;
   wire [3:0]  used;
@@ -41,8 +43,9 @@ module evb_link_crossing (
   // Link side
   reg  [3:0]  read_binary;
   reg  [3:0]  read_gray;
-  reg         flush_request;
-  reg         flush_wait;
+  reg         flush_token;
+  reg         flush_needed;
+  reg         link_awake;
   reg         cut_pending;
   reg         event_open;
   reg  [7:0]  open_id;
@@ -50,7 +53,9 @@ module evb_link_crossing (
   reg  [3:0]  ack_gray;
   wire [3:0]  write_gray_link;
   wire [3:0]  write_binary_link;
-  wire        ack_link;
+  wire        echo_link;
+  wire        answered;
+  wire        flush_raise;
   wire        fresh_link;
   wire        running;
   wire        transfer;
@@ -83,9 +88,11 @@ module evb_link_crossing (
     end
   endfunction
 
-  // Signals from the link side. The read pointer and the flush request are
-  // kept through a core reset alone, so that the FIFO fill and the clear of
-  // the write pointer never change between clock edges as the reset falls.
+  // Signals from the link side. The read pointer, the trailer count and the
+  // flush token are kept through a core reset alone, so that the FIFO fill
+  // and the clear of the write pointer never change between clock edges as
+  // the reset falls, and a flush in the first cycle after the reset finds
+  // the trailer count already taken over.
   evb_sync #(.WIDTH(4)) u_read_sync (
     .clk      (core_clk),
     .rst_n    (core_power_on_n),
@@ -95,43 +102,61 @@ module evb_link_crossing (
 
   evb_sync #(.WIDTH(4)) u_ack_sync (
     .clk      (core_clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_power_on_n),
     .data_in  (ack_gray),
     .data_out (ack_gray_core)
   );
 
-  evb_sync u_request_sync (
+  evb_sync u_token_sync (
     .clk      (core_clk),
     .rst_n    (core_power_on_n),
-    .data_in  (flush_request),
-    .data_out (request_core)
+    .data_in  (flush_token),
+    .data_out (token_core)
   );
 
   assign read_binary_core = gray_to_binary(read_gray_core);
   assign ack_binary_core  = gray_to_binary(ack_gray_core);
 
-  // Flush handshake, core half. After a core reset the core waits for a
-  // flush, so that both pointers restart from zero together.
-  always @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      core_fresh  <= 1'b1;
-      core_ack    <= 1'b0;
-      core_resync <= 1'b1;
-    end else if (request_core) begin
-      core_fresh <= 1'b0;
-      core_ack   <= 1'b1;
-    end else if (core_ack) begin
-      core_ack    <= 1'b0;
-      core_resync <= 1'b0;
+  // Flush handshake, core half. A flush is asked for by a new value of the
+  // link's token and answered by copying it into the echo. The echo and the
+  // write pointer are kept through a core reset alone, so an answer is never
+  // taken back and a request is answered whatever the core reset does: the
+  // write pointer is cleared in the first cycle and the echo follows in the
+  // second. After a core reset the core waits, fresh, for the next flush.
+  assign flush_start = (token_core != core_echo) & ~core_serving;
+
+  always @(posedge core_clk or negedge core_power_on_n) begin
+    if (!core_power_on_n) begin
+      core_serving <= 1'b0;
+      core_echo    <= 1'b0;
+    end else if (core_serving) begin
+      core_serving <= 1'b0;
+      core_echo    <= token_core;
+    end else if (flush_start) begin
+      core_serving <= 1'b1;
     end
   end
 
-  assign link_run        = ~core_fresh & ~core_ack & ~request_core;
-  assign link_flush_done = core_ack & ~request_core;
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_fresh  <= 1'b1;
+      core_resync <= 1'b1;
+    end else begin
+      if (flush_start) begin
+        core_fresh <= 1'b0;
+      end
+      if (core_serving) begin
+        core_resync <= 1'b0;
+      end
+    end
+  end
+
+  assign link_run        = ~core_fresh & ~core_serving & (token_core == core_echo);
+  assign link_flush_done = core_serving;
 
   // Write pointer. A core reset leaves it as it is, because the link side
-  // may still be reading. It is cleared only during the flush, while the
-  // link side waits. It is held in Gray code alone, so that a push cut by
+  // may still be reading. It is cleared only at the start of a flush, while
+  // the link side waits. It is held in Gray code alone, so that a push cut by
   // the core reset at a clock edge either moves it by one or leaves it.
   assign write_binary      = gray_to_binary(write_gray);
   assign write_binary_next = write_binary + 4'd1;
@@ -141,7 +166,7 @@ module evb_link_crossing (
   always @(posedge core_clk or negedge core_power_on_n) begin
     if (!core_power_on_n) begin
       write_gray <= 4'd0;
-    end else if (request_core) begin
+    end else if (flush_start) begin
       write_gray <= 4'd0;
     end else if (link_run & push_valid) begin
       write_gray <= binary_to_gray(write_binary_next);
@@ -183,11 +208,11 @@ module evb_link_crossing (
     .data_out (write_gray_link)
   );
 
-  evb_sync u_core_ack_sync (
+  evb_sync u_echo_sync (
     .clk      (link_clk),
-    .rst_n    (link_rst_n),
-    .data_in  (core_ack),
-    .data_out (ack_link)
+    .rst_n    (link_power_on_n),
+    .data_in  (core_echo),
+    .data_out (echo_link)
   );
 
   evb_sync u_core_fresh_sync (
@@ -199,26 +224,35 @@ module evb_link_crossing (
 
   assign write_binary_link = gray_to_binary(write_gray_link);
 
-  // Flush handshake, link half: request, wait for the core to drop its
-  // acknowledge, then run
-  assign running = ~flush_request & ~flush_wait;
+  // Flush handshake, link half. A flush is needed after a link reset and
+  // after the core was reset. It is asked for once the last request is
+  // answered and the read pointer stands at zero, by turning the token over.
+  // The token and its echo are kept through a link reset alone, so an
+  // answer in flight still counts and a stale echo can never match.
+  assign answered    = (flush_token == echo_link);
+  assign running     = answered & ~flush_needed;
+  assign flush_raise = link_awake & flush_needed & answered & (read_binary == 4'd0);
 
+  always @(posedge link_clk or negedge link_power_on_n) begin
+    if (!link_power_on_n) begin
+      flush_token <= 1'b0;
+    end else if (flush_raise) begin
+      flush_token <= ~flush_token;
+    end
+  end
+
+  // Ask for no flush while the link side is held in reset
   always @(posedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      flush_request <= 1'b1;
-      flush_wait    <= 1'b0;
-    end else if (flush_request) begin
-      if (ack_link) begin
-        flush_request <= 1'b0;
-        flush_wait    <= 1'b1;
+      link_awake   <= 1'b0;
+      flush_needed <= 1'b1;
+    end else begin
+      link_awake <= 1'b1;
+      if (flush_raise) begin
+        flush_needed <= 1'b0;
+      end else if (running & fresh_link) begin
+        flush_needed <= 1'b1;
       end
-    end else if (flush_wait) begin
-      if (!ack_link) begin
-        flush_request <= fresh_link;
-        flush_wait    <= 1'b0;
-      end
-    end else if (fresh_link) begin
-      flush_request <= 1'b1;
     end
   end
 
