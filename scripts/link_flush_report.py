@@ -6,8 +6,7 @@ import os
 import re
 import sys
 
-ASSERTION = "unwritten_slot"
-COVER = "pushed_slot_read"
+COVERS = ("pushed_slot_read", "request_answered")
 MONITOR = "link_flush_monitor.sv"
 
 
@@ -21,7 +20,9 @@ def read_options():
     parser.add_argument("--mode", choices=["proof", "refusal"], required=True)
     parser.add_argument("--task", action="append", default=[], help="NAME=FOLDER of one SymbiYosys task")
     parser.add_argument("--manifest", required=True, help="manifest of the prepared level")
-    parser.add_argument("--lists", required=True, help="file lists of release 2.0")
+    parser.add_argument("--lists", required=True, help="file lists of the level")
+    parser.add_argument("--crossing", required=True, help="source of the link crossing in the run")
+    parser.add_argument("--expect", default="unwritten_slot", help="assertion that a refusal must fail on")
     parser.add_argument("--seconds", type=int, required=True)
     parser.add_argument("--title", required=True)
     parser.add_argument("--out", required=True)
@@ -86,11 +87,12 @@ def main():
         cover = tasks.get("cover")
         if cover and (cover["status"] != "PASS" or cover["why"]):
             problems.append(f"cover: {' '.join(filter(None, [cover['status'], cover['why']]))}")
-        elif cover and not any(monitor_statement(entry, COVER) for entry in cover["reached"]):
-            problems.append(f"cover: {COVER} not reached")
-        elif cover and cover["unreached"]:
+        for label in COVERS:
+            if cover and not cover["why"] and not any(monitor_statement(entry, label) for entry in cover["reached"]):
+                problems.append(f"cover: {label} not reached")
+        if cover and cover["unreached"]:
             problems.append(f"cover: {len(cover['unreached'])} cover statements unreached")
-        reason = "proved by PDR, and a pushed slot is read" if not problems else "; ".join(problems)
+        reason = "proved by PDR, and a pushed slot is read and a request answered" if not problems else "; ".join(problems)
     else:
         refusal = tasks.get("refusal")
         if refusal is None:
@@ -99,7 +101,7 @@ def main():
             problems.append(f"refusal: {' '.join(filter(None, [refusal['status'], refusal['why']]))}, expected FAIL")
         elif not refusal["failed"]:
             problems.append("refusal: FAIL without a failed assertion")
-        elif not all(monitor_statement(entry, ASSERTION) for entry in refusal["failed"]):
+        elif not all(monitor_statement(entry, options.expect) for entry in refusal["failed"]):
             problems.append("refusal: failed on " + ", ".join(f"{name} at {location}"
                                                                for name, location, _ in refusal["failed"]))
         if problems:
@@ -116,12 +118,16 @@ def main():
     lines.append("")
     lines.append("Claim and assumptions")
     lines.append("---------------------")
-    lines.append(f"Release 2.0: {options.lists}")
+    lines.append(f"File lists: {options.lists}, with the link crossing from {options.crossing}")
     lines.append("")
-    lines.append("Claim: whenever the link side of u_link_crossing loads a word (load_word at a link_clk edge), the")
-    lines.append("FIFO slot under its read pointer (read_binary) was last written at a core_clk edge with")
-    lines.append("u_event_buffer.push_valid high. The slot under the write pointer (write_binary) is written at every")
-    lines.append("core_clk edge with storage_free high, pushed or not, and the monitor marks it pushed or not pushed.")
+    lines.append("Claims:")
+    lines.append("- unwritten_slot: whenever the link side of u_link_crossing loads a word (load_word at a link_clk")
+    lines.append("  edge), the FIFO slot under its read pointer (read_binary) was last written at a core_clk edge with")
+    lines.append("  u_event_buffer.push_valid high, and has not been loaded since. The slot under the write pointer")
+    lines.append("  (write_binary) is written at every core_clk edge with storage_free high, pushed or not.")
+    lines.append("- unanswered_request: a flush request (flush_token differs from echo_link, the core's echo as the link")
+    lines.append("  side sees it) is answered within 4 core_clk edges out of power-on reset after it was raised,")
+    lines.append("  followed by 2 link_clk edges. Core resets and link resets alone fall anywhere.")
     lines.append("")
     lines.append("Assumptions and model:")
     lines.append("- Start: any state. The resets core_rst_n, link_rst_n and axi_rst_n are low in the first step and")
@@ -133,11 +139,7 @@ def main():
     lines.append(f"- SRAM macros ({len(srams)}): formal/release/sram_model.v, an output register that takes a free read")
     lines.append("  value on a read, so the claim holds for any SRAM content.")
     lines.append("- Clocks: every step is an edge of core_clk, link_clk or both (tick_core_clk, tick_link_clk).")
-    if options.mode == "proof":
-        lines.append("  Ratio of the specified periods (core_clk 8.333 ns, link_clk 12.5 ns, any phase): at most two")
-        lines.append("  core_clk edges between link_clk edges, and never two link_clk edges without a core_clk edge.")
-    else:
-        lines.append("  No bound on the ratio: either clock can stand still for any number of the other's edges.")
+    lines.append("  No bound on the ratio: either clock can stand still for any number of the other's edges.")
     lines.append("  The AXI clock is modelled by its gate's enable on core_clk.")
     lines.append(f"- Flops without a load are left out: {len(manifest.get('dropped', []))}.")
     lines.append("")

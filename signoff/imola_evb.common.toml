@@ -44,8 +44,8 @@ reason = "the register file answers every access with OKAY, as the interface sta
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_crossing.write_gray", "u_link_crossing.read_gray", "u_link_crossing.ack_gray", "u_link_crossing.core_ack", "u_link_crossing.core_fresh", "u_link_crossing.flush_request"]
-reason = "Gray pointers of the link FIFO, the Gray count of sent trailers, and the flush request and acknowledge of the link crossing, each through a two-flop synchronizer"
+from = ["u_link_crossing.write_gray", "u_link_crossing.read_gray", "u_link_crossing.ack_gray", "u_link_crossing.core_echo", "u_link_crossing.core_fresh", "u_link_crossing.flush_token"]
+reason = "Gray pointers of the link FIFO, the Gray count of sent trailers, the core's fresh flag, and the flush token and its echo of the link crossing, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -1,7 +1,8 @@
-// Link crossing slot monitor
+// Link crossing slot and flush monitor
 
 module link_flush_monitor #(
-  parameter RATIO = 1
+  parameter CORE_BOUND = 4,
+  parameter LINK_BOUND = 2
 ) (
   input wire       core_clk,
   input wire       tick_core_clk,
@@ -13,35 +14,46 @@ module link_flush_monitor #(
   input wire       storage_free,
   input wire [3:0] write_binary,
   input wire       load_word,
-  input wire [3:0] read_binary
+  input wire [3:0] read_binary,
+  input wire       flush_token,
+  input wire       echo_link,
+  input wire       core_power_on_n,
+  input wire       link_power_on_n
 );
 
   // Every flop of the model steps once per step, and the ticks tell which clocks have an edge in it.
-  // The flops below are written on core_clk for that reason alone, and the counters step on either tick.
+  // The flops below are written on core_clk for that reason alone, and they step on either tick.
   reg       first = 1'b1;
   reg [7:0] pushed = 8'd0;
-  reg [1:0] core_since_link = 2'd0;
-  reg [1:0] link_since_core = 2'd0;
+  reg [2:0] core_edges = 3'd0;
+  reg [1:0] link_edges = 2'd0;
 
-  // Mark each slot written by a push, clear it when written without one
+  wire pending = (flush_token != echo_link);
+
+  // Mark each slot written by a push, clear it when written without one or loaded by the link side
   always @(posedge core_clk) begin
     first <= 1'b0;
     if (tick_core_clk && storage_free) begin
       pushed[write_binary[2:0]] <= push_valid;
     end
+    if (!first && tick_link_clk && load_word) begin
+      pushed[read_binary[2:0]] <= 1'b0;
+    end
   end
 
-  // Count edges of one clock since the last edge of the other
+  // Count the core edges out of power-on reset since the link raised its request, then the link edges
+  // after the core's share of the answer
   always @(posedge core_clk) begin
-    if (tick_link_clk) begin
-      core_since_link <= 2'd0;
-    end else if (tick_core_clk && core_since_link != 2'd3) begin
-      core_since_link <= core_since_link + 2'd1;
-    end
-    if (tick_core_clk) begin
-      link_since_core <= 2'd0;
-    end else if (tick_link_clk && link_since_core != 2'd3) begin
-      link_since_core <= link_since_core + 2'd1;
+    if (!pending || !core_power_on_n || !link_power_on_n) begin
+      core_edges <= 3'd0;
+      link_edges <= 2'd0;
+    end else begin
+      if (tick_core_clk && core_edges != 3'd7) begin
+        core_edges <= core_edges + 3'd1;
+      end
+      if (tick_link_clk && core_edges >= CORE_BOUND && link_edges != 2'd3) begin
+        link_edges <= link_edges + 2'd1;
+      end
     end
   end
 
@@ -52,22 +64,17 @@ module link_flush_monitor #(
       assume (!core_rst_n && !link_rst_n && !axi_rst_n);
     end
 
-    // Clock ratio of the specified periods, core_clk 8.333 ns and link_clk 12.5 ns, in any phase. Three
-    // core_clk edges span 16.7 ns, so a link_clk edge falls after the first of them and no later than
-    // the third, and two link_clk edges 12.5 ns apart hold a core_clk edge after the first and no later
-    // than the second. Edges at the same time are one step with both ticks. The bound is needed because
-    // with link_clk standing still for several core cycles, a core reset lets the link side take a
-    // stale flush acknowledge and read slot 0 before any push.
-    if (RATIO) begin
-      assume (!(tick_core_clk && !tick_link_clk && core_since_link == 2'd2));
-      assume (!(tick_link_clk && !tick_core_clk && link_since_core == 2'd1));
-    end
+    // No bound on the clock ratio: either clock may stand still for any number of the other's edges
 
-    // Load only slots that a push wrote
+    // Load only slots that a push wrote, each once
     if (!first && tick_link_clk && load_word) begin
       unwritten_slot: assert (pushed[read_binary[2:0]]);
       pushed_slot_read: cover (pushed[read_binary[2:0]]);
     end
+
+    // Answer every flush request within CORE_BOUND core edges followed by LINK_BOUND link edges
+    unanswered_request: assert (!(pending && link_edges >= LINK_BOUND));
+    request_answered: cover (pending && core_edges >= CORE_BOUND && link_edges == LINK_BOUND - 1 && tick_link_clk);
   end
 
 endmodule
