@@ -81,7 +81,7 @@ define eco_run
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "flow: $(ECO_NAME) $(2)"
 	@BLOCK=$(ECO_LEVEL) FLOW_OUT=$(ECO_DIR) ECO_PATCH=$(ECO_DIR)/patch/patch.tcl \
-	    ECO_STITCH_LOG=$(ECO_RELEASE)/logs/global.log ECO_RELEASE_SPEF=$(ECO_RELEASE)/final/final.spef $(3) \
+	    ECO_STITCH_LOG=$(ECO_RELEASE)/logs/spares.log ECO_RELEASE_SPEF=$(ECO_RELEASE)/final/final.spef $(3) \
 	    $(PNR) -threads $(FLOW_THREADS) -no_init -exit flow/lib/$(1).tcl > $(ECO_DIR)/logs/$(2).log 2>&1 \
 	    || { tail -30 $(ECO_DIR)/logs/$(2).log; exit 1; }
 	@grep -E '^flow:|^scan stitch:' $(ECO_DIR)/logs/$(2).log || true
@@ -90,7 +90,7 @@ endef
 ECO_STAGE_INPUTS := constraints/$(ECO_LEVEL).func.sdc $(ECO_BLOCK_VIEWS) $(FLOW_COMMON) flow/$(ECO_LEVEL)/setup.tcl
 
 $(ECO_DIR)/stamps/eco.sha: flow-force $(ECO_DIR)/release.odb $(ECO_DIR)/patch/patch.tcl
-	$(call flow_stamp,$(ECO_DIR)/release.odb $(ECO_DIR)/patch/patch.tcl $(ECO_RELEASE)/logs/global.log \
+	$(call flow_stamp,$(ECO_DIR)/release.odb $(ECO_DIR)/patch/patch.tcl $(ECO_RELEASE)/logs/spares.log \
 	    $(ECO_RELEASE)/final/final.spef flow/lib/eco_patch.tcl $(ECO_STAGE_INPUTS))
 
 $(ECO_DIR)/route.odb: $(ECO_DIR)/stamps/eco.sha

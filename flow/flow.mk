@@ -45,7 +45,7 @@ define flow_run
 	@echo "flow: $(1) $(3)"
 	@BLOCK=$(1) $(4) $(PNR) -threads $(FLOW_THREADS) -no_init -exit flow/lib/$(2).tcl \
 	    > build/$(1)/logs/$(3).log 2>&1 || { tail -30 build/$(1)/logs/$(3).log; exit 1; }
-	@grep -E '^flow:|^scan swap:|^scan stitch:|^Design area' build/$(1)/logs/$(3).log || true
+	@grep -E '^flow:|^scan swap:|^scan stitch:|^spares:|^Design area' build/$(1)/logs/$(3).log || true
 endef
 
 # Stages of one block: name, netlist, constraints, views of its blocks, its SRAMs, layouts of its blocks,
@@ -71,17 +71,23 @@ build/$(1)/stamps/grid.sha: flow-force build/$(1)/scan.odb
 build/$(1)/grid.odb: build/$(1)/stamps/grid.sha
 	$$(call flow_run,$(1),grid,grid)
 
-build/$(1)/stamps/global.sha: flow-force build/$(1)/grid.odb $(7)
-	$$(call flow_stamp,build/$(1)/grid.odb flow/lib/global.tcl flow/lib/scan_stitch.tcl $(3) $(4) $(7) \
-	    $(FLOW_COMMON) flow/$(1)/setup.tcl)
+build/$(1)/stamps/global.sha: flow-force build/$(1)/grid.odb
+	$$(call flow_stamp,build/$(1)/grid.odb flow/lib/global.tcl $(3) $(4) $(FLOW_COMMON) flow/$(1)/setup.tcl)
 
 build/$(1)/global.odb: build/$(1)/stamps/global.sha
 	$$(call flow_run,$(1),global,global)
 
-build/$(1)/reports/scan_chains.txt: build/$(1)/global.odb
+build/$(1)/stamps/spares.sha: flow-force build/$(1)/global.odb $(7)
+	$$(call flow_stamp,build/$(1)/global.odb flow/lib/spares.tcl flow/lib/scan_stitch.tcl flow/lib/procs.tcl \
+	    $(3) $(4) $(7) $(FLOW_COMMON) flow/$(1)/setup.tcl)
 
-build/$(1)/stamps/repair.sha: flow-force build/$(1)/global.odb
-	$$(call flow_stamp,build/$(1)/global.odb flow/lib/repair.tcl $(3) $(4) $(FLOW_COMMON) flow/$(1)/setup.tcl)
+build/$(1)/spares.odb: build/$(1)/stamps/spares.sha
+	$$(call flow_run,$(1),spares,spares)
+
+build/$(1)/reports/scan_chains.txt build/$(1)/reports/spares_placed.txt: build/$(1)/spares.odb
+
+build/$(1)/stamps/repair.sha: flow-force build/$(1)/spares.odb
+	$$(call flow_stamp,build/$(1)/spares.odb flow/lib/repair.tcl $(3) $(4) $(FLOW_COMMON) flow/$(1)/setup.tcl)
 
 build/$(1)/repair.odb: build/$(1)/stamps/repair.sha
 	$$(call flow_run,$(1),repair,repair)

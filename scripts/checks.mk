@@ -4,7 +4,7 @@
 TOP_DIR ?= build/imola_evb
 TOP_SIGNOFF ?= build/signoff/imola_evb
 TOP_RTL ?= rtl
-TOP_STITCH_LOG ?= $(TOP_DIR)/logs/global.log
+TOP_STITCH_LOG ?= $(TOP_DIR)/logs/spares.log
 
 # Another top's results go under its folder's name, because the Liberty check reuses a flat run that is
 # not older than its inputs and would otherwise take the release's
@@ -39,7 +39,7 @@ checks-refusal: scan-shift-refusal fourstate-refusal flat-timing-refusal check-l
 # The trace must also repeat the chains that the stitching stage reported in its log
 scan-shift-slice:
 	$(PYTHON) scripts/scan_shift.py --top evb_slice --netlist $(CHECK_SLICE_NETLIST) \
-	    --stitch-log build/evb_slice/logs/global.log --out $(CHECKS)/$(CHECK_STAGE)/scan_slice --jobs $(CHECK_THREADS)
+	    --stitch-log build/evb_slice/logs/spares.log --out $(CHECKS)/$(CHECK_STAGE)/scan_slice --jobs $(CHECK_THREADS)
 
 scan-shift-top:
 	$(PYTHON) scripts/scan_shift.py --top imola_evb --netlist $(CHECK_TOP_NETLIST) \
@@ -301,3 +301,50 @@ clock-insertion-refusal: build/evb_slice/views_signoff/evb_slice_slow.lib script
 	    --out $(CHECKS)/clock_insertion_refusal/out.txt; then \
 	  echo "clock_insertion: FAIL, a model without its late insertion was taken"; exit 1; \
 	else echo "clock_insertion: PASS, the model without its late insertion was refused"; fi
+
+# Spare groups in each routed level: content, ties, keep-outs, clocks, chains and reach, and the inventory.
+# The spare stage holds every logic cell within 200 um of a group at global placement, and the routed
+# level is held to about that: 220 um, for the cells that legalizing and repair move.
+SPARE_REACH_UM := 220
+
+# Cells within the pin band depth of the die edge (15.12 um at both levels) are the ports' buffers and their
+# hold buffers, where no group may stand, so the reach leaves them out and reports them.
+SPARE_PIN_BAND_UM := 15.12
+SPARE_UNITS := u_link_crossing u_frag_merge u_trigger_queue
+SPARES_REFUSAL := $(CHECKS)/spares_refusal
+
+.PHONY: check-spares check-spares-slice check-spares-top check-spares-refusal spare-inventories
+
+check-spares: check-spares-slice check-spares-top
+
+check-spares-slice:
+	@mkdir -p $(CHECKS)/spares
+	$(PYTHON) scripts/check_spares.py --block evb_slice --def build/evb_slice/final/final.def \
+	    --placed build/evb_slice/reports/spares_placed.txt --reach $(SPARE_REACH_UM) --pin-band $(SPARE_PIN_BAND_UM) \
+	    --inventory $(CHECKS)/spares/evb_slice.tsv
+
+check-spares-top:
+	@mkdir -p $(CHECKS)/spares
+	$(PYTHON) scripts/check_spares.py --block imola_evb --def $(CHECK_TOP_DEF) \
+	    --placed $(TOP_DIR)/reports/spares_placed.txt --block-def build/evb_slice/final/final.def \
+	    --reach $(SPARE_REACH_UM) --pin-band $(SPARE_PIN_BAND_UM) $(addprefix --unit ,$(SPARE_UNITS)) --inventory $(CHECKS)/spares/imola_evb.tsv
+
+# The check must fail on a routed slice with one spare NAND2 taken out, and with its net left behind
+check-spares-refusal:
+	@mkdir -p $(SPARES_REFUSAL)
+	@test -f build/evb_slice/final/final.def || { echo "check_spares: FAIL, the routed slice is missing"; exit 1; }
+	@awk '/^COMPONENTS /{n=$$2; sub(n, n-1)} /^ *- spare3_nand2_1 /{skip=1} !skip{print} skip&&/;/{skip=0}' \
+	    build/evb_slice/final/final.def > $(SPARES_REFUSAL)/cut.def
+	@if ! grep -q spare3_nand2_0 $(SPARES_REFUSAL)/cut.def || grep -q '^ *- spare3_nand2_1 ' $(SPARES_REFUSAL)/cut.def; then \
+	  echo "check_spares: FAIL, no spare was taken out"; exit 1; fi
+	@$(PYTHON) scripts/check_spares.py --block evb_slice --def $(SPARES_REFUSAL)/cut.def \
+	    --placed build/evb_slice/reports/spares_placed.txt --reach $(SPARE_REACH_UM) --pin-band $(SPARE_PIN_BAND_UM) > $(SPARES_REFUSAL)/check.log; \
+	  status=$$?; grep -E '^FAIL' $(SPARES_REFUSAL)/check.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL group content' $(SPARES_REFUSAL)/check.log; then \
+	    echo "check_spares: PASS, the layout without spare3_nand2_1 was refused"; \
+	  else echo "check_spares: FAIL, exit $$status, expected 1 with the group content refused"; exit 1; fi
+
+# Write the committed inventories from the routed levels
+spare-inventories: check-spares
+	@mkdir -p doc/spares
+	cp $(CHECKS)/spares/evb_slice.tsv $(CHECKS)/spares/imola_evb.tsv doc/spares/

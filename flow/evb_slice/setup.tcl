@@ -66,6 +66,12 @@ set supply_pin_layers {TopMetal1}
 set place_density 0.60
 set anchored_cells {}
 
+# Spare cells
+# A group on a grid of at most 200 um a side keeps every logic cell within 200 um of Manhattan wire, which a
+# fix can route in the lower metals of a dense band for about 40 fF.
+set spare_reach 200.0
+set spare_units {}
+
 # Clock tree and repair
 # The SRAMs are clocked ahead of the flops by the specification's lead of about 0.6 ns. The hold margin
 # covers the rest of their 0.85 to 0.91 ns hold on address and data.

@@ -96,6 +96,12 @@ set place_density 0.55
 set anchored_cells [list *u_core_reset.stage* [expr {([lindex $core_area 0] + [lindex $core_area 2]) / 2}] \
     [expr {([lindex $core_area 1] + $slice_y) / 2}]]
 
+# Spare cells
+# A group on a grid of at most 200 um a side keeps every logic cell within 200 um of Manhattan wire, which a
+# fix can route in the lower metals of a dense band for about 40 fF.
+set spare_reach 200.0
+set spare_units {u_link_crossing u_frag_merge u_trigger_queue}
+
 # Clock tree and repair
 # The event SRAMs are clocked ahead of the flops by the specification's lead of about 0.6 ns. The hold
 # margin covers the rest of their hold on address and data.

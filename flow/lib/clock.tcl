@@ -206,11 +206,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 detailed_placement
 puts "flow: $gates_moved clock gates placed at the centre of their flops"
 
+# Free the spare flops for the tree builder, which must reach their clock pins
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare*_flop [$inst getName]]} {
+        $inst setDoNotTouch 0
+        lappend spare_flops $inst
+    }
+}
+
 # Build the tree and clock the early pins as the block's own script says
 source flow/$block/clock.tcl
 
-# Legalize the tree's cells
+# Legalize the tree's cells, and keep the spare flops from repair again
 detailed_placement
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
+puts "flow: [llength $spare_flops] spare flops on the tree"
 run_hook POST_CTS_TCL
 
 # Read the constraints again against the built tree, so that port budgets count from the registers' mean arrival

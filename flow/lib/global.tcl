@@ -74,44 +74,6 @@ foreach {pattern x y} $anchored_cells {
     puts "flow: [llength [lsort -unique $moved]] cells of $pattern moved to ($x, $y)"
 }
 
-# Stitch the scan chains along the placement
-source flow/lib/scan_stitch.tcl
-
-# Stop on unconstrained endpoints and on supply pins left open
-# A forwarded clock's port is the source of its own clock, which times it, so it is not counted.
-with_output_to_variable setup_messages {check_setup -verbose -unconstrained_endpoints}
-puts -nonewline $setup_messages
-set clock_sources {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_sources [get_full_name $source]
-    }
-}
-set unconstrained {}
-set listing 0
-foreach line [split $setup_messages \n] {
-    if {![string match "  *" $line]} {
-        set listing [regexp {unconstrained endpoint} $line]
-    } elseif {$listing && [lsearch -exact $clock_sources [string trim $line]] < 0} {
-        lappend unconstrained [string trim $line]
-    }
-}
-if {[llength $unconstrained]} {
-    error "flow: [llength $unconstrained] unconstrained endpoints, [lrange $unconstrained 0 4]"
-}
-set open_supplies 0
-foreach inst [[ord::get_db_block] getInsts] {
-    foreach pin [$inst getITerms] {
-        if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
-            incr open_supplies
-        }
-    }
-}
-if {$open_supplies} {
-    error "flow: $open_supplies supply pins on no net"
-}
-
 # Save the stage
 write_db $out/global.odb
 write_def $out/global.def
-write_verilog $out/global.v

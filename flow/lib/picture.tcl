@@ -43,8 +43,8 @@ proc draw_pictures {} {
     gui::set_display_controls Layers/TopMetal1 color "#4080c0a0"
     gui::set_display_controls Layers/Metal5 color "#c04080a0"
 
-    # Fill the SRAMs, the hardened blocks and the placed cells, fillers aside, and the cells named in the
-    # file of PICTURE_HIGHLIGHT in a colour of their own
+    # Fill the SRAMs, the hardened blocks, the spare groups and the placed cells, fillers aside, and the
+    # cells named in the file of PICTURE_HIGHLIGHT in a colour of their own
     set marked {}
     if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
         foreach name [split [string trim [read [set channel [open $::env(PICTURE_HIGHLIGHT)]]]] \n] {
@@ -56,6 +56,8 @@ proc draw_pictures {} {
         set master [[$inst getMaster] getName]
         if {[dict exists $marked [$inst getName]]} {
             gui::highlight_inst [$inst getName] 2
+        } elseif {[string match spare* [$inst getName]]} {
+            gui::highlight_inst [$inst getName] 3
         } elseif {$master in $sram_masters} {
             gui::highlight_inst [$inst getName] 1
         } elseif {[[$inst getMaster] isBlock]} {

@@ -1,6 +1,6 @@
 # Repair stage
 
-set stage_input global
+set stage_input spares
 puts "flow: repair of $::env(BLOCK)"
 source flow/lib/open.tcl
 

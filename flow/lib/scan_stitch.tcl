@@ -2,46 +2,6 @@
 
 set db_block [ord::get_db_block]
 
-# Name the clock domain of a flop by walking its clock back through gates and buffers to a port
-proc clock_domain {inst} {
-    global db_block scan_domains scan_gate_domains
-    set net [[$inst findITerm CLK] getNet]
-    set via_gate ""
-    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
-        foreach port [$net getBTerms] {
-            if {[$port getIoType] ne "INPUT"} {
-                continue
-            }
-            set root [$port getName]
-            if {$via_gate ne ""} {
-                return $via_gate
-            }
-            return [expr {[dict exists $scan_domains $root] ? [dict get $scan_domains $root] : ""}]
-        }
-        set driver NULL
-        foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} {
-                set driver $pin
-            }
-        }
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set cell [$driver getInst]
-        foreach {pattern domain} $scan_gate_domains {
-            if {$via_gate eq "" && [string match $pattern [$cell getName]]} {
-                set via_gate $domain
-            }
-        }
-        set input [expr {[$cell findITerm CLK] ne "NULL" ? [$cell findITerm CLK] : [$cell findITerm A]}]
-        if {$input eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
-
 # Sort the scan flops of each domain along rows that turn at the ends, 20 um high
 set band [expr {20 * [$db_block getDbUnitsPerMicron]}]
 set flops_of {}
