@@ -11,3 +11,4 @@ tb/tb_imola_evb.sv
 tb/evb_select_check.sv
 tb/evb_slice_held_check.sv
 tb/evb_top_held_check.sv
+tb/evb_flush_probe.sv
