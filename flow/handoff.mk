@@ -22,7 +22,8 @@ PYTHON ?= python3
 HANDOFF_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 HANDOFF_FILES := imola_evb.gds imola_evb.lef $(foreach corner,$(HANDOFF_CORNERS),imola_evb_$(corner).lib) \
     imola_evb.v imola_evb.func.sdc imola_evb.shift.sdc imola_evb.pins \
-    $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),spef/$(level)_$(corner).spef))
+    $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),spef/$(level)_$(corner).spef)) \
+    $(foreach level,$(HANDOFF_LEVELS),spares/$(level).tsv)
 
 .PHONY: handoff check-lef check-lef-refusal check-netlist-refusal
 
@@ -69,6 +70,18 @@ $(HANDOFF)/imola_evb.%.sdc: constraints/imola_evb.%.sdc scripts/mean_arrival.tcl
 	      if (line !~ /^# Mean clock arrival/) print line; next } { print }' $<; } > $@.new
 	@! grep -n '/opt/signoff' $@.new || { echo "handoff: $@ still sources a sign-off file"; exit 1; }
 	@mv $@.new $@
+
+# Spare inventory of each level from its routed DEF, held to the committed one
+$(HANDOFF)/spares/%.tsv: $(CHECKS)/spares/%.tsv doc/spares/%.tsv
+	@mkdir -p $(@D)
+	@cmp -s $< doc/spares/$*.tsv || { echo "handoff: doc/spares/$*.tsv differs from the routed $*'s, run make spare-inventories"; exit 1; }
+	cp $< $@
+
+$(CHECKS)/spares/evb_slice.tsv: build/evb_slice/final/final.def scripts/check_spares.py
+	$(MAKE) --no-print-directory check-spares-slice
+
+$(CHECKS)/spares/imola_evb.tsv: $(TOP_DIR)/final/final.def build/evb_slice/final/final.def scripts/check_spares.py
+	$(MAKE) --no-print-directory check-spares-top
 
 # Pin order from the routed top
 $(HANDOFF)/imola_evb.pins: $(TOP_DIR)/final/final.def scripts/pin_order.py

@@ -17,10 +17,12 @@ GROUPS = [
     ("flops_gated", "flops on gated clocks"),
     ("flops_unclocked", "flops on no clock tree"),
     ("srams", "SRAMs"),
+    ("spares", "spare groups, their flops included"),
     ("logic", "logic, ties, buffers and fill"),
     ("block_nets", "nets driven by the blocks' outputs"),
 ]
 CLOCK_TREE_UNIT = "clock tree"
+SPARE = re.compile(r"^spare\d+_")
 PHYSICAL_UNIT = "fill and taps"
 
 
@@ -497,6 +499,8 @@ def assign_units(netlist, library, traced, level):
 # Grouping
 
 def group_of(instance, kind, traced, library, netlist):
+    if SPARE.match(instance):
+        return "spares"
     if instance in traced["tree"]:
         return "tree_ungated" if any(net in traced["ungated_nets"] for net in traced["outputs"][instance]) \
             else "tree_gated"
