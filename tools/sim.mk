@@ -54,7 +54,7 @@ sim: $(SIM_BINARY)
 CDC_DIR ?= build/sim/cdc
 CDC_RTL ?= rtl
 CDC_SEEDS ?= 1 2 3
-CDC_RUNS ?= core_reset link_reset workload
+CDC_RUNS ?= core_reset link_reset workload flush_sweep
 CDC_BINARY := $(CDC_DIR)/verilator/Vtb
 
 $(CDC_DIR)/tb.f: tb/tb.f tools/sim.mk $(wildcard $(CDC_RTL)/*.f)
@@ -184,3 +184,64 @@ $(POWER_VCD): $(SIM_SOURCES)
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(@D)/workload.log; then \
 	    mv $@.new $@; echo "sim: workload pass, $$(du -m $@ | cut -f1) MB of VCD"; \
 	  else echo "sim: workload FAIL, exit $$code, last line: $$last ($(@D)/workload.log)"; rm -f $@.new; exit 1; fi
+
+# Flush sweep: the bench's flush_sweep run with the flush probe and its window check on the RTL, the same
+# run on release 2.0's link crossing, where it must fail, and on the synthesized and routed netlists of
+# both levels in Poppy, from X
+SWEEP_LOG := $(SIM_DIR)/flush_sweep.seed$(SIM_SEED).log
+SWEEP_REFUSAL_DIR ?= build/sim/sweep_refusal
+SWEEP_REFUSAL_BINARY := $(SWEEP_REFUSAL_DIR)/verilator/Vtb
+SWEEP_OLD_CROSSING := tests/cases/link_crossing_release_2_0.v
+SWEEP_NETLIST_DIR ?= build/sim/sweep_netlist
+SWEEP_BENCH := tb/evb_model.sv tb/tb_imola_evb.sv
+
+.PHONY: sim-flush-sweep sim-flush-sweep-refusal sim-flush-sweep-synth sim-flush-sweep-final
+
+sim-flush-sweep: $(SIM_BINARY)
+	$(call sim_runs,$(SIM_BINARY),$(SIM_DIR),flush_sweep,$(SIM_SEED),sim-flush-sweep)
+	@grep -h '^\[.*\] sweep: [0-9]* cases' $(SWEEP_LOG)
+	@$(PYTHON) scripts/sweep_window.py $(SWEEP_LOG)
+
+$(SWEEP_REFUSAL_DIR)/tb.f: tb/tb.f rtl/imola_evb.f tools/sim.mk
+	@mkdir -p $(SWEEP_REFUSAL_DIR)
+	@sed 's@^rtl/evb_link_crossing\.v$$@$(SWEEP_OLD_CROSSING)@' rtl/imola_evb.f > $(SWEEP_REFUSAL_DIR)/imola_evb.f
+	@grep -q '^$(SWEEP_OLD_CROSSING)$$' $(SWEEP_REFUSAL_DIR)/imola_evb.f \
+	    || { echo "sim-flush-sweep-refusal: rtl/evb_link_crossing.v not found in rtl/imola_evb.f"; exit 1; }
+	@sed -e 's@^-f rtl/imola_evb\.f$$@-f $(SWEEP_REFUSAL_DIR)/imola_evb.f@' -e '/evb_flush_probe/d' tb/tb.f > $@
+
+$(SWEEP_REFUSAL_BINARY): $(SWEEP_REFUSAL_DIR)/tb.f $(SWEEP_OLD_CROSSING) $(SIM_SOURCES)
+	$(call verilator_build,$(SWEEP_REFUSAL_DIR),$(SWEEP_REFUSAL_DIR)/tb.f)
+
+# The run must fail on release 2.0's link crossing; the first failing case is printed
+sim-flush-sweep-refusal: $(SWEEP_REFUSAL_BINARY)
+	@$(SWEEP_REFUSAL_BINARY) +test=flush_sweep +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) \
+	    > $(SWEEP_REFUSAL_DIR)/flush_sweep.log 2>&1; \
+	  code=$$?; \
+	  first=$$(awk '/sweep case:/{case=$$0} /BENCH FAIL/{print case; print; exit}' $(SWEEP_REFUSAL_DIR)/flush_sweep.log); \
+	  if [ $$code -ne 0 ] || grep -q 'BENCH FAIL' $(SWEEP_REFUSAL_DIR)/flush_sweep.log; then \
+	    echo "sim-flush-sweep-refusal: first failing case on release 2.0's link crossing:"; echo "$$first"; \
+	    echo "sim-flush-sweep-refusal: PASS, the sweep refuses release 2.0's link crossing"; \
+	  else echo "sim-flush-sweep-refusal: FAIL, the sweep passed on release 2.0's link crossing"; exit 1; fi
+
+# The run on netlists: name, netlists of the slice and the top
+define sweep_netlist
+	@mkdir -p $(SWEEP_NETLIST_DIR)
+	@for file in $(2) $(3); do test -f $$file || { echo "sim-flush-sweep-$(1): $$file is missing"; exit 1; }; done
+	@echo "sim-flush-sweep-$(1): $(2) and $(3) in Poppy, from X"
+	@start=$$(date +%s); \
+	  $(POPPY) sim $(FOURSTATE_MODELS) $(2) $(3) $(SWEEP_BENCH) --top $(SIM_TOP) --seed $(SIM_SEED) \
+	    --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -nospecify \
+	    +test=flush_sweep +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SWEEP_NETLIST_DIR)/$(1).log 2>&1; \
+	  code=$$?; \
+	  last=$$(grep -v '^- \|^poppy: \|^flush probe: ' $(SWEEP_NETLIST_DIR)/$(1).log | grep -v '^\s*$$' | tail -n 1); \
+	  grep -h '^\[.*\] sweep: [0-9]* cases' $(SWEEP_NETLIST_DIR)/$(1).log; \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SWEEP_NETLIST_DIR)/$(1).log; then \
+	    echo "sim-flush-sweep-$(1): PASS after $$(( $$(date +%s) - start )) s"; \
+	  else echo "sim-flush-sweep-$(1): FAIL, exit $$code, last line: $$last ($(SWEEP_NETLIST_DIR)/$(1).log)"; exit 1; fi
+endef
+
+sim-flush-sweep-synth:
+	$(call sweep_netlist,synth,build/evb_slice/synth/synth.v,build/imola_evb/synth/synth.v)
+
+sim-flush-sweep-final:
+	$(call sweep_netlist,final,build/evb_slice/final/final.v,build/imola_evb/final/final.v)
