@@ -358,7 +358,7 @@ foreach site $sites {
             set high_pins [lrange $high_pins $spare_tie_loads end]
             set output [$inst findITerm L_HI]
         }
-        set net [spare_net ${prefix}_$role]
+        set net [spare_net ${prefix}_${role}_out]
         $output connect $net
         foreach pin $pins {
             $pin connect $net
