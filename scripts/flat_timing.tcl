@@ -122,22 +122,44 @@ if {$stage eq "final"} {
     set lines [split [read $channel] \n]
     close $channel
     set counts {}
+    set listed {}
+    set kind ""
     foreach line $lines {
         if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.} $line -> count kind]} {
             dict set counts $kind $count
+            dict set listed $kind {}
+        } elseif {$kind ne "" && [regexp {^ (\S+)$} $line -> name]} {
+            dict lappend listed $kind $name
         }
     }
     if {[dict size $counts] != 2} {
         fail "$out/annotation.rpt has no driver counts"
     }
 
-    # Fail on a driver whose loads are not all reached through its parasitics
+    # Fail on a driver whose loads are not all reached through its parasitics. An output on no net, such
+    # as a spare gate's, drives nothing and has nothing to annotate, so it is counted apart.
+    set floating 0
     dict for {kind count} $counts {
-        if {$count > 0} {
-            set names [lrange [lsearch -all -inline -regexp $lines {^ \S}] 0 4]
-            puts "flat_timing: FAIL $count $kind drivers, such as [join [lmap name $names {string trim $name}] {, }]"
+        set names [dict get $listed $kind]
+        if {[llength $names] != $count} {
+            fail "$out/annotation.rpt lists [llength $names] $kind drivers and counts $count"
+        }
+        set driving [lmap name $names {
+            set nets [get_nets -quiet -of_objects [get_pins $name]]
+            if {[llength $nets] == 0 || $nets eq "NULL"} {
+                incr floating
+                continue
+            }
+            set name
+        }]
+        dict set counts $kind [llength $driving]
+        if {[llength $driving]} {
+            puts "flat_timing: FAIL [llength $driving] $kind drivers, such as [join [lrange $driving 0 4] {, }]"
             incr failed
         }
+    }
+    if {$floating} {
+        puts "flat_timing: $floating outputs on no net, the spare gates' among them, left unannotated"
     }
     set boundary 0
     foreach slice $slices {
