@@ -195,7 +195,7 @@ SWEEP_OLD_CROSSING := tests/cases/link_crossing_release_2_0.v
 SWEEP_NETLIST_DIR ?= build/sim/sweep_netlist
 SWEEP_BENCH := tb/evb_model.sv tb/tb_imola_evb.sv
 
-.PHONY: sim-flush-sweep sim-flush-sweep-refusal sim-flush-sweep-synth sim-flush-sweep-final
+.PHONY: sim-flush-sweep sim-flush-sweep-refusal sim-flush-sweep-synth sim-flush-sweep-final sim-flush-sweep-fourstate
 
 sim-flush-sweep: $(SIM_BINARY)
 	$(call sim_runs,$(SIM_BINARY),$(SIM_DIR),flush_sweep,$(SIM_SEED),sim-flush-sweep)
@@ -245,3 +245,20 @@ sim-flush-sweep-synth:
 
 sim-flush-sweep-final:
 	$(call sweep_netlist,final,build/evb_slice/final/final.v,build/imola_evb/final/final.v)
+
+# The sweep on the RTL in Poppy, in four states with the probe and the window check, which CI runs because
+# it builds in seconds where the Verilator build takes minutes
+sim-flush-sweep-fourstate:
+	@mkdir -p $(SWEEP_NETLIST_DIR)
+	@start=$$(date +%s); \
+	  $(POPPY) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(THREADS) --build-threads $(THREADS) \
+	    --timescale 1ns/1ps +test=flush_sweep +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SWEEP_NETLIST_DIR)/rtl.log 2>&1; \
+	  code=$$?; \
+	  last=$$(grep -v '^- \|^poppy: \|^flush probe: ' $(SWEEP_NETLIST_DIR)/rtl.log | grep -v '^\s*$$' | tail -n 1); \
+	  grep -h '^\[.*\] sweep: [0-9]* cases' $(SWEEP_NETLIST_DIR)/rtl.log; \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SWEEP_NETLIST_DIR)/rtl.log; then \
+	    echo "sim-flush-sweep-fourstate: PASS after $$(( $$(date +%s) - start )) s"; \
+	  else echo "sim-flush-sweep-fourstate: FAIL, exit $$code, last line: $$last ($(SWEEP_NETLIST_DIR)/rtl.log)"; exit 1; fi
+	@$(PYTHON) scripts/sweep_window.py $(SWEEP_NETLIST_DIR)/rtl.log > $(SWEEP_NETLIST_DIR)/window.txt \
+	    || { cat $(SWEEP_NETLIST_DIR)/window.txt; exit 1; }
+	@tail -n 1 $(SWEEP_NETLIST_DIR)/window.txt
