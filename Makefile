@@ -56,7 +56,7 @@ ci-flow: place-slice check-floorplan-slice check-floorplan-refusal
 ci-checks: check-cells-offlist check-cells-slice check-cells-top equiv-slice equiv-top
 
 # What continuous integration runs on every landing, step by step, counted as they end
-CI_STEPS := bench sim-flush-sweep ci-flow ci-checks place-top check-floorplan-top early
+CI_STEPS := bench sim-flush-sweep-fourstate ci-flow ci-checks place-top check-floorplan-top early
 
 ci:
 	@echo "ci: sign-off bench, flush sweep, slice flow, equivalence, cell, floorplan and early checks"
