@@ -280,3 +280,47 @@ The figures in the last column are those of runs r20 and r21 (the release run).
      - moderate
      - ``make clock-insertion`` reports each level's mean clock arrival at its registers per clock and corner, the port and clock skew, the timing models' clock tree paths and ``axi_clk_out``, before (from r17) and after. The top's tree takes the slice's insertion from its timing view, and the block's Liberty model is written from the routed top with propagated clocks, so it carries the new insertion.
      - The Liberty check against flat timing (``make check-liberty``), and flat timing of the four slices and the top. ``make clock-insertion-refusal`` refuses a model without its late insertion. In r21 the model gives the flat slack of every port within -0.292 and +0.030 ns, and the mean arrival of ``core_clk`` at the top's registers moves from 2.773 ns to 2.638 ns at the slow corner.
+
+Release 2.1 carries the flush handshake fix and spare cells at both levels (the specification's section Release 2.1: the tape-out database), and its plan had the same kind of review.
+The first plan kept the fix for a metal-only ECO of a release 2.2 on top of 2.1's spares; the findings below changed that.
+The figures in the last column are those of runs r24 (the handshake) and r25 (the layouts).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - A fix that answers each request only once can hang the link. The link raises a request, the core answers and records it in a register kept through a core reset alone, and a core reset falls before the link side has sampled the answer (up to one link period at 80 MHz, without limit if ``link_clk`` stops). The reset clears the answer and the recorded request is never answered again, so ``link_valid`` stays low, the event buffer fills and triggers are dropped. A safety proof passes on such a hung link, and a bench that places the reset once under exact clocks never reaches the order.
+     - serious
+     - The request is a token that the link side turns over and the answer the core's copy of it, both cleared only at power-on, so an answer is never taken back and a stale one never matches. The plan asks for a response property beside the safety proof, and for a bench that sweeps each reset alone across the handshake with the link clock running, stopped and slow.
+     - ``make proof-link-flush``: loads only pushed slots, each once, and every request answered within 4 core edges and 2 link edges, without a ratio bound (443 s). ``make proof-link-flush-refusal``: release 2.0's crossing loads an unwritten slot at step 24, and a copy that answers once hangs at step 11. ``make sim-flush-sweep``: 544 cases pass on the RTL and on both netlists, and fail on release 2.0's crossing (``make sim-flush-sweep-refusal``).
+   * - T2
+     - A spare flop tapped onto the nearest leaf of its domain can take a gated or a full leaf. Near the link crossing most core leaves belong to FIFO slots gated on their write, so a register tapped there is clocked only on a push, and an ungated leaf with 8 sinks would go to 9, over the fanout limit, with no buffer allowed.
+     - moderate
+     - Spare flops are clocked from the ungated clock of their domain in the base layout, so the tree builder balances them and no tap is needed.
+     - ``make check-spares``: every spare flop on a buffered, ungated ``core_clk`` or ``link_clk``. Sign-off's ``clocks`` and ``electrical`` checks and the power goal at both levels.
+   * - T3
+     - Rerouting a changed net whole in a metal-only ECO changes the held masks. A reset, ``scan_en`` or clock net joined by a used spare has Via3 and Metal4 shapes, and ripped up and rerouted within Metal1 to Metal3 those shapes disappear, so the frozen layers check fails.
+     - moderate
+     - No metal-only ECO is planned in this release. The plan states that a later one keeps every existing shape and adds or cuts connections only in the masks that it is allowed.
+     - None yet.
+   * - T4
+     - A used spare flop off every chain breaks full scan, and a check that accepts spares by name passes it. The ECO's register is a spare flop with SE and SI tied, so a functional flop is on no chain while the scan check accepts it by its name.
+     - moderate
+     - Spare flops are stitched into their domain's chain with SE on ``scan_en`` in the base layout, so every flop is on a chain and no exception by name is needed.
+     - The floorplan check's chains (every scan flop on a chain, balanced within 4), ``make check-spares`` (each spare flop on a chain), and the scan shift simulation through every chain of both routed levels.
+   * - T5
+     - One tielo and one tiehi cannot tie a group's inputs at 8 loads a tie. 2 NAND2, 2 NOR2, 2 INV, AOI21, XOR2, MUX2, BUF and the flop's D need 20 low ties, and one tielo serves 8.
+     - moderate
+     - 3 tielo and 1 tiehi a group, 15 cells and 223 µm². The cell counts, area and utilization of the plan were redone.
+     - ``make check-spares`` (each tie on at most 8 inputs of its own group), the cell check, and the floorplan check's utilization.
+   * - T6
+     - The known fault could go into the RTL of the release that makes new base masks anyway. Release 2.1 lays both levels out again for the spares, so keeping the flush fix for a metal-only ECO on top of it spends a second release on a change that the first could hold.
+     - lesser
+     - Release 2.1 carries the fix in its RTL beside the spares, and no metal-only ECO is planned until one is needed.
+     - The tests of T1.

@@ -92,6 +92,60 @@ The mean arrival at the top's registers is where the port budgets count from, an
 The port skew is 0.158 ns (0.080 ns in release 1.1) and the clock skew 0.331 ns (0.318 ns), and the model's paths are given at an input slew of 0.100 ns.
 The slice's own mean arrival of ``core_clk`` falls from 1.475 ns to 1.209 ns (slow) and from 0.648 ns to 0.519 ns (fast), and the clock tree path of its model from 0.804 to 1.500 ns to 0.718 to 1.275 ns (slow) and from 0.386 to 0.701 ns to 0.336 to 0.567 ns (fast).
 
+Release 2.1
+-----------
+
+Release 2.1 is the tape-out database (the specification, section Release 2.1: the tape-out database).
+Its ports, pin order and positions, outline, layers, supply pins and scan chains' ports are those of release 2.0, and the function at the ports is the same.
+For chip integration three things change.
+
+* ``link_clk`` may stop or slow down at any time, through a reset of either side alone too. Release 2.0 asked for it to keep running through a core reset alone, and that condition is gone (see Resets).
+* Both levels hold spare cells: 25 groups in each slice and 43 in the top's strip, each of 15 cells on the approved list, tied off, with its flop on the ungated ``core_clk`` (one group at the link crossing on ``link_clk``) and on its domain's scan chain. The hand-off carries their inventory per level (``spares/evb_slice.tsv`` and ``spares/imola_evb.tsv``: instance, cell, place, clock domain, chain). The core chains grow to 2,185 or 2,186 flops and the link chain to 108.
+* The spare flops add sinks to the always-on trees, so the insertion moves, and the block's Liberty model carries the new insertion in its arcs. The power on the workload run is 39.7 mW for the block and 6.6 mW for each slice (r25; goals 46.0 and 8.0 mW).
+
+.. list-table:: Clock insertion of ``imola_evb``, release 2.0 (r21) and release 2.1 (r25)
+   :header-rows: 1
+
+   * - Figure
+     - slow, 2.0
+     - slow, 2.1
+     - fast, 2.0
+     - fast, 2.1
+   * - mean arrival of ``core_clk`` at the top's registers
+     - 2.638 ns
+     - 2.635 ns
+     - 1.196 ns
+     - 1.159 ns
+   * - mean arrival of ``axi_clk`` at the AXI registers
+     - 2.595 ns
+     - 2.635 ns
+     - 1.160 ns
+     - 1.177 ns
+   * - mean arrival of ``link_clk`` at the link registers
+     - 0.619 ns
+     - 0.694 ns
+     - 0.260 ns
+     - 0.285 ns
+   * - ``core_clk`` clock tree path of the model, early to late
+     - 1.973 to 2.783 ns
+     - 1.888 to 2.765 ns
+     - 0.915 to 1.304 ns
+     - 0.848 to 1.285 ns
+   * - ``link_clk`` clock tree path of the model, early to late
+     - 0.582 to 0.604 ns
+     - 0.650 to 0.678 ns
+     - 0.266 to 0.278 ns
+     - 0.292 to 0.301 ns
+   * - ``axi_clk_out`` from ``core_clk``, rising, no slew or load
+     - 2.445 ns
+     - 2.484 ns
+     - 1.109 ns
+     - 1.130 ns
+
+The port skew is 0.127 ns (0.158 ns in release 2.0) and the clock skew 0.297 ns (0.331 ns).
+The slice's own mean arrival of ``core_clk`` moves from 1.209 ns to 1.309 ns (slow) and from 0.519 ns to 0.548 ns (fast), and the clock tree path of its model from 0.718 to 1.275 ns to 0.578 to 1.258 ns (slow) and from 0.336 to 0.567 ns to 0.276 to 0.572 ns (fast).
+Flat timing of the four slices and the top meets setup at +1.184 ns (slow) and hold at +0.036 ns (fast), and the block's Liberty model gives the flat slack of every port within -0.296 and +0.030 ns at the slow corner (r25).
+
 Hand-off views
 --------------
 
@@ -408,7 +462,7 @@ The SDC bounds each reset port to one core period into its synchronizer and leav
 A reset of one domain alone leaves the other two running and consistent (interface chapter, section Resets of one domain).
 After a core reset the BX count runs unsynchronized until the next ``trig_bx_reset``, so send one after every core reset.
 At power-on, assert the core and link resets together, because only then are the write pointer and trailer count of the link crossing cleared.
-Keep ``link_clk`` running at its rate through a core reset alone. If it stops for six core cycles or more while the reset meets the link crossing's flush handshake, the link side can take a stale acknowledge and send a word that no push wrote (the specification, section Release 2.0: clock power).
+``link_clk`` may stop or slow down at any time, through a reset of either side alone too, for example while a PLL relocks. The link side then sends only words that the core pushed, each once, and the flush after a reset ends once both clocks run (the specification, section Release 2.1: the tape-out database).
 
 Scan
 ----
@@ -511,4 +565,3 @@ Known limits of this release
 * DRC ran with the kit's extra rules in runs of their own, on release 1.0's layouts (r13) and on the ECO's top (r17), and without them in the release sign-off of both releases. The density rules were not run, because the block has no metal fill; fill is left to the chip.
 * The thinnest timing margin is fast-corner hold, 62 ps, inside the slices at the hit SRAMs' data inputs. The top's setup margin is +0.916 ns at the slow corner, on a path through the ECO's patch, where release 1.0 had +1.421 ns.
 * The order queue holds 16 triggers, so dispatch can still wait on it when every context of the slowest slice is busy and 8 finished triggers wait at the top, which costs throughput only.
-* The link crossing's flush handshake is safe only while ``link_clk`` runs at its rate through a core reset alone (see Resets). ``make proof-link-flush`` proves it at the specified periods.

@@ -502,7 +502,11 @@ Link reset alone
    An event whose trailer was transferred before the reset is never sent again, even when the reset follows the trailer within the same cycle.
    After the reset ends the link side runs a flush handshake with the core side and offers no word before it is done.
    With E the first ``link_clk`` edge that samples ``link_rst_n`` at 1, ``link_valid`` stays 0 through edge E+10.
-   With an event waiting and ``link_ready`` at 1, the header of the event cut short is transferred at edge E+11 when every synchronizer on the way resolves at its first edge, and no later than E+15 when each of the four crossings of the handshake resolves one cycle late.
+   With an event waiting and ``link_ready`` at 1, the header of the event cut short is transferred at edge E+11 when every synchronizer on the way resolves at its first edge, and no later than E+15 when each crossing on the way (the flush request, its answer and the write pointer) resolves one cycle late.
+Both clocks, any ratio
+   The two resets alone may fall anywhere relative to each other and to the flush handshake, and ``link_clk`` may stop or slow down for any time, during a reset or after it.
+   The link side then sends only words that the core pushed after the last flush, each once, and the handshake ends once both clocks run.
+   A flush request is answered within 4 ``core_clk`` edges followed by 2 ``link_clk`` edges.
 AXI reset alone
    The configuration registers return to their defaults. Triggers already accepted keep the window and delay they were sampled with. Counters are not cleared.
 

@@ -66,6 +66,9 @@ It is a FIFO of flops with Gray-coded pointers and two-flop synchronizers behind
 The pointer round trip is about three cycles of each clock (about 62 ns), which is five link words, so eight entries keep the link busy.
 
 The write pointer and the trailer count are cleared only at power-on, when the core and link resets are both asserted, and otherwise only during the flush handshake that follows a reset of either side, while neither side reads or writes the FIFO.
+The link side asks for a flush after its own reset and after it sees the core's fresh flag, which a core reset sets, by turning over a one-bit token once its read pointer stands at zero.
+The core answers by clearing its write pointer and, one cycle later, copying the token into its echo, and the link side runs again when the echo matches the token.
+The token, the echo and their synchronizers are cleared only at power-on, so a reset of one side alone can neither take an answer back nor make a stale one match (section Release 2.1: the tape-out database).
 A reset of one side alone therefore never changes, between clock edges, a pointer that the other side reads, in whatever order its effects pass the synchronizers.
 Both are held in Gray code alone, so a reset that falls at a clock edge either moves them by one step or leaves them.
 The FIFO entry under the write pointer is written in every cycle in which the FIFO has room, with an enable that no core-reset flop drives, so a pointer step that the link side sees always shows a whole word.
@@ -1307,7 +1310,7 @@ They are listed with their first differing cycle and reason in ``formal/evb_slic
 With those set aside, the slice's claim is proved in every other register, output and SRAM pin (447 registers of 3,890 bits and 10 held registers of 144 bits, 668 s).
 At the top no other claim fails within 6 cycles of reset, but the induction is not decided, because the link data output reads the storage words that are set aside.
 No claim on the occupied words can close it, because the proof lets the two clocks tick in any ratio, and then the link side can read a slot that no push wrote.
-A probe found such a trace in release 2.0 (r23). A core reset alone clears ``core_ack`` during the flush handshake, the request synchronizer keeps its request through the reset, and the core acknowledges the same request a second time. With ``link_clk`` still for six core cycles, the link side then takes that stale acknowledge as the answer to its next request and reads slot 0 before the core has pushed into it.
+A probe found such a trace in release 2.0 (r23), and release 2.1 removes it (section Release 2.1: the tape-out database). A core reset alone clears ``core_ack`` during the flush handshake, the request synchronizer keeps its request through the reset, and the core acknowledges the same request a second time. With ``link_clk`` still for six core cycles, the link side then takes that stale acknowledge as the answer to its next request and reads slot 0 before the core has pushed into it.
 Given these inputs, release 1.1 and release 2.0 send different words on ``link_data`` 25 cycles after reset, because release 2.0's held ``address_stage2`` selects the other bank for the word that was never pushed.
 ``make proof-link-flush`` proves for release 2.0 that the link side loads only slots that a push wrote, with the specified periods (at most two ``core_clk`` edges between ``link_clk`` edges, and never two ``link_clk`` edges without a ``core_clk`` edge), by PDR with a cover that a pushed slot is read (241 s, r23).
 Without the ratio bound, ``make proof-link-flush-refusal`` is refused at step 24 by the trace above.
@@ -1366,6 +1369,100 @@ At 56% that slice needs a core of 1,070,500 µm², larger than release 1.1's 1,0
      - 8.0
      -
      - 46.0
+
+Release 2.1: the tape-out database
+----------------------------------
+
+Release 2.1 lays both levels out again for two changes, and keeps everything else of release 2.0: the outlines, ports, pin order, layers, clocking, scan domains and the locked limits.
+The link crossing's flush handshake is made safe and live at any ratio of ``core_clk`` and ``link_clk``, a stopped clock included, and both levels carry spare cells, so that a fix after the base masks are made needs only metal masks.
+
+Flush handshake
+~~~~~~~~~~~~~~~
+
+In release 2.0 a core reset alone clears the core's acknowledge during the handshake while its request synchronizer keeps the request, so the core acknowledges the same request twice.
+If ``link_clk`` is still or slow through the second acknowledge, the link side takes it as the answer to its next request and reads a slot that no push wrote (r23).
+An answer that the core records in a register kept through its reset does not cure it either: a core reset after the answer and before the link side has sampled it clears the answer, and the request is never answered again, so the link hangs.
+
+Release 2.1 changes the link crossing alone.
+The request is a one-bit token that the link side turns over, and the answer is the core's copy of it, so an answer belongs to one request and no reset of one side can take it back.
+
+.. list-table:: Registers of the link crossing that change
+   :header-rows: 1
+
+   * - Release 2.0
+     - Release 2.1
+     - Why
+   * - ``flush_request``, ``flush_wait`` (link side, link reset)
+     - ``flush_token`` (link side, power-on), ``flush_needed`` and ``link_awake`` (link side, link reset)
+     - The token keeps its value through a reset of either side alone, so the request in flight stays the same request. ``flush_needed`` is set by a link reset and by the core's fresh flag, and the token turns only once the last request is answered, the read pointer stands at zero, and the link side is out of reset for a cycle.
+   * - ``core_ack`` (core side, core reset)
+     - ``core_serving`` and ``core_echo`` (core side, power-on)
+     - The core clears the write pointer in the cycle in which it sees a new token, and copies the token into the echo in the next, whether or not its own reset is asserted. The answer is never cleared by a core reset, and the write pointer is zero before the link side can see the echo.
+   * - request synchronizer in the core domain (power-on), acknowledge synchronizer in the link domain (link reset)
+     - token synchronizer in the core domain and echo synchronizer in the link domain, both power-on
+     - A synchronizer that a reset of one side clears would show that side a token or echo of zero, which can match the other's and end a flush that never ran.
+   * - trailer count synchronizer in the core domain (core reset)
+     - the same, power-on
+     - A flush in the first cycle after a core reset then finds the trailer count already taken over, so no trailer of the lost events frees an event of the new buffer.
+   * - ``core_resync`` cleared at the end of the flush
+     - cleared in the answer's cycle
+     - The trailer count is taken over up to the answer, as before.
+
+A core reset alone still sets the fresh flag, the link side still ends an open event with a cut trailer and then asks for a flush, and a link reset alone still resends the cut event from its header, because the event buffer reloads its read pointer from the commit pointer while ``link_run`` is low.
+``link_run`` is low while the core is fresh, while it serves a request and while its echo differs from the token that it sees.
+A request is answered within 4 ``core_clk`` edges out of power-on reset followed by 2 ``link_clk`` edges: two edges of the token synchronizer, the clear of the write pointer, the echo, and two edges of the echo synchronizer.
+A core reset or a link reset alone at any point adds nothing to it, because none of these registers is cleared by either.
+
+``make proof-link-flush`` proves on release 2.1's top, with the slices as boxes and no bound on the clock ratio, that the link side loads only slots that a push wrote and has not loaded since, and that every request is answered within that bound, by PDR with covers that a pushed slot is read and a request answered (443 s, r24).
+``make proof-link-flush-refusal`` runs the same monitor on release 2.0's link crossing, where a slot that no push wrote is loaded at step 24, and on a copy whose echo is cleared by the core reset while a register kept through it records the request as served, where a request stays unanswered at step 11 (r24).
+The proofs model every synchronizer as two flops that take a new value at the first edge, and they do not cover shift mode.
+
+The ``flush_sweep`` run of the testbench (``make sim-flush-sweep``) starts a flush with a link reset alone and places a second reset alone, of the core or of the link, at each of 34 core cycles from the first one's release.
+The link clock runs at two phases, stops for 6 or for 20 core cycles, or runs at a third of its rate for 40 core cycles, from the second reset's assertion or from its release, so that each kind of reset has 272 cases.
+Each case holds an event on a stalled link before the first reset and sends one more event after the second, and every word must match the reference model.
+A probe bound into the link crossing prints each request and answer, and ``scripts/sweep_window.py`` checks that every group of 34 cases reaches from before the request to more than 8 link cycles after the answer.
+The run passes on release 2.1's RTL and on its synthesized and routed netlists, and ``make sim-flush-sweep-refusal`` sees it fail on release 2.0's link crossing, first at a core reset 6 core cycles after the release with ``link_clk`` slow from the reset (r24).
+
+Spare cells
+~~~~~~~~~~~
+
+A stage of its own (``flow/lib/spares.tcl``) places the spare groups after global placement, before repair and the clock tree.
+A group holds what small fixes need, all on the approved list: 2 NAND2, 2 NOR2, 2 INV, an AOI21 and a MUX2 of drive 2, an XOR2, a BUF of drive 4, a scan flop with an active-low reset (sg13g2_sdfrbp_2), and 3 tielo and 1 tiehi.
+The gate inputs and the flop's D are tied low and its reset high, at most 8 inputs on a tie, so a group is 15 cells and 223 µm².
+The stage lays a grid over the extent of the placed logic with the fewest cells whose corners are within 200 µm of Manhattan wire from their centres, moves each point to the nearest logic cell that stands away from the pin bands, the macros and their keep-outs, the channels and the density blockages, and adds a group at the farthest logic cell until every one is within 200 µm.
+At the top it gives the link crossing, the merge and the trigger queue two groups within 100 µm of their cells' centres each, one of the crossing's among its ``link_clk`` flops.
+The reach is set by what a fix can route in the lower metals of a dense band, about 40 fF of Metal2 or 0.15 ns on a drive-2 gate, not by timing.
+
+The spare flop of a group takes the ungated clock of the flops around it (``core_clk``, or ``link_clk`` for the group at the link side of the crossing) and ``scan_en`` on SCE, and the chains of its domain are stitched after the groups are placed, so every flop is on a chain and the chains are balanced as before.
+The gates and ties are dont_touch, so repair leaves them alone.
+The flops are dont_touch too, except while the clock tree stage builds the tree, which must reach their clock pins and balance them with the other sinks.
+
+.. list-table:: Spare cells (r25)
+   :header-rows: 1
+
+   * - Item
+     - Slice
+     - Top
+   * - groups
+     - 25 on a grid of 5 x 5
+     - 43: 30 of a grid of 18 x 2 (the rest fell over the SRAMs and joined a neighbour), 6 for the units, one of them on ``link_clk``, and 7 added at the farthest cells
+   * - spare cells and area
+     - 375 cells, 5,579 µm²
+     - 645 cells, 9,596 µm²
+   * - largest distance from a logic cell to a group's centre, routed
+     - 201.8 µm
+     - 197.5 µm
+   * - cells in the pin bands, left out of that distance
+     - 238, at most 213.1 µm from a group
+     - 707, the hit ports' buffers and their hold buffers above the slices, up to 1,199 µm from a group
+
+``make check-spares`` holds each routed level to this: every group complete and placed, each tie on at most 8 inputs of its own group, every gate input and D low and the reset high, no spare cell in a pin band, a macro or its keep-out, each flop on a buffered and ungated ``core_clk`` or ``link_clk`` and on ``scan_en``, on a chain, every logic cell outside the pin bands within 220 µm of a group's centre (200 µm at the stage, where legalizing and repair have not yet moved the cells), and at the top two groups within 100 µm of each named unit.
+It writes the spare inventory of each level, which ``make spare-inventories`` copies to ``doc/spares/`` and the hand-off takes, and ``make check-spares-refusal`` sees it refuse a routed slice without one spare NAND2.
+The power table of ``make power-groups`` has a group of the spares.
+The hit ports' buffers in the north pin band of the top are out of every group's reach, because no group may stand in a pin band.
+
+A later metal-only ECO on these spares keeps every existing shape, including the shapes of the nets it changes, adds and cuts connections only in the lowest masks that it is allowed, and has its own sign-off configuration with the base layers frozen and the held masks under ``layers``.
+None is planned.
 
 Verification
 ------------
@@ -1507,10 +1604,42 @@ Those stated at slice level need a testbench of the slice alone, which does not 
 Sign-off
 ~~~~~~~~
 
-Sign-off is the ``signoff`` command, configured for the slice and for the top with the limits of this specification, the outline among them as a goal, and with the goals of release 2.0 (section Release 2.0: clock power).
+Sign-off is the ``signoff`` command, configured for the slice and for the top with the limits of this specification, the outline among them as a goal, and with the goals of release 2.0 (section Release 2.0: clock power), which release 2.1 keeps.
 Release 1.1 was also signed off on a configuration of the ECO of the top (``imola_evb-eco``), which left the build when make began to build the top from the sources that hold the patch.
 Release 1.1 is run r17: ``make release`` on a clean checkout of commit d89b024 built release 1.0's slice and top from the RTL to GDS and the ECO on that top, ran the command at the release bars on all three, with the planted faults of the own checks at the top, then the own checks on the slice and the ECO's top, and built the hand-off views from the ECO's top.
 Release 1.0 is run r14 on commit e2fb938, and r17 rebuilt its slice and top byte for byte.
+
+Release 2.1 is run r26: ``make release`` on a clean checkout of commit 3630a9c built both levels from the RTL to GDS with the spare stage, ran the command at the release bars at the slice and the top, with the outline and power goals and the figures recorded by the integration runs of r25, then the own checks (the spare check, the flush proofs and the flush sweep among them), and built the hand-off views with the spare inventories.
+
+.. list-table:: Sign-off runs of release 2.1 (r26)
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Figures
+   * - slice
+     - ``SIGNOFF PASS``, 31 checks passed
+     - setup +1.030 ns (slow), hold +0.063 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.038%, 6.62 mW (goal 8.0), outline 1,037,517 µm²
+   * - top
+     - ``SIGNOFF PASS``, 32 checks passed
+     - setup +1.184 ns (slow), hold +0.036 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.062%, 39.70 mW for the whole block (goal 46.0), 1,199.2 kHz, first word in 46 cycles, 9 triggers kept through the stall, outline 5,703,095 µm²
+
+.. list-table:: Coverage and mutants of release 2.1 (r25)
+   :header-rows: 1
+
+   * - Level
+     - Coverage
+     - Mutants, configured draw
+   * - slice
+     - lines 100%, branches 100%
+     - 30 of 30 caught, control 20 of 20 (one proved equivalent)
+   * - top
+     - lines 100%, branches 99.1%
+     - 29 of 30 caught (96.7%), control 20 of 20, survivor 32; 18 and 27 set aside by the command's rule for SRAM pins
+
+Mutant 17, which survived in release 2.0, inverts ``core_rst_n`` in the input of the link crossing's power-on reset, so that a link reset alone clears the core's echo and write pointer; the ``link_reset`` run now catches it.
+The top's survivor 32 is the same mutant as in release 1.1 and 2.0.
+The kit's extra DRC rules ran in runs of their own on the layouts of r25: the slice passed (``drc`` 3 of 3 in 1,117 s) and the top passed (``drc`` 3 of 3 in 4,110 s).
 
 Release 2.0 is run r21: ``make release`` on a clean checkout of commit ed4ff6b built both levels from the RTL to GDS, ran the command at the release bars at the slice and the top, with the planted faults of the own checks at the top and the power goals, then the own checks, and built the hand-off views.
 
@@ -1699,9 +1828,11 @@ The following weaknesses are open.
 * DRC density rules were not run, because the block has no metal fill.
 * The scan balance check of the floorplan script was seen to fail on the layouts before the balance, and it has no refusal target of its own.
 * The proof register by register of release 2.0 against release 1.1 is not met in full: 2 registers of the slice and 10 of the top differ beyond the held lists while they are not read, and the top's induction is not decided (section Release 2.0: clock power).
-* The link crossing relies on ``link_clk`` running at its specified rate. If it stops for six core cycles while a core reset alone meets the flush handshake, the link side can send a word that no push wrote, in release 1.1 as in release 2.0 (r23). ``make proof-link-flush`` rules this out at the specified periods.
+* Releases 1.1 and 2.0 relied on ``link_clk`` running at its specified rate through a core reset alone (r23). Release 2.1's handshake needs no such condition, and its proofs model each synchronizer as two flops that take a new value at the first edge.
+* The hit ports' buffers and their hold buffers in the top's north pin band are out of reach of every spare group (section Release 2.1: the tape-out database).
+* The top's hold margin at the fast corner in release 2.1 is +0.036 ns, 6 ps above the goal of +0.03 ns.
 
-CI runs, on every landing, the lock, design, testbench and mutant checks of both levels, the slice flow through placement with the equivalence proof of its netlist and the floorplan checks, the off-list cell checks and the equivalence proofs of both synthesized netlists, the top's placement and floorplan check, and the early checks on both placed levels, and it prints how many of its steps passed.
+CI runs, on every landing, the lock, design, testbench and mutant checks of both levels, the flush sweep on the RTL, the slice flow through placement with the equivalence proof of its netlist and the floorplan checks, the off-list cell checks and the equivalence proofs of both synthesized netlists, the top's placement and floorplan check, and the early checks on both placed levels, and it prints how many of its steps passed.
 The floorplan check script holds the placed design to the floorplan and scan targets (utilization by the definition above, keep-outs, pin sides, SRAM orientation, chains and their balance within a domain, and routing layers), and it refuses a slice with a turned index SRAM and a flop without scan (r03).
 ``make signoff`` rebuilds both levels from a clean checkout and runs the command together with the project's scripts, and ``make release`` runs it at the release bars and builds the hand-off views.
 A figure of this specification that is not derived here is to be measured, and each run that decides something is recorded in runs/.

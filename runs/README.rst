@@ -291,6 +291,26 @@ The records beside this table give the cause and the fix of each run that decide
      - 38 (global route after repair)
      - 0
      - 562,905
+   * - r25
+     - slice
+     - b1fc622
+     - integration sign-off (PASS)
+     - 1.030
+     - 0.00
+     - 0.063 (fast)
+     - 1 (global route after repair)
+     - 0
+     - 441,725
+   * - r25
+     - top
+     - b1fc622
+     - integration sign-off (PASS)
+     - 1.184
+     - 0.00
+     - 0.036 (fast)
+     - 41 (global route after repair)
+     - 0
+     - 567,526
 
 Records:
 
@@ -315,3 +335,7 @@ Records:
 * ``r19-gate-joining.rst``: the flow's clock gates joined by enable on release 1.1's RTL, with the tree's roots, clusters and leaf buffers, and the power that it saves.
 * ``r20-enables-outline.rst``: the RTL's enables, the enable group an entry that was reverted, the top's setup repair margin, and the outline of release 2.0.
 * ``r21-release.rst``: release 2.0, ``make release`` from a clean checkout, with the integration sign-off runs that recorded its figures.
+* ``r22-release-again.rst``: release 2.0 built again on a fresh machine from its commit.
+* ``r23-register-proof.rst``: release 2.0 against release 1.1 register by register, and the link flush probe.
+* ``r24-flush-handshake.rst``: release 2.1's flush handshake, its proofs at any clock ratio and the flush sweep, with the trailer count that the first version lost after a core reset.
+* ``r25-spares-layouts.rst``: the spare stage and both levels laid out and signed off again for release 2.1.
