@@ -311,6 +311,26 @@ The records beside this table give the cause and the fix of each run that decide
      - 41 (global route after repair)
      - 0
      - 567,526
+   * - r26
+     - slice
+     - 3630a9c
+     - release sign-off (PASS)
+     - 1.030
+     - 0.00
+     - 0.063 (fast)
+     - 1 (global route after repair)
+     - 0
+     - 441,725
+   * - r26
+     - top
+     - 3630a9c
+     - release sign-off (PASS)
+     - 1.184
+     - 0.00
+     - 0.036 (fast)
+     - 41 (global route after repair)
+     - 0
+     - 567,526
 
 Records:
 
@@ -339,3 +359,4 @@ Records:
 * ``r23-register-proof.rst``: release 2.0 against release 1.1 register by register, and the link flush probe.
 * ``r24-flush-handshake.rst``: release 2.1's flush handshake, its proofs at any clock ratio and the flush sweep, with the trailer count that the first version lost after a core reset.
 * ``r25-spares-layouts.rst``: the spare stage and both levels laid out and signed off again for release 2.1.
+* ``r26-release.rst``: release 2.1, ``make release`` from a clean checkout, and CI.
