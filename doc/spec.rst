@@ -1454,7 +1454,7 @@ The flops are dont_touch too, except while the clock tree stage builds the tree,
      - 197.5 µm
    * - cells in the pin bands, left out of that distance
      - 238, at most 213.1 µm from a group
-     - 707, the hit ports' buffers and their hold buffers above the slices, up to 1,199 µm from a group
+     - 707; the 264 hit-port buffers and 71 hold buffers among them, in the north band above the slices, are up to 1,199 µm from a group
 
 ``make check-spares`` holds each routed level to this: every group complete and placed, each tie on at most 8 inputs of its own group, every gate input and D low and the reset high, no spare cell in a pin band, a macro or its keep-out, each flop on a buffered and ungated ``core_clk`` or ``link_clk`` and on ``scan_en``, on a chain, every logic cell outside the pin bands within 220 µm of a group's centre (200 µm at the stage, where legalizing and repair have not yet moved the cells), and at the top two groups within 100 µm of each named unit.
 It writes the spare inventory of each level, which ``make spare-inventories`` copies to ``doc/spares/`` and the hand-off takes, and ``make check-spares-refusal`` sees it refuse a routed slice without one spare NAND2.
