@@ -1,7 +1,7 @@
 r26: release 2.1
 ================
 
-``make release`` ran on a clean checkout of commit 3630a9c, beside the shared lock and with ``build/`` a link to an empty folder, with 8 threads.
+``make release`` ran on a clean checkout of commit 3630a9c, beside the locked limits that the ``lock`` check compares, with ``build/`` a link to an empty folder and 8 threads.
 It built both levels from the RTL to GDS with the spare stage, ran the sign-off command at the release bars on both, then the own checks, and built the hand-off views.
 
 .. code-block:: text
