@@ -53,3 +53,4 @@ CI
 
 ``bash .ci/run`` on a fresh clone of 766b798 (release commit and documents, with CI's flush sweep in four states) with an empty HOME passed its seven steps (``ci: 7 passed, 0 failed``) in 1,348 s, at a lower priority beside this run's own checks, so its time alone was not measured.
 The flush sweep in four states took 12 s there, where the Verilator build of the first CI version took about 7 minutes.
+Run again alone on a fresh clone of 68a8213 (the same sources with the run records), CI passed its seven steps in 1,127 s.
