@@ -34,7 +34,7 @@ module evb_axi_regs (
   input  wire [31:0] overwritten,
   input  wire [31:0] events,
   input  wire [31:0] unsynced,
-  input  wire [15:0] latency_max
+  input  wire [16:0] latency_max
 );
 
   localparam [31:0] BLOCK_ID   = 32'h1E7B0001;
@@ -171,7 +171,7 @@ module evb_axi_regs (
       ADDRESS_HITS:        read_value = hits;
       ADDRESS_OVERWRITTEN: read_value = overwritten;
       ADDRESS_EVENTS:      read_value = events;
-      ADDRESS_LATENCY_MAX: read_value = {16'd0, latency_max};
+      ADDRESS_LATENCY_MAX: read_value = {15'd0, latency_max};
       ADDRESS_UNSYNCED:    read_value = unsynced;
       default:             read_value = 32'd0;
     endcase

@@ -39,13 +39,16 @@ module evb_bx_counter #(
   assign bx_restart = reset_port & ~reset_previous;
 
   // Count core cycles in threes, the BX count's bits 9:4 only on the carry
-  // or the restart
+  // or the restart. The slices see the phase two edges late, and the
+  // broadcast register below shows them phase 0 at the first edge after a
+  // core reset, so the phase leaves reset at 1: the slices' first BX then
+  // holds the three cycles from that edge, and each later BX three more.
   assign count_low_load  = bx_restart | (bx_phase == 2'd2);
   assign count_high_load = bx_restart | ((bx_phase == 2'd2) & (&bx_count[3:0]));
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bx_phase  <= 2'd0;
+      bx_phase  <= 2'd1;
       bx_tick   <= 1'b0;
       restarted <= 1'b0;
     end else begin

@@ -15,7 +15,7 @@ module evb_counters #(
   input  wire                  count_overwritten,
   input  wire [2*SLICES-1:0]   stat_hit,
   input  wire                  latency_valid,
-  input  wire [15:0]           latency,
+  input  wire [16:0]           latency,
   output reg  [31:0]           triggers,
   output reg  [31:0]           expired,
   output reg  [31:0]           dropped,
@@ -24,7 +24,7 @@ module evb_counters #(
   output reg  [31:0]           overwritten,
   output reg  [31:0]           events,
   output reg  [31:0]           unsynced,
-  output reg  [15:0]           latency_max
+  output reg  [16:0]           latency_max
 );
 
   reg [2*SLICES-1:0] hit_pulse;
@@ -38,14 +38,14 @@ module evb_counters #(
   reg                truncated_pulse;
   reg                overwritten_pulse;
   reg [2:0]          latency_pulse;
-  reg [15:0]         latency_stage1;
-  reg [15:0]         latency_stage2;
-  reg [15:0]         latency_stage3;
+  reg [16:0]         latency_stage1;
+  reg [16:0]         latency_stage2;
+  reg [16:0]         latency_stage3;
   wire [4:0]         hits_nibble_sum;
   wire               hits_middle_load;
   wire               hits_high_load;
   wire               latency_load;
-  wire [15:0]        latency_larger;
+  wire [16:0]        latency_larger;
   wire               triggers_low_load;
   wire               triggers_high_load;
   wire               triggers_top_carry;
@@ -284,9 +284,9 @@ module evb_counters #(
   // Largest latency
   always @(posedge clk or negedge power_on_n) begin
     if (!power_on_n) begin
-      latency_max <= 16'd0;
+      latency_max <= 17'd0;
     end else if (latency_load) begin
-      latency_max <= clear ? 16'd0 : latency_larger;
+      latency_max <= clear ? 17'd0 : latency_larger;
     end
   end
 

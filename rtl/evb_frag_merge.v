@@ -13,6 +13,7 @@ module evb_frag_merge #(
   input  wire                   order_push,
   input  wire [ORDER_WIDTH-1:0] order_entry,
   output wire                   order_ready,
+  output reg                    order_pop,
   input  wire                   write_ready,
   output reg                    merge_valid,
   output reg                    merge_header,
@@ -58,7 +59,6 @@ module evb_frag_merge #(
   wire [ORDER_WIDTH-1:0] order_head;
   wire                   order_valid;
   wire [4:0]             order_count;
-  reg                    order_pop;
   wire [64:0]            slice_head;
   wire                   slice_valid;
   wire                   slice_end;

@@ -14,13 +14,14 @@ module evb_framer (
   input  wire        merge_expired,
   input  wire [15:0] merge_stamp,
   input  wire [15:0] cycle_count,
+  input  wire [1:0]  stamp_wraps,
   output reg         write_valid,
   output reg  [63:0] write_data,
   output reg         count_event,
   output reg         count_truncated,
   output reg         count_overwritten,
   output reg         latency_valid,
-  output reg  [15:0] latency
+  output reg  [16:0] latency
 );
 
   reg  [15:0] crc;
@@ -30,6 +31,7 @@ module evb_framer (
   wire [15:0] crc_seed;
   wire [15:0] crc_next;
   wire [11:0] trailer_count;
+  wire [17:0] latency_full;
 
   // Restart the CRC at each header
   assign crc_seed = merge_header ? 16'hFFFF : crc;
@@ -82,20 +84,25 @@ module evb_framer (
   // Counter events and first-word latency. The first cluster word is written
   // into the SRAM two edges after the cycle count read here, hence the 2.
   // The latency loads on cluster words alone, as only the first is read.
+  // The count's wraps since the stamp extend the 16-bit difference, and a
+  // latency above 131,071 cycles, or one of three wraps and more, saturates
+  // at 131,071.
+  assign latency_full = {stamp_wraps, cycle_count} - {2'd0, merge_stamp} + 18'd2;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_event       <= 1'b0;
       count_truncated   <= 1'b0;
       count_overwritten <= 1'b0;
       latency_valid     <= 1'b0;
-      latency           <= 16'd0;
+      latency           <= 17'd0;
     end else begin
       count_event       <= merge_trailer;
       count_truncated   <= merge_trailer & merge_truncated;
       count_overwritten <= merge_trailer & merge_overwritten;
       latency_valid     <= merge_cluster & first_cluster;
       if (merge_cluster) begin
-        latency <= cycle_count - merge_stamp + 16'd2;
+        latency <= ((&stamp_wraps) | latency_full[17]) ? 17'h1FFFF : latency_full[16:0];
       end
     end
   end

@@ -26,7 +26,9 @@ module evb_trigger_queue #(
   input  wire                   order_ready,
   output reg                    order_push,
   output reg  [ORDER_WIDTH-1:0] order_entry,
+  input  wire                   order_pop,
   output reg  [15:0]            cycle_count,
+  output wire [1:0]             stamp_wraps,
   output reg                    count_trigger,
   output reg                    count_expired,
   output reg                    count_dropped,
@@ -59,6 +61,14 @@ module evb_trigger_queue #(
   reg [SLICES-1:0]      credit_pulse;
   reg [SLICES*4-1:0]    credit;
   reg [SLICES-1:0]      credit_available;
+  reg [5:0]             wraps_none;
+  reg [5:0]             wraps_one;
+  reg [5:0]             wraps_two;
+  reg [5:0]             wraps_more;
+  reg [5:0]             left_none;
+  reg [5:0]             left_one;
+  reg [5:0]             left_two;
+  reg [5:0]             left_more;
 
   wire                   queue_full;
   wire                   accept;
@@ -75,6 +85,7 @@ module evb_trigger_queue #(
   wire                   pop;
   wire                   stale_load;
   wire                   head_load;
+  wire                   count_wrap;
   integer                index;
 
   // Trigger port register
@@ -101,6 +112,46 @@ module evb_trigger_queue #(
       cycle_count <= 16'd0;
     end else begin
       cycle_count <= cycle_count + 16'd1;
+    end
+  end
+
+  // Wraps of the cycle count since each stamp. Triggers leave in the order
+  // of their stamps, from the trigger queue through the merge's order FIFO,
+  // and the merge pops each one after its trailer. So it suffices to count
+  // the triggers between the accept and that pop by the number of wraps
+  // since their stamp: none, one, two, or three and more. The trigger at the
+  // merge is the oldest, and stamp_wraps gives its wraps, which extend its
+  // 16-bit stamp difference to the full latency up to 3 x 65,536 cycles and
+  // mark anything older. A stamp taken at the edge of a wrap has seen it.
+  // At most 16 + 1 + 16 triggers are counted at a time.
+  assign count_wrap  = &cycle_count;
+  assign stamp_wraps = (wraps_more != 6'd0) ? 2'd3 :
+                       (wraps_two  != 6'd0) ? 2'd2 :
+                       (wraps_one  != 6'd0) ? 2'd1 : 2'd0;
+
+  always @(*) begin
+    left_none = wraps_none - {5'd0, order_pop & (stamp_wraps == 2'd0)};
+    left_one  = wraps_one  - {5'd0, order_pop & (stamp_wraps == 2'd1)};
+    left_two  = wraps_two  - {5'd0, order_pop & (stamp_wraps == 2'd2)};
+    left_more = wraps_more - {5'd0, order_pop & (stamp_wraps == 2'd3)};
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wraps_none <= 6'd0;
+      wraps_one  <= 6'd0;
+      wraps_two  <= 6'd0;
+      wraps_more <= 6'd0;
+    end else if (count_wrap) begin
+      wraps_none <= 6'd0;
+      wraps_one  <= left_none + {5'd0, accept};
+      wraps_two  <= left_one;
+      wraps_more <= left_two + left_more;
+    end else begin
+      wraps_none <= left_none + {5'd0, accept};
+      wraps_one  <= left_one;
+      wraps_two  <= left_two;
+      wraps_more <= left_more;
     end
   end
 

@@ -102,7 +102,9 @@ module imola_evb (
   wire                   order_push;
   wire [ORDER_WIDTH-1:0] order_entry;
   wire                   order_ready;
+  wire                   order_pop;
   wire [15:0]            cycle_count;
+  wire [1:0]             stamp_wraps;
   wire                   write_ready;
   wire                   merge_valid;
   wire                   merge_header;
@@ -138,7 +140,7 @@ module imola_evb (
   wire        count_truncated;
   wire        count_overwritten;
   wire        latency_valid;
-  wire [15:0] latency;
+  wire [16:0] latency;
   wire [31:0] triggers;
   wire [31:0] expired;
   wire [31:0] dropped;
@@ -147,7 +149,7 @@ module imola_evb (
   wire [31:0] overwritten;
   wire [31:0] events;
   wire [31:0] unsynced;
-  wire [15:0] latency_max;
+  wire [16:0] latency_max;
 
   evb_clock_reset u_clock_reset (
     .core_clk           (core_clk),
@@ -212,7 +214,9 @@ module imola_evb (
     .order_ready    (order_ready),
     .order_push     (order_push),
     .order_entry    (order_entry),
+    .order_pop      (order_pop),
     .cycle_count    (cycle_count),
+    .stamp_wraps    (stamp_wraps),
     .count_trigger  (count_trigger),
     .count_expired  (count_expired),
     .count_dropped  (count_dropped),
@@ -351,6 +355,7 @@ module imola_evb (
     .order_push  (order_push),
     .order_entry (order_entry),
     .order_ready (order_ready),
+    .order_pop   (order_pop),
     .write_ready (write_ready),
     .merge_valid       (merge_valid),
     .merge_header      (merge_header),
@@ -378,6 +383,7 @@ module imola_evb (
     .merge_expired     (merge_expired),
     .merge_stamp       (merge_stamp),
     .cycle_count       (cycle_count),
+    .stamp_wraps       (stamp_wraps),
     .write_valid       (write_valid),
     .write_data        (write_data),
     .count_event       (count_event),
