@@ -121,16 +121,16 @@ endmodule
 module evb_latency_held_check (
   input wire        clk,
   input wire        rst_n,
-  input wire [15:0] latency_next,
+  input wire [16:0] latency_next,
   input wire        latency_valid,
-  input wire [15:0] latency
+  input wire [16:0] latency
 );
 
-  reg [15:0] every_latency;
+  reg [16:0] every_latency;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      every_latency <= 16'd0;
+      every_latency <= 17'd0;
     else
       every_latency <= latency_next;
 
@@ -143,14 +143,14 @@ endmodule
 // Latency stages of the counters, which are read at the third stage
 module evb_stage_held_check (
   input wire        clk,
-  input wire [15:0] latency,
+  input wire [16:0] latency,
   input wire [2:0]  latency_pulse,
-  input wire [15:0] latency_stage3
+  input wire [16:0] latency_stage3
 );
 
-  reg [15:0] every_stage1;
-  reg [15:0] every_stage2;
-  reg [15:0] every_stage3;
+  reg [16:0] every_stage1;
+  reg [16:0] every_stage2;
+  reg [16:0] every_stage3;
 
   always @(posedge clk) begin
     every_stage1 <= latency;
@@ -204,7 +204,7 @@ bind evb_event_buffer evb_buffer_held_check u_held_check (
 bind evb_framer evb_latency_held_check u_held_check (
   .clk           (clk),
   .rst_n         (rst_n),
-  .latency_next  (cycle_count - merge_stamp + 16'd2),
+  .latency_next  (((&stamp_wraps) | latency_full[17]) ? 17'h1FFFF : latency_full[16:0]),
   .latency_valid (latency_valid),
   .latency       (latency)
 );

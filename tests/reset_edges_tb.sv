@@ -114,7 +114,7 @@ module reset_edges_tb;
   assign watched[5] = dut.u_axi_regs.overwritten;
   assign watched[6] = dut.u_axi_regs.events;
   assign watched[7] = dut.u_axi_regs.unsynced;
-  assign watched[8] = {16'd0, dut.u_axi_regs.latency_max};
+  assign watched[8] = {15'd0, dut.u_axi_regs.latency_max};
   assign watched[9] = {31'd0, dut.u_axi_regs.status_bx_unsync};
 
   string names [REGISTERS] = '{"TRIGGERS", "EXPIRED", "DROPPED", "TRUNCATED", "HITS", "OVERWRITTEN", "EVENTS",
