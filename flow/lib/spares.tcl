@@ -28,17 +28,75 @@ set spare_high_ties 1
 
 # Find the logic cells and the places where a group may stand: away from the core edges and pin bands,
 # from the macros and their keep-outs, from the channels and from density blockages
+# Global placement may leave a few cells over a block, which legalization then moves to the nearest row
+# outside it: such a cell counts at the nearest point of a row beyond one of the block's edges.
+set block_boxes {}
+foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set row_boxes [lmap row [$db_block getRows] {
+    set box [$row getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+proc free_row_point {x y} {
+    global block_boxes row_boxes
+    foreach box $block_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 0
+        }
+    }
+    foreach box $row_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
 set logic {}
+set over_blocks 0
 foreach inst [$db_block getInsts] {
     set type [[$inst getMaster] getType]
     if {$type ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
         continue
     }
     lassign [$inst getLocation] x y
+    foreach box $block_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set best {}
+            foreach {dx dy start_x start_y} [list -1 0 $x0 $y 1 0 $x1 $y 0 -1 $x $y0 0 1 $x $y1] {
+                for {set step 1} {$step <= 100} {incr step} {
+                    set point_x [expr {$start_x + $dx * $step * $micron}]
+                    set point_y [expr {$start_y + $dy * $step * $micron}]
+                    if {[free_row_point $point_x $point_y]} {
+                        set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+                        if {![llength $best] || $distance < [lindex $best 0]} {
+                            set best [list $distance $point_x $point_y]
+                        }
+                        break
+                    }
+                }
+            }
+            if {![llength $best]} {
+                error "spares: [$inst getName] lies over a block with no row within 100 um beyond any edge"
+            }
+            lassign $best distance x y
+            incr over_blocks
+            break
+        }
+    }
     lappend logic [list $x $y $inst]
 }
 if {![llength $logic]} {
     error "spares: no placed logic cell"
+}
+if {$over_blocks} {
+    puts "spares: $over_blocks logic cells over a block, counted at the nearest row beyond it"
 }
 
 set keep_out {}
