@@ -262,3 +262,26 @@ sim-flush-sweep-fourstate:
 	@$(PYTHON) scripts/sweep_window.py $(SWEEP_NETLIST_DIR)/rtl.log > $(SWEEP_NETLIST_DIR)/window.txt \
 	    || { cat $(SWEEP_NETLIST_DIR)/window.txt; exit 1; }
 	@tail -n 1 $(SWEEP_NETLIST_DIR)/window.txt
+
+# Long link stalls past two and three wraps of the latency's cycle count, a run outside the sign-off's
+# twelve: in Verilator, and on the RTL in Poppy in four states, which CI runs
+LATENCY_DIR := $(SIM_DIR)/latency_saturation
+
+.PHONY: sim-latency-saturation sim-latency-saturation-fourstate
+
+sim-latency-saturation: $(SIM_BINARY)
+	$(call sim_runs,$(SIM_BINARY),$(SIM_DIR),latency_saturation,$(SIM_SEED),sim-latency-saturation)
+	@grep -h 'LATENCY_MAX reads' $(SIM_DIR)/latency_saturation.seed$(SIM_SEED).log
+
+sim-latency-saturation-fourstate:
+	@mkdir -p $(LATENCY_DIR)
+	@start=$$(date +%s); \
+	  $(POPPY) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(THREADS) --build-threads $(THREADS) \
+	    --timescale 1ns/1ps +test=latency_saturation +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) \
+	    > $(LATENCY_DIR)/rtl.log 2>&1; \
+	  code=$$?; \
+	  last=$$(grep -v '^- \|^poppy: \|^flush probe: ' $(LATENCY_DIR)/rtl.log | grep -v '^\s*$$' | tail -n 1); \
+	  grep -h 'LATENCY_MAX reads' $(LATENCY_DIR)/rtl.log; \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(LATENCY_DIR)/rtl.log; then \
+	    echo "sim-latency-saturation-fourstate: PASS after $$(( $$(date +%s) - start )) s"; \
+	  else echo "sim-latency-saturation-fourstate: FAIL, exit $$code, last line: $$last ($(LATENCY_DIR)/rtl.log)"; exit 1; fi
