@@ -56,10 +56,10 @@ ci-flow: place-slice check-floorplan-slice check-floorplan-refusal
 ci-checks: check-cells-offlist check-cells-slice check-cells-top equiv-slice equiv-top
 
 # What continuous integration runs on every landing, step by step, counted as they end
-CI_STEPS := bench sim-flush-sweep-fourstate ci-flow ci-checks place-top check-floorplan-top early
+CI_STEPS := bench sim-flush-sweep-fourstate sim-latency-saturation-fourstate ci-flow ci-checks place-top check-floorplan-top early
 
 ci:
-	@echo "ci: sign-off bench, flush sweep, slice flow, equivalence, cell, floorplan and early checks"
+	@echo "ci: sign-off bench, flush sweep, long-stall latency, slice flow, equivalence, cell, floorplan and early checks"
 	@passed=0; for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
 	  if ! $(MAKE) --no-print-directory $$step; then \
@@ -73,7 +73,7 @@ test: ci
 # The project's own checks on the routed design: cells off the list, utilization, scan shift,
 # control outputs in four states, reset edges, flat timing, the Liberty model, the channels between
 # slices, the allocation age proof, the LEF abstract, the clock insertion report, the spare groups, the
-# link flush proofs and the flush sweep on the RTL and the netlists, on the top in TOP_DIR, TOP_SIGNOFF
+# link flush proofs, the flush sweep on the RTL and the netlists and the long-stall latency run, on the top in TOP_DIR, TOP_SIGNOFF
 # and TOP_RTL
 own-checks:
 	@echo "own-checks: top $(TOP_DIR), its sign-off $(TOP_SIGNOFF), its RTL $(TOP_RTL), results in $(CHECKS)"
@@ -83,7 +83,7 @@ own-checks:
 	    check-channels formal-alloc-age check-lef checks-refusal formal-alloc-age-refusal check-lef-refusal \
 	    check-netlist-refusal clock-insertion clock-insertion-refusal check-spares check-spares-refusal \
 	    proof-link-flush proof-link-flush-refusal sim-flush-sweep sim-flush-sweep-refusal sim-flush-sweep-synth \
-	    sim-flush-sweep-final; do \
+	    sim-flush-sweep-final sim-latency-saturation; do \
 	  echo "own-checks: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAILED"; failed=1; }; \
 	done; exit $$failed
