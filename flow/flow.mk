@@ -43,7 +43,7 @@ endef
 define flow_run
 	@mkdir -p build/$(1)/logs
 	@echo "flow: $(1) $(3)"
-	@BLOCK=$(1) $(4) $(PNR) -threads $(FLOW_THREADS) -no_init -exit flow/lib/$(2).tcl \
+	@BLOCK=$(1) OPENROAD=$(OPENROAD) $(4) $(PNR) -threads $(FLOW_THREADS) -no_init -exit flow/lib/$(2).tcl \
 	    > build/$(1)/logs/$(3).log 2>&1 || { tail -30 build/$(1)/logs/$(3).log; exit 1; }
 	@grep -E '^flow:|^scan swap:|^scan stitch:|^spares:|^Design area' build/$(1)/logs/$(3).log || true
 endef
@@ -114,7 +114,8 @@ build/$(1)/clock.odb: build/$(1)/stamps/clock.sha
 	$$(call flow_run,$(1),clock,clock)
 
 build/$(1)/stamps/route.sha: flow-force build/$(1)/clock.odb
-	$$(call flow_stamp,build/$(1)/clock.odb flow/lib/route.tcl $(3) $(4) $(FLOW_COMMON) flow/$(1)/setup.tcl)
+	$$(call flow_stamp,build/$(1)/clock.odb flow/lib/route.tcl flow/lib/extract.tcl $(3) $(4) $(FLOW_COMMON) \
+	    flow/$(1)/setup.tcl)
 
 build/$(1)/route.odb: build/$(1)/stamps/route.sha
 	$$(call flow_run,$(1),route,route)

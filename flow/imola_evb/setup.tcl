@@ -110,6 +110,12 @@ set tap_reach 600
 # Repair setup to 0.6 ns, so that the specification's margin of +0.5 ns at the slow corner survives routing
 set setup_margin 0.60
 set hold_margin 0.10
+# Time the routed wires as OpenROAD extracts them, vias' resistance included, so that the repair after
+# detailed routing sees the clock skew that sign-off sees (flow/lib/route.tcl)
+set routed_extraction openroad
+# Timed so, the repair after detailed routing needs only the goal's +0.03 ns and the corners' wire spread:
+# on the worst path of r27 the flow's nominal wires read 7 ps worse than sign-off's fast wires.
+set routed_hold_margin 0.06
 
 # Routing
 # The south strip carries the fragment links and the event SRAMs' data along it on Metal3 and Metal5,

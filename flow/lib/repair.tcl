@@ -8,7 +8,28 @@ source flow/lib/open.tcl
 foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
     repair_tie_fanout -separation 2 $tie
 }
+# A port driven by a dont_touch cell, a spare flop at the end of a scan chain, is buffered as well
+set held_drivers {}
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isOutputSignal] && [$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+            $inst setDoNotTouch 0
+            lappend held_drivers $inst
+        }
+    }
+}
 buffer_ports -inputs -outputs
+foreach inst $held_drivers {
+    $inst setDoNotTouch 1
+}
+if {[llength $held_drivers]} {
+    puts "flow: [llength $held_drivers] ports driven by dont_touch cells buffered"
+}
 
 # Give the hardened blocks' inputs on nets of many loads a branch of their own, so that repair reaches
 # the far blocks by a chain of repeaters rather than through the deepest leaf of a fanout tree

@@ -125,28 +125,57 @@ for {set round 1} {$round <= 2 && [check_antennas -report_file $out/reports/rout
 }
 run_hook POST_DETAIL_ROUTE_TCL
 
+# Extract the routed wires into route.spef and time them. A level whose settings set routed_extraction
+# to openroad has them extracted by OpenROAD from the stage's DEF (flow/lib/extract.tcl), because the
+# router's own extraction leaves out most of the vias' resistance: on the top's clock nets it gave 0.17 to
+# 0.4 of OpenROAD's resistance, and hold at the fast corner up to 0.087 ns better than sign-off (r27).
+proc extract_routed {} {
+    global out extraction_rules routed_extraction platform kit sram_masters block_views
+    if {[info exists routed_extraction] && $routed_extraction eq "openroad"} {
+        write_def $out/route_extract.def
+        set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+        foreach master $sram_masters {
+            lappend lefs $kit/sg13g2_sram/lef/$master.lef
+        }
+        foreach view $block_views {
+            lappend lefs $view.lef
+        }
+        set ::env(EXTRACT_LEFS) $lefs
+        set ::env(EXTRACT_DEF) $out/route_extract.def
+        set ::env(EXTRACT_RULES) $extraction_rules
+        set ::env(EXTRACT_SPEF) $out/route.spef
+        set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+        if {[catch {exec $openroad -threads 1 -no_init -exit flow/lib/extract.tcl > $out/logs/extract.log 2>@1}]} {
+            error "route: extraction in OpenROAD failed, see $out/logs/extract.log"
+        }
+        puts "flow: routed wires extracted by OpenROAD"
+    } else {
+        extract_parasitics -ext_model_file $extraction_rules
+        write_spef $out/route.spef
+    }
+    read_spef $out/route.spef
+}
+
 # Time the routed wires as extracted, and mend what estimates missed, chiefly hold into the SRAMs,
 # with new cells legalized and their nets routed again
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out/route.spef
-read_spef $out/route.spef
+extract_routed
 foreach name $stage_corners {
     puts [format "flow: routed, %s corner setup %.3f ns, hold %.3f ns" $name \
         [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
 }
+# A level that times the routed wires as sign-off does may repair hold to a margin of its own there.
+set routed_margin [expr {[info exists routed_hold_margin] ? $routed_hold_margin : $hold_margin}]
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
     global_route -start_incremental
     if {[worst_slack -max] < 0} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     }
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $routed_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -output_drc $out/reports/route_drc.rpt -verbose 1
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $out/route.spef
-    read_spef $out/route.spef
+    extract_routed
     foreach name $stage_corners {
         puts [format "flow: routed and repaired, %s corner setup %.3f ns, hold %.3f ns" $name \
             [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
