@@ -324,3 +324,21 @@ The figures in the last column are those of runs r24 (the handshake) and r25 (th
      - lesser
      - Release 2.1 carries the fix in its RTL beside the spares, and no metal-only ECO is planned until one is needed.
      - The tests of T1.
+
+Release 2.2 mends two faults of the top's RTL (the specification's section Release 2.2: first BX and latency range).
+Its plan was held to the same questions, and the row below records the one that changed how the fix is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T7
+     - A metal-only ECO of release 2.1's routed top cannot hold the two fixes. They add 29 flops (four 6-bit counts of triggers by the cycle count's wraps and a wider latency path) and about 200 logic cells, while each of the top's spare groups holds one flop, and the two groups beside the trigger queue hold two in all.
+     - moderate
+     - The top is laid out again from the new RTL with release 2.1's flow, and the slice keeps release 2.1's layout byte for byte. Release 2.1 stays buildable and signed off from its own commit.
+     - The release run of release 2.2 at both levels: sign-off at the release bars, the own checks and the hand-off views.

@@ -33,8 +33,10 @@ Clocks and resets
      - in
      - Link reset, active low. Asserted asynchronously, released through a two-stage synchronizer on ``link_clk``.
 
-At power-on, hold all three resets low together for at least 4 cycles of each clock.
+At power-on, hold all three resets low together for at least 4 cycles of ``core_clk`` and ``link_clk``.
 Some state that two domains share, the AXI clock divider and the link crossing's pointers, is cleared only then.
+At power-on the AXI domain is reset with the divider and leaves reset at the second AXI clock edge that samples ``axi_rst_n`` at 1, as after an AXI reset alone.
+The AXI clock starts once ``core_rst_n`` or ``axi_rst_n`` is high.
 
 The AXI clock runs whenever ``core_clk`` runs, also during a core reset or an AXI reset alone.
 Its divider is cleared only while ``core_rst_n`` and ``axi_rst_n`` are both low (power-on).
@@ -59,6 +61,7 @@ Hit ports
 Slice k takes channels 2k and 2k+1.
 Channel N carries the columns 64N to 64N+63, in matrix column order; the block does not check this.
 A channel may deliver one hit in every core cycle without loss.
+The hit reads of a channel wait while it delivers a hit in every cycle, so triggers wait for such a burst to end, and a long one leaves triggers dropped or expired and events flagged overwritten.
 
 .. list-table:: Hit word
    :header-rows: 1
@@ -87,7 +90,8 @@ The BX in which a hit is sampled is its arrival BX.
 A pulse longer than one cycle acts only on its first cycle.
 Hits sampled before R+3 keep the old numbering, and the old BX that is running at R+3 ends there, early, so a BX never holds more than three core cycles.
 
-After a core reset the count runs from an unknown phase and is flagged as unsynchronized (``STATUS.bx_unsync``) until the next ``trig_bx_reset``.
+After a core reset the count starts from 0: with E the first ``core_clk`` edge that samples ``core_rst_n`` at 1, the hits sampled at edges E+2, E+3 and E+4 arrive in BX 0, those at E+5 to E+7 in BX 1, and so on.
+The count is then flagged as unsynchronized (``STATUS.bx_unsync``) until the next ``trig_bx_reset``.
 Events of triggers sampled while the count is unsynchronized carry the ``unsync`` flag and are counted in ``UNSYNCED``.
 ``trig_bx_reset`` is expected once per run, after the core reset.
 
@@ -116,7 +120,7 @@ Trigger port
 Triggers must be at least 3 core cycles apart.
 Each accepted trigger gives exactly one event, in the order in which the triggers were sampled.
 A trigger uses the window length and hit delay in force when it is sampled.
-A trigger sampled within 4 core cycles after the write handshake of ``WINDOW`` or ``HIT_DELAY`` may use either value.
+A trigger or hit sampled from one edge before to 4 core cycles after the edge at which a write of ``CTRL``, ``WINDOW``, ``HIT_DELAY`` or ``EXPIRY_AGE`` acts may use the old or the new value.
 
 A trigger selects hits as follows, with W the window length (1 to 8 BX) and D the hit delay (0 to 7 BX).
 A hit of any channel belongs to the trigger's event when its own BX timestamp t lies in trig_bx to trig_bx+W-1 and its arrival BX lies in t to t+D.
@@ -127,6 +131,7 @@ The trigger queue holds 16 triggers that have not yet been dispatched to the sli
 A trigger that arrives while the queue is full is dropped and counted in ``DROPPED``.
 The header of the next event whose trigger is accepted has the ``dropped`` flag set.
 A trigger is expired while it is at the head of the queue and its age, the current BX count less ``trig_bx``, is more than ``EXPIRY_AGE``.
+In an idle block a trigger sampled with an age of exactly ``EXPIRY_AGE`` may expire, because the check reads the count one edge later.
 The age is tracked so that it never wraps: an entry that has waited 512 BX or more is always expired.
 An expired trigger gives an event with the ``expired`` flag and no cluster word, and is counted in ``EXPIRED``.
 A dispatched trigger is never expired.
@@ -261,6 +266,7 @@ The first cluster word of an event is written into the event buffer within 64 co
 A trigger whose range has not ended waits for its index words, because the index word of a BX is written only after that BX ends.
 Its first cluster word then follows the write of its last index word by a fixed number of cycles, the same whichever thread context of the slice holds the trigger.
 This first-word latency is measured for every event that has a cluster word, and the largest value since the last clear is kept in ``LATENCY_MAX``.
+The latency is counted in full up to 131,071 cycles, however long the link stalls; a longer one is kept as 131,071.
 
 The event buffer holds 1024 words.
 An event is kept in it until its trailer has been transferred on the link.
@@ -295,7 +301,8 @@ The register file is an AXI4-Lite slave with 8-bit addresses and 32-bit data on 
      - Read data, always OKAY
 
 A write is taken when both its address and its data have arrived, and the response follows in the next cycle or later.
-One write and one read can be in progress at the same time.
+Two writes (one waiting for its response and one taken behind it) and one read can be in progress at the same time.
+A write acts at the edge at which it is taken or, while the previous write's response waits, at the edge at which that response is taken.
 All ready and valid outputs are 0 while the AXI domain is in reset.
 An address outside the map, or one that is not a multiple of 4, reads 0, and a write to it is ignored.
 ``s_axi_wstrb`` enables each byte.
@@ -338,7 +345,7 @@ Registers
      - ``EXPIRY_AGE``
      - RW
      - 0x000001FD
-     - [8:0] expiry age in BX; a write above 509 sets 509
+     - [8:0] expiry age in BX; a write whose 32-bit value, after the byte strobes, is above 509 sets 509
    * - 0x14
      - ``STATUS``
      - RO
@@ -383,17 +390,19 @@ Registers
      - ``LATENCY_MAX``
      - RO
      - 0
-     - Largest first-word latency in core cycles
+     - Largest first-word latency in core cycles, in [16:0]; a latency above 131,071 reads 131,071
    * - 0x40
      - ``UNSYNCED``
      - RO
      - 0
      - Triggers accepted while the BX count was unsynchronized
 
+Bits outside the fields read 0, and writes to them are ignored.
 The counters are 32 bits wide, count on ``core_clk``, wrap, and are cleared by the core reset and by ``CTRL[8]``.
 The core reset clears the counters, ``LATENCY_MAX`` and ``STATUS`` at a ``core_clk`` edge, the third after ``core_rst_n`` falls, or the fourth when the fall is so close to an edge that the reset synchronizer resolves late, and never between edges.
 An AXI read during a core reset therefore returns each of them either as it was before the reset or as after the clear, never a mixture.
-A counter shows an increment one core cycle after the event, and ``LATENCY_MAX`` three cycles after the event's first cluster word is written.
+A read whose address handshake is 4 or more core edges after the edge that samples a trigger shows it in ``TRIGGERS``, ``DROPPED`` and ``UNSYNCED``, and one 5 or more core edges after the edge that samples a hit shows it in ``HITS``.
+``LATENCY_MAX`` shows a latency three cycles after the event's first cluster word is written.
 The configuration registers are on the AXI clock and are cleared only by the AXI reset.
 
 Scan ports
@@ -437,10 +446,10 @@ Slice ports
      - Hit channels 2k and 2k+1
    * - ``bx_count[9:0]``, ``bx_phase[1:0]``, ``bx_reset``
      - in
-     - BX count and phase (0 to 2), one cycle early so that the slice's registered copy is the arrival BX of the hits sampled at the same edge; ``bx_reset`` is 1 for one cycle with the first count of the new numbering
+     - BX count and phase (0 to 2), one cycle early so that the slice's registered copy is the arrival BX of the hits sampled at the same edge; ``bx_reset`` is 1 for one cycle with the first count of the new numbering. ``bx_phase`` is 0 in the first cycle of a BX, and ``bx_reset`` comes with count 0 and phase 0.
    * - ``dsp_valid``, ``dsp_id[7:0]``, ``dsp_bx[9:0]``, ``dsp_window[2:0]``, ``dsp_delay[2:0]``
      - in
-     - Trigger dispatch, the same cycle to all four slices; ``dsp_window`` is the window length less 1 and ``dsp_delay`` the hit delay in BX
+     - Trigger dispatch, the same cycle to all four slices; ``dsp_window`` is the window length less 1 and ``dsp_delay`` the hit delay in BX. ``dsp_valid`` pulses are at least 2 cycles apart, each with a context credit held, never at the edge that brings ``bx_reset``, and for a trigger no older than the index written since the last reset or ``bx_reset``.
    * - ``dsp_credit``
      - out
      - One pulse for each context freed, and ``CONTEXTS`` pulses, one a cycle, after the reset
@@ -494,15 +503,16 @@ Core reset alone
    If the link is in the middle of an event, it ends that event with a trailer in which ``cut`` is set, the trigger ID is the event's, and the other fields are zero, with ``link_last``.
    The link then sends nothing until the core has built a new event.
    The AXI clock and registers keep running, and counters read 0 once cleared.
-   The words of the open event that are already in the link crossing can still be sent before the cut trailer. After the cut trailer the link sends only words that the core wrote after the reset, whatever the order in which the reset reaches the link side's synchronizers.
+   The words of the open event that are already in the link crossing can still be sent before the cut trailer. An event that these words complete ends normally, and the cut trailer follows only an event that they leave open. After the cut trailer the link sends only words that the core wrote after the reset, whatever the order in which the reset reaches the link side's synchronizers.
    The BX count is unsynchronized until ``trig_bx_reset``.
+   It clears the record of triggers dropped before it.
 Link reset alone
    ``link_valid`` is 0 during the reset.
    The event whose transfer was cut short is sent again from its header once the reset ends. No event is lost, and no cut trailer follows a link reset alone.
    An event whose trailer was transferred before the reset is never sent again, even when the reset follows the trailer within the same cycle.
    After the reset ends the link side runs a flush handshake with the core side and offers no word before it is done.
-   With E the first ``link_clk`` edge that samples ``link_rst_n`` at 1, ``link_valid`` stays 0 through edge E+10.
-   With an event waiting and ``link_ready`` at 1, the header of the event cut short is transferred at edge E+11 when every synchronizer on the way resolves at its first edge, and no later than E+15 when each crossing on the way (the flush request, its answer and the write pointer) resolves one cycle late.
+   At the nominal clocks (120 MHz and 80 MHz), with E the first ``link_clk`` edge that samples ``link_rst_n`` at 1, ``link_valid`` stays 0 through edge E+10.
+   At those clocks, with an event waiting and ``link_ready`` at 1, the header of the event cut short is transferred at edge E+11 when every synchronizer on the way resolves at its first edge, and no later than E+15 when each crossing on the way (the flush request, its answer and the write pointer) resolves one cycle late.
 Both clocks, any ratio
    The two resets alone may fall anywhere relative to each other and to the flush handshake, and ``link_clk`` may stop or slow down for any time, during a reset or after it.
    The link side then sends only words that the core pushed after the last flush, each once, and the handshake ends once both clocks run.
@@ -512,7 +522,8 @@ AXI reset alone
 
 Each synchronized reset ends at the second edge of its clock after the reset input rises.
 For the core, with E the first ``core_clk`` edge that samples ``core_rst_n`` at 1, the logic leaves reset after edge E+1, and a hit or trigger sampled at edge E+2 is taken.
-A port behaves in that first cycle as in any other: an AXI request, a trigger or a hit presented then is taken, and ``link_valid`` may rise, except after a link reset, where the flush holds it at 0 until edge E+11 of ``link_clk``.
+A port behaves in that first cycle as in any other: an AXI request, a trigger or a hit presented then is taken, and ``link_valid`` may rise, except after a link reset, where the flush holds it at 0, at the nominal clocks (120 MHz and 80 MHz) until edge E+11 of ``link_clk``.
+At any ratio of the clocks the bound is the one given under Both clocks, any ratio: a flush request is answered within 4 ``core_clk`` edges followed by 2 ``link_clk`` edges.
 
 At power-on the three resets may be released in any order.
 ``link_valid`` stays 0 until the core has built an event after its own reset, and no word of an event that was open when the resets fell, and no cut trailer, is sent.

@@ -70,6 +70,7 @@ The link side asks for a flush after its own reset and after it sees the core's 
 The core answers by clearing its write pointer and, one cycle later, copying the token into its echo, and the link side runs again when the echo matches the token.
 The token, the echo and their synchronizers are cleared only at power-on, so a reset of one side alone can neither take an answer back nor make a stale one match (section Release 2.1: the tape-out database).
 A reset of one side alone therefore never changes, between clock edges, a pointer that the other side reads, in whatever order its effects pass the synchronizers.
+The one exception is the link side's read pointer, which ``link_rst_n`` clears at once while the core side synchronizes it. It is harmless: what the core pushes while it sees that pointer is discarded by the flush that follows, which clears the write pointer and reloads the read pointer from the commit pointer.
 Both are held in Gray code alone, so a reset that falls at a clock edge either moves them by one step or leaves them.
 The FIFO entry under the write pointer is written in every cycle in which the FIFO has room, with an enable that no core-reset flop drives, so a pointer step that the link side sees always shows a whole word.
 After a link reset alone the event buffer reloads its read pointer from the commit pointer in every cycle of the flush, which lasts at least 10 core cycles, and the trailer count of the last transfer reaches the commit pointer within 5.
@@ -346,13 +347,13 @@ Top
    * - clock and reset
      - AXI clock gate with its divider flop and the forwarded clock, reset synchronizers (the AXI one on the AXI clock), the core clear for the registers that the AXI side reads, power-on synchronizers for the state that two domains share, test-mode overrides
    * - BX counter
-     - samples ``trig_bx_reset`` with the trigger port and restarts on its first cycle, counts core cycles in threes, one broadcast register per slice
+     - samples ``trig_bx_reset`` with the trigger port and restarts on its first cycle, counts core cycles in threes, one broadcast register per slice. Its phase leaves the core reset at 1 and the broadcast registers at 0, so that the slices, which see the phase two edges late, start BX 0 at the first edge after the reset and every BX holds three cycles
    * - trigger queue
-     - port register, 16 entries with a sticky stale bit each, a head register with the expiry check on the way into it, a context credit count per slice, one dispatch register per slice
+     - port register, 16 entries with a sticky stale bit each, a head register with the expiry check on the way into it, a context credit count per slice, one dispatch register per slice, the cycle count for the latency stamp and the counts of triggers by the count's wraps since their stamp
    * - fragment merge
      - per slice a link register and an ingress FIFO of 8 words of 65 bits with credit return, an order queue of 16 triggers (8 in release 1.0), the walk through the slices in trigger order, an output register
    * - framer
-     - CRC-16 over the header and cluster words, word count, trailer, write register, counter events and the first-word latency
+     - CRC-16 over the header and cluster words, word count, trailer, write register, counter events and the first-word latency, 17 bits, saturating
    * - event buffer
      - two 512x64 single-port SRAMs on ``core_clk``, interleaved by word, reserve, write, publish, read and commit pointers, read data registered at the SRAM pins, a queue of the ends of up to 8 events in flight on the link side
    * - link crossing
@@ -371,6 +372,11 @@ Either way the trigger is written into the order queue with its expired flag.
 The head register is idle for one cycle after each pop.
 An expired trigger gives an empty event with the expired flag and takes no context.
 Expiry is decided once, in the queue, and the merge never expires a dispatched trigger.
+
+Each entry carries the 16-bit cycle count at its write as its latency stamp, and the framer takes the first-word latency as the count at the first cluster word less the stamp of the trigger at the merge.
+A stall of the link can hold that trigger for any time, so the queue also counts the triggers between their write and the merge's pop after their trailer by the number of times the cycle count has wrapped since their stamp: none, one, two, or three and more.
+Triggers leave in the order of their stamps, so the trigger at the merge is the oldest, and the highest class that holds a trigger gives its wraps, at most 33 triggers in all.
+The framer adds 65,536 for each wrap and keeps a latency above 131,071 cycles, or one of three wraps and more, as 131,071, the largest value of its 17 bits, so ``LATENCY_MAX`` holds the whole latency up to 131,071 cycles and 131,071 beyond.
 
 The order queue holds 16 triggers, with a 5-bit count, and it is ready while its count and the entry on its way stay below 16.
 A trigger in the order queue either holds a context in the slowest slice (at most ``CONTEXTS``), has its fragments finished and waiting at the top (at most 8, the ingress FIFO's depth, because credits bound the words in flight), or has expired and holds no context.
@@ -399,7 +405,8 @@ The FIFO keeps power-of-two pointers, so it has 16 entries.
      - every context usable
 
 Dispatch therefore still waits on the order queue when every context of the slowest slice is busy and 8 finished triggers wait at the top.
-It also waits when the merge is slower than the slices, as when a burst of triggers one BX apart with no hits finishes an empty fragment every 3 cycles while an empty event takes the merge 5, or when expired entries fill the queue.
+It also waits when the merge is slower than the slices, as when, for W + D of 3 or less, a burst of triggers one BX apart with no hits finishes an empty fragment every 3 cycles while an empty event takes the merge 5, or when expired entries fill the queue.
+With longer ranges the slices are the slower stage: a slice's reader steps over one BX of a range a cycle and loads the next context after the previous end word, so a fragment takes about W + D + 5 cycles, about 20 at W = 8 and D = 7.
 Each of these costs throughput only.
 Release 1.0 had 8 entries and a 4-bit count, so its ninth context was never used: every trigger that holds a context is still in the order queue, which pops it with the trailer, after the slice has freed the context.
 
@@ -877,8 +884,8 @@ One budget of 4.0 ns covers all of them.
      - 4.0 ns of 8.333 ns
      - 4.08 ns
    * - scan shift
-     - 12 ns of 40 ns
-     - 27.75 ns
+     - 14 ns of 40 ns
+     - 25.75 ns
 
 The SRAM paths are the tightest in the block.
 The values below come from the kit's Liberty tables at 0.1 ns clock slew and a small load, for a flop placed at the SRAM pin with no wire, with the 5% derate applied.
@@ -1430,6 +1437,7 @@ A stage of its own (``flow/lib/spares.tcl``) places the spare groups after globa
 A group holds what small fixes need, all on the approved list: 2 NAND2, 2 NOR2, 2 INV, an AOI21 and a MUX2 of drive 2, an XOR2, a BUF of drive 4, a scan flop with an active-low reset (sg13g2_sdfrbp_2), and 3 tielo and 1 tiehi.
 The gate inputs and the flop's D are tied low and its reset high, at most 8 inputs on a tie, so a group is 15 cells and 223 µm².
 The stage lays a grid over the extent of the placed logic with the fewest cells whose corners are within 200 µm of Manhattan wire from their centres, moves each point to the nearest logic cell that stands away from the pin bands, the macros and their keep-outs, the channels and the density blockages, and adds a group at the farthest logic cell until every one is within 200 µm.
+A cell that global placement leaves over a block counts at the nearest row beyond the block's edge, where legalization puts it.
 At the top it gives the link crossing, the merge and the trigger queue two groups within 100 µm of their cells' centres each, one of the crossing's among its ``link_clk`` flops.
 The reach is set by what a fix can route in the lower metals of a dense band, about 40 fF of Metal2 or 0.15 ns on a drive-2 gate, not by timing.
 
@@ -1464,6 +1472,56 @@ The hit ports' buffers in the north pin band of the top are out of every group's
 A later metal-only ECO on these spares keeps every existing shape, including the shapes of the nets it changes, adds and cuts connections only in the lowest masks that it is allowed, and has its own sign-off configuration with the base layers frozen and the held masks under ``layers``.
 None is planned.
 
+Release 2.2: first BX and latency range
+---------------------------------------
+
+Release 2.2 mends two faults of the top's RTL and lays the top out again.
+The slice's RTL, layout and views are those of release 2.1, and so are the outlines, ports, pin order, layers, clocking, scan domains and the locked limits.
+The change adds 29 flops and about 200 logic cells, and no spare group could hold it (one flop a group), so the top is laid out again from its RTL rather than patched with metal alone (design review, row T7).
+
+First BX after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.1 the BX counter's phase and the slices' broadcast registers all left the core reset at 0.
+The broadcast registers run one cycle ahead of the slices' port registers, so each slice's phase port held 0 after E+2 (the broadcast registers' reset value) and again after E+3 (the counter's reset phase), and the slice started a BX at both edges.
+The hits taken at E+2 formed a BX of one cycle, whose index word the word of BX 0 overwrote three cycles later: they were stored and counted in ``HITS`` but no trigger could select them.
+The counter's phase now leaves the core reset at 1 while the broadcast registers leave it at 0, so the slices see phases 0, 1 and 2 at E+2 to E+4 and BX 0 holds those three cycles, as after a ``trig_bx_reset``.
+The count at a trigger's sampling stays the arrival BX of a hit sampled two edges later.
+
+Latency past the cycle count's wrap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.1 the framer took the latency as the 16-bit cycle count less the 16-bit stamp, so a latency of 65,536 + n cycles read as n, and a link stall of any length is allowed.
+The queue now counts its triggers by the wraps of the count since their stamp, and the framer extends the difference by them and saturates at 131,071 (section Top).
+Four 6-bit counts and the wider latency stages take the 29 flops; a 32-bit stamp in each of the 33 places where a trigger can wait would have taken 528.
+
+Tests
+~~~~~
+
+The ``core_reset`` run ends with this case: a core reset held for 4 cycles and released in the middle of a low phase of ``core_clk``, a hit on every channel at E+2 with BX 0, and a trigger for BX 0 at E+20 with no ``trig_bx_reset``, with W = 8 and D = 7.
+The event is checked word by word: a header with ``unsync``, window 8 and delay 7, one cluster word for each channel (column 64N+1, row group 0, BX 0, map 1000, ToT 7) and the trailer.
+The ``stall`` run ends with a link stall of 70,000 core cycles: with the link held and the counters cleared, three triggers for one range with a hit on every channel in every cycle fill the event buffer with events of 362 words, and a trigger for a hit whose range has ended waits with its first cluster word.
+``LATENCY_MAX`` must lie between the wait from the trigger to the link's release and the cycle at which the first cluster word was seen on the link.
+The ``latency_saturation`` run, outside the sign-off's twelve (``make sim-latency-saturation``), repeats that case with stalls of 70,000, 120,000 (across two wraps), 140,000 and 200,000 cycles (three wraps and more) and requires the exact latency below 131,072 and 131,071 above.
+
+.. list-table:: The new tests on release 2.1's RTL and on release 2.2's (``make sim``, seed 1, r27)
+   :header-rows: 1
+
+   * - Test
+     - Release 2.1
+     - Release 2.2
+   * - hits at E+2 after a core reset (``core_reset``)
+     - fails: 2 words (header and trailer), no cluster word of the eight hits
+     - passes: the eight cluster words
+   * - stall of 70,000 cycles (``stall``)
+     - fails: ``LATENCY_MAX`` reads 5,074
+     - passes: 70,610
+   * - stalls of 70,000, 120,000, 140,000 and 200,000 cycles (``latency_saturation``)
+     - fails: 5,074 at the first
+     - passes: 70,610, 120,610, 131,071 and 131,071
+
+The model now allows the ``overwritten`` flag on an event whose context waited 4,095 BX, which the stall makes happen to the third of the events that fill the buffer, as section Ages and overwrites states.
+
 Verification
 ------------
 
@@ -1480,6 +1538,7 @@ The testbench sends ``trig_bx_reset`` after every core reset, except where a run
 All twelve runs pass with seed 1 in the simulator.
 The results below are the runs' own summary lines with seed 1 on release 1.1's RTL and testbench, which r16 ran on the copy that the order-queue patch made and which the sources hold since commit 7fe52ce (``make sim``).
 The same runs on release 1.0's RTL and testbench pass as well, and the patched testbench fails there in the ``stall`` run, as r16 records.
+The ``stall`` and ``core_reset`` rows give release 2.2's runs, which end with the cases of section Release 2.2: first BX and latency range (``make sim``, seed 1, r27).
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1513,13 +1572,13 @@ The same runs on release 1.0's RTL and testbench pass as well, and the patched t
      - expired and dropped flags and counters
      - 91 events, 50 complete and 41 expired, 23 triggers dropped
    * - ``stall``
-     - link stalls of 600, 2,400 and 700 BX with triggers in flight and queued, contexts held by fragments of 90 cluster words, heavy hit traffic during the stall, a stall through more than a whole lap of the hit pointer and lap tag, with a range held in every slice and one hit a cycle on all eight channels until 16,629 hits have followed the first hit of the held range, a trigger 505 BX old held behind a stall of 40 BX, and at the end a second stall through a whole lap, started two contexts further on, so that every context holds a range whose hits are read after a lap in one of the two laps
-     - no hit accepted across a count wrap or a lap wrap, stale queue entries expired, hits lost only with a flag; then, behind a full event buffer and a link held for 519 BX, 27 triggers with fragments of 90 words a slice and a second wave of 10 stale triggers: every context of every slice holds a trigger, the order queue fills to 16 entries, and the triggers of the hold that keep their event are printed as ``FIGURE stall_triggers_kept``, which must be at least the slice's 9 contexts
-     - 238 events, 156 complete, 33 overwritten and 49 expired, 15 triggers dropped; 9 triggers kept
+     - link stalls of 600, 2,400 and 700 BX with triggers in flight and queued, contexts held by fragments of 90 cluster words, heavy hit traffic during the stall, a stall through more than a whole lap of the hit pointer and lap tag, with a range held in every slice and one hit a cycle on all eight channels until 16,629 hits have followed the first hit of the held range, a trigger 505 BX old held behind a stall of 40 BX, and at the end a second stall through a whole lap, started two contexts further on, so that every context holds a range whose hits are read after a lap in one of the two laps, then a stall of 70,000 cycles behind a full event buffer with a trigger waiting for its first cluster word
+     - no hit accepted across a count wrap or a lap wrap, stale queue entries expired, hits lost only with a flag; then, behind a full event buffer and a link held for 519 BX, 27 triggers with fragments of 90 words a slice and a second wave of 10 stale triggers: every context of every slice holds a trigger, the order queue fills to 16 entries, and the triggers of the hold that keep their event are printed as ``FIGURE stall_triggers_kept``, which must be at least the slice's 9 contexts; after the long stall ``LATENCY_MAX`` between the wait and the first cluster word's transfer
+     - 242 events, 159 complete, 34 overwritten and 49 expired, 15 triggers dropped; 9 triggers kept; ``LATENCY_MAX`` 70,610
    * - ``core_reset``
-     - core reset alone in mid-event, while events stream and while the link is idle, AXI reads and configuration writes during it, trigger and hits around its release, triggers for BXs from 40 below to 600 above the count since the reset, triggers before and after ``trig_bx_reset`` and for BXs before each restart, triggers whose range is still open, 15 more core resets with the link idle, in which ``core_rst_n`` falls from 36 ns before to 14 ns after the handshake of an AXI read of a counter, ``LATENCY_MAX`` or ``STATUS``, and a core reset while six contexts take index words of open ranges with hits on every channel, followed by a trigger and a hit on every channel at edge E+2
-     - cut trailer, unsync flag, expiry of triggers for BXs before the reset, AXI clock running, first accepted cycle, each read across the reset giving the value before the clear or after it, no word on the link after a reset with the link idle, no hit taken at edge E+1 and the trigger and hits of edge E+2 in their event and counts
-     - 150 events, 83 complete and 67 expired, 2 events cut
+     - core reset alone in mid-event, while events stream and while the link is idle, AXI reads and configuration writes during it, trigger and hits around its release, triggers for BXs from 40 below to 600 above the count since the reset, triggers before and after ``trig_bx_reset`` and for BXs before each restart, triggers whose range is still open, 15 more core resets with the link idle, in which ``core_rst_n`` falls from 36 ns before to 14 ns after the handshake of an AXI read of a counter, ``LATENCY_MAX`` or ``STATUS``, and a core reset while six contexts take index words of open ranges with hits on every channel, followed by a trigger and a hit on every channel at edge E+2, and at the end a core reset held 4 cycles with a hit on every channel at E+2 and a trigger for BX 0 at E+20
+     - cut trailer, unsync flag, expiry of triggers for BXs before the reset, AXI clock running, first accepted cycle, each read across the reset giving the value before the clear or after it, no word on the link after a reset with the link idle, no hit taken at edge E+1 and the trigger and hits of edge E+2 in their event and counts, the eight cluster words of the hits of E+2 in BX 0
+     - 152 events, 85 complete and 67 expired, 1 event cut
    * - ``link_reset``
      - link reset alone in mid-event, with a word waiting for ready and between events, ready in the first cycle after it, 12 link resets 0.05 to 12.45 ns after the link edge that transfers a trailer, a link reset released at 12 points across the 25 ns in which the two clocks return to the same phase, and a power-on in mid-event with the link reset released first and an AXI read, a trigger and hits in the first cycle after each reset
      - event sent again from its header, its first word at link edge E+11 to E+15, no event lost, an event whose trailer was transferred never sent again, after power-on no word of a lost event and no cut trailer, defaults and counters restarted
