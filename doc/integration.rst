@@ -146,13 +146,68 @@ The port skew is 0.127 ns (0.158 ns in release 2.0) and the clock skew 0.297 ns 
 The slice's own mean arrival of ``core_clk`` moves from 1.209 ns to 1.309 ns (slow) and from 0.519 ns to 0.548 ns (fast), and the clock tree path of its model from 0.718 to 1.275 ns to 0.578 to 1.258 ns (slow) and from 0.336 to 0.567 ns to 0.276 to 0.572 ns (fast).
 Flat timing of the four slices and the top meets setup at +1.184 ns (slow) and hold at +0.036 ns (fast), and the block's Liberty model gives the flat slack of every port within -0.296 and +0.030 ns at the slow corner (r25).
 
+Release 2.2
+-----------
+
+Release 2.2 mends two faults of the top's RTL (the specification, section Release 2.2: first BX and latency range) and lays the top out again; the slice is release 2.1's, byte for byte.
+Ports, pin order and positions, outline, layers, supply pins and the scan chains' ports are those of release 2.1.
+For chip integration:
+
+* After a core reset the hits sampled at E+2, E+3 and E+4 of ``core_clk`` arrive in BX 0, E being the first edge that samples ``core_rst_n`` at 1 (interface, BX count). Release 2.1 lost the hits of E+2 from every event.
+* ``LATENCY_MAX`` holds 17 bits: the whole first-word latency up to 131,071 cycles, and 131,071 for any longer one. Release 2.1 read a latency of 65,536 + n cycles as n.
+* The top holds 42 spare groups (630 cells, ``spares/imola_evb.tsv`` in the hand-off) where release 2.1 held 43. The core chains hold 2,188 or 2,189 flops and the link chain 109.
+* The power on the workload run is 39.83 mW for the block and 6.62 mW for each slice (r27; goals 46.0 and 8.0 mW).
+
+.. list-table:: Clock insertion of ``imola_evb``, release 2.1 (r25) and release 2.2 (r27)
+   :header-rows: 1
+
+   * - Figure
+     - slow, 2.1
+     - slow, 2.2
+     - fast, 2.1
+     - fast, 2.2
+   * - mean arrival of ``core_clk`` at the top's registers
+     - 2.635 ns
+     - 2.527 ns
+     - 1.159 ns
+     - 1.109 ns
+   * - mean arrival of ``axi_clk`` at the AXI registers
+     - 2.635 ns
+     - 2.493 ns
+     - 1.177 ns
+     - 1.107 ns
+   * - mean arrival of ``link_clk`` at the link registers
+     - 0.694 ns
+     - 0.451 ns
+     - 0.285 ns
+     - 0.193 ns
+   * - ``core_clk`` clock tree path of the model, early to late
+     - 1.888 to 2.765 ns
+     - 1.824 to 2.716 ns
+     - 0.848 to 1.285 ns
+     - 0.799 to 1.286 ns
+   * - ``link_clk`` clock tree path of the model, early to late
+     - 0.650 to 0.678 ns
+     - 0.451 to 0.460 ns
+     - 0.292 to 0.301 ns
+     - 0.212 to 0.219 ns
+   * - ``axi_clk_out`` from ``core_clk``, rising, no slew or load
+     - 2.484 ns
+     - 2.338 ns
+     - 1.130 ns
+     - 1.056 ns
+
+The port skew is 0.234 ns (0.127 ns in release 2.1) and the clock skew 0.356 ns (0.297 ns).
+The slice's clock insertion is release 2.1's.
+Flat timing of the four slices and the top meets setup at +1.132 ns (slow) and hold at +0.063 ns (fast), and the block's Liberty model gives the flat slack of every port within -0.236 and +0.016 ns at the slow corner (r27).
+
 Hand-off views
 --------------
 
 The set follows the views that a flat chip-level analysis reads (Digital on Top methodology for MAPS, sections How to handle timing in large chips? and Full flat timing verification): a netlist, one SPEF per corner and one SDC per analysis view.
 ``make release`` writes it to ``build/handoff/`` from the routed slice and top, the same layouts that sign-off judges, and from a clean checkout it runs the whole flow first.
 ``make handoff`` alone writes the same set from the layouts as they are built.
-Release 1.1's set was written from the order-queue ECO's top (r17), and release 2.0's from the top of r21.
+Release 1.1's set was written from the order-queue ECO's top (r17), release 2.0's from the top of r21, release 2.1's from that of r26 and release 2.2's from that of r28.
 For a later ECO of the top, ``make eco-handoff ECO=NAME`` writes the set of the ECO's top to ``build/handoff_imola_evb_eco_NAME/``, with the routed slice.
 Every file in the table is built.
 

@@ -331,6 +331,36 @@ The records beside this table give the cause and the fix of each run that decide
      - 41 (global route after repair)
      - 0
      - 567,526
+   * - r27
+     - slice
+     - 7ab5e4c
+     - integration sign-off (PASS)
+     - 1.030
+     - 0.00
+     - 0.063 (fast)
+     - 1 (global route after repair)
+     - 0
+     - 441,725
+   * - r27
+     - top
+     - 7396243
+     - integration sign-off, stopped after two failed checks (hold at fast -0.010, scan_out[7] unbuffered)
+     - 0.990 (flow)
+     - 0.00
+     - -0.010 (fast)
+     - not recorded
+     - 0
+     - not recorded
+   * - r27
+     - top
+     - 7ab5e4c
+     - integration sign-off (PASS)
+     - 1.135
+     - 0.00
+     - 0.063 (fast)
+     - 65 (global route after repair)
+     - 0
+     - 579,387
 
 Records:
 
@@ -360,3 +390,4 @@ Records:
 * ``r24-flush-handshake.rst``: release 2.1's flush handshake, its proofs at any clock ratio and the flush sweep, with the trailer count that the first version lost after a core reset.
 * ``r25-spares-layouts.rst``: the spare stage and both levels laid out and signed off again for release 2.1.
 * ``r26-release.rst``: release 2.1, ``make release`` from a clean checkout, and CI.
+* ``r27-first-bx-latency.rst``: release 2.2's two fixes of the top's RTL and their tests on both RTLs, the spare stage with cells over a block, the top's routed wires extracted in OpenROAD, and both levels signed off again.
