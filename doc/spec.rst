@@ -1495,6 +1495,17 @@ In release 2.1 the framer took the latency as the 16-bit cycle count less the 16
 The queue now counts its triggers by the wraps of the count since their stamp, and the framer extends the difference by them and saturates at 131,071 (section Top).
 Four 6-bit counts and the wider latency stages take the 29 flops; a 32-bit stamp in each of the 33 places where a trigger can wait would have taken 528.
 
+Layout
+~~~~~~
+
+The top is laid out again by release 2.1's flow with two changes (r27).
+Its route stage times the routed wires as OpenROAD extracts them from the stage's DEF, vias' resistance included, and repairs hold after detailed routing to 0.06 ns where anything misses, because the router's own extraction read a scan hop of the first layout at +0.077 ns where sign-off read -0.010 ns.
+Its repair stage buffers an output port whose driver is a spare flop at the end of a scan chain, which ``buffer_ports`` leaves out as dont_touch.
+The spare stage counts a cell that global placement leaves over a block at the nearest row beyond it, since legalization puts it there: the new placement left 118 such cells over the slices.
+The top holds 42 spare groups (630 cells, 9,373 µm²) where release 2.1's held 43, and every logic cell outside the pin bands is within 196.1 µm of a group's centre, routed (``make check-spares``).
+The repair at global route inserted 2,058 hold buffers (486 in release 2.1), in chains before scan and data inputs of the merge and inputs of the framer, and the top holds 2,283 in all (825).
+The slice is rebuilt by the same flow byte for byte.
+
 Tests
 ~~~~~
 
@@ -1663,10 +1674,42 @@ Those stated at slice level need a testbench of the slice alone, which does not 
 Sign-off
 ~~~~~~~~
 
-Sign-off is the ``signoff`` command, configured for the slice and for the top with the limits of this specification, the outline among them as a goal, and with the goals of release 2.0 (section Release 2.0: clock power), which release 2.1 keeps.
+Sign-off is the ``signoff`` command, configured for the slice and for the top with the limits of this specification, the outline among them as a goal, and with the goals of release 2.0 (section Release 2.0: clock power), which releases 2.1 and 2.2 keep.
 Release 1.1 was also signed off on a configuration of the ECO of the top (``imola_evb-eco``), which left the build when make began to build the top from the sources that hold the patch.
 Release 1.1 is run r17: ``make release`` on a clean checkout of commit d89b024 built release 1.0's slice and top from the RTL to GDS and the ECO on that top, ran the command at the release bars on all three, with the planted faults of the own checks at the top, then the own checks on the slice and the ECO's top, and built the hand-off views from the ECO's top.
 Release 1.0 is run r14 on commit e2fb938, and r17 rebuilt its slice and top byte for byte.
+
+Release 2.2 is run r28: ``make release`` on a clean checkout of commit 7ab5e4c built both levels from the RTL to GDS, ran the command at the release bars at the slice and the top, with the outline and power goals and the figures recorded by the integration runs of r27, then the own checks (the long-stall latency run among them), and built the hand-off views with the spare inventories.
+Both GDS files are byte for byte those of r27, and the slice's is release 2.1's.
+
+.. list-table:: Sign-off runs of release 2.2 (r28)
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Figures
+   * - slice
+     - ``SIGNOFF PASS``, 31 checks passed
+     - setup +1.030 ns (slow), hold +0.063 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.038%, 6.62 mW (goal 8.0), outline 1,037,517 µm²
+   * - top
+     - ``SIGNOFF PASS``, 32 checks passed
+     - setup +1.135 ns (slow), hold +0.063 ns (fast), DRC 0, LVS clean, 0 antenna violations, IR drop 0.054%, 39.83 mW for the whole block (goal 46.0), 1,199.2 kHz, first word in 46 cycles, 9 triggers kept through the stall, outline 5,703,095 µm²
+
+.. list-table:: Coverage and mutants of release 2.2 (r27)
+   :header-rows: 1
+
+   * - Level
+     - Coverage
+     - Mutants, configured draw
+   * - slice
+     - lines 100%, branches 100%
+     - 30 of 30 caught, control 20 of 20 (one proved equivalent)
+   * - top
+     - lines 99.8% (1,114 of 1,116), branches 98.6% (583 of 591)
+     - 29 of 30 caught (96.7%), control 20 of 20 (one proved equivalent), survivor 32; 18 and 27 set aside by the command's rule for SRAM pins
+
+The top's lines and branches left uncovered include the two saturating arms of the wraps' count (``rtl/evb_trigger_queue.v`` lines 128 and 129) and the saturation of the latency (``rtl/evb_framer.v`` line 105), which need two and three wraps of the cycle count; the ``latency_saturation`` run, outside the sign-off's twelve, reaches them.
+The kit's extra DRC rules ran on release 2.2's top in a run of its own and passed (``drc`` 3 of 3 in 1,614 s, r27); the slice's layout passed them in r25.
 
 Release 2.1 is run r26: ``make release`` on a clean checkout of commit 3630a9c built both levels from the RTL to GDS with the spare stage, ran the command at the release bars at the slice and the top, with the outline and power goals and the figures recorded by the integration runs of r25, then the own checks (the spare check, the flush proofs and the flush sweep among them), and built the hand-off views with the spare inventories.
 

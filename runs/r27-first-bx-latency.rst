@@ -58,7 +58,7 @@ The stage now counts such a cell at the nearest point of a row beyond the block'
    spares: 42 groups, every logic cell within 196.9 um of one
    spares: 42 groups placed, 41 on the core clock and 1 on the link clock
 
-``make check-spares`` on the routed top: 42 groups, 630 cells, 9,373 µm², largest distance 205.6 µm; 665 cells in the pin bands left out, the farthest 1,214.7 µm from a group; 12 checks PASS.
+``make check-spares`` on the first routed top: 42 groups, 630 cells, 9,373 µm², largest distance 205.6 µm, 665 cells in the pin bands left out, the farthest 1,214.7 µm from a group; on the signed-off top below: largest distance 196.1 µm, 762 cells in the pin bands left out, the farthest 1,211.2 µm from a group; 12 checks PASS.
 
 First layout and its sign-off
 -----------------------------
@@ -186,3 +186,6 @@ Own checks on these layouts (``/work/main``, the same commit):
    check_liberty: slow corner: 469 ports compared in 938 setup and hold checks, model slack -0.236 to +0.016 ns from the flat slack, limits -0.282 and +0.030 ns
    check_liberty: fast corner: 469 ports compared in 938 setup and hold checks, model slack -0.107 to +0.011 ns from the flat slack, limits -0.142 and +0.030 ns
    power_groups: imola_evb 39.83 mW in all, its own cells 13.34 mW, leakage 0.008 mW
+
+DRC with the kit's extra rules ran on the signed-off top in a run of its own (``signoff run signoff/imola_evb.extra_rules.toml --only drc``), beside the release run r28: ``drc`` 3 of 3 passed in 1,614 s.
+The slice's layout is the one that passed them in r25.
