@@ -60,7 +60,7 @@ The sweep now asserts a link reset at a falling link edge, before the bench offe
    sim-flush-sweep-final: PASS after 44 s
 
 The window check finds, in each of the 16 groups of kind and clock, cases from at least 48.9 ns before the request to at least 13.7 link cycles after the answer.
-On the synthesized and routed netlists (Poppy, from X, the routed netlists of r25) all 544 cases pass.
+On the synthesized and routed netlists (the four-state simulator, from X, the routed netlists of r25) all 544 cases pass.
 ``make sim-cdc``, whose synchronizer model resolves a bit a cycle late at random, now runs the sweep beside the reset and workload runs: all 12 runs pass with seeds 1 to 3, and 19,200 bit changes resolved late.
 
 .. list-table::
