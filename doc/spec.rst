@@ -1679,7 +1679,7 @@ Release 1.1 was also signed off on a configuration of the ECO of the top (``imol
 Release 1.1 is run r17: ``make release`` on a clean checkout of commit d89b024 built release 1.0's slice and top from the RTL to GDS and the ECO on that top, ran the command at the release bars on all three, with the planted faults of the own checks at the top, then the own checks on the slice and the ECO's top, and built the hand-off views from the ECO's top.
 Release 1.0 is run r14 on commit e2fb938, and r17 rebuilt its slice and top byte for byte.
 
-Release 2.2 is run r28: ``make release`` on a clean checkout of commit 7ab5e4c built both levels from the RTL to GDS, ran the command at the release bars at the slice and the top, with the outline and power goals and the figures recorded by the integration runs of r27, then the own checks (the long-stall latency run among them), and built the hand-off views with the spare inventories.
+Release 2.2 is run r28: ``make release`` on a clean checkout of commit 856e65e built both levels from the RTL to GDS, ran the command at the release bars at the slice and the top, with the outline and power goals and the figures recorded by the integration runs of r27, then the own checks (the long-stall latency run among them), and built the hand-off views with the spare inventories.
 Both GDS files are byte for byte those of r27, and the slice's is release 2.1's.
 
 .. list-table:: Sign-off runs of release 2.2 (r28)

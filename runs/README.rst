@@ -361,6 +361,26 @@ The records beside this table give the cause and the fix of each run that decide
      - 65 (global route after repair)
      - 0
      - 579,387
+   * - r28
+     - slice
+     - 856e65e
+     - release sign-off (PASS)
+     - 1.030
+     - 0.00
+     - 0.063 (fast)
+     - 1 (global route after repair)
+     - 0
+     - 441,725
+   * - r28
+     - top
+     - 856e65e
+     - release sign-off (PASS)
+     - 1.135
+     - 0.00
+     - 0.063 (fast)
+     - 65 (global route after repair)
+     - 0
+     - 579,387
 
 Records:
 
@@ -391,3 +411,4 @@ Records:
 * ``r25-spares-layouts.rst``: the spare stage and both levels laid out and signed off again for release 2.1.
 * ``r26-release.rst``: release 2.1, ``make release`` from a clean checkout, and CI.
 * ``r27-first-bx-latency.rst``: release 2.2's two fixes of the top's RTL and their tests on both RTLs, the spare stage with cells over a block, the top's routed wires extracted in OpenROAD, and both levels signed off again.
+* ``r28-release.rst``: release 2.2, ``make release`` from a clean checkout, its first attempt stopped at the hand-off, and CI.
