@@ -62,3 +62,4 @@ CI
 --
 
 ``bash .ci/run`` on a fresh clone of 7ab5e4c with an empty HOME passed its eight steps (``ci: 8 passed, 0 failed``) in 1,032 s, beside the first attempt of this run; the long-stall latency run in four states is its third step.
+Run again alone on a fresh clone of 88dd208 (the release commit with the run records), CI passed its eight steps in 1,000 s.
